@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, each
+time by reading concrete cases through it. The table keeps every finding with
+its fix and the test or run that covers it. Bench runs are named by their
+plusargs (for example ``test=order``). Where the covering run has not been made
+yet, the last column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One draw closes an order-independent entry that it cannot fit and
+       displaces the order-dependent youngest entry. A close queue of one
+       record per cycle loses a batch and retire stops.
+     - serious
+     - The close queue takes two records per cycle. The second batch is
+       issued one cycle later, within the nine-cycle bound.
+     - ``test=order`` (double close with the bound asserted); Murphi window
+       model
+   * - R2
+     - A registered ``batK_ready`` or ``ret_ready`` lets a port move a beat
+       only every other cycle.
+     - serious
+     - Each ready input drives its output register's load enable directly.
+       ``cmd_ready`` leaves a flop behind a two-entry skid buffer.
+     - ``test=workload`` (``cmd_beats_per_kcycle``, ports streaming); placed
+       timing of the ready paths
+   * - R3
+     - A draw with no partner is never written to the sequence table and
+       never retires.
+     - serious
+     - Even and odd sequence numbers sit in separate macros with their own
+       write enables, and a lone draw is written alone.
+     - ``test=flush`` (STATE, one draw, idle until its retire report)
+   * - R4
+     - A one-block state write buffer starves after a burst of reads.
+     - minor
+     - Two blocks, and a write takes the port when both are full.
+     - ``test=flush`` (FLUSH of batches with new hashes, then two STATE
+       packets)
+   * - R5
+     - A synchronous reset does not reach flops behind a closed clock gate,
+       so a beat held in a port output register survives reset.
+     - serious
+     - The domain's reset is ORed into every clock gate's enable.
+     - ``test=resets`` (core reset with a beat held by ready low); four-state
+       reset run
+   * - R6
+     - The command port accepts a beat in the edge at which reset takes
+       effect.
+     - serious
+     - Two reset copies: ready and acknowledge flops take the early one,
+       which also releases last.
+     - ``test=resets`` (reset in each phase of a cycle with ``cmd_valid``
+       high)
+   * - R7
+     - After FLUSH or the idle timeout, the next closing draw waits behind
+       the flushed batches and misses the bound.
+     - serious
+     - Both hold ``cmd_ready`` low until the close queue is empty and every
+       port queue has drained.
+     - ``test=flush`` (FLUSH of a full window, then a closing draw, bound
+       asserted)
+   * - R8
+     - An old order-independent entry holds retire while batch numbers run
+       out.
+     - serious
+     - Resource closes of the oldest entry below a round trip's worth of
+       batch numbers, sequence places, payload and state slots. Opening
+       stalls only at zero.
+     - ``test=resources``; Murphi message model
+   * - R9
+     - A completion from before a core reset matches a tag issued after it.
+     - minor
+     - Front ends are reset or drained with ``core_rst_n``. The integration
+       notes state the rule.
+     - ``test=resets`` follows the rule; integration notes
+   * - R10
+     - A queue word cannot carry a beat and its tag, and state beats are not
+       marked.
+     - serious
+     - A descriptor beat with the tag in spare bits and a state flag, then
+       the state beats. The output stage holds the tag.
+     - every run checks beat order and tags on all ports
+   * - R11
+     - Macros balanced at one corner are 17 to 32 ps off at another, and a
+       trunk with many gated leaves gave 84 ps of skew.
+     - serious
+     - Macros balanced at TT, each clock gate at a trunk tap, 25 ps budget
+       for the macro offset and 50 ps for the leaves.
+     - skew script at SS, TT and FF (not run yet: the clock tree stage is
+       not built)
+   * - R12
+     - The outline was sized from the area before scan, so placement starts
+       near 58%.
+     - serious
+     - The outline is sized from the area at floorplan after the scan swap
+       and the taps.
+     - floorplan check in CI
+   * - R13
+     - Macro pins lie on a long edge, not a short one.
+     - minor
+     - Only R0 and MY, queue macros in facing pairs around a shared channel
+       of at least 4 um.
+     - floorplan check in CI (orientation and channels)
+   * - R14
+     - ``core_clk`` lies about 103 um from the west end, not in the middle.
+     - minor
+     - The trunk is planned from the real pin place.
+     - skew script, insertion delay (not run yet)
+   * - R15
+     - M6 and M8 both run horizontally, so they never join.
+     - minor
+     - Narrow M7 straps at the M8 pitch.
+     - sign-off grid and ir checks (not run yet: needs the routed design)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A 4,096-index draw that cannot fit an order-independent entry opens a
+       full entry and displaces an order-dependent youngest one, so three
+       batches close in one cycle and one is lost.
+     - serious
+     - A new batch never closes in the cycle that opens it, and the oldest
+       closes for room only when no other close frees an entry. One draw
+       then closes at most two batches.
+     - ``test=merges`` (full opening draw stays open); ``test=order``;
+       Murphi window model (at most two closes per draw, backlog of one)
+   * - S2
+     - The same block sent with flag 1 and then flag 0: an order-dependent
+       draw joins the order-independent entry and is issued after later
+       order-dependent draws.
+     - serious
+     - A state is the block together with its flag. An entry matches a draw
+       only on both, so the two sendings are two states.
+     - ``test=order``
+   * - S3
+     - Draws that merge are not stalled when the sequence table is full, so a
+       retire record is overwritten. No rule stalls a STATE packet without a
+       free state slot.
+     - serious
+     - Every draw stalls while fewer than four sequence places are free, and
+       a STATE packet stalls while no state slot is free.
+     - ``test=resources`` (``ret_ready`` low until the table fills)
+   * - S4
+     - An asynchronously asserted reset reaches the ready flop and the
+       delayed copy in different cycles, so a beat is accepted by logic in
+       reset.
+     - serious
+     - Assertion and release both pass through a two-flop synchroniser with
+       no asynchronous clear, and both copies come from it. The minimum
+       reset lengths include its cycles.
+     - ``test=resets`` (reset in each phase of a cycle); sign-off crossings
+       check of the reset scheme
+   * - S5
+     - Steady order-dependent draws close one batch every cycle, so a
+       resource close never runs and the input stalls for a round trip.
+     - serious
+     - A resource close may join a single draw close while the close queue
+       is empty, which still leaves a backlog of at most one. Two issues per
+       cycle were not adopted, because the state table and the payload
+       store have one read port each.
+     - ``test=resources`` (steady order-dependent draws with an old
+       order-independent entry); Murphi window model

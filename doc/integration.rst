@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+These notes are for the chip team that places ``maracal_dbc``. The ports and
+registers are specified in interface.rst, and the floorplan in floorplan.rst.
+
+Connections
+-----------
+
+* The command input, the four batch ports with their completion returns, and
+  the retire output land on the north edge in the channel's frozen order, from
+  west to east: command input, bat0, cpl0, bat1, cpl1, bat2, cpl2, bat3, cpl3,
+  retire. The pin-order file for the channel is ``flow/pin_order.csv``,
+  written by ``scripts/pin_order.py``.
+* ``core_clk`` enters on the north edge between cpl1 and bat2. The register
+  port, ``cfg_clk``, both resets and the test pins are on the west edge.
+* Signals use M1 to M7. The supply pins are the M9 straps of the block's
+  mesh (VDD and VSS). Nothing of the chip may route over the block on M8 or
+  M9 apart from the supply mesh.
+
+Timing budgets
+--------------
+
+Budgets count from the mean clock arrival at the block's port registers, at
+both corners, and are given in the constraints for both directions of each
+interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget inside the block
+   * - command input (``cmd_*``)
+     - core_clk
+     - 590 ps
+   * - batch ports (``batK_*``)
+     - core_clk
+     - 530 ps
+   * - completion returns (``cplK_*``)
+     - core_clk
+     - 470 ps
+   * - retire output (``ret_*``)
+     - core_clk
+     - 470 ps
+   * - register port (``reg_*``)
+     - cfg_clk
+     - 2 ns
+
+Each ready input (``batK_ready``, ``ret_ready``) drives the load enable of
+its output register directly, so those inputs have about 580 ps inside the
+block after their budget. ``cmd_ready`` leaves a flop.
+
+Resets and clocks
+-----------------
+
+* ``core_rst_n`` and ``cfg_rst_n`` are asynchronous inputs, synchronised
+  inside the block for assertion and release. They must stay low for at
+  least 32 core_clk cycles and 8 cfg_clk cycles, with both clocks running.
+* The front ends must be reset or drained together with ``core_rst_n``. A
+  completion from before a core reset could otherwise match a tag issued
+  after it.
+* After a core reset the core uses the reset values of ``CONFIG`` and
+  ``CREDIT`` until software writes them again. A reset of the register domain
+  alone leaves the core on the configuration it last applied.
+* ``cfg_clk`` is asynchronous to ``core_clk``. Every crossing inside the block
+  is synchronised, so no timing relation between the clocks is needed.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional use. In shift
+mode both clocks come from the tester at 10 ns, with ``scan_en`` at 1. There
+are 16 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on
+core_clk and chain 15 on cfg_clk. The scan flops have only an inverting
+output, so a chain may invert its data. The chain lengths are listed in the
+hand-off.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS, the LEF abstract, Liberty at the slow and fast
+corners, the final netlist, the extracted parasitics, and the SDC of each
+mode under ``build/views/``.
