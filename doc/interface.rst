@@ -521,9 +521,12 @@ dropped. Completions are ignored during a core reset. Front ends must be reset
 or drained together with ``core_rst_n``, because a completion from before the
 reset could match a tag issued after it.
 
-A register access to a core register that is in progress when the core reset
-is asserted, or that starts during it, completes with ``reg_ack`` and read data
-0, and its write is lost. Accesses to cfg registers are unaffected. The
+A register access to a core register that starts during a core reset
+completes with ``reg_ack`` and read data 0, and its write is lost. An access
+in progress when the core reset is asserted completes too. Its read data is
+0, or the whole word that the core read before the reset took effect, and its
+write may or may not take effect. An access that starts after ``core_rst_n``
+rises is always served by the core. Accesses to cfg registers are unaffected. The
 ``CONFIG`` and ``CREDIT`` registers keep their values, but the core uses the
 reset values until the next write.
 

@@ -1,0 +1,638 @@
+package dbc_ref_model_pkg;
+
+  // BEAT CODES
+  localparam bit [3:0] CODE_STATE = 4'h1;
+  localparam bit [3:0] CODE_DRAW  = 4'h2;
+  localparam bit [3:0] CODE_FLUSH = 4'h3;
+
+  // LIMITS
+  localparam int MAX_MERGED_COUNT = 4096;
+  localparam int PORT_COUNT       = 4;
+  localparam int BATCH_NUMBERS    = 256;
+  localparam int COUNTER_MAX      = 16'hFFFF;
+
+  // MERGE KINDS
+  localparam bit [1:0] KIND_NONE     = 2'd0;
+  localparam bit [1:0] KIND_INDEX    = 2'd1;
+  localparam bit [1:0] KIND_INSTANCE = 2'd2;
+
+  // STATUS BITS
+  localparam int STATUS_UNKNOWN = 0;
+  localparam int STATUS_STRAY   = 1;
+  localparam int STATUS_NOSTATE = 2;
+  localparam int STATUS_SPLIT   = 3;
+
+  typedef enum int {
+    BEAT_STATE_LOW,
+    BEAT_STATE_HIGH,
+    BEAT_DRAW,
+    BEAT_DRAW_DROPPED,
+    BEAT_FLUSH,
+    BEAT_UNKNOWN
+  } beat_kind_t;
+
+  typedef enum int {
+    CLOSE_OPEN,
+    CLOSE_FULL,      // rule 1, merged count reached 4,096
+    CLOSE_NO_FIT,    // rule 2a
+    CLOSE_ORDER,     // rule 2b
+    CLOSE_WINDOW,    // rule 2c
+    CLOSE_FLUSH,
+    CLOSE_TIMEOUT,
+    CLOSE_RESOURCE
+  } close_cause_t;
+
+  typedef enum int {
+    NUMBER_FREE,
+    NUMBER_ISSUED,
+    NUMBER_COMPLETE
+  } number_state_t;
+
+  typedef class dbc_batch;
+
+  // PSEUDO-RANDOM SOURCE
+
+  // xorshift64* keeps the stimulus independent of the simulator's own generator,
+  // so a seed gives the same run in every simulator.
+  class dbc_random;
+    local bit [63:0] value;
+
+    function new(longint unsigned seed);
+      value = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (value == 0) value = 1;
+    endfunction
+
+    function bit [63:0] next64();
+      value ^= value >> 12;
+      value ^= value << 25;
+      value ^= value >> 27;
+      return value * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] full;
+      full = next64();
+      return full[63:32];
+    endfunction
+
+    // inclusive on both ends
+    function int range(int low, int high);
+      bit [31:0] span;
+      if (high <= low) return low;
+      span = high - low + 1;
+      return low + int'(word() % span);
+    endfunction
+
+    function bit chance(int numerator, int denominator);
+      return range(0, denominator - 1) < numerator;
+    endfunction
+
+    function bit [127:0] wide();
+      return {word(), word(), word(), word()};
+    endfunction
+  endclass
+
+  // DRAW
+  class dbc_draw;
+    int          position;
+    longint      accept_cycle;
+    bit [23:0]   draw_id;
+    bit [31:0]   first_index;
+    bit [15:0]   index_count;
+    bit [31:0]   index_end;
+    bit [31:0]   first_instance;
+    bit [15:0]   instance_count;
+    bit [31:0]   instance_end;
+    int          state;
+    dbc_batch    batch;
+    bit          retired;
+
+    function string describe();
+      return $sformatf("draw #%0d id %06h state %0d index %08h+%0d instance %08h+%0d",
+                       position, draw_id, state, first_index, index_count,
+                       first_instance, instance_count);
+    endfunction
+  endclass
+
+  // BATCH
+  class dbc_batch;
+    int           serial;
+    int           state;
+    bit           order_independent;
+    bit [1:0]     kind;
+    bit [31:0]    first_index;
+    bit [31:0]    index_end;
+    int           index_count;
+    bit [31:0]    first_instance;
+    bit [31:0]    instance_end;
+    int           instance_count;
+    dbc_draw      draws[$];
+    close_cause_t cause = CLOSE_OPEN;
+    int           close_serial = -1;
+    dbc_draw      closer;
+    bit           predicted;
+
+    // issue, as seen at the port
+    int           port = -1;
+    bit [15:0]    tag;
+    longint       last_beat_cycle;
+    bit           completed;
+    longint       complete_cycle;
+    int           unretired;
+
+    function string describe();
+      string text;
+      text = $sformatf("state %0d%s kind %0d index %08h+%0d instance %08h+%0d draws",
+                       state, order_independent ? " (oi)" : "", kind, first_index, index_count,
+                       first_instance, instance_count);
+      foreach (draws[i]) text = {text, $sformatf(" %06h", draws[i].draw_id)};
+      if (cause != CLOSE_OPEN) text = {text, $sformatf(", closed by %s", cause.name())};
+      if (closer != null) text = {text, $sformatf(" at draw %06h", closer.draw_id)};
+      return text;
+    endfunction
+
+    function bit same_content(dbc_batch other);
+      return state == other.state && kind == other.kind &&
+             first_index == other.first_index && index_count == other.index_count &&
+             first_instance == other.first_instance && instance_count == other.instance_count;
+    endfunction
+  endclass
+
+  // REFERENCE MODEL
+  class dbc_ref_model;
+    int  window_depth = 32;
+    bit  exact = 1;
+
+    // state table, identity is block plus flag
+    bit [255:0] state_block[$];
+    bit         state_order_independent[$];
+    int         state_lookup[bit [256:0]];
+
+    // beat decode
+    bit         low_half_pending;
+    bit [127:0] low_half;
+    bit         low_half_order_independent;
+    int         current_state;
+
+    // counters and status
+    int         unknown_count;
+    int         nostate_count;
+    int         stray_count;
+    bit [31:0]  draw_count;
+    bit [31:0]  batch_count;
+    bit [3:0]   status;
+
+    // draws in API order since reset
+    dbc_draw    draws[$];
+    dbc_draw    unassigned[$];
+    int         retire_next;
+
+    // window, oldest first
+    dbc_batch   window[$];
+    dbc_batch   closed[$];
+    int         open_serial;
+    int         close_serial;
+
+    // ports and batch numbers
+    int            port_state[PORT_COUNT];
+    number_state_t number_state[BATCH_NUMBERS];
+    bit            number_used[BATCH_NUMBERS];
+    bit [5:0]      number_generation[BATCH_NUMBERS];
+    dbc_batch      number_batch[BATCH_NUMBERS];
+
+    function new(int depth = 32);
+      window_depth = depth;
+      reset();
+    endfunction
+
+    // Core reset: everything but the state table, which only names identities.
+    function void reset();
+      low_half_pending = 0;
+      current_state = -1;
+      unknown_count = 0;
+      nostate_count = 0;
+      stray_count = 0;
+      draw_count = 0;
+      batch_count = 0;
+      status = 0;
+      draws.delete();
+      unassigned.delete();
+      retire_next = 0;
+      window.delete();
+      closed.delete();
+      open_serial = 0;
+      close_serial = 0;
+      foreach (port_state[p]) port_state[p] = -1;
+      for (int n = 0; n < BATCH_NUMBERS; n++) begin
+        number_state[n] = NUMBER_FREE;
+        number_used[n] = 0;
+        number_generation[n] = 0;
+        number_batch[n] = null;
+      end
+    endfunction
+
+    // STATE TABLE
+
+    function int state_id(bit [255:0] block, bit order_independent);
+      bit [256:0] key;
+      key = {order_independent, block};
+      if (!state_lookup.exists(key)) begin
+        state_lookup[key] = state_block.size();
+        state_block.push_back(block);
+        state_order_independent.push_back(order_independent);
+      end
+      return state_lookup[key];
+    endfunction
+
+    function int find_state(bit [255:0] block, bit order_independent);
+      bit [256:0] key;
+      key = {order_independent, block};
+      return state_lookup.exists(key) ? state_lookup[key] : -1;
+    endfunction
+
+    // BEATS
+
+    function beat_kind_t beat(bit [7:0] beat_type, bit [127:0] data, longint cycle);
+      bit [3:0] code;
+      dbc_draw  draw;
+
+      code = beat_type[3:0];
+
+      // second half of a STATE packet, whatever its code
+      if (low_half_pending) begin
+        low_half_pending = 0;
+        if (code != CODE_STATE) status[STATUS_SPLIT] = 1;
+        current_state = state_id({data, low_half}, low_half_order_independent);
+        return BEAT_STATE_HIGH;
+      end
+
+      case (code)
+        CODE_STATE: begin
+          low_half_pending = 1;
+          low_half = data;
+          low_half_order_independent = beat_type[4];
+          return BEAT_STATE_LOW;
+        end
+
+        CODE_DRAW: begin
+          if (current_state < 0) begin
+            if (nostate_count < COUNTER_MAX) nostate_count++;
+            status[STATUS_NOSTATE] = 1;
+            return BEAT_DRAW_DROPPED;
+          end
+          draw = new();
+          draw.position = draws.size();
+          draw.accept_cycle = cycle;
+          draw.first_index = data[31:0];
+          draw.index_count = data[47:32];
+          draw.first_instance = data[79:48];
+          draw.instance_count = data[95:80];
+          draw.draw_id = data[119:96];
+          draw.index_end = draw.first_index + 32'(draw.index_count);
+          draw.instance_end = draw.first_instance + 32'(draw.instance_count);
+          draw.state = current_state;
+          draws.push_back(draw);
+          draw_count++;
+          if (exact) process_draw(draw);
+          else unassigned.push_back(draw);
+          return BEAT_DRAW;
+        end
+
+        CODE_FLUSH: begin
+          close_all(CLOSE_FLUSH);
+          return BEAT_FLUSH;
+        end
+
+        default: begin
+          if (unknown_count < COUNTER_MAX) unknown_count++;
+          status[STATUS_UNKNOWN] = 1;
+          return BEAT_UNKNOWN;
+        end
+      endcase
+    endfunction
+
+    // MERGE AND CLOSE RULES
+
+    // 0 no abutment, else the abutting axis; index wins where both hold
+    function bit [1:0] abuts(dbc_batch entry, dbc_draw draw);
+      bit by_index;
+      bit by_instance;
+      by_index = entry.kind != KIND_INSTANCE &&
+                 draw.first_index == entry.index_end &&
+                 draw.first_instance == entry.first_instance &&
+                 int'(draw.instance_count) == entry.instance_count;
+      by_instance = entry.kind != KIND_INDEX &&
+                    draw.first_instance == entry.instance_end &&
+                    draw.first_index == entry.first_index &&
+                    int'(draw.index_count) == entry.index_count;
+      if (by_index) return KIND_INDEX;
+      if (by_instance) return KIND_INSTANCE;
+      return KIND_NONE;
+    endfunction
+
+    function int merged_count(dbc_batch entry, dbc_draw draw, bit [1:0] axis);
+      if (axis == KIND_INDEX) return entry.index_count + int'(draw.index_count);
+      return entry.instance_count + int'(draw.instance_count);
+    endfunction
+
+    function void process_draw(dbc_draw draw);
+      bit       order_independent;
+      int       youngest;
+      int       join_position;
+      bit [1:0] join_axis;
+      int       no_fit_position;
+      bit [1:0] axis;
+      dbc_batch entry;
+      dbc_batch no_fit_entry;
+      dbc_batch order_entry;
+
+      order_independent = state_order_independent[draw.state];
+      youngest = window.size() - 1;
+      join_position = -1;
+      join_axis = KIND_NONE;
+      no_fit_position = -1;
+
+      // candidates, youngest first
+      for (int i = youngest; i >= 0; i--) begin
+        entry = window[i];
+        if (entry.state != draw.state) continue;
+        if (!order_independent && i != youngest) continue;
+        axis = abuts(entry, draw);
+        if (axis == KIND_NONE) continue;
+        if (merged_count(entry, draw, axis) <= MAX_MERGED_COUNT) begin
+          if (join_position < 0) begin
+            join_position = i;
+            join_axis = axis;
+          end
+        end else if (no_fit_position < 0) begin
+          no_fit_position = i;
+        end
+      end
+
+      // rule 1
+      if (join_position >= 0) begin
+        entry = window[join_position];
+        if (join_axis == KIND_INDEX) begin
+          entry.index_count += int'(draw.index_count);
+          entry.index_end = draw.index_end;
+        end else begin
+          entry.instance_count += int'(draw.instance_count);
+          entry.instance_end = draw.instance_end;
+        end
+        entry.kind = join_axis;
+        entry.draws.push_back(draw);
+        draw.batch = entry;
+        if ((join_axis == KIND_INDEX ? entry.index_count : entry.instance_count) == MAX_MERGED_COUNT)
+          close(entry, CLOSE_FULL, draw);
+        return;
+      end
+
+      // rule 2
+      no_fit_entry = no_fit_position >= 0 ? window[no_fit_position] : null;
+      order_entry = null;
+      if (youngest >= 0 && !state_order_independent[window[youngest].state])
+        order_entry = window[youngest];
+      if (no_fit_entry != null) close(no_fit_entry, CLOSE_NO_FIT, draw);
+      if (order_entry != null && order_entry != no_fit_entry) close(order_entry, CLOSE_ORDER, draw);
+      if (window.size() >= window_depth) close(window[0], CLOSE_WINDOW, draw);
+
+      entry = new();
+      entry.serial = open_serial++;
+      entry.state = draw.state;
+      entry.order_independent = order_independent;
+      entry.kind = KIND_NONE;
+      entry.first_index = draw.first_index;
+      entry.index_end = draw.index_end;
+      entry.index_count = int'(draw.index_count);
+      entry.first_instance = draw.first_instance;
+      entry.instance_end = draw.instance_end;
+      entry.instance_count = int'(draw.instance_count);
+      entry.predicted = 1;
+      entry.draws.push_back(draw);
+      draw.batch = entry;
+      window.push_back(entry);
+    endfunction
+
+    function void close(dbc_batch entry, close_cause_t cause, dbc_draw closer);
+      foreach (window[i]) begin
+        if (window[i] == entry) begin
+          window.delete(i);
+          break;
+        end
+      end
+      entry.cause = cause;
+      entry.closer = closer;
+      entry.close_serial = close_serial++;
+      closed.push_back(entry);
+    endfunction
+
+    // FLUSH and idle timeout, oldest first
+    function void close_all(close_cause_t cause);
+      while (window.size() > 0) close(window[0], cause, null);
+    endfunction
+
+    function void close_oldest(close_cause_t cause);
+      if (window.size() > 0) close(window[0], cause, null);
+    endfunction
+
+    function int open_count();
+      return window.size();
+    endfunction
+
+    // Give up beat-by-beat prediction: open entries go back to the pool of
+    // draws that observed batches are built from.
+    function void drop_to_invariants();
+      if (!exact) return;
+      exact = 0;
+      foreach (window[i]) begin
+        foreach (window[i].draws[j]) window[i].draws[j].batch = null;
+      end
+      window.delete();
+      unassigned.delete();
+      foreach (draws[i]) begin
+        if (draws[i].batch == null) unassigned.push_back(draws[i]);
+      end
+    endfunction
+
+    // OBSERVED BATCHES
+
+    // the oldest predicted closed batch of this content
+    function dbc_batch take_closed(dbc_batch seen);
+      foreach (closed[i]) begin
+        if (closed[i].same_content(seen)) begin
+          dbc_batch found;
+          found = closed[i];
+          closed.delete(i);
+          return found;
+        end
+      end
+      return null;
+    endfunction
+
+    // Rebuild a batch from draws that no batch holds yet: the opening draw
+    // followed by abutting draws of the same state in API order.
+    function dbc_batch decompose(dbc_batch seen);
+      int       opening;
+      int       total;
+      int       target;
+      bit [31:0] end_value;
+      dbc_draw  draw;
+      dbc_draw  chain[$];
+      int       positions[$];
+      bit       fits;
+
+      opening = -1;
+      foreach (unassigned[i]) begin
+        draw = unassigned[i];
+        if (draw.state != seen.state) continue;
+        if (draw.first_index != seen.first_index || draw.first_instance != seen.first_instance) continue;
+        case (seen.kind)
+          KIND_NONE:     fits = int'(draw.index_count) == seen.index_count &&
+                                int'(draw.instance_count) == seen.instance_count;
+          KIND_INDEX:    fits = int'(draw.instance_count) == seen.instance_count &&
+                                int'(draw.index_count) <= seen.index_count;
+          KIND_INSTANCE: fits = int'(draw.index_count) == seen.index_count &&
+                                int'(draw.instance_count) <= seen.instance_count;
+          default:       fits = 0;
+        endcase
+        if (fits) begin
+          opening = i;
+          break;
+        end
+      end
+      if (opening < 0) return null;
+
+      chain.push_back(unassigned[opening]);
+      positions.push_back(opening);
+      if (seen.kind == KIND_INDEX) begin
+        total = int'(unassigned[opening].index_count);
+        target = seen.index_count;
+        end_value = unassigned[opening].index_end;
+      end else begin
+        total = int'(unassigned[opening].instance_count);
+        target = seen.instance_count;
+        end_value = unassigned[opening].instance_end;
+      end
+
+      if (seen.kind != KIND_NONE) begin
+        for (int i = opening + 1; i < unassigned.size() && total < target; i++) begin
+          draw = unassigned[i];
+          if (draw.state != seen.state) continue;
+          if (seen.kind == KIND_INDEX) begin
+            if (draw.first_index != end_value || draw.first_instance != seen.first_instance ||
+                int'(draw.instance_count) != seen.instance_count) continue;
+            if (total + int'(draw.index_count) > target) continue;
+            total += int'(draw.index_count);
+            end_value = draw.index_end;
+          end else begin
+            if (draw.first_instance != end_value || draw.first_index != seen.first_index ||
+                int'(draw.index_count) != seen.index_count) continue;
+            if (total + int'(draw.instance_count) > target) continue;
+            total += int'(draw.instance_count);
+            end_value = draw.instance_end;
+          end
+          chain.push_back(draw);
+          positions.push_back(i);
+        end
+        if (total != target || chain.size() < 2) return null;
+      end
+
+      for (int i = positions.size() - 1; i >= 0; i--) unassigned.delete(positions[i]);
+      seen.draws = chain;
+      foreach (chain[i]) chain[i].batch = seen;
+      seen.serial = -1;
+      seen.cause = CLOSE_OPEN;
+      return seen;
+    endfunction
+
+    // PORT STATE
+
+    function bit state_beats_expected(int port, int state);
+      return port_state[port] != state;
+    endfunction
+
+    function void note_port_state(int port, int state);
+      port_state[port] = state;
+    endfunction
+
+    // TAGS
+
+    // Checks the tag of a batch seen on a port and records the issue.
+    // Returns an empty string when the tag is right.
+    function string issue(dbc_batch batch, bit [15:0] tag, int port);
+      int       number;
+      bit [5:0] generation;
+      bit [5:0] expected;
+
+      number = int'(tag[7:0]);
+      generation = tag[15:10];
+      if (int'(tag[9:8]) != port)
+        return $sformatf("tag %04h names port %0d on port %0d", tag, tag[9:8], port);
+      if (number_used[number] && number_state[number] == NUMBER_ISSUED)
+        return $sformatf("tag %04h reuses batch number %0d before its completion", tag, number);
+      expected = number_used[number] ? number_generation[number] + 6'd1 : 6'd0;
+      if (generation != expected)
+        return $sformatf("tag %04h has generation %0d, expected %0d for batch number %0d",
+                         tag, generation, expected, number);
+      number_used[number] = 1;
+      number_state[number] = NUMBER_ISSUED;
+      number_generation[number] = generation;
+      number_batch[number] = batch;
+      batch.port = port;
+      batch.tag = tag;
+      batch.unretired = batch.draws.size();
+      batch_count++;
+      return "";
+    endfunction
+
+    function bit completion_valid(int port, bit [15:0] tag);
+      int number;
+      number = int'(tag[7:0]);
+      return int'(tag[9:8]) == port && number_used[number] &&
+             number_state[number] == NUMBER_ISSUED &&
+             number_batch[number].port == port &&
+             number_generation[number] == tag[15:10];
+    endfunction
+
+    // a completion sampled by the block; returns the batch when valid
+    function dbc_batch completion(int port, bit [15:0] tag, longint cycle);
+      dbc_batch batch;
+      if (!completion_valid(port, tag)) begin
+        if (stray_count < COUNTER_MAX) stray_count++;
+        status[STATUS_STRAY] = 1;
+        return null;
+      end
+      batch = number_batch[tag[7:0]];
+      number_state[tag[7:0]] = NUMBER_COMPLETE;
+      batch.completed = 1;
+      batch.complete_cycle = cycle;
+      return batch;
+    endfunction
+
+    // RETIRE
+
+    function dbc_draw next_retire();
+      return retire_next < draws.size() ? draws[retire_next] : null;
+    endfunction
+
+    function void retire(dbc_draw draw);
+      dbc_batch batch;
+      retire_next++;
+      draw.retired = 1;
+      batch = draw.batch;
+      if (batch == null) return;
+      batch.unretired--;
+      if (batch.unretired == 0 && number_batch[batch.tag[7:0]] == batch)
+        number_state[batch.tag[7:0]] = NUMBER_FREE;
+    endfunction
+
+    function int unretired_count();
+      return draws.size() - retire_next;
+    endfunction
+
+    function void clear_status(bit [3:0] mask);
+      status &= ~mask;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,679 @@
+// Window of open batches that merges, opens and closes them for each beat in I1.
+module dbc_window
+  import dbc_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 32
+) (
+  input  logic          clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          rst_early,        // no ready, valid or acknowledge port flop here
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          rst,
+  input  logic          scan_en,
+
+  // BEAT IN I1
+  input  logic          in_valid,
+  input  logic          in_draw,
+  input  logic          in_state_low,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          in_state_high,    // the state unit reports the taken second beat
+  input  logic [127:0]  in_data,          // bits 127:120 are reserved
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          in_flush,
+  input  logic [31:0]   in_index_end,
+  input  logic [31:0]   in_instance_end,
+  output logic          in_hold,
+
+  // STATE UNIT
+  input  logic          new_state_valid,
+  input  logic [47:0]   new_state_hash,
+  input  logic          new_state_order_independent,
+  input  logic [6:0]    current_state_slot,
+  input  logic [47:0]   current_state_hash,
+  input  logic          current_state_order_independent,
+  input  logic          state_slot_low,
+  input  logic          state_slot_empty,
+  output logic          state_reference,
+
+  // PAYLOAD STORE
+  input  logic [6:0]    payload_offer,
+  input  logic          payload_offer_valid,
+  input  logic          payload_low,
+  input  logic          payload_empty,
+  output logic          payload_take,
+
+  // RETIRE UNIT
+  input  logic [7:0]    batch_offer,
+  input  logic [5:0]    batch_offer_generation,
+  input  logic          batch_offer_valid,
+  input  logic          batch_low,
+  input  logic          sequence_low,
+  input  logic          sequence_full,
+  output logic          batch_take,
+  output logic          draw_write_valid,
+  output logic [23:0]   draw_write_id,
+  output logic [7:0]    draw_write_batch,
+
+  // DISTRIBUTOR
+  input  logic [3:0]    close_queue_level,
+  input  logic          pipeline_drained,
+  output logic [1:0]    close_valid,
+  output close_record_t close_record [2],
+
+  // REGISTERS
+  input  logic [15:0]   idle_timeout,
+  output logic [7:0]    open_count
+);
+
+  localparam int DEPTH = WINDOW_DEPTH;
+  localparam int AGE_BITS = DEPTH * (DEPTH - 1) / 2;
+  localparam logic [4:0] CLOSE_QUEUE_PLACES = 5'd8;
+  localparam logic [3:0] CLOSE_QUEUE_HOLD = 4'd4;
+  localparam logic [15:0] FULL_COUNT = 16'(MAX_MERGED_COUNT);
+  localparam logic [12:0] FULL_ROOM = 13'(MAX_MERGED_COUNT);
+
+  // Flat index of the age bit of entries first < second.
+  function automatic int pair_index(input int first, input int second);
+    return first * (2 * DEPTH - first - 1) / 2 + (second - first - 1);
+  endfunction
+
+  // Youngest member: no other member is younger.
+  function automatic logic [DEPTH-1:0] youngest_of(
+    input logic [DEPTH-1:0]       members,
+    input logic [DEPTH*DEPTH-1:0] older
+  );
+    logic [DEPTH-1:0] result;
+    for (int i = 0; i < DEPTH; i++) begin
+      result[i] = members[i] & ~|(members & older[i*DEPTH +: DEPTH]);
+    end
+    return result;
+  endfunction
+
+  // Oldest member: no other member is older.
+  function automatic logic [DEPTH-1:0] oldest_of(
+    input logic [DEPTH-1:0]       members,
+    input logic [DEPTH*DEPTH-1:0] older
+  );
+    logic [DEPTH-1:0] result;
+    logic [DEPTH-1:0] elders;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        elders[j] = older[j*DEPTH + i];
+      end
+      result[i] = members[i] & ~|(members & elders);
+    end
+    return result;
+  endfunction
+
+  // DRAW FIELDS
+  logic [31:0] draw_first_index;
+  logic [15:0] draw_index_count;
+  logic [31:0] draw_first_instance;
+  logic [15:0] draw_instance_count;
+  logic [23:0] draw_id;
+
+  assign draw_first_index    = in_data[31:0];
+  assign draw_index_count    = in_data[47:32];
+  assign draw_first_instance = in_data[79:48];
+  assign draw_instance_count = in_data[95:80];
+  assign draw_id             = in_data[119:96];
+
+  // Room of a batch opened by this draw
+  logic        draw_index_over;
+  logic        draw_instance_over;
+  logic [12:0] draw_index_room;
+  logic [12:0] draw_instance_room;
+
+  assign draw_index_over    = draw_index_count > FULL_COUNT;
+  assign draw_instance_over = draw_instance_count > FULL_COUNT;
+  assign draw_index_room    = FULL_ROOM - draw_index_count[12:0];
+  assign draw_instance_room = FULL_ROOM - draw_instance_count[12:0];
+
+  // WINDOW STATE
+  logic [DEPTH-1:0]            entry_valid;
+  logic [DEPTH-1:0]            entry_match;
+  logic [DEPTH-1:0]            entry_order_independent;
+  logic [DEPTH-1:0]            entry_open;
+  logic [DEPTH-1:0]            entry_write;
+  logic [DEPTH-1:0]            abut_index;
+  logic [DEPTH-1:0]            abut_instance;
+  logic [DEPTH-1:0]            join_ok;
+  logic [DEPTH-1:0]            misfit;
+  logic [DEPTH-1:0]            join_axis;
+  logic [DEPTH-1:0]            misfit_axis;
+  logic [DEPTH-1:0]            exact_axis;
+  logic [DEPTH-1:0]            state_match;
+  logic [DEPTH-1:0]            state_current;       // checked by an assertion only
+  logic [DEPTH-1:0][7:0]       entry_batch;
+  close_record_t [DEPTH-1:0]   entry_record;
+  logic [AGE_BITS-1:0]         age_order;
+  logic [DEPTH*DEPTH-1:0]      older;              // bit i*DEPTH+j: entry i opened before j
+
+  // Full order from the stored upper triangle
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (i < j) begin
+          older[i*DEPTH + j] = age_order[pair_index(i, j)];
+        end else if (i > j) begin
+          older[i*DEPTH + j] = ~age_order[pair_index(j, i)];
+        end else begin
+          older[i*DEPTH + j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // PRECOMPUTED FROM REGISTERED STATE
+  logic [DEPTH-1:0] youngest;
+  logic [DEPTH-1:0] oldest;
+  logic [DEPTH-1:0] second_oldest;
+  logic [DEPTH-1:0] free_slot;
+  logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] dependent_close;
+  logic             any_open;
+  logic             window_full;
+  logic             dependent_found;
+
+  assign youngest      = youngest_of(entry_valid, older);
+  assign oldest        = oldest_of(entry_valid, older);
+  assign second_oldest = oldest_of(entry_valid & ~oldest, older);
+  assign any_open      = |entry_valid;
+  assign window_full   = &entry_valid;
+
+  // Lowest free entry
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      free_slot[e] = ~entry_valid[e] & (&(entry_valid | ~((DEPTH'(1) << e) - DEPTH'(1))));
+    end
+  end
+
+  // Rule (b) closes an order-dependent batch as soon as any batch opens after
+  // it, so it is always the youngest and a state match alone gives the
+  // candidates of either kind of state.
+  assign candidate = entry_valid & entry_match;
+
+  // Rule (b): the youngest batch if it is order-dependent
+  assign dependent_close = youngest & ~entry_order_independent;
+  assign dependent_found = |dependent_close;
+
+  // WINDOW ENTRIES
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic        entry_clk;
+    logic        order_independent;
+    logic [1:0]  kind;
+    logic [47:0] hash;
+    logic [6:0]  state_slot;
+    logic [6:0]  payload_slot;
+    logic [7:0]  batch;
+    logic [5:0]  generation;
+    logic [31:0] index_end;
+    logic [15:0] index_count;
+    logic [12:0] index_room;
+    logic        index_over;          // opening count above 4096, axis closed
+    logic [31:0] instance_end;
+    logic [15:0] instance_count;
+    logic [12:0] instance_room;
+    logic        instance_over;
+    logic [13:0] index_left;
+    logic [13:0] instance_left;
+    logic [12:0] index_sum;
+    logic [12:0] instance_sum;
+    logic        index_fit;
+    logic        instance_fit;
+    logic        index_exact;
+    logic        instance_exact;
+    close_record_t record;
+
+    dbc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[e] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // Abutment
+    assign abut_index[e] = (kind != KIND_INSTANCE)
+                         & (draw_first_index == index_end)
+                         & (draw_instance_count == instance_count)
+                         & (in_instance_end == instance_end);
+    assign abut_instance[e] = (kind != KIND_INDEX)
+                            & (draw_first_instance == instance_end)
+                            & (draw_index_count == index_count)
+                            & (in_index_end == index_end);
+
+    // Fit against the stored room
+    assign index_left     = {1'b0, index_room} - {1'b0, draw_index_count[12:0]};
+    assign instance_left  = {1'b0, instance_room} - {1'b0, draw_instance_count[12:0]};
+    assign index_fit      = ~index_over & (draw_index_count[15:13] == 3'd0) & ~index_left[13];
+    assign instance_fit   = ~instance_over & (draw_instance_count[15:13] == 3'd0) & ~instance_left[13];
+    assign index_exact    = index_left[12:0] == 13'd0;
+    assign instance_exact = instance_left[12:0] == 13'd0;
+    assign index_sum      = index_count[12:0] + draw_index_count[12:0];
+    assign instance_sum   = instance_count[12:0] + draw_instance_count[12:0];
+
+    // Both axes abut only when every count is zero, and then both fit with
+    // room to spare, so the axes are ORed without the index precedence.
+    assign join_axis[e]   = (abut_index[e] & index_fit) | (abut_instance[e] & instance_fit);
+    assign misfit_axis[e] = (abut_index[e] & ~index_fit) | (abut_instance[e] & ~instance_fit);
+    assign exact_axis[e]  = (abut_index[e] & index_exact) | (abut_instance[e] & instance_exact);
+
+    // Match against a state about to become current
+    assign state_match[e] = (hash == new_state_hash) & (order_independent == new_state_order_independent);
+
+    // The clock runs only for an open or a merge, and no entry can join when
+    // a batch opens, so the early join_ok tells the two apart. A merging
+    // entry already holds the current state, so the hash and flag load on
+    // every write and need no hold path.
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        order_independent <= 1'b0;
+        kind              <= KIND_NONE;
+        hash              <= '0;
+        state_slot        <= '0;
+        payload_slot      <= '0;
+        batch             <= '0;
+        generation        <= '0;
+        index_end         <= '0;
+        index_count       <= '0;
+        index_room        <= '0;
+        index_over        <= 1'b0;
+        instance_end      <= '0;
+        instance_count    <= '0;
+        instance_room     <= '0;
+        instance_over     <= 1'b0;
+      end else if (!join_ok[e]) begin
+        order_independent <= current_state_order_independent;
+        hash              <= current_state_hash;
+        kind              <= KIND_NONE;
+        state_slot        <= current_state_slot;
+        payload_slot      <= payload_offer;
+        batch             <= batch_offer;
+        generation        <= batch_offer_generation;
+        index_end         <= in_index_end;
+        index_count       <= draw_index_count;
+        index_room        <= draw_index_room;
+        index_over        <= draw_index_over;
+        instance_end      <= in_instance_end;
+        instance_count    <= draw_instance_count;
+        instance_room     <= draw_instance_room;
+        instance_over     <= draw_instance_over;
+      end else if (abut_index[e]) begin
+        order_independent <= current_state_order_independent;
+        hash              <= current_state_hash;
+        kind              <= KIND_INDEX;
+        index_end         <= in_index_end;
+        index_count       <= {3'd0, index_sum};
+        index_room        <= index_left[12:0];
+      end else begin
+        order_independent <= current_state_order_independent;
+        hash              <= current_state_hash;
+        kind              <= KIND_INSTANCE;
+        instance_end      <= in_instance_end;
+        instance_count    <= {3'd0, instance_sum};
+        instance_room     <= instance_left[12:0];
+      end
+    end
+
+    assign state_current[e] = (hash == current_state_hash) & (order_independent == current_state_order_independent);
+
+    assign entry_order_independent[e] = order_independent;
+    assign entry_batch[e]             = batch;
+
+    assign record.batch             = batch;
+    assign record.generation        = generation;
+    assign record.state_slot        = state_slot;
+    assign record.hash              = hash;
+    assign record.order_independent = order_independent;
+    assign record.payload_slot      = payload_slot;
+    assign record.index_count       = index_count;
+    assign record.instance_count    = instance_count;
+    assign record.kind              = kind;
+    assign entry_record[e]          = record;
+  end
+
+  // DRAW DECISION
+  logic             draw_taken;
+  logic             flush_taken;
+  logic [DEPTH-1:0] join_select;
+  logic [DEPTH-1:0] misfit_select;
+  logic             join_found;
+  logic             misfit_found;
+  logic             opening;
+  logic             join_close;
+  logic             join_on_index;
+  logic [DEPTH-1:0] open_slot;
+
+  assign draw_taken  = in_valid & in_draw & ~in_hold;
+  assign flush_taken = in_valid & in_flush & ~in_hold;
+
+  assign join_ok       = candidate & join_axis;
+  assign misfit        = candidate & misfit_axis;
+  assign join_select   = youngest_of(join_ok, older);
+  assign misfit_select = youngest_of(misfit, older);
+  assign join_found    = |join_ok;
+  assign misfit_found  = |misfit;
+  assign join_close    = draw_taken & |(join_select & exact_axis);
+  assign join_on_index = |(join_select & abut_index);
+  assign opening       = draw_taken & ~join_found;
+
+  // A full window reuses the entry that closes for the new batch
+  always_comb begin
+    if (!window_full) begin
+      open_slot = free_slot;
+    end else if (misfit_found) begin
+      open_slot = misfit_select;
+    end else if (dependent_found) begin
+      open_slot = dependent_close;
+    end else begin
+      open_slot = oldest;
+    end
+  end
+
+  assign entry_open  = {DEPTH{opening}} & open_slot;
+  assign entry_write = ({DEPTH{draw_taken}} & join_select) | entry_open;
+
+  // Closes caused by the draw, (a) ahead of (b) or (c)
+  logic [DEPTH-1:0] draw_first_close;
+  logic [DEPTH-1:0] draw_second_close;
+  logic             draw_closes;
+
+  always_comb begin
+    draw_first_close  = '0;
+    draw_second_close = '0;
+    if (draw_taken && join_found) begin
+      draw_first_close = join_select & exact_axis;
+    end else if (opening) begin
+      if (misfit_found) begin
+        draw_first_close  = misfit_select;
+        draw_second_close = dependent_close & ~misfit_select;
+      end else if (dependent_found) begin
+        draw_first_close = dependent_close;
+      end else if (window_full) begin
+        draw_first_close = oldest;
+      end
+    end
+  end
+
+  // Scalar forms, so the valid bits skip the reduction of the close vectors
+  assign draw_closes = join_close | (opening & (misfit_found | dependent_found | window_full));
+
+  // CLOSE QUEUE ROOM
+  logic [4:0] close_pending;
+  logic [4:0] close_room;
+
+  assign close_pending = {1'b0, close_queue_level} + {4'd0, close_valid[0]} + {4'd0, close_valid[1]};
+  assign close_room    = (close_pending >= CLOSE_QUEUE_PLACES) ? 5'd0 : CLOSE_QUEUE_PLACES - close_pending;
+
+  // FLUSH AND IDLE TIMEOUT
+  logic        draining;
+  logic        drain_now;
+  logic        drain_release;
+  logic        timeout_fire;
+  logic        quiet;
+  logic        quiet_last;
+  logic [15:0] idle_cycles;
+
+  assign timeout_fire  = ~draining & ~in_valid & any_open & (idle_timeout != 16'd0) & (idle_cycles >= idle_timeout);
+  assign drain_now     = draining | flush_taken | timeout_fire;
+  assign quiet         = ~any_open & (close_valid == 2'b00);
+
+  // The drained flag is registered in the distributor and may not yet show the
+  // last records, so the window and its own records must stay empty for two
+  // cycles before it is believed.
+  assign drain_release = draining & quiet & quiet_last & pipeline_drained;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining    <= 1'b0;
+      quiet_last  <= 1'b0;
+      idle_cycles <= '0;
+    end else begin
+      draining   <= drain_now & ~drain_release;
+      quiet_last <= quiet;
+      if (in_valid || !any_open || drain_now) begin
+        idle_cycles <= '0;
+      end else if (idle_cycles != 16'hFFFF) begin
+        idle_cycles <= idle_cycles + 16'd1;
+      end
+    end
+  end
+
+  // RESOURCE CLOSES
+  // A resource close joins a draw only when no record is pending and the draw
+  // cannot close twice or touch the oldest batch, and alone only with at most
+  // one record pending. Either way the close queue never holds two records
+  // ahead of a double close, which keeps the issue latency bound.
+  logic resource_low;
+  logic resource_alone;
+  logic resource_beside_draw;
+  logic resource_close;
+
+  assign resource_low = batch_low | sequence_low | payload_low | state_slot_low;
+
+  assign resource_alone = ~draw_taken & (close_pending <= 5'd1);
+
+  assign resource_beside_draw = draw_taken
+                              & (close_pending == 5'd0)
+                              & ~(current_state_order_independent & dependent_found)
+                              & ~|(oldest & (candidate | dependent_close))
+                              & ~window_full;
+
+  assign resource_close = resource_low & any_open & ~drain_now & (resource_alone | resource_beside_draw);
+
+  // CLOSE SELECTION
+  logic [DEPTH-1:0] first_close;
+  logic [DEPTH-1:0] second_close;
+
+  always_comb begin
+    first_close  = draw_first_close;
+    second_close = draw_second_close;
+    if (drain_now) begin
+      if (close_room >= 5'd1) begin
+        first_close = oldest;
+      end
+      if (close_room >= 5'd2) begin
+        second_close = second_oldest;
+      end
+    end else if (resource_close) begin
+      if (draw_closes) begin
+        second_close = oldest;
+      end else begin
+        first_close = oldest;
+      end
+    end
+  end
+
+  logic first_valid;
+  logic second_valid;
+
+  assign first_valid  = draw_closes | resource_close | (drain_now & any_open & (close_room >= 5'd1));
+  assign second_valid = (opening & misfit_found & dependent_found & ~|(misfit & dependent_close))
+                      | (resource_close & draw_closes)
+                      | (drain_now & |second_oldest & (close_room >= 5'd2));
+
+  // Records read the entries before this edge's update
+  close_record_t first_record;
+  close_record_t second_record;
+
+  always_comb begin
+    first_record  = '0;
+    second_record = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (first_close[e]) begin
+        first_record = first_record | entry_record[e];
+      end
+      if (second_close[e]) begin
+        second_record = second_record | entry_record[e];
+      end
+    end
+
+    // A merge that reaches 4,096 closes with the merged count
+    if (join_close) begin
+      if (join_on_index) begin
+        first_record.index_count = FULL_COUNT;
+        first_record.kind        = KIND_INDEX;
+      end else begin
+        first_record.instance_count = FULL_COUNT;
+        first_record.kind           = KIND_INSTANCE;
+      end
+    end
+  end
+
+  // ENTRY FLAGS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      entry_match <= '0;
+    end else begin
+      entry_valid <= entry_open | (entry_valid & ~first_close & ~second_close);
+      if (new_state_valid) begin
+        entry_match <= state_match;
+      end else begin
+        entry_match <= entry_match | entry_open;
+      end
+    end
+  end
+
+  // AGE ORDER
+  logic age_clk;
+
+  dbc_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (opening | rst),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j > i) begin
+          if (rst) begin
+            age_order[pair_index(i, j)] <= 1'b0;
+          end else if (entry_open[j]) begin
+            age_order[pair_index(i, j)] <= 1'b1;
+          end else if (entry_open[i]) begin
+            age_order[pair_index(i, j)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // CLOSE RECORDS
+  logic record_clk;
+  logic record_load;
+
+  assign record_load = in_valid | drain_now | resource_low;
+
+  dbc_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (rst) begin
+      close_record[0] <= '0;
+      close_record[1] <= '0;
+    end else begin
+      close_record[0] <= first_record;
+      close_record[1] <= second_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_valid <= 2'b00;
+    end else begin
+      close_valid <= {second_valid, first_valid};
+    end
+  end
+
+  // DRAW WRITES TO RETIRE
+  logic       draw_write_clk;
+  logic [7:0] join_batch;
+
+  always_comb begin
+    join_batch = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (join_select[e]) begin
+        join_batch = join_batch | entry_batch[e];
+      end
+    end
+  end
+
+  dbc_clock_gate u_draw_write_gate (
+    .clk         (clk),
+    .enable      ((in_valid & in_draw) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (draw_write_clk)
+  );
+
+  always_ff @(posedge draw_write_clk) begin
+    if (rst) begin
+      draw_write_id    <= '0;
+      draw_write_batch <= '0;
+    end else begin
+      draw_write_id    <= draw_id;
+      draw_write_batch <= join_found ? join_batch : batch_offer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draw_write_valid <= 1'b0;
+    end else begin
+      draw_write_valid <= draw_taken;
+    end
+  end
+
+  // OPEN COUNT
+  logic [7:0] valid_total;
+
+  always_comb begin
+    valid_total = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      valid_total = valid_total + {7'd0, entry_valid[e]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_count <= '0;
+    end else begin
+      open_count <= valid_total;
+    end
+  end
+
+  // HOLD AND TAKES
+  // Every draw waits while any resource it might need is out, because which
+  // draws open a batch is only known late in the cycle.
+  logic draw_stall;
+
+  assign draw_stall = ~batch_offer_valid
+                    | ~payload_offer_valid
+                    | payload_empty
+                    | sequence_full
+                    | (close_queue_level > CLOSE_QUEUE_HOLD);
+
+  assign in_hold = in_valid & (draining | (in_draw & draw_stall) | (in_state_low & state_slot_empty));
+
+  assign batch_take      = opening;
+  assign payload_take    = opening;
+  assign state_reference = opening;
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (rst) !close_valid[1] || close_valid[0]);
+  assert property (@(posedge clk) disable iff (rst) (join_select & (join_select - DEPTH'(1))) == '0);
+  assert property (@(posedge clk) disable iff (rst) (first_close & second_close) == '0);
+  assert property (@(posedge clk) disable iff (rst) first_valid == |first_close);
+  assert property (@(posedge clk) disable iff (rst) (entry_write & ~join_ok) == entry_open);
+  assert property (@(posedge clk) disable iff (rst) second_valid == |second_close);
+  assert property (@(posedge clk) disable iff (rst) (entry_valid & ~entry_order_independent & ~youngest) == '0);
+  assert property (@(posedge clk) disable iff (rst) !opening || |open_slot);
+  assert property (@(posedge clk) disable iff (rst) ((entry_valid & entry_match) & ~state_current) == '0);
+
+endmodule

@@ -1,0 +1,60 @@
+# Bench builds and runs; included by the top Makefile or used with make -f tb/bench.mk.
+
+BENCH_BUILD   ?= build/tb
+BENCH_JOBS    ?= 3
+BENCH_PERIOD  ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_MACROS  := $(wildcard rtl/macros/*.sv)
+BENCH_CELLS   := tb/cells/ICGx1_ASAP7_75t_L.sv
+BENCH_TOP_RTL := rtl/maracal_dbc.sv
+
+VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                   --top-module maracal_dbc_tb --build-jobs $(BENCH_JOBS) --verilate-jobs $(BENCH_JOBS)
+
+.PHONY: bench-quick bench-depths bench-build model-test
+
+# DEFAULT DEPTH
+
+$(BENCH_BUILD)/depth32/sim: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/depth32
+	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/depth32/obj -o ../sim \
+	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/depth32/build.log 2>&1 \
+	  || (tail -30 $(BENCH_BUILD)/depth32/build.log; exit 1)
+
+bench-build: $(BENCH_BUILD)/depth32/sim
+
+bench-quick: $(BENCH_BUILD)/depth32/sim
+	tb/run_bench.sh $(BENCH_BUILD)/depth32 32 $(BENCH_PERIOD)
+
+# OTHER DEPTHS
+
+# Verilator sets parameters of the top level only, so these builds compile a
+# copy of the design top whose WINDOW_DEPTH default is replaced.
+$(BENCH_BUILD)/depth%/sim: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/depth$*
+	sed -E 's/(parameter[[:space:]]+int[[:space:]]+WINDOW_DEPTH[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' \
+	  $(BENCH_TOP_RTL) > $(BENCH_BUILD)/depth$*/maracal_dbc.sv
+	grep -Eq 'WINDOW_DEPTH[[:space:]]*=[[:space:]]*$*\b' $(BENCH_BUILD)/depth$*/maracal_dbc.sv \
+	  || (echo "WINDOW_DEPTH default not found in $(BENCH_TOP_RTL)"; exit 1)
+	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/depth$*/obj -o ../sim \
+	  $(BENCH_CELLS) $(BENCH_MACROS) $(filter-out $(BENCH_TOP_RTL),$(BENCH_RTL)) \
+	  $(BENCH_BUILD)/depth$*/maracal_dbc.sv $(BENCH_FILES) > $(BENCH_BUILD)/depth$*/build.log 2>&1 \
+	  || (tail -30 $(BENCH_BUILD)/depth$*/build.log; exit 1)
+
+bench-depths: $(BENCH_BUILD)/depth16/sim $(BENCH_BUILD)/depth48/sim
+	status=0; \
+	tb/run_bench.sh $(BENCH_BUILD)/depth16 16 $(BENCH_PERIOD) || status=1; \
+	tb/run_bench.sh $(BENCH_BUILD)/depth48 48 $(BENCH_PERIOD) || status=1; \
+	exit $$status
+
+# REFERENCE MODEL SELF-TEST
+
+model-test:
+	mkdir -p $(BENCH_BUILD)/model_test
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module dbc_ref_model_test \
+	  --build-jobs $(BENCH_JOBS) -Mdir $(BENCH_BUILD)/model_test/obj -o ../model_test \
+	  model/dbc_ref_model.sv tb/dbc_ref_model_test.sv > $(BENCH_BUILD)/model_test/build.log 2>&1 \
+	  || (tail -30 $(BENCH_BUILD)/model_test/build.log; exit 1)
+	$(BENCH_BUILD)/model_test/model_test | tee $(BENCH_BUILD)/model_test/run.log | grep "^MODEL TEST"
+	grep -q "^MODEL TEST PASS" $(BENCH_BUILD)/model_test/run.log

@@ -1,0 +1,2415 @@
+module maracal_dbc_tb;
+  import dbc_ref_model_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [7:0]  REG_ID       = 8'h00;
+  localparam bit [7:0]  REG_PARAM    = 8'h01;
+  localparam bit [7:0]  REG_CONFIG   = 8'h02;
+  localparam bit [7:0]  REG_CREDIT   = 8'h03;
+  localparam bit [7:0]  REG_STATUS   = 8'h04;
+  localparam bit [7:0]  REG_UNKNOWN  = 8'h05;
+  localparam bit [7:0]  REG_STRAY    = 8'h06;
+  localparam bit [7:0]  REG_NOSTATE  = 8'h07;
+  localparam bit [7:0]  REG_DRAWS    = 8'h08;
+  localparam bit [7:0]  REG_BATCHES  = 8'h09;
+  localparam bit [7:0]  REG_OPEN     = 8'h0A;
+  localparam bit [31:0] ID_VALUE     = 32'h4D44_4243;
+  localparam bit [31:0] CONFIG_RESET = 32'h0000_0040;
+  localparam bit [31:0] CREDIT_RESET = 32'h4040_4040;
+
+  // BENCH LIMITS
+  localparam int LATENCY_BOUND    = 9;
+  localparam int TIMEOUT_EARLY    = 3;     // idle edges before the timeout where a close may start
+  localparam int TIMEOUT_LATE     = 6;     // idle edges past the timeout where the close is certain
+  localparam int CORE_RESET_EDGES = 32;
+  localparam int CFG_RESET_EDGES  = 8;
+  localparam int SEQUENCE_PLACES  = 512;
+  localparam int RETIRE_SLACK     = 4;     // reports that may sit between the table and ret_data
+  localparam int PROGRESS_LIMIT   = 4000;
+  localparam int REG_LIMIT        = 200;
+
+  // READY PATTERNS
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // CLOCKS AND RESETS
+  real  core_period = 1.176;
+  real  cfg_period = 5.0;
+  logic core_clk = 0;
+  logic cfg_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+
+  // COMMAND INPUT
+  logic         cmd_valid = 0;
+  logic [7:0]   cmd_type = 0;
+  logic [127:0] cmd_data = 0;
+  logic         cmd_ready;
+
+  // BATCH PORTS
+  logic         bat0_valid, bat1_valid, bat2_valid, bat3_valid;
+  logic [127:0] bat0_data, bat1_data, bat2_data, bat3_data;
+  logic [15:0]  bat0_tag, bat1_tag, bat2_tag, bat3_tag;
+  logic         bat0_ready, bat1_ready, bat2_ready, bat3_ready;
+  logic         cpl0_valid, cpl1_valid, cpl2_valid, cpl3_valid;
+  logic [15:0]  cpl0_tag, cpl1_tag, cpl2_tag, cpl3_tag;
+
+  // RETIRE OUTPUT
+  logic         ret_valid;
+  logic [23:0]  ret_data;
+  logic         ret_ready = 0;
+
+  // REGISTER PORT
+  logic         reg_req = 0;
+  logic         reg_we = 0;
+  logic [7:0]   reg_addr = 0;
+  logic [31:0]  reg_wdata = 0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // TEST PINS
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [15:0]  scan_in = 0;
+  logic [15:0]  scan_out;
+
+  maracal_dbc dut (.*);
+
+  // PORT ARRAYS
+  logic [3:0]   bat_valid;
+  logic [127:0] bat_data [4];
+  logic [15:0]  bat_tag [4];
+  logic [3:0]   bat_ready = 0;
+  logic [3:0]   cpl_valid = 0;
+  logic [15:0]  cpl_tag [4] = '{default: 16'h0000};
+
+  assign bat_valid = {bat3_valid, bat2_valid, bat1_valid, bat0_valid};
+  assign bat_data[0] = bat0_data;
+  assign bat_data[1] = bat1_data;
+  assign bat_data[2] = bat2_data;
+  assign bat_data[3] = bat3_data;
+  assign bat_tag[0] = bat0_tag;
+  assign bat_tag[1] = bat1_tag;
+  assign bat_tag[2] = bat2_tag;
+  assign bat_tag[3] = bat3_tag;
+  assign bat0_ready = bat_ready[0];
+  assign bat1_ready = bat_ready[1];
+  assign bat2_ready = bat_ready[2];
+  assign bat3_ready = bat_ready[3];
+  assign cpl0_valid = cpl_valid[0];
+  assign cpl1_valid = cpl_valid[1];
+  assign cpl2_valid = cpl_valid[2];
+  assign cpl3_valid = cpl_valid[3];
+  assign cpl0_tag = cpl_tag[0];
+  assign cpl1_tag = cpl_tag[1];
+  assign cpl2_tag = cpl_tag[2];
+  assign cpl3_tag = cpl_tag[3];
+
+  // BENCH STATE
+
+  typedef struct {
+    bit [7:0]   beat_type;
+    bit [127:0] data;
+    int         gap;
+  } command_t;
+
+  typedef struct {
+    longint     due;
+    bit [15:0]  tag;
+    bit         injected;
+    bit         expect_valid;
+  } completion_t;
+
+  string         test_name = "workload";
+  longint unsigned seed = 1;
+  int            expected_depth = 32;
+  int            window_depth = 32;
+  dbc_random     prng;
+  dbc_ref_model  model;
+  dbc_ref_model  planner;
+  bit            bench_running = 0;
+  bit            trace = 0;
+  int            max_errors = 1;
+  int            error_count = 0;
+  string         first_error;
+  bit            finished = 0;
+
+  // edge counts, taken at rising edges
+  longint        core_edges = 0;
+  int            core_low_edges = 0;
+  int            core_high_edges = 0;
+  bit            core_reset_seen = 0;
+  longint        cfg_edges = 0;
+  int            cfg_low_edges = 0;
+  int            cfg_high_edges = 0;
+  bit            cfg_reset_seen = 0;
+  bit            core_checks_on = 0;
+
+  // command driver
+  command_t      cmd_queue[$];
+  command_t      cmd_current;
+  bit            cmd_presented = 0;
+  longint        last_accept_edge = 0;
+  longint        beats_accepted = 0;
+  bit            flush_drain = 0;
+  bit            timeout_drain = 0;
+  bit            junk_in_reset = 0;
+  bit            cmd_ready_seen = 0;
+  logic          cmd_ready_last = 0;
+  int            stall_run = 0;
+  int            stall_run_max = 0;
+  bit            stall_check = 0;
+  bit            last_beat_flush = 0;
+  bit            flush_drained = 0;
+  bit            flush_had_work = 0;
+
+  // batch ports
+  int            ready_mode [4] = '{default: READY_HIGH};
+  int            ready_percent [4] = '{default: 100};
+  bit            port_holding [4] = '{default: 0};
+  bit [127:0]    hold_data [4];
+  bit [15:0]     hold_tag [4];
+  longint        beat_seen_edge [4] = '{default: 0};
+  int            parse_stage [4] = '{default: 0};
+  bit [127:0]    parse_descriptor [4];
+  bit [127:0]    parse_low [4];
+  bit [127:0]    parse_high [4];
+  bit [15:0]     parse_tag [4];
+  int            outstanding [4] = '{default: 0};
+  int            credit_check [4] = '{default: 64};
+  int            last_close_serial [4] = '{default: -1};
+  int            max_open_position [4] = '{default: -1};
+  longint        batches_seen [4] = '{default: 0};
+
+  // completions
+  completion_t   cpl_queue [4][$];
+  bit            cpl_hold [4] = '{default: 0};
+  int            cpl_delay_min = 8;
+  int            cpl_delay_max = 40;
+
+  // retire
+  int            ret_mode = READY_HIGH;
+  int            ret_percent = 100;
+  bit            ret_holding = 0;
+  bit [23:0]     ret_hold_data;
+  longint        reports = 0;
+
+  // latency and figures
+  bit            bound_check = 1;
+  int            latency_max = 0;
+  longint        latency_batches = 0;
+  bit            measuring = 0;
+  longint        measure_first_edge = -1;
+  longint        measure_last_edge = 0;
+  longint        measure_beats = 0;
+  longint        last_progress_edge = 0;
+
+  // configuration as written and as applied in the core
+  bit [31:0]     config_value = CONFIG_RESET;
+  bit [31:0]     credit_value = CREDIT_RESET;
+  int            applied_timeout = 64;
+  bit            config_uncertain = 0;
+
+  // register master
+  longint        reg_low_seen_at = -10;
+  bit            reg_busy = 0;
+  bit            reg_hold_through_reset = 0;
+  int            reg_accesses = 0;
+
+  // generator
+  typedef enum int {GEN_OFF, GEN_RUN} gen_mode_t;
+  gen_mode_t     gen_mode = GEN_OFF;
+  longint        gen_remaining = 0;
+  int            gen_state_percent = 25;
+  int            gen_oi_percent = 20;
+  int            gen_abut_percent = 50;
+  int            gen_nofit_percent = 5;
+  int            gen_fill_percent = 5;
+  int            gen_zero_percent = 0;
+  int            gen_big_percent = 5;
+  int            gen_wrap_percent = 2;
+  int            gen_revisit_percent = 10;
+  int            gen_pool_size = 0;
+  int            gen_flush_permille = 0;
+  int            gen_unknown_percent = 0;
+  int            gen_gap_percent = 0;
+  int            gen_gap_max = 0;
+  int            gen_age_limit = 0;
+  bit [255:0]    pool_block[$];
+  bit            pool_flag[$];
+  longint        planner_beats = 0;
+  bit [23:0]     next_draw_id = 0;
+
+  // REPORTING
+
+  // +max_errors lets a diagnostic run go on past the first error
+  function automatic void fail(string message);
+    if (finished) return;
+    $display("ERROR at %0t ns, core edge %0d: %s", $realtime, core_edges, message);
+    if (error_count == 0) first_error = message;
+    error_count++;
+    if (error_count < max_errors) return;
+    finished = 1;
+    $display("BENCH FAIL %s: %s", test_name, first_error);
+    $finish;
+  endfunction
+
+  // watchdogs end the run whatever +max_errors says
+  function automatic void fatal(string message);
+    max_errors = 1;
+    error_count = 0;
+    fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    if (!finished) $display("NOTE %s", message);
+  endfunction
+
+  // CLOCKS
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // cfg_clk starts at a phase that is no multiple of the core period
+  initial begin
+    #0.913;
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      core_reset_seen = 1;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_edges++;
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+      cfg_reset_seen = 1;
+    end else begin
+      cfg_high_edges++;
+      cfg_low_edges = 0;
+    end
+  end
+
+  // STIMULUS HELPERS
+
+  function automatic bit [255:0] new_block();
+    return {prng.wide(), prng.wide()};
+  endfunction
+
+  function automatic bit [2:0] spare_bits();
+    return 3'(prng.range(0, 7));
+  endfunction
+
+  function automatic void push(bit [7:0] beat_type, bit [127:0] data, int gap);
+    command_t command;
+    command.beat_type = beat_type;
+    command.data = data;
+    command.gap = gap;
+    cmd_queue.push_back(command);
+    void'(planner.beat(beat_type, data, planner_beats++));
+    planner.closed.delete();
+  endfunction
+
+  function automatic void queue_state(bit [255:0] block, bit order_independent, int gap = 0);
+    push({spare_bits(), order_independent, CODE_STATE}, block[127:0], gap);
+    push({spare_bits(), 1'(prng.range(0, 1)), CODE_STATE}, block[255:128], 0);
+  endfunction
+
+  function automatic void queue_state_id(int state);
+    queue_state(planner.state_block[state], planner.state_order_independent[state]);
+  endfunction
+
+  function automatic bit [23:0] queue_draw(bit [31:0] first_index, bit [15:0] index_count,
+                                           bit [31:0] first_instance, bit [15:0] instance_count,
+                                           int gap = 0);
+    bit [23:0] id;
+    id = next_draw_id++;
+    push({spare_bits(), 1'(prng.range(0, 1)), CODE_DRAW},
+         {8'(prng.range(0, 255)), id, instance_count, first_instance, index_count, first_index},
+         gap);
+    return id;
+  endfunction
+
+  function automatic void queue_flush(int gap = 0);
+    push({spare_bits(), 1'(prng.range(0, 1)), CODE_FLUSH}, prng.wide(), gap);
+  endfunction
+
+  function automatic void queue_unknown(int gap = 0);
+    bit [3:0] code;
+    do code = 4'(prng.range(0, 15)); while (code == CODE_STATE || code == CODE_DRAW || code == CODE_FLUSH);
+    push({spare_bits(), 1'(prng.range(0, 1)), code}, prng.wide(), gap);
+  endfunction
+
+  // GENERATOR
+
+  function automatic int pick_count(int low, int high);
+    return prng.range(low, high);
+  endfunction
+
+  function automatic void generate_state();
+    int       choice;
+    bit [255:0] block;
+    bit       flag;
+
+    if (gen_pool_size > 0) begin
+      if (pool_block.size() < gen_pool_size && (pool_block.size() == 0 || prng.chance(1, 3))) begin
+        block = new_block();
+        flag = prng.chance(gen_oi_percent, 100);
+        pool_block.push_back(block);
+        pool_flag.push_back(flag);
+        // the same block under the other flag is a second state
+        if (pool_block.size() < gen_pool_size && prng.chance(1, 4)) begin
+          pool_block.push_back(block);
+          pool_flag.push_back(!flag);
+        end
+      end
+      choice = prng.range(0, pool_block.size() - 1);
+      queue_state(pool_block[choice], pool_flag[choice]);
+      return;
+    end
+
+    if (planner.window.size() > 0 && prng.chance(gen_revisit_percent, 100)) begin
+      choice = prng.range(0, planner.window.size() - 1);
+      queue_state_id(planner.window[choice].state);
+      return;
+    end
+
+    queue_state(new_block(), prng.chance(gen_oi_percent, 100));
+  endfunction
+
+  // a draw that abuts the entry and cannot fit, so rule 2a closes it
+  function automatic void queue_no_fit(dbc_batch entry);
+    int count;
+    if (entry.kind == KIND_INSTANCE) begin
+      count = entry.instance_count > MAX_MERGED_COUNT ? pick_count(1, 200)
+                                                      : MAX_MERGED_COUNT - entry.instance_count + pick_count(1, 200);
+      void'(queue_draw(entry.first_index, 16'(entry.index_count), entry.instance_end, 16'(count)));
+    end else begin
+      count = entry.index_count > MAX_MERGED_COUNT ? pick_count(1, 200)
+                                                   : MAX_MERGED_COUNT - entry.index_count + pick_count(1, 200);
+      void'(queue_draw(entry.index_end, 16'(count), entry.first_instance, 16'(entry.instance_count)));
+    end
+  endfunction
+
+  function automatic void generate_draw();
+    dbc_batch candidates[$];
+    dbc_batch entry;
+    int       youngest;
+    int       room;
+    int       count;
+    int       axis_count;
+    bit       by_index;
+    bit [31:0] first_index;
+    bit [31:0] first_instance;
+    int       index_count;
+    int       instance_count;
+
+    youngest = planner.window.size() - 1;
+    for (int i = youngest; i >= 0; i--) begin
+      entry = planner.window[i];
+      if (entry.state != planner.current_state) continue;
+      if (!planner.state_order_independent[entry.state] && i != youngest) continue;
+      candidates.push_back(entry);
+    end
+
+    // abutting draw
+    if (candidates.size() > 0 && prng.chance(gen_abut_percent, 100)) begin
+      entry = candidates[prng.range(0, candidates.size() - 1)];
+      if (entry.kind == KIND_INDEX) by_index = 1;
+      else if (entry.kind == KIND_INSTANCE) by_index = 0;
+      else by_index = prng.chance(3, 4);
+      axis_count = by_index ? entry.index_count : entry.instance_count;
+      room = MAX_MERGED_COUNT - axis_count;
+      if (prng.chance(gen_nofit_percent, 100) || (room <= 0 && gen_zero_percent == 0)) begin
+        queue_no_fit(entry);
+        return;
+      end
+      if (room <= 0) count = 0;
+      else if (prng.chance(gen_fill_percent, 100)) count = room;
+      else if (gen_zero_percent > 0 && prng.chance(gen_zero_percent, 100)) count = 0;
+      else count = pick_count(1, room < 600 ? room : (prng.chance(gen_big_percent, 100) ? room : 600));
+      if (by_index)
+        void'(queue_draw(entry.index_end, 16'(count), entry.first_instance, 16'(entry.instance_count)));
+      else
+        void'(queue_draw(entry.first_index, 16'(entry.index_count), entry.instance_end, 16'(count)));
+      return;
+    end
+
+    // fresh draw
+    first_index = prng.word();
+    if (prng.chance(gen_wrap_percent, 100)) first_index = 32'hFFFF_FFFF - 32'(prng.range(0, 1500));
+    first_instance = prng.word();
+    if (prng.chance(gen_wrap_percent, 100)) first_instance = 32'hFFFF_FFFF - 32'(prng.range(0, 40));
+    if (prng.chance(gen_big_percent, 100)) begin
+      case (prng.range(0, 2))
+        0: index_count = MAX_MERGED_COUNT;
+        1: index_count = pick_count(3000, MAX_MERGED_COUNT);
+        default: index_count = pick_count(MAX_MERGED_COUNT + 1, 65535);
+      endcase
+    end else begin
+      index_count = pick_count(1, 1500);
+    end
+    instance_count = pick_count(1, 64);
+    if (gen_zero_percent > 0 && prng.chance(gen_zero_percent, 100)) index_count = 0;
+    if (gen_zero_percent > 0 && prng.chance(gen_zero_percent, 100)) instance_count = 0;
+    void'(queue_draw(first_index, 16'(index_count), first_instance, 16'(instance_count)));
+  endfunction
+
+  function automatic void generate_packet();
+    dbc_batch aged;
+    int       gap;
+
+    gap = 0;
+    if (gen_gap_percent > 0 && prng.chance(gen_gap_percent, 100)) gap = prng.range(1, gen_gap_max);
+
+    // keep every open batch young enough that no resource close can happen
+    if (gen_age_limit > 0 && planner.window.size() > 0) begin
+      aged = planner.window[0];
+      if (planner_beats - aged.draws[0].accept_cycle > gen_age_limit) begin
+        if (planner.current_state != aged.state) queue_state_id(aged.state);
+        else queue_no_fit(aged);
+        return;
+      end
+    end
+
+    if (gen_flush_permille > 0 && prng.range(0, 999) < gen_flush_permille) begin
+      queue_flush(gap);
+      return;
+    end
+    if (gen_unknown_percent > 0 && prng.chance(gen_unknown_percent, 100)) begin
+      queue_unknown(gap);
+      return;
+    end
+    if (planner.current_state < 0 || prng.chance(gen_state_percent, 100)) begin
+      generate_state();
+      if (gap > 0) cmd_queue[cmd_queue.size() - 2].gap = gap;
+      return;
+    end
+    generate_draw();
+    if (gap > 0) cmd_queue[cmd_queue.size() - 1].gap = gap;
+  endfunction
+
+  // COMMAND DRIVER
+
+  function automatic bit timeout_zone(longint idle);
+    if (applied_timeout == 0) return 0;
+    return idle >= applied_timeout - TIMEOUT_EARLY && idle < applied_timeout + TIMEOUT_LATE &&
+           idle >= 1;
+  endfunction
+
+  function automatic bit timeout_possible();
+    return applied_timeout != 0 && !config_uncertain && model.open_count() > 0 &&
+           core_edges - last_accept_edge >= applied_timeout - TIMEOUT_EARLY;
+  endfunction
+
+  function automatic bit can_present(longint now);
+    longint idle;
+    if (!core_rst_n) return 0;
+    if (cmd_queue.size() == 0 && gen_mode == GEN_RUN && gen_remaining > 0) begin
+      generate_packet();
+      gen_remaining--;
+    end
+    if (cmd_queue.size() == 0) return 0;
+    idle = now - last_accept_edge;
+    if (idle < cmd_queue[0].gap) return 0;
+    // stay clear of the edges where an idle timeout may or may not close
+    if (model.exact && (model.open_count() > 0 || config_uncertain) && timeout_zone(idle)) return 0;
+    return 1;
+  endfunction
+
+  function automatic void present_junk();
+    cmd_current.beat_type = 8'(prng.range(0, 255));
+    cmd_current.beat_type[3:0] = 4'(prng.range(0, 3));
+    cmd_current.data = prng.wide();
+    cmd_current.gap = 0;
+    cmd_presented = 1;
+  endfunction
+
+  function automatic void accept_beat(longint at_edge);
+    beat_kind_t kind;
+    string      drain_cause;
+
+    // FLUSH and timeout drains end only when every closed batch has left
+    if (flush_drain || timeout_drain) begin
+      if (flush_drain) drain_cause = "FLUSH";
+      else drain_cause = "timeout";
+      if (bat_valid != 0 || parse_stage[0] != 0 || parse_stage[1] != 0 ||
+          parse_stage[2] != 0 || parse_stage[3] != 0)
+        fail({"beat accepted while a batch port still holds beats after a ", drain_cause});
+      if (model.exact && model.closed.size() > 0)
+        fail($sformatf("beat accepted before %0d closed batches were issued after a %s: %s",
+                       model.closed.size(), drain_cause, model.closed[0].describe()));
+    end
+    flush_drain = 0;
+    timeout_drain = 0;
+
+    // an accepted beat in the timeout band leaves the close open to doubt
+    if (model.exact && model.open_count() > 0 && timeout_zone(at_edge - last_accept_edge - 1)) begin
+      note($sformatf("beat accepted %0d idle edges after the last, at the idle timeout; merge rules are checked as invariants from here",
+                     at_edge - last_accept_edge - 1));
+      model.drop_to_invariants();
+    end
+
+    kind = model.beat(cmd_current.beat_type, cmd_current.data, at_edge);
+    if (trace && !finished) $display("TRACE %0d accept %s type %02h data %032h open %0d", at_edge, kind.name(),
+                        cmd_current.beat_type, cmd_current.data, model.open_count());
+    beats_accepted++;
+    last_accept_edge = at_edge;
+    last_progress_edge = at_edge;
+    last_beat_flush = kind == BEAT_FLUSH;
+    flush_had_work = kind == BEAT_FLUSH && (model.exact && model.closed.size() > 0 || !ports_idle());
+    flush_drained = 0;
+    if (kind == BEAT_FLUSH) flush_drain = 1;
+    if (measuring) begin
+      if (measure_first_edge < 0) measure_first_edge = at_edge;
+      measure_last_edge = at_edge;
+      measure_beats++;
+    end
+    if (model.unretired_count() > SEQUENCE_PLACES + RETIRE_SLACK)
+      fail($sformatf("%0d draws accepted and not retired, above the %0d sequence-table places",
+                     model.unretired_count(), SEQUENCE_PLACES));
+  endfunction
+
+  function automatic void drive_command(longint now);
+    bit taken;
+
+    if (!core_rst_n) begin
+      // a command source in reset: junk for the first edges, then idle
+      if (junk_in_reset && core_low_edges < 5) begin
+        if (!cmd_presented) present_junk();
+      end else begin
+        cmd_presented = 0;
+      end
+    end else if (!cmd_presented && can_present(now)) begin
+      cmd_current = cmd_queue.pop_front();
+      cmd_presented = 1;
+    end
+
+    if (cmd_presented) begin
+      cmd_valid = 1;
+      cmd_type = cmd_current.beat_type;
+      cmd_data = cmd_current.data;
+    end else begin
+      cmd_valid = 0;
+      cmd_type = 8'(prng.range(0, 255));
+      cmd_data = prng.wide();
+    end
+
+    taken = cmd_presented && cmd_ready === 1'b1;
+    if (taken) begin
+      cmd_presented = 0;
+      if (core_rst_n && core_checks_on) accept_beat(now + 1);
+    end
+  endfunction
+
+  // BATCH PORTS
+
+  function automatic void finish_batch(int port, longint last_seen, longint at_edge);
+    bit [127:0] descriptor;
+    bit [15:0]  tag;
+    dbc_batch   seen;
+    dbc_batch   batch;
+    bit         follows;
+    int         state;
+    string      problem;
+    int         latency;
+
+    descriptor = parse_descriptor[port];
+    tag = parse_tag[port];
+    follows = descriptor[112];
+
+    // state of the batch from the beats or from the port's last state
+    if (follows) begin
+      state = model.find_state({parse_high[port], parse_low[port]}, descriptor[113]);
+      if (state < 0)
+        fail($sformatf("port %0d sent state beats of a state never received (flag %0d)", port, descriptor[113]));
+      if (!model.state_beats_expected(port, state))
+        fail($sformatf("port %0d resent state beats of its last state", port));
+    end else begin
+      state = model.port_state[port];
+      if (state < 0)
+        fail($sformatf("port %0d sent a batch without state beats before any state", port));
+      else if (model.state_order_independent[state] != descriptor[113])
+        fail($sformatf("port %0d left out state beats although the flag changed", port));
+    end
+    model.note_port_state(port, state);
+
+    seen = new();
+    seen.state = state;
+    seen.order_independent = descriptor[113];
+    seen.kind = descriptor[115:114];
+    seen.first_index = descriptor[31:0];
+    seen.index_count = int'(descriptor[47:32]);
+    seen.index_end = descriptor[31:0] + 32'(descriptor[47:32]);
+    seen.first_instance = descriptor[79:48];
+    seen.instance_count = int'(descriptor[95:80]);
+    seen.instance_end = descriptor[79:48] + 32'(descriptor[95:80]);
+
+    batch = model.take_closed(seen);
+
+    // the idle timeout may show its batches before the model is sure it fired
+    if (batch == null && model.exact && timeout_possible()) begin
+      model.close_all(CLOSE_TIMEOUT);
+      timeout_drain = 1;
+      batch = model.take_closed(seen);
+    end
+    if (batch == null && model.exact)
+      fail($sformatf("port %0d issued a batch the model has not closed: %s; %s", port,
+                     seen.describe(), pending_text()));
+    if (batch == null) begin
+      batch = model.decompose(seen);
+      if (batch == null)
+        fail($sformatf("port %0d issued a batch that no sequence of accepted draws makes: %s",
+                       port, seen.describe()));
+    end
+    batch.last_beat_cycle = last_seen;
+
+    // close order on one port
+    if (batch.close_serial >= 0) begin
+      if (batch.close_serial < last_close_serial[port])
+        fail($sformatf("port %0d issued close %0d after close %0d: %s", port, batch.close_serial,
+                       last_close_serial[port], batch.describe()));
+      last_close_serial[port] = batch.close_serial;
+    end
+
+    // an order-dependent batch closes before any batch opened after it
+    if (!batch.order_independent && batch.draws[0].position < max_open_position[port])
+      fail($sformatf("port %0d issued order-dependent %s after a batch opened later", port,
+                     batch.describe()));
+    if (batch.draws[0].position > max_open_position[port])
+      max_open_position[port] = batch.draws[0].position;
+
+    problem = model.issue(batch, tag, port);
+    if (problem != "") fail($sformatf("port %0d: %s", port, problem));
+
+    // latency bound of batches closed by a draw
+    if (batch.closer != null && bound_check && model.exact) begin
+      latency = int'(last_seen - batch.closer.accept_cycle);
+      latency_batches++;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("port %0d: last beat valid %0d edges after the closing draw %06h (bound %0d): %s",
+                       port, latency, batch.closer.draw_id, LATENCY_BOUND, batch.describe()));
+    end
+
+    batches_seen[port]++;
+    cpl_queue[port].push_back('{at_edge + longint'(prng.range(cpl_delay_min, cpl_delay_max)), tag, 0, 1});
+  endfunction
+
+  function automatic string pending_text();
+    string text;
+    text = $sformatf("%0d closed batches pending", model.closed.size());
+    for (int i = 0; i < model.closed.size() && i < 4; i++)
+      text = {text, "; ", model.closed[i].describe()};
+    text = {text, $sformatf("; %0d open", model.open_count())};
+    for (int i = 0; i < model.window.size() && i < 4; i++)
+      text = {text, "; ", model.window[i].describe()};
+    return text;
+  endfunction
+
+  function automatic void port_beat(int port, bit [127:0] data, bit [15:0] tag,
+                                    longint seen, longint at_edge);
+    if (trace && !finished) $display("TRACE %0d port %0d beat %032h tag %04h valid since %0d", at_edge, port, data, tag, seen);
+    case (parse_stage[port])
+      0: begin
+        if (data[127:116] != 0)
+          fail($sformatf("port %0d descriptor has bits [127:116] = %03h", port, data[127:116]));
+        if (data[111:96] != tag)
+          fail($sformatf("port %0d descriptor tag %04h differs from bat_tag %04h", port, data[111:96], tag));
+        if (int'(tag[9:8]) != port)
+          fail($sformatf("port %0d tag %04h names port %0d", port, tag, tag[9:8]));
+        if (data[115:114] == 2'd3)
+          fail($sformatf("port %0d descriptor has merge kind 3", port));
+        if (data[115:114] == KIND_INDEX && (data[47:32] > MAX_MERGED_COUNT))
+          fail($sformatf("port %0d index merge of %0d above 4,096", port, data[47:32]));
+        if (data[115:114] == KIND_INSTANCE && (data[95:80] > MAX_MERGED_COUNT))
+          fail($sformatf("port %0d instance merge of %0d above 4,096", port, data[95:80]));
+        parse_descriptor[port] = data;
+        parse_tag[port] = tag;
+        outstanding[port]++;
+        if (outstanding[port] > credit_check[port])
+          fail($sformatf("port %0d has %0d batches outstanding, credit limit %0d", port,
+                         outstanding[port], credit_check[port]));
+        if (data[112]) parse_stage[port] = 1;
+        else finish_batch(port, seen, at_edge);
+      end
+      1: begin
+        if (tag != parse_tag[port])
+          fail($sformatf("port %0d tag changed from %04h to %04h within a batch", port, parse_tag[port], tag));
+        parse_low[port] = data;
+        parse_stage[port] = 2;
+      end
+      default: begin
+        if (tag != parse_tag[port])
+          fail($sformatf("port %0d tag changed from %04h to %04h within a batch", port, parse_tag[port], tag));
+        parse_high[port] = data;
+        parse_stage[port] = 0;
+        finish_batch(port, seen, at_edge);
+      end
+    endcase
+  endfunction
+
+  function automatic bit pattern(int mode, int percent);
+    case (mode)
+      READY_HIGH: return 1;
+      READY_LOW: return 0;
+      default: return prng.chance(percent, 100);
+    endcase
+  endfunction
+
+  function automatic void watch_ports(longint now, bit active);
+    bit transfer;
+    for (int port = 0; port < 4; port++) begin
+      if (active && bat_valid[port] === 1'b1) begin
+        if ($isunknown(bat_data[port]) || $isunknown(bat_tag[port]))
+          fail($sformatf("port %0d beat has unknown bits", port));
+        if (port_holding[port]) begin
+          if (bat_data[port] != hold_data[port] || bat_tag[port] != hold_tag[port])
+            fail($sformatf("port %0d beat changed while bat%0d_ready was 0", port, port));
+        end else begin
+          beat_seen_edge[port] = now;
+        end
+      end else if (active && port_holding[port]) begin
+        fail($sformatf("port %0d valid fell without a transfer", port));
+      end
+      bat_ready[port] = pattern(ready_mode[port], ready_percent[port]);
+      transfer = active && bat_valid[port] === 1'b1 && bat_ready[port];
+      port_holding[port] = active && bat_valid[port] === 1'b1 && !bat_ready[port];
+      hold_data[port] = bat_data[port];
+      hold_tag[port] = bat_tag[port];
+      if (transfer) begin
+        last_progress_edge = now;
+        port_beat(port, bat_data[port], bat_tag[port], beat_seen_edge[port], now + 1);
+      end
+    end
+  endfunction
+
+  // COMPLETIONS
+
+  function automatic void drive_completions(longint now, bit active);
+    int       chosen;
+    dbc_batch batch;
+    for (int port = 0; port < 4; port++) begin
+      cpl_valid[port] = 0;
+      cpl_tag[port] = 16'(prng.range(0, 65535));
+      if (!active) continue;
+      chosen = -1;
+      foreach (cpl_queue[port][i]) begin
+        if (cpl_hold[port] && !cpl_queue[port][i].injected) continue;
+        if (cpl_queue[port][i].due <= now + 1 &&
+            (chosen < 0 || cpl_queue[port][i].due < cpl_queue[port][chosen].due)) chosen = i;
+      end
+      if (chosen < 0) continue;
+      cpl_valid[port] = 1;
+      if (trace && !finished) $display("TRACE %0d completion port %0d tag %04h", now + 1, port, cpl_queue[port][chosen].tag);
+      cpl_tag[port] = cpl_queue[port][chosen].tag;
+      batch = model.completion(port, cpl_queue[port][chosen].tag, now + 1);
+      if ((batch != null) != cpl_queue[port][chosen].expect_valid)
+        fail($sformatf("bench: completion %04h on port %0d expected %s", cpl_tag[port], port,
+                       cpl_queue[port][chosen].expect_valid ? "valid" : "stray"));
+      if (batch != null) outstanding[port]--;
+      cpl_queue[port].delete(chosen);
+      last_progress_edge = now;
+    end
+  endfunction
+
+  function automatic void inject_completion(int port, bit [15:0] tag, bit expect_valid);
+    cpl_queue[port].push_front('{0, tag, 1, expect_valid});
+  endfunction
+
+  // RETIRE
+
+  function automatic void watch_retire(longint now, bit active);
+    dbc_draw draw;
+    if (active && ret_valid === 1'b1) begin
+      if ($isunknown(ret_data)) fail("ret_data has unknown bits");
+      if (ret_holding) begin
+        if (ret_data != ret_hold_data) fail("ret_data changed while ret_ready was 0");
+      end else begin
+        draw = model.next_retire();
+        if (draw == null)
+          fail($sformatf("retire report %06h with no draw left to retire", ret_data));
+        else if (ret_data != draw.draw_id)
+          fail($sformatf("retire report %06h, expected %06h (%s)", ret_data, draw.draw_id, draw.describe()));
+        else if (draw.batch == null || !draw.batch.completed)
+          fail($sformatf("retire report %06h before its batch completed", ret_data));
+        else if (now < draw.batch.complete_cycle + 2)
+          fail($sformatf("retire report %06h valid %0d edges after its completion", ret_data,
+                         now - draw.batch.complete_cycle));
+      end
+    end else if (active && ret_holding) begin
+      fail("ret_valid fell without a transfer");
+    end
+    ret_ready = pattern(ret_mode, ret_percent);
+    ret_holding = active && ret_valid === 1'b1 && !ret_ready;
+    ret_hold_data = ret_data;
+    if (active && ret_valid === 1'b1 && ret_ready) begin
+      if (trace && !finished) $display("TRACE %0d retire %06h", now + 1, ret_data);
+      model.retire(model.next_retire());
+      reports++;
+      last_progress_edge = now;
+    end
+  endfunction
+
+  // CORE CYCLE
+
+  // Every decision is taken at the falling edge for the next rising edge, so
+  // nothing the bench drives can race the design's flops.
+  always @(negedge core_clk) begin
+    if (bench_running && !finished) core_cycle(core_edges);
+  end
+
+  function automatic bit core_quiet_required();
+    if (!core_rst_n) return core_low_edges >= 3;
+    return core_reset_seen && core_high_edges <= 2;
+  endfunction
+
+  function automatic void core_cycle(longint now);
+    bit active;
+
+    // outputs in reset
+    if (core_quiet_required() && (cmd_ready !== 1'b0 || bat_valid !== 4'b0000 || ret_valid !== 1'b0))
+      fail($sformatf("output valid during core reset (cmd_ready %b, bat_valid %b, ret_valid %b)",
+                     cmd_ready, bat_valid, ret_valid));
+    if (!core_checks_on && core_rst_n && core_reset_seen && core_high_edges > 3) core_checks_on = 1;
+
+    active = core_checks_on && core_rst_n && core_high_edges > 2;
+    if (active && ($isunknown(cmd_ready) || $isunknown(bat_valid) || $isunknown(ret_valid) ||
+                   $isunknown(reg_ack)))
+      fail("control output unknown after reset");
+
+    if (trace && !finished && cmd_ready !== cmd_ready_last)
+      $display("TRACE %0d cmd_ready %b after edge %0d", now + 1, cmd_ready, now);
+    cmd_ready_last = cmd_ready;
+    drive_command(now);
+    watch_ports(now, active);
+    watch_retire(now, active);
+    drive_completions(now, active);
+
+    if (!active) begin
+      cmd_ready_seen = 0;
+      stall_run = 0;
+      return;
+    end
+
+    // predicted idle timeout
+    if (model.exact && applied_timeout != 0 && !config_uncertain && model.open_count() > 0 &&
+        now + 1 - last_accept_edge >= applied_timeout + TIMEOUT_LATE) begin
+      model.close_all(CLOSE_TIMEOUT);
+      timeout_drain = 1;
+    end
+
+    // cmd_ready stays 0 from the edge that takes a FLUSH with work behind it
+    if (last_beat_flush && flush_had_work && last_accept_edge == now && cmd_ready === 1'b1)
+      fail("cmd_ready still 1 after a FLUSH was accepted with batches to drain");
+
+    // stalls outside FLUSH and timeout drains
+    if (cmd_ready === 1'b1) begin
+      cmd_ready_seen = 1;
+      stall_run = 0;
+      if (last_beat_flush && now >= last_accept_edge) flush_drained = 1;
+    end else if (cmd_ready_seen) begin
+      stall_run++;
+      if (stall_run > stall_run_max) stall_run_max = stall_run;
+      if (stall_check && !flush_drain && !timeout_drain &&
+          !(applied_timeout != 0 && now - last_accept_edge >= applied_timeout - TIMEOUT_EARLY))
+        fail("cmd_ready fell outside a FLUSH or timeout drain with every port ready");
+    end
+
+    if (now - last_progress_edge > PROGRESS_LIMIT && work_pending())
+      fatal($sformatf("no progress for %0d edges; %s", PROGRESS_LIMIT, pending_text()));
+  endfunction
+
+  function automatic bit completions_pending();
+    for (int port = 0; port < 4; port++) if (cpl_queue[port].size() > 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit ports_idle();
+    for (int port = 0; port < 4; port++) if (parse_stage[port] != 0 || bat_valid[port] === 1'b1) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit work_pending();
+    return cmd_queue.size() > 0 || cmd_presented || model.closed.size() > 0 || completions_pending() ||
+           model.unretired_count() > 0 && model.next_retire().batch != null;
+  endfunction
+
+  // CORE AND CFG RESETS
+
+  // Front ends, the command source and the model are reset with the core.
+  function automatic void core_reset_bench();
+    model.reset();
+    planner.reset();
+    planner_beats = 0;
+    cmd_queue.delete();
+    cmd_presented = 0;
+    for (int port = 0; port < 4; port++) begin
+      cpl_queue[port].delete();
+      outstanding[port] = 0;
+      credit_check[port] = 64;
+      parse_stage[port] = 0;
+      port_holding[port] = 0;
+      last_close_serial[port] = -1;
+      max_open_position[port] = -1;
+    end
+    ret_holding = 0;
+    applied_timeout = 64;
+    flush_drain = 0;
+    timeout_drain = 0;
+    last_beat_flush = 0;
+    flush_drained = 0;
+    last_accept_edge = core_edges;
+    last_progress_edge = core_edges;
+  endfunction
+
+  task automatic core_reset(int low_edges, real extra_ns = 0.0);
+    core_rst_n = 0;
+    core_reset_bench();
+    #(low_edges * core_period + extra_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic cfg_reset(int low_edges);
+    cfg_rst_n = 0;
+    config_value = CONFIG_RESET;
+    credit_value = CREDIT_RESET;
+    #(low_edges * cfg_period);
+    cfg_rst_n = 1;
+  endtask
+
+  // REGISTER MASTER
+
+  // reg_ack outside a request and during the register reset
+  always @(negedge cfg_clk) begin
+    if (bench_running && !finished && cfg_reset_seen) begin
+      if (((!cfg_rst_n && cfg_low_edges >= 3) || (cfg_rst_n && cfg_high_edges <= 2)) && reg_ack !== 1'b0)
+        fail("reg_ack high during the register reset");
+      if (cfg_rst_n && cfg_high_edges > 2 && !reg_busy && reg_ack !== 1'b0)
+        fail("reg_ack high with no request");
+    end
+  end
+
+  task automatic reg_access(input bit write, input bit [7:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit done);
+    int waited;
+
+    done = 0;
+    rdata = 0;
+
+    // start in the cycle after reg_ack was seen at 0
+    forever begin
+      @(negedge cfg_clk);
+      if (cfg_rst_n && reg_ack === 1'b0 && reg_low_seen_at == cfg_edges - 1) break;
+      if (reg_ack === 1'b0) reg_low_seen_at = cfg_edges;
+    end
+
+    reg_busy = 1;
+    reg_req = 1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_accesses++;
+
+    waited = 0;
+    forever begin
+      @(negedge cfg_clk);
+      waited++;
+      if (!cfg_rst_n && !reg_hold_through_reset) begin
+        reg_req = 0;
+        reg_we = 1'(prng.range(0, 1));
+        while (!cfg_rst_n) @(negedge cfg_clk);
+        reg_busy = 0;
+        return;
+      end
+      if (cfg_rst_n && reg_ack === 1'b1) break;
+      if (waited > REG_LIMIT) fatal($sformatf("register access to %02h not acknowledged", address));
+    end
+    rdata = reg_rdata;
+    if ($isunknown(reg_rdata) && !write) fail($sformatf("read of %02h returned unknown bits", address));
+
+    reg_req = 0;
+    reg_we = 1'(prng.range(0, 1));
+    reg_addr = 8'(prng.range(0, 255));
+    reg_wdata = prng.word();
+    waited = 0;
+    forever begin
+      @(negedge cfg_clk);
+      waited++;
+      if (reg_ack === 1'b0) break;
+      if (waited > REG_LIMIT) fatal($sformatf("reg_ack of %02h never fell", address));
+    end
+    reg_low_seen_at = cfg_edges;
+    reg_busy = 0;
+    done = 1;
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] value);
+    bit done;
+    reg_access(0, address, 0, value, done);
+    if (!done) fail($sformatf("read of %02h abandoned", address));
+  endtask
+
+  // Lowering a credit limit is checked exactly only when nothing is in flight.
+  task automatic reg_write(input bit [7:0] address, input bit [31:0] value);
+    bit [31:0] ignored;
+    bit        done;
+    int        limit;
+    bit        lowered;
+    bit        config_write;
+
+    config_write = address == REG_CONFIG || address == REG_CREDIT;
+    lowered = 0;
+    if (address == REG_CREDIT) begin
+      for (int port = 0; port < 4; port++) begin
+        limit = int'(value[8 * port +: 7]);
+        if (limit > 64) limit = 64;
+        if (limit < credit_check[port]) lowered = 1;
+        else credit_check[port] = limit;
+      end
+      if (lowered && !pipeline_empty())
+        fail("bench: credit lowered with batches in flight");
+    end
+    if (address == REG_CONFIG) begin
+      if (model.exact && model.open_count() > 0)
+        fail("bench: CONFIG written with batches open");
+      config_uncertain = 1;
+    end
+
+    reg_access(1, address, value, ignored, done);
+    if (!done) fail($sformatf("write of %02h abandoned", address));
+
+    if (address == REG_CONFIG) begin
+      config_value = {16'h0000, value[15:0]};
+      applied_timeout = int'(value[15:0]);
+      config_uncertain = 0;
+    end
+    if (address == REG_CREDIT) begin
+      credit_value = value & 32'h7F7F_7F7F;
+      for (int port = 0; port < 4; port++) begin
+        limit = int'(value[8 * port +: 7]);
+        credit_check[port] = limit > 64 ? 64 : limit;
+      end
+    end
+    if (address == REG_STATUS) model.clear_status(value[3:0]);
+  endtask
+
+  task automatic expect_reg(input bit [7:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // WAITS
+
+  task automatic edges(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_sent(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (cmd_queue.size() > 0 || cmd_presented || (gen_mode == GEN_RUN && gen_remaining > 0)) begin
+      @(negedge core_clk);
+      if (++waited > limit) fatal($sformatf("commands not accepted within %0d edges", limit));
+    end
+    edges(2);
+  endtask
+
+  function automatic bit retire_caught_up();
+    dbc_draw draw;
+    draw = model.next_retire();
+    return draw == null || draw.batch == null || draw.batch.port < 0;
+  endfunction
+
+  // every closed batch issued, completed and retired
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    wait_sent();
+    forever begin
+      @(negedge core_clk);
+      if ((!model.exact || model.closed.size() == 0) && ports_idle() && !completions_pending() &&
+          retire_caught_up() && ret_valid !== 1'b1 && (!last_beat_flush || flush_drained)) break;
+      if (++waited > limit) fatal($sformatf("no quiet point within %0d edges; %s", limit, pending_text()));
+    end
+  endtask
+
+  // FLUSH, then every draw retired
+  task automatic drain(int limit = 20000);
+    int waited;
+    gen_mode = GEN_OFF;
+    gen_remaining = 0;
+    wait_sent();
+    queue_flush();
+    wait_sent();
+    waited = 0;
+    while (!(flush_drained && ports_idle() && !completions_pending() && model.unretired_count() == 0 &&
+             model.closed.size() == 0 && model.unassigned.size() == 0 && ret_valid !== 1'b1)) begin
+      @(negedge core_clk);
+      if (++waited > limit)
+        fatal($sformatf("drain incomplete after %0d edges: %0d draws not retired; %s", limit,
+                       model.unretired_count(), pending_text()));
+    end
+    edges(4);
+  endtask
+
+  // all counters and STATUS against the model; only at a quiet point
+  task automatic check_counters(string what);
+    expect_reg(REG_STATUS, {28'h0, model.status}, what);
+    expect_reg(REG_UNKNOWN, model.unknown_count, what);
+    expect_reg(REG_STRAY, model.stray_count, what);
+    expect_reg(REG_NOSTATE, model.nostate_count, what);
+    expect_reg(REG_DRAWS, model.draw_count, what);
+    expect_reg(REG_BATCHES, model.batch_count, what);
+    if (model.exact) expect_reg(REG_OPEN, model.open_count(), what);
+  endtask
+
+  task automatic all_ready();
+    for (int port = 0; port < 4; port++) begin
+      ready_mode[port] = READY_HIGH;
+      cpl_hold[port] = 0;
+    end
+    ret_mode = READY_HIGH;
+  endtask
+
+  task automatic set_generator(int state_percent, int oi_percent, int abut_percent);
+    gen_state_percent = state_percent;
+    gen_oi_percent = oi_percent;
+    gen_abut_percent = abut_percent;
+  endtask
+
+  task automatic run_generator(longint packets);
+    gen_remaining = packets;
+    gen_mode = GEN_RUN;
+    wait_sent(int'(packets) * 40 + 20000);
+    gen_mode = GEN_OFF;
+  endtask
+
+  // START
+
+  task automatic start_run();
+    bit [31:0] value;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    bench_running = 1;
+    #(40 * core_period);
+    cfg_rst_n = 1;
+    #(3.7 * core_period);
+    core_rst_n = 1;
+    edges(6);
+    reg_read(REG_PARAM, value);
+    window_depth = int'(value[7:0]);
+    if (value != expected_depth)
+      fail($sformatf("PARAM reads %08h, expected window depth %0d", value, expected_depth));
+    model.window_depth = window_depth;
+    planner.window_depth = window_depth;
+    note($sformatf("test %s, seed %0d, window depth %0d, core period %0.3f ns", test_name, seed,
+                   window_depth, core_period));
+  endtask
+
+  task automatic finish_run();
+    all_ready();
+    drain();
+    check_counters("end of run");
+    edges(20);
+    if (bat_valid !== 4'b0000 || ret_valid !== 1'b0) fail("output valid after the final drain");
+    note($sformatf("%0d beats, %0d draws, %0d batches (ports %0d %0d %0d %0d), %0d retire reports, %0d register accesses",
+                   beats_accepted, model.draw_count, model.batch_count, batches_seen[0], batches_seen[1],
+                   batches_seen[2], batches_seen[3], reports, reg_accesses));
+    note($sformatf("largest latency %0d over %0d batches closed by draws, longest stall %0d edges",
+                   latency_max, latency_batches, stall_run_max));
+    if (finished) return;
+    finished = 1;
+    if (error_count > 0)
+      $display("BENCH FAIL %s: %0d errors, the first: %s", test_name, error_count, first_error);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+
+  // TEST HELPERS
+
+  function automatic bit [31:0] base();
+    return prng.word() & 32'h7FFF_FFFF;
+  endfunction
+
+  function automatic bit pipeline_empty();
+    return ports_idle() && !cmd_presented && cmd_queue.size() == 0 &&
+           (flush_drained || model.draws.size() == 0 && model.closed.size() == 0);
+  endfunction
+
+  // FLUSH and wait until every port has drained
+  task automatic quiesce();
+    int waited;
+    gen_mode = GEN_OFF;
+    gen_remaining = 0;
+    wait_sent();
+    queue_flush();
+    wait_sent();
+    waited = 0;
+    while (!(flush_drained && ports_idle())) begin
+      @(negedge core_clk);
+      if (++waited > 20000) fatal($sformatf("FLUSH drain incomplete; %s", pending_text()));
+    end
+  endtask
+
+  task automatic wait_retired(int limit, string what);
+    int waited;
+    waited = 0;
+    while (model.unretired_count() > 0) begin
+      @(negedge core_clk);
+      if (++waited > limit)
+        fatal($sformatf("%s: %0d draws not retired after %0d edges; %s", what, model.unretired_count(),
+                       limit, pending_text()));
+    end
+  endtask
+
+  task automatic workload_mix();
+    set_generator(25, 20, 50);
+    gen_nofit_percent = 4;
+    gen_fill_percent = 4;
+    gen_zero_percent = 0;
+    gen_big_percent = 4;
+    gen_wrap_percent = 2;
+    gen_revisit_percent = 10;
+    gen_pool_size = 0;
+    gen_flush_permille = 0;
+    gen_unknown_percent = 0;
+    gen_gap_percent = 0;
+    gen_age_limit = 150;
+  endtask
+
+  // Beats that a core reset must leave no trace of come first: a draw that
+  // must be dropped for lack of a state, then ordinary traffic.
+  function automatic void queue_after_reset();
+    void'(queue_draw(base(), 16'(prng.range(1, 100)), base(), 1));
+    queue_state(new_block(), prng.chance(1, 3));
+    repeat (4) generate_draw();
+  endfunction
+
+  // SUSTAINED WORKLOAD
+
+  task automatic test_workload();
+    longint rate;
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+    cpl_delay_min = 8;
+    cpl_delay_max = 40;
+    workload_mix();
+
+    gen_remaining = 5000;
+    gen_mode = GEN_RUN;
+    edges(300);
+    measuring = 1;
+    wait_sent(400000);
+    measuring = 0;
+    gen_mode = GEN_OFF;
+
+    rate = measure_beats * 1000 / (measure_last_edge - measure_first_edge + 1);
+    if (!finished) begin
+      $display("FIGURE cmd_beats_per_kcycle %0d", rate);
+      $display("FIGURE issue_latency_max %0d", latency_max);
+    end
+    note($sformatf("measured %0d beats over edges %0d to %0d", measure_beats, measure_first_edge,
+                   measure_last_edge));
+  endtask
+
+  // MERGES
+
+  task automatic test_merges();
+    bit [31:0] a, b, c, d, e, f, g, h;
+    bit [255:0] oi_block;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+    reg_write(REG_CONFIG, 0);
+
+    // index merges to exactly 4,096
+    queue_state(new_block(), 0);
+    a = base();
+    b = base();
+    void'(queue_draw(a, 1000, b, 3));
+    void'(queue_draw(a + 1000, 1000, b, 3));
+    void'(queue_draw(a + 2000, 1000, b, 3));
+    void'(queue_draw(a + 3000, 1095, b, 3));
+    void'(queue_draw(a + 4095, 1, b, 3));
+
+    // instance merges to exactly 4,096
+    a = base();
+    b = base();
+    void'(queue_draw(a, 7, b, 2048));
+    void'(queue_draw(a, 7, b + 2048, 2047));
+    void'(queue_draw(a, 7, b + 4095, 1));
+
+    // cannot fit
+    a = base();
+    b = base();
+    void'(queue_draw(a, 4000, b, 1));
+    void'(queue_draw(a + 4000, 97, b, 1));
+    void'(queue_draw(a + 4097, 1, b, 1));
+
+    // opening draws of 4,096 and more stay open
+    oi_block = new_block();
+    queue_state(oi_block, 1);
+    a = base();
+    b = base();
+    c = base();
+    d = base();
+    e = base();
+    f = base();
+    g = base();
+    h = base();
+    void'(queue_draw(a, 4096, b, 1));
+    void'(queue_draw(c, 4096, d, 1));
+    void'(queue_draw(e, 5000, f, 9));
+    void'(queue_draw(g, 1, h, 4096));
+    queue_state(new_block(), 0);
+    repeat (20) void'(queue_draw(base(), 16'(prng.range(1, 50)), base(), 1));
+    wait_sent();
+    edges(40);
+    expect_reg(REG_OPEN, model.open_count(), "large opening draws stay open");
+    queue_state(oi_block, 1);
+    void'(queue_draw(a + 4096, 0, b, 1));
+    void'(queue_draw(c + 4096, 1, d, 1));
+    void'(queue_draw(e + 5000, 0, f, 9));
+    void'(queue_draw(g, 1, h + 4096, 0));
+
+    // merge-kind lock, both ways
+    queue_state(new_block(), 0);
+    a = base();
+    b = base();
+    void'(queue_draw(a, 10, b, 1));
+    void'(queue_draw(a + 10, 10, b, 1));
+    void'(queue_draw(a, 20, b + 1, 1));
+    c = base();
+    d = base();
+    void'(queue_draw(c, 5, d, 10));
+    void'(queue_draw(c, 5, d + 10, 10));
+    void'(queue_draw(c + 5, 5, d, 20));
+
+    // zero counts
+    a = base();
+    b = base();
+    void'(queue_draw(a, 0, b, 5));
+    void'(queue_draw(a, 0, b, 5));
+    void'(queue_draw(a, 7, b, 5));
+    c = base();
+    d = base();
+    repeat (3) void'(queue_draw(c, 0, d, 0));
+    e = base();
+    f = base();
+    void'(queue_draw(e, 5, f, 0));
+    void'(queue_draw(e, 5, f, 0));
+    void'(queue_draw(e, 5, f, 3));
+
+    // ends wrap modulo 2^32
+    b = base();
+    void'(queue_draw(32'hFFFF_FFF0, 32, b, 1));
+    void'(queue_draw(32'h0000_0010, 16, b, 1));
+    a = base();
+    void'(queue_draw(a, 3, 32'hFFFF_FFFE, 4));
+    void'(queue_draw(a, 3, 32'h0000_0002, 4));
+    void'(queue_draw(32'hFFFF_FFFF, 16'hFFFF, 32'hFFFF_FFFF, 16'hFFFF));
+    void'(queue_draw(32'hFFFF_FFFE, 16'hFFFF, 32'hFFFF_FFFF, 16'hFFFF));
+
+    queue_flush();
+    wait_quiet();
+    check_counters("after directed merges");
+
+    // merge-heavy random traffic on the default timeout
+    reg_write(REG_CONFIG, 64);
+    set_generator(15, 30, 80);
+    gen_nofit_percent = 15;
+    gen_fill_percent = 20;
+    gen_zero_percent = 5;
+    gen_big_percent = 20;
+    gen_wrap_percent = 10;
+    gen_pool_size = 6;
+    gen_revisit_percent = 0;
+    gen_age_limit = 150;
+    run_generator(2500);
+  endtask
+
+  // ORDER
+
+  task automatic test_order();
+    bit [31:0] p0, p1, p2, q, r0, r1, s, x, y, t, u;
+    bit [255:0] block_a, block_b, block;
+    int count;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+    reg_write(REG_CONFIG, 0);
+
+    // order-independent draws join older entries
+    block_a = new_block();
+    queue_state(block_a, 1);
+    p0 = base();
+    p1 = base();
+    p2 = base();
+    q = base();
+    void'(queue_draw(p0, 10, q, 1));
+    void'(queue_draw(p1, 10, q, 1));
+    void'(queue_draw(p2, 10, q, 1));
+    void'(queue_draw(p0 + 10, 10, q, 1));
+    void'(queue_draw(p1 + 10, 10, q, 1));
+    void'(queue_draw(p2 + 10, 10, q, 1));
+
+    // order-dependent draws join the youngest only
+    block_b = new_block();
+    queue_state(block_b, 0);
+    r0 = base();
+    r1 = base();
+    s = base();
+    void'(queue_draw(r0, 10, s, 1));
+    void'(queue_draw(r1, 10, s, 1));
+    void'(queue_draw(r0 + 10, 10, s, 1));
+    void'(queue_draw(r0 + 20, 10, s, 1));
+
+    // a join to an older entry opens nothing, so the youngest stays open
+    queue_state(block_a, 1);
+    void'(queue_draw(p0 + 20, 10, q, 1));
+    queue_state(block_b, 0);
+    void'(queue_draw(r0 + 30, 10, s, 1));
+    queue_flush();
+
+    // review R1: one draw closes a batch it cannot fit and the order-dependent youngest
+    for (int i = 0; i < 8; i++) begin
+      block_a = new_block();
+      queue_state(block_a, 1);
+      p0 = base();
+      q = base();
+      count = prng.range(3000, 4096);
+      void'(queue_draw(p0, 16'(count), q, 1));
+      queue_state(new_block(), 0);
+      void'(queue_draw(base(), 16'(prng.range(1, 50)), base(), 1));
+      queue_state(block_a, 1);
+      void'(queue_draw(p0 + count, 16'(4096 - count + prng.range(1, 500)), q, 1));
+    end
+
+    // rule 2a closes the youngest abutted candidate, rule 1 joins the youngest that fits
+    queue_state(new_block(), 1);
+    x = base() + 1000;
+    y = base();
+    void'(queue_draw(x - 100, 100, y, 1));
+    void'(queue_draw(x - 50, 50, y, 1));
+    void'(queue_draw(x, 10, y, 1));
+    void'(queue_draw(x + 10, 4090, y, 1));
+    void'(queue_draw(x, 4000, y, 1));
+    queue_flush();
+
+    // a full window closes its oldest entry
+    block_a = new_block();
+    block_b = new_block();
+    for (int i = 0; i < window_depth + 8; i++) begin
+      if (i % 3 == 0) queue_state(i % 2 == 0 ? block_a : block_b, 1);
+      void'(queue_draw(base(), 16'(prng.range(1, 200)), base(), 16'(prng.range(1, 8))));
+    end
+    queue_state(new_block(), 0);
+    void'(queue_draw(base(), 5, base(), 1));
+    queue_flush();
+
+    // the same block with both flags is two states
+    block = new_block();
+    t = base();
+    u = base();
+    queue_state(block, 1);
+    void'(queue_draw(t, 10, u, 1));
+    queue_state(block, 0);
+    void'(queue_draw(t + 10, 10, u, 1));
+    queue_state(block, 1);
+    void'(queue_draw(t + 10, 10, u, 1));
+    queue_state(block, 0);
+    void'(queue_draw(t + 20, 10, u, 1));
+    queue_state(block, 0);
+    void'(queue_draw(t + 30, 10, u, 1));
+    queue_flush();
+    wait_quiet();
+    check_counters("after directed order cases");
+
+    // random traffic from a small pool of states
+    reg_write(REG_CONFIG, 64);
+    set_generator(30, 40, 70);
+    gen_nofit_percent = 10;
+    gen_fill_percent = 5;
+    gen_zero_percent = 2;
+    gen_big_percent = 10;
+    gen_wrap_percent = 3;
+    gen_pool_size = 5;
+    gen_age_limit = 150;
+    run_generator(2500);
+  endtask
+
+  // FLUSH AND IDLE TIMEOUT
+
+  task automatic lone_draw(int limit, string what);
+    queue_state(new_block(), prng.chance(1, 2));
+    void'(queue_draw(base(), 16'(prng.range(1, 4096)), base(), 16'(prng.range(1, 16))));
+    wait_sent();
+    wait_retired(limit, what);
+  endtask
+
+  task automatic test_flush();
+    bit [31:0] a, b;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+
+    // review R7: a full window flushed, then draws A and B where B closes A
+    for (int round = 0; round < 3; round++) begin
+      queue_state(new_block(), 1);
+      repeat (window_depth) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 3));
+      queue_flush();
+      queue_state(new_block(), 0);
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
+      if (round == 1) queue_flush();
+    end
+    queue_flush();
+
+    // FLUSH in the cycle after a closing draw
+    queue_state(new_block(), 0);
+    void'(queue_draw(base(), 40, base(), 2));
+    void'(queue_draw(base(), 40, base(), 2));
+    queue_flush();
+
+    // FLUSH of an empty window, twice in a row
+    queue_flush();
+    queue_flush();
+    wait_quiet();
+
+    // review R3: STATE, one draw, silence until its report (default timeout)
+    lone_draw(600, "lone draw on the default timeout");
+
+    // timeouts set by CONFIG
+    reg_write(REG_CONFIG, 20);
+    lone_draw(400, "lone draw on a 20-at_edge timeout");
+    reg_write(REG_CONFIG, 1);
+    queue_state(new_block(), 0);
+    a = base();
+    b = base();
+    void'(queue_draw(a, 10, b, 1));
+    void'(queue_draw(a + 10, 10, b, 1));
+    void'(queue_draw(a + 20, 10, b, 1));
+    void'(queue_draw(base(), 10, base(), 1));
+    wait_sent();
+    wait_retired(400, "draws on a one-at_edge timeout");
+
+    // timeout disabled and at its largest
+    reg_write(REG_CONFIG, 0);
+    queue_state(new_block(), 1);
+    void'(queue_draw(base(), 100, base(), 1));
+    wait_sent();
+    edges(400);
+    expect_reg(REG_OPEN, 1, "timeout disabled");
+    queue_flush();
+    wait_quiet();
+    reg_write(REG_CONFIG, 32'h0000_FFFF);
+    queue_state(new_block(), 0);
+    void'(queue_draw(base(), 100, base(), 1));
+    wait_sent();
+    edges(300);
+    expect_reg(REG_OPEN, 1, "largest timeout");
+    queue_flush();
+    wait_quiet();
+
+    // random traffic with FLUSH beats and idle gaps on both sides of the timeout
+    reg_write(REG_CONFIG, 64);
+    set_generator(25, 30, 50);
+    gen_flush_permille = 40;
+    gen_gap_percent = 8;
+    gen_gap_max = 160;
+    gen_zero_percent = 2;
+    gen_pool_size = 0;
+    gen_age_limit = 150;
+    run_generator(1500);
+  endtask
+
+  // BACK-PRESSURE AND CREDITS
+
+  task automatic random_ready(int ret);
+    ready_percent = '{30, 60, 85, 97};
+    for (int port = 0; port < 4; port++) ready_mode[port] = READY_RANDOM;
+    ret_mode = READY_RANDOM;
+    ret_percent = ret;
+  endtask
+
+  task automatic test_backpressure();
+    int waited;
+
+    model.drop_to_invariants();
+    bound_check = 0;
+    stall_check = 0;
+    cpl_delay_min = 8;
+    cpl_delay_max = 80;
+    set_generator(25, 25, 50);
+    gen_nofit_percent = 5;
+    gen_fill_percent = 5;
+    gen_zero_percent = 0;
+    gen_big_percent = 5;
+    gen_wrap_percent = 3;
+    gen_revisit_percent = 15;
+    gen_age_limit = 0;
+
+    // random ready on every port and on retire, one port stopped for a while
+    random_ready(50);
+    fork
+      run_generator(1200);
+      begin
+        edges(400);
+        ready_mode[1] = READY_LOW;
+        edges(300);
+        ready_mode[1] = READY_RANDOM;
+      end
+    join
+
+    // lowered limits and a port with no credit
+    quiesce();
+    reg_write(REG_CREDIT, 32'h0200_0301);
+    expect_reg(REG_CREDIT, 32'h0200_0301, "lowered credit");
+    run_generator(800);
+
+    // credit exhaustion: completions held back
+    for (int port = 0; port < 4; port++) cpl_hold[port] = 1;
+    fork
+      run_generator(500);
+      begin
+        edges(400);
+        for (int port = 0; port < 4; port++) cpl_hold[port] = 0;
+      end
+    join
+
+    // a limit above 64 acts as 64
+    quiesce();
+    all_ready();
+    reg_write(REG_CREDIT, 32'h0000_007F);
+    cpl_hold[0] = 1;
+    queue_state(new_block(), 0);
+    repeat (90) void'(queue_draw(base(), 16'(prng.range(1, 100)), base(), 1));
+    queue_flush();
+    waited = 0;
+    while (outstanding[0] < 64) begin
+      @(negedge core_clk);
+      if (++waited > 5000) fatal($sformatf("credit 0x7F let only %0d batches out on port 0", outstanding[0]));
+    end
+    edges(200);
+    cpl_hold[0] = 0;
+    quiesce();
+    reg_write(REG_CREDIT, CREDIT_RESET);
+
+    // FLUSH beats under back-pressure
+    random_ready(70);
+    gen_flush_permille = 25;
+    run_generator(800);
+  endtask
+
+  // COMPLETIONS AND ERRORS
+
+  function automatic int live_number(int port);
+    for (int n = 0; n < BATCH_NUMBERS; n++)
+      if (model.number_used[n] && model.number_state[n] == NUMBER_ISSUED && model.number_batch[n].port == port)
+        return n;
+    return -1;
+  endfunction
+
+  function automatic bit unsent_completion(int port, bit [15:0] tag);
+    foreach (cpl_queue[port][i]) begin
+      if (cpl_queue[port][i].tag == tag && !cpl_queue[port][i].injected) begin
+        cpl_queue[port].delete(i);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic test_errors();
+    bit [255:0] block;
+    bit [15:0]  tag;
+    int         number;
+    int         other;
+    int         port;
+    int         strays;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+    reg_write(REG_CONFIG, 0);
+
+    // draws before any state, unknown codes
+    repeat (3) void'(queue_draw(base(), 10, base(), 1));
+    repeat (5) queue_unknown();
+    wait_quiet();
+    check_counters("before any state");
+
+    // a STATE beat followed by beats of other codes
+    block = new_block();
+    push({3'b000, 1'b1, CODE_STATE}, block[127:0], 0);
+    push({3'b000, 1'b0, CODE_DRAW}, block[255:128], 0);
+    void'(queue_draw(base(), 10, base(), 1));
+    push({3'b000, 1'b0, CODE_STATE}, block[255:128], 0);
+    push({3'b000, 1'b0, CODE_FLUSH}, block[127:0], 0);
+    void'(queue_draw(base(), 10, base(), 1));
+    push({3'b000, 1'b1, CODE_STATE}, prng.wide(), 0);
+    push({3'b010, 1'b1, 4'h9}, prng.wide(), 0);
+    void'(queue_draw(base(), 10, base(), 1));
+    queue_flush();
+    wait_quiet();
+    check_counters("after split packets");
+
+    // STATUS is write-one-to-clear; counters stay
+    reg_write(REG_STATUS, 32'h0000_0001);
+    check_counters("after clearing unknown_type");
+    reg_write(REG_STATUS, 32'h0000_0000);
+    reg_write(REG_STATUS, 32'hFFFF_FFF0);
+    check_counters("after writes of zeros");
+    reg_write(REG_STATUS, 32'h0000_000F);
+    check_counters("after clearing every bit");
+
+    // stray completions on every port in one cycle, nothing issued
+    for (port = 0; port < 4; port++) inject_completion(port, 16'(prng.range(0, 65535)), 0);
+    edges(8);
+    check_counters("after four strays at once");
+
+    // duplicate, wrong-port and old-generation completions against live batches
+    cpl_delay_min = 400;
+    cpl_delay_max = 450;
+    queue_state(new_block(), 0);
+    repeat (24) void'(queue_draw(base(), 16'(prng.range(1, 100)), base(), 1));
+    queue_flush();
+    wait_sent();
+    while (!(flush_drained && ports_idle())) @(negedge core_clk);
+    strays = model.stray_count;
+    for (port = 0; port < 4; port++) begin
+      number = live_number(port);
+      if (number < 0) continue;
+      tag = model.number_batch[number].tag;
+      other = (port + 1 + prng.range(0, 2)) % 4;
+      inject_completion(other, tag, 0);
+      inject_completion(other, {tag[15:10], 2'(other), tag[7:0]}, 0);
+      inject_completion(port, {tag[15:10] - 6'd1, tag[9:0]}, 0);
+      edges(2);
+      // the valid one and a copy on another port in the same cycle
+      if (!unsent_completion(port, tag)) fail("bench: completion of a live batch not found");
+      inject_completion(port, tag, 1);
+      inject_completion(other, tag, 0);
+      edges(3);
+      inject_completion(port, tag, 0);
+      edges(3);
+    end
+    for (int n = 0; n < BATCH_NUMBERS; n++) begin
+      if (!model.number_used[n]) begin
+        inject_completion(1, {6'd0, 2'd1, 8'(n)}, 0);
+        break;
+      end
+    end
+    edges(4);
+    note($sformatf("%0d stray completions injected against live batches", model.stray_count - strays));
+    cpl_delay_min = 8;
+    cpl_delay_max = 40;
+    for (port = 0; port < 4; port++)
+      foreach (cpl_queue[port][i]) cpl_queue[port][i].due = core_edges + 10;
+    wait_quiet();
+    check_counters("after stray completions");
+
+    // a stray completion returns no credit
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CREDIT, 32'h0000_0001);
+    cpl_hold[0] = 1;
+    queue_state(new_block(), 0);
+    void'(queue_draw(base(), 10, base(), 1));
+    void'(queue_draw(base(), 10, base(), 1));
+    queue_flush();
+    wait_sent();
+    while (live_number(0) < 0) @(negedge core_clk);
+    number = live_number(0);
+    tag = model.number_batch[number].tag;
+    inject_completion(0, {tag[15:10] + 6'd1, tag[9:0]}, 0);
+    inject_completion(1, tag, 0);
+    edges(80);
+    cpl_hold[0] = 0;
+    wait_quiet();
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    bound_check = 1;
+    stall_check = 1;
+    check_counters("after the credit case");
+
+    // unknown beats mixed into random traffic
+    reg_write(REG_CONFIG, 64);
+    set_generator(25, 25, 50);
+    gen_unknown_percent = 5;
+    gen_age_limit = 150;
+    run_generator(1200);
+  endtask
+
+  // RESOURCES
+
+  task automatic od_stream(longint draws);
+    queue_state(new_block(), 0);
+    set_generator(0, 0, 0);
+    gen_nofit_percent = 0;
+    gen_fill_percent = 0;
+    gen_big_percent = 0;
+    gen_wrap_percent = 0;
+    gen_zero_percent = 0;
+    gen_unknown_percent = 0;
+    gen_flush_permille = 0;
+    gen_gap_percent = 0;
+    gen_age_limit = 0;
+    gen_pool_size = 0;
+    run_generator(draws);
+  endtask
+
+  task automatic test_resources();
+    int     old_position;
+    int     waited;
+    bit [31:0] a, b;
+    longint first_edge;
+    longint first_beats;
+
+    model.drop_to_invariants();
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+
+    // review R8: an old order-independent batch while numbers and places run low
+    queue_state(new_block(), 1);
+    old_position = model.draws.size();
+    void'(queue_draw(base(), 20, base(), 2));
+    ret_mode = READY_LOW;
+    fork
+      od_stream(700);
+      begin
+        edges(300);
+        ret_mode = READY_HIGH;
+      end
+    join
+    edges(200);
+    if (model.draws.size() <= old_position || model.draws[old_position].batch == null)
+      fail("the old order-independent batch was never closed by a resource close");
+    else
+      note($sformatf("old order-independent batch issued on port %0d", model.draws[old_position].batch.port));
+    drain();
+
+    // a full sequence table stalls every draw and loses no report
+    for (int port = 0; port < 4; port++) cpl_hold[port] = 1;
+    queue_state(new_block(), 0);
+    a = base();
+    b = base();
+    for (int i = 0; i < 600; i++) void'(queue_draw(a + i, 1, b, 1));
+    waited = 0;
+    while (stall_run < 200) begin
+      @(negedge core_clk);
+      if (++waited > 6000) fatal("a full sequence table did not stall the command input");
+    end
+    if (model.unretired_count() < SEQUENCE_PLACES - 16)
+      fail($sformatf("command input stalled with only %0d draws in the sequence table", model.unretired_count()));
+    note($sformatf("sequence table stall with %0d draws held", model.unretired_count()));
+    for (int port = 0; port < 4; port++) cpl_hold[port] = 0;
+    ret_mode = READY_RANDOM;
+    ret_percent = 40;
+    wait_sent();
+    wait_retired(20000, "sequence table release");
+    ret_mode = READY_HIGH;
+    drain();
+
+    // order-dependent draws every cycle beside one old order-independent entry
+    queue_state(new_block(), 1);
+    void'(queue_draw(base(), 20, base(), 2));
+    wait_sent();
+    stall_check = 1;
+    stall_run_max = 0;
+    first_edge = core_edges;
+    first_beats = beats_accepted;
+    od_stream(1500);
+    note($sformatf("steady stream: %0d beats in %0d edges, longest stall %0d edges",
+                   beats_accepted - first_beats, core_edges - first_edge, stall_run_max));
+    stall_check = 0;
+  endtask
+
+  // REGISTERS
+
+  task automatic test_registers();
+    bit [7:0]  unlisted [7] = '{8'h0B, 8'h0C, 8'h0F, 8'h10, 8'h3F, 8'h80, 8'hFF};
+    bit [7:0]  address;
+    bit [31:0] value;
+    bit [31:0] low;
+    bit [31:0] high;
+    bit        write;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, "reset value");
+    expect_reg(REG_PARAM, expected_depth, "reset value");
+    expect_reg(REG_CONFIG, CONFIG_RESET, "reset value");
+    expect_reg(REG_CREDIT, CREDIT_RESET, "reset value");
+    check_counters("reset values");
+    foreach (unlisted[i]) expect_reg(unlisted[i], 0, "unlisted address");
+
+    // read-only and unlisted registers ignore writes
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_PARAM, 32'h0000_0000);
+    reg_write(REG_UNKNOWN, 32'h0000_FFFF);
+    reg_write(REG_STRAY, 32'h0000_FFFF);
+    reg_write(REG_NOSTATE, 32'h0000_FFFF);
+    reg_write(REG_DRAWS, 32'hFFFF_FFFF);
+    reg_write(REG_BATCHES, 32'hFFFF_FFFF);
+    reg_write(REG_OPEN, 32'h0000_00FF);
+    reg_write(8'h0B, 32'hA5A5_A5A5);
+    reg_write(8'hFF, 32'h5A5A_5A5A);
+    expect_reg(REG_ID, ID_VALUE, "after writes");
+    expect_reg(REG_PARAM, expected_depth, "after writes");
+    expect_reg(8'h0B, 0, "unlisted after a write");
+    expect_reg(8'hFF, 0, "unlisted after a write");
+    check_counters("after writes to read-only registers");
+
+    // field widths
+    reg_write(REG_CONFIG, 32'hFFFF_FFFF);
+    expect_reg(REG_CONFIG, 32'h0000_FFFF, "CONFIG field");
+    reg_write(REG_CONFIG, 32'h1234_5678);
+    expect_reg(REG_CONFIG, 32'h0000_5678, "CONFIG field");
+    reg_write(REG_CREDIT, 32'hFFFF_FFFF);
+    expect_reg(REG_CREDIT, 32'h7F7F_7F7F, "CREDIT fields");
+    reg_write(REG_CREDIT, 32'h0102_0304);
+    expect_reg(REG_CREDIT, 32'h0102_0304, "CREDIT fields");
+    reg_write(REG_CREDIT, 32'h8080_8080);
+    expect_reg(REG_CREDIT, 32'h0000_0000, "CREDIT fields");
+    reg_write(REG_CREDIT, CREDIT_RESET);
+
+    // CONFIG applied in the core
+    reg_write(REG_CONFIG, 30);
+    lone_draw(300, "lone draw on a 30-at_edge timeout");
+    reg_write(REG_CONFIG, 0);
+    queue_state(new_block(), 1);
+    void'(queue_draw(base(), 10, base(), 1));
+    wait_sent();
+    edges(300);
+    expect_reg(REG_OPEN, 1, "timeout off");
+    quiesce();
+
+    // CREDIT applied in the core: only port 2 takes batches
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CREDIT, 32'h0004_0000);
+    queue_state(new_block(), 0);
+    repeat (30) void'(queue_draw(base(), 16'(prng.range(1, 100)), base(), 1));
+    queue_flush();
+    wait_quiet();
+    reg_write(REG_CREDIT, 32'h0100_0000);
+    queue_state(new_block(), 1);
+    repeat (10) void'(queue_draw(base(), 16'(prng.range(1, 100)), base(), 1));
+    queue_flush();
+    wait_quiet();
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    bound_check = 1;
+    stall_check = 1;
+
+    // accesses back to back
+    for (int i = 0; i < 40; i++) begin
+      address = 8'(prng.range(0, 12));
+      write = prng.chance(1, 3);
+      if (write) begin
+        case (address)
+          REG_CONFIG: reg_write(address, config_value);
+          REG_CREDIT: reg_write(address, credit_value);
+          default:    reg_write(address, prng.chance(1, 2) ? 32'h0 : prng.word() & 32'hFFFF_FFF0);
+        endcase
+      end else begin
+        case (address)
+          REG_ID:     expect_reg(address, ID_VALUE, "back to back");
+          REG_PARAM:  expect_reg(address, expected_depth, "back to back");
+          REG_CONFIG: expect_reg(address, config_value, "back to back");
+          REG_CREDIT: expect_reg(address, credit_value, "back to back");
+          REG_STATUS: expect_reg(address, {28'h0, model.status}, "back to back");
+          REG_UNKNOWN: expect_reg(address, model.unknown_count, "back to back");
+          REG_STRAY:  expect_reg(address, model.stray_count, "back to back");
+          REG_NOSTATE: expect_reg(address, model.nostate_count, "back to back");
+          REG_DRAWS:  expect_reg(address, model.draw_count, "back to back");
+          REG_BATCHES: expect_reg(address, model.batch_count, "back to back");
+          REG_OPEN:   expect_reg(address, model.open_count(), "back to back");
+          default:    expect_reg(address, 0, "back to back");
+        endcase
+      end
+    end
+
+    // counters read during traffic return a value of one edge within the access
+    set_generator(25, 25, 50);
+    gen_unknown_percent = 3;
+    gen_age_limit = 100;
+    gen_remaining = 2000;
+    gen_mode = GEN_RUN;
+    while (gen_remaining > 0) begin
+      low = model.draw_count - 4;
+      reg_read(REG_DRAWS, value);
+      high = model.draw_count;
+      if (value - low > high - low)
+        fail($sformatf("DRAW_COUNT %0d read during traffic outside %0d to %0d", value, low, high));
+      low = model.batch_count;
+      reg_read(REG_BATCHES, value);
+      high = model.close_serial;
+      if (value - low > high - low)
+        fail($sformatf("BATCH_COUNT %0d read during traffic outside %0d to %0d", value, low, high));
+      low = model.unknown_count - 4;
+      reg_read(REG_UNKNOWN, value);
+      high = model.unknown_count;
+      if (value - low > high - low)
+        fail($sformatf("UNKNOWN_COUNT %0d read during traffic outside %0d to %0d", value, low, high));
+    end
+    wait_sent();
+  endtask
+
+  // CORE RESET
+
+  task automatic reset_mid_traffic();
+    bit [31:0] value;
+    int        waited;
+
+    workload_mix();
+    gen_remaining = 100000;
+    gen_mode = GEN_RUN;
+    edges(250);
+    ready_mode[2] = READY_LOW;
+    waited = 0;
+    while (bat_valid[2] !== 1'b1 && waited < 300) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    edges(3);
+    if (bat_valid[2] !== 1'b1) note("no beat held on port 2 at the core reset");
+    gen_mode = GEN_OFF;
+    gen_remaining = 0;
+
+    core_rst_n = 0;
+    core_reset_bench();
+    queue_after_reset();
+    #(40 * core_period + 0.3);
+    ready_mode[2] = READY_HIGH;
+    core_rst_n = 1;
+    reg_read(REG_UNKNOWN, value);
+    if (value != 0) fail($sformatf("UNKNOWN_COUNT reads %0d in the first access after a core reset", value));
+    expect_reg(REG_CONFIG, config_value, "CONFIG kept through a core reset");
+    drain();
+    check_counters("after a core reset in mid-traffic");
+  endtask
+
+  task automatic test_resets_core();
+    bit [31:0] value;
+    bit [31:0] value_before;
+    bit        done;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+    cpl_delay_min = 8;
+    cpl_delay_max = 40;
+
+    // mid-traffic with a beat held on port 2; CONFIG keeps its value
+    reg_write(REG_CONFIG, 48);
+    reset_mid_traffic();
+    if (model.nostate_count != 1 || model.unknown_count != 0)
+      fail("bench: unexpected counters after the first core reset");
+
+    // reset asserted in each eighth of a cycle with cmd_valid high
+    for (int phase = 0; phase < 8; phase++) begin
+      workload_mix();
+      gen_remaining = 100000;
+      gen_mode = GEN_RUN;
+      edges(60 + prng.range(0, 40));
+      junk_in_reset = 1;
+      @(posedge core_clk);
+      #(phase * core_period / 8.0 + 0.011);
+      core_rst_n = 0;
+      core_reset_bench();
+      gen_mode = GEN_OFF;
+      gen_remaining = 0;
+      queue_after_reset();
+      #(CORE_RESET_EDGES * core_period);
+      core_rst_n = 1;
+      junk_in_reset = 0;
+      if (phase % 2 == 0) begin
+        reg_read(REG_STATUS, value);
+        if (value[0] || value[1] || value[3])
+          fail($sformatf("STATUS %08h in the first access after a core reset", value));
+      end
+      drain();
+      check_counters($sformatf("after a core reset in phase %0d", phase));
+    end
+
+    // reset at exactly its minimum length from random starts, then traffic at once
+    for (int round = 0; round < 3; round++) begin
+      workload_mix();
+      gen_remaining = 100000;
+      gen_mode = GEN_RUN;
+      edges(prng.range(20, 300));
+      #(prng.range(0, 1000) * core_period / 1000.0);
+      core_rst_n = 0;
+      core_reset_bench();
+      gen_mode = GEN_OFF;
+      gen_remaining = 0;
+      queue_after_reset();
+      #(CORE_RESET_EDGES * core_period);
+      core_rst_n = 1;
+      workload_mix();
+      gen_remaining = 300;
+      gen_mode = GEN_RUN;
+      expect_reg(REG_ID, ID_VALUE, "first access after a core reset");
+      drain();
+      check_counters("after a minimum-length core reset");
+    end
+
+    // reset in each cycle of a register transfer
+    for (int k = 0; k < 12; k++) begin
+      value_before = model.nostate_count;
+      fork
+        reg_access(0, k % 3 == 2 ? REG_STATUS : REG_NOSTATE, 0, value, done);
+        begin
+          wait (reg_busy);
+          repeat (k) @(negedge cfg_clk);
+          #(prng.range(0, 999) * cfg_period / 1000.0);
+          core_rst_n = 0;
+          core_reset_bench();
+          queue_after_reset();
+          #(CORE_RESET_EDGES * core_period);
+          core_rst_n = 1;
+        end
+      join
+      if (!done) fail("register read abandoned by a core reset");
+      if (k % 3 != 2 && value != value_before && value != 0)
+        fail($sformatf("NOSTATE_COUNT read across a core reset returned %0d, expected %0d or 0", value, value_before));
+      drain();
+      if (k % 4 == 3) check_counters("after a core reset during a register read");
+    end
+
+    // writes in flight at a core reset
+    for (int k = 0; k < 6; k++) begin
+      fork
+        reg_access(1, k % 2 == 0 ? REG_CONFIG : REG_STATUS, k % 2 == 0 ? 32'h0000_0050 : 32'h0000_000F,
+                   value, done);
+        begin
+          wait (reg_busy);
+          repeat (k) @(negedge cfg_clk);
+          #(prng.range(0, 999) * cfg_period / 1000.0);
+          core_rst_n = 0;
+          core_reset_bench();
+          queue_after_reset();
+          #(CORE_RESET_EDGES * core_period);
+          core_rst_n = 1;
+        end
+      join
+      if (!done) fail("register write abandoned by a core reset");
+      if (k % 2 == 0) config_value = 32'h0000_0050;
+      drain();
+      expect_reg(REG_CONFIG, config_value, "CONFIG written across a core reset");
+      reg_write(REG_CONFIG, 64);
+      check_counters("after a core reset during a register write");
+    end
+
+    workload_mix();
+    run_generator(600);
+  endtask
+
+  // REGISTER RESET
+
+  task automatic test_resets_cfg();
+    bit [31:0] value;
+    bit        done;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+
+    // traffic keeps the applied configuration through a register reset
+    quiesce();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CREDIT, 32'h0040_4040);
+    reg_write(REG_CONFIG, 0);
+    workload_mix();
+    gen_remaining = 100000;
+    gen_mode = GEN_RUN;
+    edges(200);
+    #(prng.range(0, 999) * cfg_period / 1000.0);
+    cfg_reset(CFG_RESET_EDGES);
+    expect_reg(REG_CONFIG, CONFIG_RESET, "first access after a register reset");
+    expect_reg(REG_CREDIT, CREDIT_RESET, "after a register reset");
+    edges(400);
+    gen_mode = GEN_OFF;
+    gen_remaining = 0;
+    wait_sent();
+    edges(300);
+    if (model.exact && model.open_count() > 0)
+      note($sformatf("%0d batches stay open on the applied timeout of 0", model.open_count()));
+    quiesce();
+    if (batches_seen[3] != 0) fail("port 3 took a batch on an applied credit of 0");
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    reg_write(REG_CONFIG, 64);
+    bound_check = 1;
+    stall_check = 1;
+    check_counters("after a register reset in mid-traffic");
+
+    // register reset in each cycle of a transfer to a core register
+    for (int k = 0; k < 12; k++) begin
+      fork
+        reg_access(k % 3 == 1, k % 3 == 1 ? REG_CONFIG : REG_DRAWS, 32'h0000_0040, value, done);
+        begin
+          wait (reg_busy);
+          repeat (k) @(negedge cfg_clk);
+          #(prng.range(0, 999) * cfg_period / 1000.0);
+          cfg_reset(CFG_RESET_EDGES);
+        end
+      join
+      expect_reg(REG_DRAWS, model.draw_count, "first access after a register reset in a transfer");
+      expect_reg(REG_CONFIG, CONFIG_RESET, "after a register reset in a transfer");
+      queue_state(new_block(), 0);
+      repeat (5) void'(queue_draw(base(), 16'(prng.range(1, 500)), base(), 1));
+      queue_flush();
+      wait_quiet();
+    end
+
+    // a request held through the register reset is served afterwards
+    reg_hold_through_reset = 1;
+    fork
+      reg_access(0, REG_ID, 0, value, done);
+      begin
+        wait (reg_busy);
+        #(0.37 * cfg_period);
+        cfg_reset(CFG_RESET_EDGES);
+      end
+    join
+    reg_hold_through_reset = 0;
+    if (!done || value != ID_VALUE) fail($sformatf("request held through a register reset read %08h", value));
+
+    // both resets together, at their minimum lengths, from random starts
+    for (int round = 0; round < 4; round++) begin
+      workload_mix();
+      gen_remaining = 100000;
+      gen_mode = GEN_RUN;
+      edges(prng.range(50, 300));
+      #(prng.range(0, 999) * core_period / 1000.0);
+      fork
+        begin
+          core_rst_n = 0;
+          core_reset_bench();
+          gen_mode = GEN_OFF;
+          gen_remaining = 0;
+          queue_after_reset();
+          #(CORE_RESET_EDGES * core_period);
+          core_rst_n = 1;
+        end
+        begin
+          #(prng.range(0, 20) * core_period);
+          cfg_reset(CFG_RESET_EDGES);
+        end
+      join
+      expect_reg(REG_UNKNOWN, 0, "first access after both resets");
+      expect_reg(REG_CONFIG, CONFIG_RESET, "after both resets");
+      drain();
+      check_counters("after both resets");
+    end
+
+    workload_mix();
+    run_generator(600);
+  endtask
+
+  // RANDOM MIX
+
+  task automatic test_random();
+    bit [31:0] value;
+    all_ready();
+    bound_check = 1;
+    stall_check = 1;
+    set_generator(25, 30, 60);
+    gen_nofit_percent = 10;
+    gen_fill_percent = 8;
+    gen_zero_percent = 5;
+    gen_big_percent = 8;
+    gen_wrap_percent = 5;
+    gen_pool_size = 8;
+    gen_flush_permille = 10;
+    gen_unknown_percent = 2;
+    gen_gap_percent = 10;
+    gen_gap_max = 100;
+    gen_age_limit = 150;
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+    gen_remaining = 3000;
+    gen_mode = GEN_RUN;
+    while (gen_remaining > 0) begin
+      reg_read(8'(prng.range(0, 10)), value);
+    end
+    wait_sent();
+  endtask
+
+  // RUN
+
+  function automatic longint unsigned name_hash(string text);
+    longint unsigned value;
+    value = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < text.len(); i++) value = (value ^ text[i]) * 64'h0000_0100_0000_01B3;
+    return value;
+  endfunction
+
+  initial begin
+    bit [63:0] start;
+    bit [63:0] mixed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("window_depth=%d", expected_depth));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    // The simulator passed a constant when new() got this expression directly.
+    mixed = seed ^ name_hash(test_name);
+    prng = new(mixed);
+    model = new(32);
+    planner = new(32);
+    start = prng.next64();
+    next_draw_id = start[23:0];
+
+    start_run();
+    case (test_name)
+      "workload":     test_workload();
+      "merges":       test_merges();
+      "order":        test_order();
+      "flush":        test_flush();
+      "backpressure": test_backpressure();
+      "errors":       test_errors();
+      "resources":    test_resources();
+      "registers":    test_registers();
+      "resets_core":  test_resets_core();
+      "resets_cfg":   test_resets_cfg();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #400000;
+    fatal("watchdog: run not finished after 400 us");
+  end
+
+endmodule

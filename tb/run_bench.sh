@@ -1,0 +1,34 @@
+#!/bin/sh
+# Runs every plusargs entry of design.json's bench on one build.
+# Usage: tb/run_bench.sh BUILD_DIR WINDOW_DEPTH PERIOD_NS
+set -u
+build=$1
+depth=$2
+period=$3
+passed=0
+failed=0
+
+python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > "$build/runs.txt" \
+  || { echo "cannot read the bench runs from design.json"; exit 1; }
+
+while IFS= read -r plusargs; do
+  name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+  log="$build/$(echo "$name" | tr '=,' '__').log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$build/sim" $plusargs +window_depth="$depth" +period_ns="$period" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1)
+  if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf 'PASS  depth %s  %-28s %6.1f s\n' "$depth" "$name" "$seconds"
+  else
+    failed=$((failed + 1))
+    reason=$(grep -m1 "BENCH FAIL" "$log" || echo "exit $code, last line: $last")
+    printf 'FAIL  depth %s  %-28s %6.1f s  %s\n' "$depth" "$name" "$seconds" "$reason"
+  fi
+done < "$build/runs.txt"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
