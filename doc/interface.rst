@@ -208,7 +208,7 @@ counts are legal and are handled by the same rules.
 Merge and close rules
 ---------------------
 
-The block keeps up to ``WINDOW_DEPTH`` open batches (32 in this release). Each
+The block keeps up to ``WINDOW_DEPTH`` open batches (16 in this release). Each
 open batch has a state, a merge kind (none, index or instance), an index range,
 an instance range, and an age. The youngest batch is the one opened last.
 Merging never changes age.

@@ -67,8 +67,10 @@ Sizes
      - Size
      - Reason
    * - Window
-     - ``WINDOW_DEPTH`` = 32 (16 to 48 accepted)
-     - set once from the first synthesis, to the value nearest 48,000 cells
+     - ``WINDOW_DEPTH`` = 16 (16 to 48 accepted)
+     - set from the first synthesis to the value nearest 48,000 cells; at 32
+       the block synthesised to 148,775 cells, so the smallest accepted
+       depth is taken (runs/synthesis_size.rst)
    * - Batch numbers
      - 256
      - held from open to the retire of the batch's last draw; with all four

@@ -2,7 +2,7 @@
 module maracal_dbc
   import dbc_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 16
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
