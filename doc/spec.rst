@@ -186,7 +186,7 @@ thresholds cover that.
 State unit
 ----------
 
-The hash is CRC-48 with polynomial 0x1_0000_0000_0B7B (x^48 + x^11 + x^10 + x^9
+The hash is CRC-48 with polynomial 0x1_0000_0000_0B7B (x^48 + x^11 + x^9 + x^8
 + x^6 + x^5 + x^4 + x^3 + x + 1), initial value 0, no reflection, over the
 256-bit block taken bit 0 first. The CRC is linear, so the contribution of each
 128-bit half is computed as the beat arrives and the two are combined when the

@@ -328,7 +328,7 @@ module dbc_distributor
   assign state_release_slot = b_state_slot;
 
   // DESCRIPTOR AND STATE BEATS
-  // The opening draw beat gives first_index and first_instance; its counts
+  // The opening draw beat gives first_index and first_instance. Its counts
   // and draw_id are replaced by the merged counts, the tag and the flags.
   logic [127:0] descriptor;
   logic [255:0] state_block;
@@ -336,15 +336,17 @@ module dbc_distributor
   logic         state_clk;
   logic         high_clk;
 
-  assign descriptor = {12'd0,
-                       b_kind,
-                       b_order_independent,
-                       b_state_follows,
-                       b_tag,
-                       b_instance_count,
-                       payload_read_data[79:48],
-                       b_index_count,
-                       payload_read_data[31:0]};
+  always_comb begin
+    descriptor                     = '0;
+    descriptor[31:0]               = payload_read_data[31:0];
+    descriptor[47:32]              = b_index_count;
+    descriptor[79:48]              = payload_read_data[79:48];
+    descriptor[95:80]              = b_instance_count;
+    descriptor[DESC_TAG_LSB +: 16] = b_tag;
+    descriptor[DESC_STATE_BIT]     = b_state_follows;
+    descriptor[DESC_OI_BIT]        = b_order_independent;
+    descriptor[DESC_KIND_LSB +: 2] = b_kind;
+  end
 
   dbc_clock_gate u_state_gate (
     .clk         (clk),

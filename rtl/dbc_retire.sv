@@ -202,9 +202,10 @@ module dbc_retire
   assign candidate_number = {one_hot_index(group_first), one_hot_index(member_first)};
 
   // OFFER
-  // Three numbers are held out of the free map: the offer, a standby and
-  // a spare from the last search. Only the offer register depends on batch_take,
-  // and a different number is offered in the cycle after every take.
+  // Three numbers are held out of the free map: the offer, a standby and a
+  // spare from the last search. Only the offer register depends on
+  // batch_take, and a different number is offered in the cycle after every
+  // take.
   logic       standby_valid;
   logic [7:0] standby_number;
   logic [5:0] standby_generation;

@@ -492,6 +492,21 @@ module dbc_window
                       | (resource_close & draw_closes)
                       | (drain_now & |second_oldest & (close_room >= 5'd2));
 
+  // Record 1 can only be the (b) close, the oldest or the second oldest, all
+  // known from registered state, so its data select leaves the late draw
+  // decision out and second_valid alone says whether it is used.
+  logic [DEPTH-1:0] second_pick;
+
+  always_comb begin
+    if (drain_now) begin
+      second_pick = second_oldest;
+    end else if (resource_close) begin
+      second_pick = oldest;
+    end else begin
+      second_pick = dependent_close;
+    end
+  end
+
   // Records read the entries before this edge's update
   close_record_t first_record;
   close_record_t second_record;
@@ -503,7 +518,7 @@ module dbc_window
       if (first_close[e]) begin
         first_record = first_record | entry_record[e];
       end
-      if (second_close[e]) begin
+      if (second_pick[e]) begin
         second_record = second_record | entry_record[e];
       end
     end
@@ -659,7 +674,9 @@ module dbc_window
                     | sequence_full
                     | (close_queue_level > CLOSE_QUEUE_HOLD);
 
-  assign in_hold = in_valid & (draining | (in_draw & draw_stall) | (in_state_low & state_slot_empty));
+  // The ingress sees the drain only through the hold, so it stays high for the
+  // whole drain even with I1 empty; otherwise cmd_ready rises mid-drain.
+  assign in_hold = draining | timeout_fire | (in_valid & ((in_draw & draw_stall) | (in_state_low & state_slot_empty)));
 
   assign batch_take      = opening;
   assign payload_take    = opening;
@@ -672,6 +689,7 @@ module dbc_window
   assert property (@(posedge clk) disable iff (rst) first_valid == |first_close);
   assert property (@(posedge clk) disable iff (rst) (entry_write & ~join_ok) == entry_open);
   assert property (@(posedge clk) disable iff (rst) second_valid == |second_close);
+  assert property (@(posedge clk) disable iff (rst) !second_valid || second_close == second_pick);
   assert property (@(posedge clk) disable iff (rst) (entry_valid & ~entry_order_independent & ~youngest) == '0);
   assert property (@(posedge clk) disable iff (rst) !opening || |open_slot);
   assert property (@(posedge clk) disable iff (rst) ((entry_valid & entry_match) & ~state_current) == '0);
