@@ -261,7 +261,7 @@ Other closes
   16 payload slots or 16 state slots are free, the oldest open batch closes. At
   most one such close happens per cycle, and only in a cycle where the command
   input closes nothing, or closes one batch while no earlier close is waiting
-  to be issued.
+  to be issued apart from the one issued at this edge.
 
 Stalls
 ~~~~~~

@@ -440,10 +440,12 @@ module dbc_window
   end
 
   // RESOURCE CLOSES
-  // A resource close joins a draw only when no record is pending and the draw
-  // cannot close twice or touch the oldest batch, and alone only with at most
-  // one record pending. Either way the close queue never holds two records
-  // ahead of a double close, which keeps the issue latency bound.
+  // A resource close runs only with at most one record pending, which the
+  // distributor issues at this edge, and beside a draw only when the draw
+  // cannot close twice or touch the oldest batch. Steady order-dependent draws
+  // always leave the previous draw's record pending, so requiring none would
+  // never let the close run. Either way the close queue never holds two
+  // records ahead of a double close, which keeps the issue latency bound.
   logic resource_low;
   logic resource_alone;
   logic resource_beside_draw;
@@ -454,7 +456,7 @@ module dbc_window
   assign resource_alone = ~draw_taken & (close_pending <= 5'd1);
 
   assign resource_beside_draw = draw_taken
-                              & (close_pending == 5'd0)
+                              & (close_pending <= 5'd1)
                               & ~(current_state_order_independent & dependent_found)
                               & ~|(oldest & (candidate | dependent_close))
                               & ~window_full;
