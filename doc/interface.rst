@@ -260,8 +260,8 @@ Other closes
 * Resource closes: when fewer than 64 batch numbers, 64 sequence-table places,
   16 payload slots or 16 state slots are free, the oldest open batch closes. At
   most one such close happens per cycle, and only in a cycle where the command
-  input closes nothing, or closes one batch while no earlier close is waiting
-  to be issued apart from the one issued at this edge.
+  input closes nothing, or closes one batch while at most one earlier close
+  is waiting to be issued.
 
 Stalls
 ~~~~~~

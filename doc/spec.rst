@@ -50,7 +50,7 @@ Units
 
 Memories, clock gates and synchronisers sit behind wrappers:
 ``dbc_sram_1rw`` (the single-port ``fakeram7_*``), ``dbc_sram_1r1w`` (the
-two-port ``fakeregfile_*``), ``dbc_clock_gate`` (``ICGx1_ASAP7_75t_R``),
+two-port ``fakeregfile_*``), ``dbc_clock_gate`` (``ICGx1_ASAP7_75t_L``),
 ``dbc_sync`` and ``dbc_reset_sync``. In every wrapper the macro or cell
 instance is named ``u_macro`` or ``u_cell``. The kit ships an empty model for
 ``fakeram7_128x64`` and models with other ports for the register files, so
