@@ -1,7 +1,7 @@
 BACKEND_DIR ?= build/backend
 BACKEND_CORES ?= 4
 BACKEND_CPUS ?= 5-8
-PLACED_DB ?= $(FLOW_DIR)/3_2_detail_place.odb
+BACKEND_INPUT_DB ?= $(FLOW_RESULTS)/3_2_detail_place.odb
 BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
 BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -18,17 +18,17 @@ $(BACKEND_STAMPS)/$(1).sha: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(PLACED_DB)
+BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_DB)
 
-$(eval $(call backend_hash,scan,flow/load.tcl flow/scan_stitch.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
+$(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl,$(BACKEND_STAMPS)/cts.sha,))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl,$(BACKEND_STAMPS)/route.sha,))
 
 # SCAN CHAINS
-$(BACKEND_DIR)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sha $(PLACED_DB)
-	cp $(PLACED_DB) $(BACKEND_DIR)/3_place.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=flow/scan_stitch.tcl RUN_LOG_NAME_STEM=4_1_scan
+$(BACKEND_DIR)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sha $(BACKEND_INPUT_DB)
+	cp $(BACKEND_INPUT_DB) $(BACKEND_DIR)/3_place.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=flow/scan_chains.tcl RUN_LOG_NAME_STEM=4_1_scan
 
 # CLOCK TREE
 $(BACKEND_DIR)/4_2_cts.odb: $(BACKEND_STAMPS)/cts.sha $(BACKEND_DIR)/4_1_scan.odb
@@ -48,3 +48,57 @@ scan-stitch: $(BACKEND_DIR)/4_1_scan.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 route: $(BACKEND_DIR)/5_route.odb
 finish: $(BACKEND_DIR)/6_final.gds
+
+# OWN CHECKS
+# What signoff does not measure, on the final views. Each prints a PASS or FAIL line and fails make on a miss.
+FINAL = $(BACKEND_DIR)/6_final
+CHECKS_DIR = $(BACKEND_DIR)/checks
+
+.PHONY: signoff-scripts clock-skew hold-buffer-area vt-share scan-shift reset-xcheck reset-xcheck-rtl check-cases
+signoff-scripts: clock-skew hold-buffer-area vt-share scan-shift reset-xcheck
+
+clock-skew: $(FINAL).gds
+	status=0; for corner in slow typical fast; do \
+		$(BACKEND_ORFS) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=check_clock_skew_$$corner \
+			CHECK_CORNER=$$corner CHECK_DB=$(FINAL).odb CHECK_SPEF=$(FINAL).spef || status=1; \
+	done; exit $$status
+
+hold-buffer-area: $(FINAL).gds
+	$(BACKEND_ORFS) run RUN_SCRIPT=scripts/hold_buffer_area.tcl RUN_LOG_NAME_STEM=check_hold_buffer_area CHECK_DB=$(FINAL).odb
+
+vt-share: $(FINAL).gds
+	$(BACKEND_ORFS) run RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=check_vt_share CHECK_DB=$(FINAL).odb
+
+scan-shift: $(FINAL).gds
+	python3 scripts/scan_shift.py $(FINAL).v $(BACKEND_DIR)/scan_chains.txt $(CHECKS_DIR)/scan_shift
+
+reset-xcheck-rtl:
+	python3 scripts/reset_xcheck.py $(CHECKS_DIR)/reset_rtl rtl
+
+reset-xcheck: reset-xcheck-rtl $(FINAL).gds
+	python3 scripts/reset_xcheck.py $(CHECKS_DIR)/reset_netlist netlist $(FINAL).v
+
+# EXPECTED FAILURES
+# Each check runs on a small bad case of its own and must give its FAIL verdict, not a failure to run.
+CASES_DIR = $(BACKEND_DIR)/cases
+
+define expect_fail
+	@mkdir -p $(CASES_DIR)
+	@if $(2) > $(CASES_DIR)/$(1).log 2>&1; then tail -3 $(CASES_DIR)/$(1).log; echo "$(1): the bad case passed"; exit 1; fi
+	@if grep -q "could not run" $(CASES_DIR)/$(1).log || ! grep -q "^$(1): FAIL" $(CASES_DIR)/$(1).log; then \
+		tail -5 $(CASES_DIR)/$(1).log; echo "$(1): no FAIL verdict on the bad case"; exit 1; fi
+	@grep "^$(1): FAIL" $(CASES_DIR)/$(1).log
+endef
+
+check-cases: $(FLOW_DIR)/macros/done
+	$(call expect_fail,clock_skew,$(BACKEND_ORFS) run RUN_SCRIPT=scripts/clock_skew.tcl RUN_LOG_NAME_STEM=case_clock_skew \
+		CHECK_CORNER=slow CHECK_NETLIST=tests/cases/clock_skew_unbalanced.v CHECK_TOP=skew_case \
+		SDC_FILE=tests/cases/clock_skew_unbalanced.sdc)
+	$(call expect_fail,hold_buffer_area,$(BACKEND_ORFS) run RUN_SCRIPT=scripts/hold_buffer_area.tcl \
+		RUN_LOG_NAME_STEM=case_hold_buffer_area CHECK_NETLIST=tests/cases/hold_buffers_over.v CHECK_TOP=hold_case)
+	$(call expect_fail,vt_share,$(BACKEND_ORFS) run RUN_SCRIPT=scripts/vt_share.tcl RUN_LOG_NAME_STEM=case_vt_share \
+		CHECK_NETLIST=tests/cases/slvt_over.v CHECK_TOP=slvt_case)
+	$(call expect_fail,scan_shift,python3 scripts/scan_shift.py tests/cases/scan_shift_broken.v \
+		tests/cases/scan_shift_chains.txt $(CASES_DIR)/scan_shift)
+	$(call expect_fail,reset_xcheck,python3 scripts/reset_xcheck.py $(CASES_DIR)/reset_xcheck rtl \
+		tests/cases/reset_xcheck_unreset.sv)

@@ -38,13 +38,30 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
 puts $text
+# An endpoint that only a set_max_delay from an unclocked port reaches, such as a reset synchroniser, is timed by it.
 set unconstrained 0
 foreach line [split $text "\n"] {
     set line [string trim $line]
     if {$line eq "" || [regexp {There (?:are|is) \d+ unconstrained endpoint} $line]} continue
     if {[string match "Warning:*" $line]} {
         lappend failures "check_setup printed a line that is not understood: $line"
-    } elseif {$line ni $constant_endpoints} {
+        continue
+    }
+    if {$line in $constant_endpoints} continue
+    set endpoint [get_pins -quiet $line]
+    if {$endpoint eq ""} {
+        set endpoint [get_ports -quiet $line]
+    }
+    set bounded 0
+    if {$endpoint ne ""} {
+        foreach path [find_timing_paths -to $endpoint -path_delay max] {
+            if {[get_property $path slack] < 1e20} {
+                set bounded 1
+                utl::info FLW 141 "$line is timed by set_max_delay from [get_full_name [get_property $path startpoint]]"
+            }
+        }
+    }
+    if {!$bounded} {
         incr unconstrained
     }
 }

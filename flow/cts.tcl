@@ -182,13 +182,12 @@ proc quarters {points} {
     return $parts
 }
 
-proc build_node {points name level} {
-    global node_cell node_fanout nodes
+proc build_node {points name} {
+    global node_cell node_fanout
     lassign [centroid $points] x y
     set node [add_buffer $node_cell $name $x $y]
     set net [add_net "${name}_net"]
     [$node findITerm Y] connect $net
-    lappend nodes [list $level $node $net $x $y]
     if {[llength $points] <= $node_fanout} {
         foreach point $points {
             feed [lindex $point 2] $net $x $y
@@ -196,7 +195,7 @@ proc build_node {points name level} {
     } else {
         set index 0
         foreach part [quarters $points] {
-            set child [build_node $part "${name}_$index" [expr {$level + 1}]]
+            set child [build_node $part "${name}_$index"]
             feed $child $net $x $y
             incr index
         }
@@ -204,12 +203,11 @@ proc build_node {points name level} {
     return [$node findITerm A]
 }
 
-set nodes {}
 set points {}
 dict for {tap pin} $taps {
     lappend points [list {*}[iterm_location [$tap findITerm $pin]] [$tap findITerm $pin]]
 }
-set top_input [build_node $points clock_node 0]
+set top_input [build_node $points clock_node]
 
 # The root sits under the pin on the north edge.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -233,7 +231,8 @@ detailed_placement
 # Only the free taps, the gated nets and cfg_clk are built, so the trunk and the macro taps stay as placed.
 # The names go in as one plain string, since the tool looks up each word as it stands.
 lappend leaf_nets [[[$block findBTerm cfg_clk] getNet] getName]
-clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 30 \
+    -sink_clustering_max_diameter 60 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 global_connect
 detailed_placement
 estimate_parasitics -placement

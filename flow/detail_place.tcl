@@ -18,6 +18,5 @@ global_connect
 check_placement -verbose
 estimate_parasitics -placement
 
-source flow/place_report.tcl
-
 write_db $::env(FLOW_RESULTS)/3_2_detail_place.odb
+source flow/place_report.tcl

@@ -32,10 +32,12 @@ $(STAMPS)/$(1).sha: $(if $(3),$(STAMPS)/$(3).sha) FORCE
 endef
 
 FLOW_SETTINGS = $(FLOW_DIR) $(NUM_CORES) $(FLOW_DONT_USE)
-STAGE_COMMON = flow/config.mk flow/stages.mk flow/load.tcl
+STAGE_COMMON = flow/config.mk flow/stages.mk flow/load.tcl $(SDC_FILES)
 
 $(eval $(call stage_hash,macros,scripts/macro_libs.tcl,,$(FLOW_SETTINGS)))
-$(eval $(call stage_hash,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/synth_report.tcl $(SDC_FILES),macros,$(FLOW_SETTINGS)))
+# Synthesis takes only the clock period from the constraints, which every later stage reads for itself
+ABC_PERIOD = $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' constraints/maracal_dbc_func.sdc | head -1)
+$(eval $(call stage_hash,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth_keep.tcl flow/synth_report.tcl,macros,$(FLOW_SETTINGS) $(ABC_PERIOD)))
 $(eval $(call stage_hash,floorplan,$(STAGE_COMMON) flow/floorplan.tcl flow/macro_place.tcl flow/pin_order.csv,synth,))
 $(eval $(call stage_hash,scan,$(STAGE_COMMON) flow/scan_swap.tcl,floorplan,))
 $(eval $(call stage_hash,pdn,$(STAGE_COMMON) flow/pdn.tcl,scan,))
@@ -84,6 +86,18 @@ $(FLOW_DIR)/reports/ci_checks.pass: $(STAMPS)/ci_checks.sha $(FLOW_RESULTS)/3_1_
 	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_1_ci_checks_func CHECK_MODE=func
 	$(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_1_ci_checks_shift CHECK_MODE=shift
 	touch $@
+
+# The CI checks must fail on a constraint that matches nothing
+.PHONY: ci-checks-bad
+ci-checks-bad: $(FLOW_RESULTS)/3_1_global_place.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	@if $(ORFS) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=3_1_ci_checks_bad CHECK_MODE=func \
+		CHECK_SDC=tests/cases/ci_unmatched.sdc > $(FLOW_DIR)/reports/ci_checks_bad.txt 2>&1; then \
+		echo "ci-checks-bad: the bad case was not caught"; exit 1; \
+	fi
+	@grep "CI CHECK FAIL" $(FLOW_DIR)/reports/ci_checks_bad.txt
+	@grep -q "constraints in tests/cases/ci_unmatched.sdc match nothing" $(FLOW_DIR)/reports/ci_checks_bad.txt \
+		&& echo "ci-checks-bad: the bad case failed as it must"
 
 # Floorplan and scan targets against the placed database. The bad case must fail its outline and layer items.
 CHECK_FLOORPLAN = openroad -python -no_splash -exit scripts/check_floorplan.py

@@ -25,16 +25,18 @@ set core_area [expr {[$core dx] * [$core dy] / 1.0e6}]
 puts $report [format "core %.1f um2, cells and taps %.1f um2, macros %.1f um2, utilisation %.1f%%" \
     $core_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
     puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
-        [sta::worst_slack_corner [sta::find_corner $corner] max] \
-        [sta::total_negative_slack_corner_cmd [sta::find_corner $corner] max] \
-        [sta::worst_slack_corner [sta::find_corner $corner] min]]
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 
-# Worst setup paths by the unit that captures them
+# Worst setup paths by the unit that captures them, over the endpoints within 10% of the core_clk period
+set near [expr {0.1 * [get_property [get_clocks core_clk] period]}]
 set worst {}
 set failing {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $near -corner slow] {
     set endpoint [get_full_name [get_property $path_end endpoint]]
     set unit [unit_of $endpoint]
     dict incr failing $unit
@@ -43,7 +45,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
         dict set worst $unit [list $slack [get_full_name [get_property $path_end startpoint]] $endpoint]
     }
 }
-puts $report [format "%-16s %8s %10s  %s" unit failing worst_ps "startpoint -> endpoint"]
+puts $report [format "%-16s %8s %10s  %s" unit "<[format %.0f $near]ps" worst_ps "startpoint -> endpoint"]
 foreach unit [lsort [dict keys $worst]] {
     lassign [dict get $worst $unit] slack start end
     puts $report [format "%-16s %8d %10.1f  %s -> %s" $unit [dict get $failing $unit] $slack $start $end]

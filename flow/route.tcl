@@ -28,8 +28,9 @@ check_placement -verbose
 # Detailed routing is the long step, so it starts only when global routing has left no overflow (global_route
 # stops on overflow) and setup is within 5% of the period.
 report_tns -max -digits 1
-set wns [sta::worst_slack_cmd max]
-utl::info FLW 400 [format "global route: setup WNS %.1f ps, hold WNS %.1f ps" $wns [sta::worst_slack_cmd min]]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 400 [format "global route: setup WNS %.1f ps, hold WNS %.1f ps" $wns $hold_wns]
 if {$wns < $route_wns_floor && ![info exists ::env(ROUTE_ANYWAY)]} {
     write_db $::env(BACKEND_DIR)/5_1_grt.odb
     utl::error FLW 401 [format "setup WNS %.1f ps is below %.1f ps, so detailed routing does not start" $wns $route_wns_floor]
@@ -42,8 +43,7 @@ repair_antennas
 check_antennas
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(BACKEND_DIR)/5_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(BACKEND_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 
 write_db $::env(BACKEND_DIR)/5_route.odb

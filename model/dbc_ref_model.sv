@@ -313,7 +313,7 @@ package dbc_ref_model_pkg;
 
     // MERGE AND CLOSE RULES
 
-    // 0 no abutment, else the abutting axis; index wins where both hold
+    // 0 for no abutment, else the abutting axis, index where both hold
     function bit [1:0] abuts(dbc_batch entry, dbc_draw draw);
       bit by_index;
       bit by_instance;
@@ -594,7 +594,7 @@ package dbc_ref_model_pkg;
              number_generation[number] == tag[15:10];
     endfunction
 
-    // a completion sampled by the block; returns the batch when valid
+    // a completion sampled by the block, giving its batch when valid
     function dbc_batch completion(int port, bit [15:0] tag, longint cycle);
       dbc_batch batch;
       if (!completion_valid(port, tag)) begin

@@ -104,20 +104,37 @@ def clock_root(iterm):
     return None
 
 
+def scan_loads(net, index, depth=0):
+    """SI pins and the chain's scan output reached from a net, through the buffers and inverters of repair."""
+    found = []
+    if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+        found.append("out")
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+            found.append(iterm.getInst())
+        elif re.match(r"(BUF|INV|HB)", master) and depth < 8:
+            output = next((term for term in iterm.getInst().getITerms() if term.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found += scan_loads(output.getNet(), index, depth + 1)
+    return found
+
+
 def trace_chain(block, index):
     """Flops from scan_in[index] to scan_out[index], or None when the chain is not closed."""
     net = block.findBTerm(f"scan_in[{index}]").getNet()
     flops = []
-    while net is not None:
-        if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()):
+    while net is not None and len(flops) <= 100000:
+        loads = scan_loads(net, index)
+        if loads == ["out"]:
             return flops
-        following = [iterm for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH")]
-        if len(following) != 1 or len(flops) > 100000:
+        following = [load for load in loads if load != "out"]
+        if len(following) != 1:
             return None
-        flop = following[0].getInst()
-        flops.append(flop)
-        net = flop.findITerm("QN").getNet()
+        flops.append(following[0])
+        net = following[0].findITerm("QN").getNet()
     return None
 
 

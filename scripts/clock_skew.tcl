@@ -57,7 +57,7 @@ if {[catch {
             read_lef $lef
         }
         read_verilog $::env(CHECK_NETLIST)
-        link_design $::env(DESIGN_NAME)
+        link_design [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : $::env(DESIGN_NAME)}]
     }
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)

@@ -1,5 +1,3 @@
-# Bench builds and runs; included by the top Makefile or used with make -f tb/bench.mk.
-
 BENCH_BUILD   ?= build/tb
 BENCH_JOBS    ?= 3
 BENCH_PERIOD  ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -16,16 +14,16 @@ VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 
 # DEFAULT DEPTH
 
-$(BENCH_BUILD)/depth32/sim: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES)
-	mkdir -p $(BENCH_BUILD)/depth32
-	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/depth32/obj -o ../sim \
-	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/depth32/build.log 2>&1 \
-	  || (tail -30 $(BENCH_BUILD)/depth32/build.log; exit 1)
+$(BENCH_BUILD)/default/sim: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES)
+	mkdir -p $(BENCH_BUILD)/default
+	$(VERILATOR_BENCH) -Mdir $(BENCH_BUILD)/default/obj -o ../sim \
+	  $(BENCH_CELLS) $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/default/build.log 2>&1 \
+	  || (tail -30 $(BENCH_BUILD)/default/build.log; exit 1)
 
-bench-build: $(BENCH_BUILD)/depth32/sim
+bench-build: $(BENCH_BUILD)/default/sim
 
-bench-quick: $(BENCH_BUILD)/depth32/sim
-	tb/run_bench.sh $(BENCH_BUILD)/depth32 32 $(BENCH_PERIOD)
+bench-quick: $(BENCH_BUILD)/default/sim
+	tb/run_bench.sh $(BENCH_BUILD)/default default $(BENCH_PERIOD)
 
 # OTHER DEPTHS
 
@@ -42,10 +40,13 @@ $(BENCH_BUILD)/depth%/sim: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_F
 	  $(BENCH_BUILD)/depth$*/maracal_dbc.sv $(BENCH_FILES) > $(BENCH_BUILD)/depth$*/build.log 2>&1 \
 	  || (tail -30 $(BENCH_BUILD)/depth$*/build.log; exit 1)
 
-bench-depths: $(BENCH_BUILD)/depth16/sim $(BENCH_BUILD)/depth48/sim
+BENCH_DEPTHS ?= 16 48
+
+bench-depths: $(foreach depth,$(BENCH_DEPTHS),$(BENCH_BUILD)/depth$(depth)/sim)
 	status=0; \
-	tb/run_bench.sh $(BENCH_BUILD)/depth16 16 $(BENCH_PERIOD) || status=1; \
-	tb/run_bench.sh $(BENCH_BUILD)/depth48 48 $(BENCH_PERIOD) || status=1; \
+	for depth in $(BENCH_DEPTHS); do \
+	  tb/run_bench.sh $(BENCH_BUILD)/depth$$depth $$depth $(BENCH_PERIOD) || status=1; \
+	done; \
 	exit $$status
 
 # REFERENCE MODEL SELF-TEST

@@ -109,7 +109,7 @@ module dbc_ref_model_test;
     void'(draw(24'h000021, 100, 5, 4000, 96));
     expect_closed(CLOSE_FULL, 24'h000020, 2, 24'h000021, "instance merge to 4,096");
 
-    // an opening draw of 4,096 stays open; a zero count joins and closes it
+    // an opening draw of 4,096 stays open, a zero count joins and closes it
     model.reset();
     state(block_a, 0);
     void'(draw(24'h000030, 0, 4096, 0, 1));
@@ -133,7 +133,7 @@ module dbc_ref_model_test;
     expect_true(model.window[0].kind == KIND_INDEX && model.window[0].draws.size() == 2,
                 "index axis preferred");
 
-    // order-independent joins an older entry; window full closes the oldest
+    // order-independent joins an older entry, a full window closes the oldest
     model.reset();
     state(block_a, 1);
     void'(draw(24'h000060, 0, 10, 0, 1));

@@ -123,7 +123,7 @@ module maracal_dbc_tb;
 
   string         test_name = "workload";
   longint unsigned seed = 1;
-  int            expected_depth = 32;
+  int            expected_depth = 16;     // the release value, +window_depth for other builds
   int            window_depth = 32;
   dbc_random     prng;
   dbc_ref_model  model;
@@ -151,6 +151,7 @@ module maracal_dbc_tb;
   command_t      cmd_current;
   bit            cmd_presented = 0;
   longint        last_accept_edge = 0;
+  longint        last_timer_edge = 0;      // last beat that restarts the idle timeout
   longint        beats_accepted = 0;
   bit            flush_drain = 0;
   bit            timeout_drain = 0;
@@ -187,6 +188,7 @@ module maracal_dbc_tb;
   bit            cpl_hold [4] = '{default: 0};
   int            cpl_delay_min = 8;
   int            cpl_delay_max = 40;
+  bit            stray_flood = 0;
 
   // retire
   int            ret_mode = READY_HIGH;
@@ -512,7 +514,7 @@ module maracal_dbc_tb;
 
   function automatic bit timeout_possible();
     return applied_timeout != 0 && !config_uncertain && model.open_count() > 0 &&
-           core_edges - last_accept_edge >= applied_timeout - TIMEOUT_EARLY;
+           core_edges - last_timer_edge >= applied_timeout - TIMEOUT_EARLY;
   endfunction
 
   function automatic bit can_present(longint now);
@@ -523,9 +525,9 @@ module maracal_dbc_tb;
       gen_remaining--;
     end
     if (cmd_queue.size() == 0) return 0;
-    idle = now - last_accept_edge;
-    if (idle < cmd_queue[0].gap) return 0;
+    if (now - last_accept_edge < cmd_queue[0].gap) return 0;
     // stay clear of the edges where an idle timeout may or may not close
+    idle = now - last_timer_edge;
     if (model.exact && (model.open_count() > 0 || config_uncertain) && timeout_zone(idle)) return 0;
     return 1;
   endfunction
@@ -557,9 +559,9 @@ module maracal_dbc_tb;
     timeout_drain = 0;
 
     // an accepted beat in the timeout band leaves the close open to doubt
-    if (model.exact && model.open_count() > 0 && timeout_zone(at_edge - last_accept_edge - 1)) begin
+    if (model.exact && model.open_count() > 0 && timeout_zone(at_edge - last_timer_edge - 1)) begin
       note($sformatf("beat accepted %0d idle edges after the last, at the idle timeout; merge rules are checked as invariants from here",
-                     at_edge - last_accept_edge - 1));
+                     at_edge - last_timer_edge - 1));
       model.drop_to_invariants();
     end
 
@@ -568,6 +570,8 @@ module maracal_dbc_tb;
                         cmd_current.beat_type, cmd_current.data, model.open_count());
     beats_accepted++;
     last_accept_edge = at_edge;
+    // unknown beats and dropped draws have no effect beyond their counters
+    if (kind != BEAT_UNKNOWN && kind != BEAT_DRAW_DROPPED) last_timer_edge = at_edge;
     last_progress_edge = at_edge;
     last_beat_flush = kind == BEAT_FLUSH;
     flush_had_work = kind == BEAT_FLUSH && (model.exact && model.closed.size() > 0 || !ports_idle());
@@ -666,14 +670,18 @@ module maracal_dbc_tb;
       timeout_drain = 1;
       batch = model.take_closed(seen);
     end
-    if (batch == null && model.exact)
+    if (batch == null && model.exact) begin
       fail($sformatf("port %0d issued a batch the model has not closed: %s; %s", port,
                      seen.describe(), pending_text()));
+      return;
+    end
     if (batch == null) begin
       batch = model.decompose(seen);
-      if (batch == null)
+      if (batch == null) begin
         fail($sformatf("port %0d issued a batch that no sequence of accepted draws makes: %s",
                        port, seen.describe()));
+        return;
+      end
     end
     batch.last_beat_cycle = last_seen;
 
@@ -812,6 +820,12 @@ module maracal_dbc_tb;
         if (cpl_queue[port][i].due <= now + 1 &&
             (chosen < 0 || cpl_queue[port][i].due < cpl_queue[port][chosen].due)) chosen = i;
       end
+      if (chosen < 0 && stray_flood) begin
+        cpl_valid[port] = 1;
+        if (model.completion(port, cpl_tag[port], now + 1) != null)
+          fail($sformatf("bench: flood completion %04h matched a batch", cpl_tag[port]));
+        continue;
+      end
       if (chosen < 0) continue;
       cpl_valid[port] = 1;
       if (trace && !finished) $display("TRACE %0d completion port %0d tag %04h", now + 1, port, cpl_queue[port][chosen].tag);
@@ -858,7 +872,7 @@ module maracal_dbc_tb;
     ret_hold_data = ret_data;
     if (active && ret_valid === 1'b1 && ret_ready) begin
       if (trace && !finished) $display("TRACE %0d retire %06h", now + 1, ret_data);
-      model.retire(model.next_retire());
+      if (model.next_retire() != null) model.retire(model.next_retire());
       reports++;
       last_progress_edge = now;
     end
@@ -907,7 +921,7 @@ module maracal_dbc_tb;
 
     // predicted idle timeout
     if (model.exact && applied_timeout != 0 && !config_uncertain && model.open_count() > 0 &&
-        now + 1 - last_accept_edge >= applied_timeout + TIMEOUT_LATE) begin
+        now + 1 - last_timer_edge >= applied_timeout + TIMEOUT_LATE) begin
       model.close_all(CLOSE_TIMEOUT);
       timeout_drain = 1;
     end
@@ -925,7 +939,7 @@ module maracal_dbc_tb;
       stall_run++;
       if (stall_run > stall_run_max) stall_run_max = stall_run;
       if (stall_check && !flush_drain && !timeout_drain &&
-          !(applied_timeout != 0 && now - last_accept_edge >= applied_timeout - TIMEOUT_EARLY))
+          !(applied_timeout != 0 && now - last_timer_edge >= applied_timeout - TIMEOUT_EARLY))
         fail("cmd_ready fell outside a FLUSH or timeout drain with every port ready");
     end
 
@@ -973,13 +987,18 @@ module maracal_dbc_tb;
     last_beat_flush = 0;
     flush_drained = 0;
     last_accept_edge = core_edges;
+    last_timer_edge = core_edges;
     last_progress_edge = core_edges;
   endfunction
 
-  task automatic core_reset(int low_edges, real extra_ns = 0.0);
+  // The command source queues its first beats after the reset before release.
+  task automatic core_reset(real low_ns);
     core_rst_n = 0;
     core_reset_bench();
-    #(low_edges * core_period + extra_ns);
+    gen_mode = GEN_OFF;
+    gen_remaining = 0;
+    queue_after_reset();
+    #(low_ns);
     core_rst_n = 1;
   endtask
 
@@ -1168,7 +1187,7 @@ module maracal_dbc_tb;
     edges(4);
   endtask
 
-  // all counters and STATUS against the model; only at a quiet point
+  // all counters and STATUS against the model, at a quiet point only
   task automatic check_counters(string what);
     expect_reg(REG_STATUS, {28'h0, model.status}, what);
     expect_reg(REG_UNKNOWN, model.unknown_count, what);
@@ -1598,6 +1617,18 @@ module maracal_dbc_tb;
     queue_flush();
     wait_quiet();
 
+    // review R4: state reads after a FLUSH of new states, then two state packets at once
+    repeat (12) begin
+      queue_state(new_block(), 1);
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 2));
+    end
+    queue_flush();
+    queue_state(new_block(), 0);
+    queue_state(new_block(), 1);
+    repeat (3) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 2));
+    queue_flush();
+    wait_quiet();
+
     // review R3: STATE, one draw, silence until its report (default timeout)
     lone_draw(600, "lone draw on the default timeout");
 
@@ -1683,11 +1714,18 @@ module maracal_dbc_tb;
       end
     join
 
-    // lowered limits and a port with no credit
+    // lowered limits and a port with no credit, raised again in mid-traffic
     quiesce();
     reg_write(REG_CREDIT, 32'h0200_0301);
     expect_reg(REG_CREDIT, 32'h0200_0301, "lowered credit");
     run_generator(800);
+    gen_remaining = 600;
+    gen_mode = GEN_RUN;
+    edges(150);
+    reg_write(REG_CREDIT, 32'h0304_0502);
+    edges(150);
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    wait_sent();
 
     // credit exhaustion: completions held back
     for (int port = 0; port < 4; port++) cpl_hold[port] = 1;
@@ -1776,7 +1814,7 @@ module maracal_dbc_tb;
     wait_quiet();
     check_counters("after split packets");
 
-    // STATUS is write-one-to-clear; counters stay
+    // STATUS bits clear on a written 1, counters stay
     reg_write(REG_STATUS, 32'h0000_0001);
     check_counters("after clearing unknown_type");
     reg_write(REG_STATUS, 32'h0000_0000);
@@ -1806,6 +1844,7 @@ module maracal_dbc_tb;
       other = (port + 1 + prng.range(0, 2)) % 4;
       inject_completion(other, tag, 0);
       inject_completion(other, {tag[15:10], 2'(other), tag[7:0]}, 0);
+      inject_completion(port, {tag[15:10], 2'(other), tag[7:0]}, 0);
       inject_completion(port, {tag[15:10] - 6'd1, tag[9:0]}, 0);
       edges(2);
       // the valid one and a copy on another port in the same cycle
@@ -1853,6 +1892,14 @@ module maracal_dbc_tb;
     bound_check = 1;
     stall_check = 1;
     check_counters("after the credit case");
+
+    // STRAY_COUNT saturates, four strays a cycle with nothing issued
+    stray_flood = 1;
+    edges((65535 - model.stray_count) / 4 + 20);
+    stray_flood = 0;
+    edges(4);
+    if (model.stray_count != 65535) fail("bench: stray flood did not reach saturation");
+    check_counters("after STRAY_COUNT saturated");
 
     // unknown beats mixed into random traffic
     reg_write(REG_CONFIG, 64);
@@ -2102,12 +2149,8 @@ module maracal_dbc_tb;
     gen_mode = GEN_OFF;
     gen_remaining = 0;
 
-    core_rst_n = 0;
-    core_reset_bench();
-    queue_after_reset();
-    #(40 * core_period + 0.3);
+    core_reset(40 * core_period + 0.3);
     ready_mode[2] = READY_HIGH;
-    core_rst_n = 1;
     reg_read(REG_UNKNOWN, value);
     if (value != 0) fail($sformatf("UNKNOWN_COUNT reads %0d in the first access after a core reset", value));
     expect_reg(REG_CONFIG, config_value, "CONFIG kept through a core reset");
@@ -2126,11 +2169,15 @@ module maracal_dbc_tb;
     cpl_delay_min = 8;
     cpl_delay_max = 40;
 
-    // mid-traffic with a beat held on port 2; CONFIG keeps its value
+    // mid-traffic with a beat held on port 2, CONFIG keeps its value
     reg_write(REG_CONFIG, 48);
     reset_mid_traffic();
     if (model.nostate_count != 1 || model.unknown_count != 0)
       fail("bench: unexpected counters after the first core reset");
+
+    // the core is back on the reset timeout although CONFIG still reads 48
+    lone_draw(600, "lone draw on the reset timeout after a core reset");
+    reg_write(REG_CONFIG, 64);
 
     // reset asserted in each eighth of a cycle with cmd_valid high
     for (int phase = 0; phase < 8; phase++) begin
@@ -2141,13 +2188,7 @@ module maracal_dbc_tb;
       junk_in_reset = 1;
       @(posedge core_clk);
       #(phase * core_period / 8.0 + 0.011);
-      core_rst_n = 0;
-      core_reset_bench();
-      gen_mode = GEN_OFF;
-      gen_remaining = 0;
-      queue_after_reset();
-      #(CORE_RESET_EDGES * core_period);
-      core_rst_n = 1;
+      core_reset(CORE_RESET_EDGES * core_period);
       junk_in_reset = 0;
       if (phase % 2 == 0) begin
         reg_read(REG_STATUS, value);
@@ -2165,13 +2206,7 @@ module maracal_dbc_tb;
       gen_mode = GEN_RUN;
       edges(prng.range(20, 300));
       #(prng.range(0, 1000) * core_period / 1000.0);
-      core_rst_n = 0;
-      core_reset_bench();
-      gen_mode = GEN_OFF;
-      gen_remaining = 0;
-      queue_after_reset();
-      #(CORE_RESET_EDGES * core_period);
-      core_rst_n = 1;
+      core_reset(CORE_RESET_EDGES * core_period);
       workload_mix();
       gen_remaining = 300;
       gen_mode = GEN_RUN;
@@ -2189,11 +2224,7 @@ module maracal_dbc_tb;
           wait (reg_busy);
           repeat (k) @(negedge cfg_clk);
           #(prng.range(0, 999) * cfg_period / 1000.0);
-          core_rst_n = 0;
-          core_reset_bench();
-          queue_after_reset();
-          #(CORE_RESET_EDGES * core_period);
-          core_rst_n = 1;
+          core_reset(CORE_RESET_EDGES * core_period);
         end
       join
       if (!done) fail("register read abandoned by a core reset");
@@ -2212,11 +2243,7 @@ module maracal_dbc_tb;
           wait (reg_busy);
           repeat (k) @(negedge cfg_clk);
           #(prng.range(0, 999) * cfg_period / 1000.0);
-          core_rst_n = 0;
-          core_reset_bench();
-          queue_after_reset();
-          #(CORE_RESET_EDGES * core_period);
-          core_rst_n = 1;
+          core_reset(CORE_RESET_EDGES * core_period);
         end
       join
       if (!done) fail("register write abandoned by a core reset");
@@ -2310,15 +2337,7 @@ module maracal_dbc_tb;
       edges(prng.range(50, 300));
       #(prng.range(0, 999) * core_period / 1000.0);
       fork
-        begin
-          core_rst_n = 0;
-          core_reset_bench();
-          gen_mode = GEN_OFF;
-          gen_remaining = 0;
-          queue_after_reset();
-          #(CORE_RESET_EDGES * core_period);
-          core_rst_n = 1;
-        end
+        core_reset(CORE_RESET_EDGES * core_period);
         begin
           #(prng.range(0, 20) * core_period);
           cfg_reset(CFG_RESET_EDGES);
@@ -2326,6 +2345,10 @@ module maracal_dbc_tb;
       join
       expect_reg(REG_UNKNOWN, 0, "first access after both resets");
       expect_reg(REG_CONFIG, CONFIG_RESET, "after both resets");
+      if (round == 0) begin
+        wait_sent();
+        lone_draw(600, "lone draw on the reset timeout after both resets");
+      end
       drain();
       check_counters("after both resets");
     end

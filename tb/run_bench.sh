@@ -1,6 +1,4 @@
 #!/bin/sh
-# Runs every plusargs entry of design.json's bench on one build.
-# Usage: tb/run_bench.sh BUILD_DIR WINDOW_DEPTH PERIOD_NS
 set -u
 build=$1
 depth=$2
@@ -15,8 +13,11 @@ while IFS= read -r plusargs; do
   name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
   log="$build/$(echo "$name" | tr '=,' '__').log"
   start=$(date +%s.%N)
+  if [ "$depth" = default ]; then depth_arg=; else depth_arg=+window_depth=$depth; fi
+
+  # the first clock's period goes last, as the sign-off run adds it
   # shellcheck disable=SC2086
-  timeout 300 "$build/sim" $plusargs +window_depth="$depth" +period_ns="$period" > "$log" 2>&1
+  timeout 300 "$build/sim" $plusargs $depth_arg +period_ns="$period" > "$log" 2>&1
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)

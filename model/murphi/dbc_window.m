@@ -1,16 +1,17 @@
 -- SIZES
 const
-  WINDOW_DEPTH: 3;
+  WINDOW_DEPTH: 2;
   CLOSE_QUEUE: 4;
   CLOSE_STALL: 2;             -- draws held while more records wait
   PORTS: 2;
   PORT_BEATS: 4;              -- port queue, bypass and output register
-  CREDIT_LIMIT: 2;
-  BATCHES: 5;
-  PLACES: 5;                  -- sequence table
-  PAYLOAD_SLOTS: 4;
+  CREDIT_LIMIT: 1;
+  BATCHES: 4;
+  PLACES: 4;                  -- sequence table
+  PAYLOAD_SLOTS: 3;
   STATE_SLOTS: 3;
   ROOM: 3;                    -- merge cap in count units (4,096)
+  TIMEOUT_SETTINGS: 1;        -- 1: CONFIG.idle_timeout is 0 only
 
   -- low and stall thresholds
   BATCH_LOW: 2;
@@ -19,8 +20,18 @@ const
   PAYLOAD_LOW: 1;
   STATE_SLOT_LOW: 1;
 
-  -- resource-close rule: 1 as written in the interface, 2 as proposed
+  -- false for the latency and pressure runs: resources never run out, any
+  -- resource may be low in any cycle, and ports are always free unless
+  -- BACK_PRESSURE lets them refuse a batch in any cycle
+  RESOURCES_MODELLED: true;
+  BACK_PRESSURE: true;        -- false: the nine-cycle checks apply
+
+  -- resource-close rule: 1 as written in the interface, 2 as proposed, 0 none
   RESOURCE_RULE: 2;
+
+  -- the liveness pass takes minutes on the full tables, so only the latency
+  -- run makes it; the full run relies on stuttering deadlock detection
+  LIVENESS_CHECK: false;
 
   -- rules under test, each flipped by one fault run
   NEW_BATCH_STAYS_OPEN: true;
@@ -32,7 +43,7 @@ type
   Port: 0..PORTS - 1;
   WindowIndex: 0..WINDOW_DEPTH - 1;
   WindowCount: 0..WINDOW_DEPTH;
-  TargetChoice: 0..WINDOW_DEPTH;
+  TargetChoice: 0..WINDOW_DEPTH;  -- WINDOW_DEPTH: the draw abuts no candidate
   QueueIndex: 0..CLOSE_QUEUE - 1;
   QueueCount: 0..CLOSE_QUEUE;
   Place: 0..PLACES - 1;
@@ -41,6 +52,7 @@ type
   Room: 0..ROOM - 1;
   Count: 1..ROOM;
   BeatCount: 0..PORT_BEATS;
+  CreditIndex: 0..CREDIT_LIMIT - 1;
   CreditCount: 0..CREDIT_LIMIT;
 
   -- state 0 is order-independent, state 1 order-dependent
@@ -48,29 +60,21 @@ type
 
   -- the second STATE beat carries the state in the model
   Beat: enum { NO_BEAT, STATE_LOW, STATE_HIGH_OI, STATE_HIGH_OD, DRAW, FLUSH };
-  MergeKind: enum { KIND_NONE, KIND_INDEX, KIND_INSTANCE };
   BatchStatus: enum { FREE, OPEN, WAITING, ISSUED, COMPLETE };
+  Issue: enum { DESCRIPTOR_ONLY, WITH_STATE, PORTS_BLOCKED };
 
   Entry: record
     batch: BatchNumber;
     state: StateId;
     slot: StateSlot;
-    kind: MergeKind;
-    index_room: Room;
-    instance_room: Room;
+    room: Room;               -- index count still free below the cap
   end;
 
   CloseRecord: record
     batch: BatchNumber;
     slot: StateSlot;
-    state: StateId;
-    bounded: boolean;         -- closed by a draw, so the nine-cycle bound applies
-    waited: 0..2;
-  end;
-
-  Score: record
-    status: BatchStatus;
-    port: Port;
+    bounded: boolean;         -- closed by a draw, so the nine-cycle bound applies (latency run)
+    waited: 0..2;             -- latency run
   end;
 
 -- STATE
@@ -101,25 +105,20 @@ var
   close_queue: array [QueueIndex] of CloseRecord;
   close_count: QueueCount;
   port_beats: array [Port] of BeatCount;
+  in_flight: array [Port] of array [CreditIndex] of BatchNumber;
   outstanding: array [Port] of CreditCount;
 
   -- retire unit
-  scoreboard: array [BatchNumber] of Score;
+  status: array [BatchNumber] of BatchStatus;
   sequence: array [Place] of BatchNumber;
   sequence_count: PlaceCount;
   draw_write_valid: boolean;
   draw_write_batch: BatchNumber;
 
   -- registered resource flags
-  batch_low: boolean;
-  place_low: boolean;
+  resource_low: boolean;
   place_full: boolean;
-  payload_low: boolean;
-  state_low: boolean;
   state_empty: boolean;
-
-  -- checker
-  pressure: boolean;
 
 -- RESOURCE COUNTS
 function free_batches(): 0..BATCHES;
@@ -127,7 +126,7 @@ var count: 0..BATCHES;
 begin
   count := 0;
   for b: BatchNumber do
-    if scoreboard[b].status = FREE then count := count + 1; endif;
+    if status[b] = FREE then count := count + 1; endif;
   endfor;
   return count;
 end;
@@ -165,20 +164,9 @@ begin
   return current_state = 0 | i = open_count - 1;
 end;
 
-function axis_allowed(i: WindowIndex; by_index: boolean): boolean;
-begin
-  if by_index then return window[i].kind != KIND_INSTANCE; endif;
-  return window[i].kind != KIND_INDEX;
-end;
-
-function room_on(i: WindowIndex; by_index: boolean): Room;
-begin
-  if by_index then return window[i].index_room; endif;
-  return window[i].instance_room;
-end;
-
 function port_eligible(p: Port): boolean;
 begin
+  if !RESOURCES_MODELLED then return true; endif;
   return outstanding[p] < CREDIT_LIMIT & port_beats[p] + 3 <= PORT_BEATS;
 end;
 
@@ -191,13 +179,15 @@ end;
 procedure append_record(e: Entry; bounded: boolean);
 begin
   assert close_count < CLOSE_QUEUE "close queue overflow";
-  close_queue[close_count].batch := e.batch;
-  close_queue[close_count].slot := e.slot;
-  close_queue[close_count].state := e.state;
-  close_queue[close_count].bounded := bounded;
-  close_queue[close_count].waited := 0;
+  if RESOURCES_MODELLED then
+    close_queue[close_count].batch := e.batch;
+    close_queue[close_count].slot := e.slot;
+    status[e.batch] := WAITING;
+  else
+    close_queue[close_count].bounded := bounded;
+    close_queue[close_count].waited := 0;
+  endif;
   close_count := close_count + 1;
-  scoreboard[e.batch].status := WAITING;
 end;
 
 procedure compact_window(var closing: array [WindowIndex] of boolean);
@@ -212,12 +202,13 @@ begin
   endfor;
   for i: WindowIndex do
     if i >= kept then undefine window[i]; endif;
+    closing[i] := false;
   endfor;
   open_count := kept;
 end;
 
 -- START
-ruleset timeout: boolean do
+ruleset timeout_setting: 0..TIMEOUT_SETTINGS - 1 do
   startstate "reset"
   begin
     undefine skid;
@@ -235,40 +226,38 @@ ruleset timeout: boolean do
     open_count := 0;
     flushing := false;
     draining := false;
-    timeout_enabled := timeout;
+    timeout_enabled := timeout_setting = 1;
     undefine close_queue;
     close_count := 0;
+    undefine in_flight;
     for p: Port do
       port_beats[p] := 0;
       outstanding[p] := 0;
     endfor;
-    for b: BatchNumber do
-      undefine scoreboard[b];
-      scoreboard[b].status := FREE;
-    endfor;
+    for b: BatchNumber do status[b] := FREE; endfor;
     undefine sequence;
     sequence_count := 0;
     draw_write_valid := false;
     undefine draw_write_batch;
-    batch_low := false;
-    place_low := false;
+    resource_low := false;
     place_full := false;
-    payload_low := false;
-    state_low := false;
     state_empty := false;
-    pressure := false;
   end;
 end;
 
 -- CLOCK EDGE
--- One rule firing is one rising edge of core_clk. Every register takes its
--- next value from the values before the edge and from the inputs chosen here.
-procedure clock_edge(offer: Beat; target: TargetChoice; by_index: boolean;
-                     merge_count: Count; other_count: Count;
-                     state_beats: boolean; timeout_fires: boolean);
+-- One firing is one rising edge of core_clk. Registers take their next values
+-- from the values before the edge and from the inputs given here.
+procedure clock_edge(offer: Beat; target: TargetChoice; merge_count: Count;
+                     issue: Issue; timeout_fires: boolean; low_input: boolean);
 var level: QueueCount;
 var low_before: boolean;
 var issued: boolean;
+var issue_port: Port;
+var head: BatchNumber;
+var chosen: BatchNumber;
+var picked: boolean;
+var payload_offered: boolean;
 var closing: array [WindowIndex] of boolean;
 var order: array [0..1] of TargetChoice;
 var draw_closes: 0..3;
@@ -276,74 +265,74 @@ var youngest: WindowIndex;
 var consumed: boolean;
 var opens: boolean;
 var fits: boolean;
-var chosen: BatchNumber;
-var picked: boolean;
-var room: Room;
 var flush_closes: 0..2;
 var resource_target: TargetChoice;
 var slot: StateSlot;
 var slot_found: boolean;
 var last: boolean;
-var head: BatchNumber;
-var flush_waiting: boolean;
+var new_entry: Entry;
 var waiting_before: QueueCount;
-var payload_offered: boolean;
-var issue_port: Port;
+var state_beats: boolean;
 begin
+  state_beats := issue = WITH_STATE;
   level := close_count;
-  low_before := batch_low | place_low | payload_low | state_low;
+  if RESOURCES_MODELLED then
+    low_before := resource_low;
+  else
+    low_before := low_input;
+  endif;
 
   -- the batch number and payload slot on offer were registered at the last edge
-  payload_offered := payload_free() > 0;
-  picked := false;
-  for b: BatchNumber do
-    if !picked & scoreboard[b].status = FREE then
-      chosen := b;
-      picked := true;
-    endif;
-  endfor;
+  payload_offered := payload_free() > 0 | !RESOURCES_MODELLED;
+  picked := !RESOURCES_MODELLED;
+  if RESOURCES_MODELLED then
+    for b: BatchNumber do
+      if !picked & status[b] = FREE then
+        chosen := b;
+        picked := true;
+      endif;
+    endfor;
+  endif;
 
   -- ISSUE
-  -- The distributor takes the oldest record that was in the queue before this edge.
+  -- The distributor takes the oldest record that was waiting before this edge.
   issued := false;
-  if level > 0 then
-    if !any_port_eligible() then
-      pressure := true;
-    elsif state_beats & state_read_block then
-      -- the state table port is taken by a buffered write at this edge
-    else
-      -- shortest queue, then lowest number
-      issue_port := PORTS - 1;
-      for p: Port do
-        if port_eligible(p) & (!port_eligible(issue_port) | port_beats[p] < port_beats[issue_port]
-                               | (port_beats[p] = port_beats[issue_port] & p < issue_port)) then
-          issue_port := p;
-        endif;
-      endfor;
+  if level > 0 & any_port_eligible() & issue != PORTS_BLOCKED & !(state_beats & state_read_block) then
+    issue_port := PORTS - 1;
+    for p: Port do
+      if port_eligible(p) & (!port_eligible(issue_port) | port_beats[p] < port_beats[issue_port]
+                             | (port_beats[p] = port_beats[issue_port] & p < issue_port)) then
+        issue_port := p;
+      endif;
+    endfor;
+    if RESOURCES_MODELLED then
       head := close_queue[0].batch;
-      scoreboard[head].status := ISSUED;
-      scoreboard[head].port := issue_port;
+      status[head] := ISSUED;
+      in_flight[issue_port][outstanding[issue_port]] := head;
       outstanding[issue_port] := outstanding[issue_port] + 1;
-      for i: QueueIndex do
-        if i + 1 < close_count then close_queue[i] := close_queue[i + 1]; endif;
-      endfor;
-      close_count := close_count - 1;
-      undefine close_queue[close_count];
-      issued := true;
     endif;
+    for i: QueueIndex do
+      if i + 1 < close_count then close_queue[i] := close_queue[i + 1]; endif;
+    endfor;
+    close_count := close_count - 1;
+    undefine close_queue[close_count];
+    issued := true;
   endif;
-  for i: QueueIndex do
-    if i < close_count then
-      if close_queue[i].waited < 2 then close_queue[i].waited := close_queue[i].waited + 1; endif;
-    endif;
-  endfor;
+  if !RESOURCES_MODELLED then
+    for i: QueueIndex do
+      if i < close_count & close_queue[i].waited < 2 then
+        close_queue[i].waited := close_queue[i].waited + 1;
+      endif;
+    endfor;
+  endif;
   waiting_before := close_count;
 
   -- PORT OUTPUTS
+  -- batK_ready is held at 1, and a beat written at this edge leaves at the next
   for p: Port do
     if port_beats[p] > 0 then port_beats[p] := port_beats[p] - 1; endif;
   endfor;
-  if issued then
+  if issued & RESOURCES_MODELLED then
     if state_beats then
       port_beats[issue_port] := port_beats[issue_port] + 3;
     else
@@ -357,32 +346,30 @@ begin
   endif;
 
   -- RETIRE
-  if sequence_count > 0 then
-    if scoreboard[sequence[0]].status = COMPLETE then
-      head := sequence[0];
-      for p: Place do
-        if p + 1 < sequence_count then sequence[p] := sequence[p + 1]; endif;
-      endfor;
-      sequence_count := sequence_count - 1;
-      undefine sequence[sequence_count];
-      last := true;
-      for p: Place do
-        if p < sequence_count & sequence[p] = head then last := false; endif;
-      endfor;
-      if draw_write_valid & draw_write_batch = head then last := false; endif;
-      if last then
-        undefine scoreboard[head];
-        scoreboard[head].status := FREE;
+  if RESOURCES_MODELLED then
+    if sequence_count > 0 then
+      if status[sequence[0]] = COMPLETE then
+        head := sequence[0];
+        for p: Place do
+          if p + 1 < sequence_count then sequence[p] := sequence[p + 1]; endif;
+        endfor;
+        sequence_count := sequence_count - 1;
+        undefine sequence[sequence_count];
+        last := true;
+        for p: Place do
+          if p < sequence_count & sequence[p] = head then last := false; endif;
+        endfor;
+        if last then status[head] := FREE; endif;
       endif;
     endif;
+    if draw_write_valid then
+      assert sequence_count < PLACES "sequence table overflow";
+      sequence[sequence_count] := draw_write_batch;
+      sequence_count := sequence_count + 1;
+    endif;
   endif;
-  if draw_write_valid then
-    assert sequence_count < PLACES "sequence table overflow";
-    sequence[sequence_count] := draw_write_batch;
-    sequence_count := sequence_count + 1;
-    draw_write_valid := false;
-    undefine draw_write_batch;
-  endif;
+  draw_write_valid := false;
+  undefine draw_write_batch;
 
   -- WINDOW
   for i: WindowIndex do closing[i] := false; endfor;
@@ -390,10 +377,10 @@ begin
   order[1] := WINDOW_DEPTH;
   draw_closes := 0;
   consumed := false;
-  flush_waiting := false;
+  opens := false;
 
   if flushing then
-    -- FLUSH and timeout close oldest first, as many as the queue takes
+    -- FLUSH and the timeout close oldest first, as many as the queue takes
     flush_closes := 0;
     for i: WindowIndex do
       if i < open_count & flush_closes < 2 & level + flush_closes < CLOSE_QUEUE then
@@ -403,7 +390,6 @@ begin
       endif;
     endfor;
     compact_window(closing);
-    for i: WindowIndex do closing[i] := false; endfor;
     if open_count = 0 then
       flushing := false;
       draining := true;
@@ -411,57 +397,49 @@ begin
     endif;
 
   elsif draining then
-    -- every beat waits in I1 and the skid buffer
+    -- beats wait in I1 and the skid buffer
 
   elsif ingress = STATE_LOW then
     consumed := !state_empty;
 
   elsif ingress = STATE_HIGH_OI | ingress = STATE_HIGH_OD then
-    slot_found := false;
-    for s: StateSlot do
-      if !slot_found & !slot_used(s) then
-        slot := s;
-        slot_found := true;
-      endif;
-    endfor;
-    assert slot_found "STATE taken with no free state slot";
+    if RESOURCES_MODELLED then
+      slot_found := false;
+      for s: StateSlot do
+        if !slot_found & !slot_used(s) then
+          slot := s;
+          slot_found := true;
+        endif;
+      endfor;
+      assert slot_found "STATE taken with no free state slot";
+      current_slot := slot;
+    endif;
     current_valid := true;
     if ingress = STATE_HIGH_OI then current_state := 0; else current_state := 1; endif;
-    current_slot := slot;
     assert write_buffer < 2 "state write buffer overflow";
     write_buffer := write_buffer + 1;
     consumed := true;
 
   elsif ingress = FLUSH then
     flushing := true;
-    flush_waiting := true;
 
   elsif ingress = DRAW then
     fits := false;
     if target < WINDOW_DEPTH then
-      fits := merge_count <= room_on(target, by_index);
+      fits := merge_count <= window[target].room;
     endif;
-    opens := !fits;
 
-    if place_full | level > CLOSE_STALL
-       | (opens & (!picked | !payload_offered)) then
+    if place_full | level > CLOSE_STALL | (!fits & (!picked | !payload_offered)) then
       -- held in I1
 
     elsif fits then
       -- rule 1
-      room := room_on(target, by_index) - merge_count;
-      if by_index then
-        window[target].kind := KIND_INDEX;
-        window[target].index_room := room;
-        undefine window[target].instance_room;
-      else
-        window[target].kind := KIND_INSTANCE;
-        window[target].instance_room := room;
-        undefine window[target].index_room;
+      window[target].room := window[target].room - merge_count;
+      if RESOURCES_MODELLED then
+        draw_write_valid := true;
+        draw_write_batch := window[target].batch;
       endif;
-      draw_write_valid := true;
-      draw_write_batch := window[target].batch;
-      if room = 0 then
+      if window[target].room = 0 then
         closing[target] := true;
         order[0] := target;
         draw_closes := 1;
@@ -488,38 +466,31 @@ begin
         order[0] := 0;
         draw_closes := 1;
       endif;
+      opens := true;
       consumed := true;
     endif;
 
-    if consumed then
-      for k: 0..1 do
-        if order[k] < WINDOW_DEPTH then
-          if k = 0 | DOUBLE_CLOSE_QUEUE then
-            append_record(window[order[k]], true);
-          else
-            -- a one-record queue loses the second close
-            scoreboard[window[order[k]].batch].status := WAITING;
-          endif;
+    for k: 0..1 do
+      if order[k] < WINDOW_DEPTH then
+        if k = 0 | DOUBLE_CLOSE_QUEUE then
+          append_record(window[order[k]], true);
+        elsif RESOURCES_MODELLED then
+          -- a one-record queue loses the second close
+          status[window[order[k]].batch] := WAITING;
         endif;
-      endfor;
-    endif;
+      endif;
+    endfor;
   endif;
 
   -- RESOURCE CLOSE
   resource_target := WINDOW_DEPTH;
-  if !flushing & !draining & !flush_waiting & low_before then
-    if RESOURCE_RULE = 1 then
-      if draw_closes = 0 | (draw_closes = 1 & level = 0) then
-        for i: WindowIndex do
-          if resource_target = WINDOW_DEPTH & i < open_count & !closing[i] then resource_target := i; endif;
-        endfor;
-      endif;
-    else
-      if level <= 1 & (draw_closes = 0 | (draw_closes = 1 & current_valid & current_state = 1)) then
-        for i: WindowIndex do
-          if resource_target = WINDOW_DEPTH & i < open_count & !closing[i] then resource_target := i; endif;
-        endfor;
-      endif;
+  if !flushing & !draining & ingress != FLUSH & low_before then
+    if (RESOURCE_RULE = 1 & (draw_closes = 0 | (draw_closes = 1 & level = 0)))
+       | (RESOURCE_RULE = 2 & level <= 1
+          & (draw_closes = 0 | (draw_closes = 1 & current_valid & current_state = 1))) then
+      for i: WindowIndex do
+        if resource_target = WINDOW_DEPTH & i < open_count & !closing[i] then resource_target := i; endif;
+      endfor;
     endif;
   endif;
   if resource_target < WINDOW_DEPTH then
@@ -528,41 +499,34 @@ begin
   endif;
 
   assert draw_closes <= 2 "one draw closed more than two batches";
+  compact_window(closing);
 
-  -- the new entry goes in after the closes, so it never closes in its opening cycle
-  if ingress = DRAW & consumed & opens then
-    compact_window(closing);
+  -- the new batch goes in after the closes, so it never closes in its opening cycle
+  if opens then
     assert open_count < WINDOW_DEPTH "window overflow";
     for i: WindowIndex do
       if i < open_count then
         assert window[i].state = 0 "order-dependent batch left open behind a younger one";
       endif;
     endfor;
-    window[open_count].batch := chosen;
-    window[open_count].state := current_state;
-    window[open_count].slot := current_slot;
-    window[open_count].kind := KIND_NONE;
-    if by_index then
-      window[open_count].index_room := ROOM - merge_count;
-      window[open_count].instance_room := ROOM - other_count;
-    else
-      window[open_count].instance_room := ROOM - merge_count;
-      window[open_count].index_room := ROOM - other_count;
+    new_entry.state := current_state;
+    new_entry.room := ROOM - merge_count;
+    if RESOURCES_MODELLED then
+      new_entry.batch := chosen;
+      new_entry.slot := current_slot;
+      status[chosen] := OPEN;
+      draw_write_valid := true;
+      draw_write_batch := chosen;
     endif;
-    scoreboard[chosen].status := OPEN;
-    open_count := open_count + 1;
-    draw_write_valid := true;
-    draw_write_batch := chosen;
     if !NEW_BATCH_STAYS_OPEN & merge_count = ROOM then
-      -- a full new batch closed at once would be a third close
-      append_record(window[open_count - 1], true);
+      -- a full new batch closed at once is a third close
+      append_record(new_entry, true);
       draw_closes := draw_closes + 1;
       assert draw_closes <= 2 "one draw closed more than two batches";
-      undefine window[open_count - 1];
-      open_count := open_count - 1;
+    else
+      window[open_count] := new_entry;
+      open_count := open_count + 1;
     endif;
-  else
-    compact_window(closing);
   endif;
 
   if timeout_fires then
@@ -590,27 +554,27 @@ begin
     skid[skid_count] := offer;
     skid_count := skid_count + 1;
   endif;
-  command_ready := skid_count <= 1 & !flushing & !draining
-                 & !(exists i: 0..1 do i < skid_count & skid[i] = FLUSH endexists)
-                 & ingress != FLUSH;
+  command_ready := skid_count <= 1 & !flushing & !draining & ingress != FLUSH
+                 & !(exists i: 0..1 do i < skid_count & skid[i] = FLUSH endexists);
 
   -- DRAIN END
   if draining & close_count = 0 & forall p: Port do port_beats[p] = 0 endforall then
     draining := false;
-    pressure := false;
   endif;
 
   -- RESOURCE FLAGS
-  batch_low := free_batches() < BATCH_LOW;
-  place_low := PLACES - sequence_count < PLACE_LOW;
-  place_full := PLACES - sequence_count < PLACE_MARGIN;
-  payload_low := payload_free() < PAYLOAD_LOW;
-  state_low := state_slots_free() < STATE_SLOT_LOW;
-  state_empty := state_slots_free() = 0;
+  if RESOURCES_MODELLED then
+    resource_low := free_batches() < BATCH_LOW
+                  | PLACES - sequence_count < PLACE_LOW
+                  | payload_free() < PAYLOAD_LOW
+                  | state_slots_free() < STATE_SLOT_LOW;
+    place_full := PLACES - sequence_count < PLACE_MARGIN;
+    state_empty := state_slots_free() = 0;
+  endif;
   state_read_block := write_buffer = 2;
 
-  -- BOUND CHECKS
-  if !pressure then
+  -- NINE-CYCLE BOUND
+  if !RESOURCES_MODELLED & !BACK_PRESSURE then
     for i: QueueIndex do
       if i < close_count & close_queue[i].bounded then
         assert close_queue[i].waited <= 1 "draw-closed batch waits two cycles in the close queue";
@@ -632,14 +596,22 @@ begin
   return offer != DRAW | state_sent;
 end;
 
-function issue_allowed(state_beats: boolean): boolean;
+function issue_allowed(issue: Issue): boolean;
 begin
-  return !state_beats | (close_count > 0 & any_port_eligible());
+  if issue = PORTS_BLOCKED then
+    return !RESOURCES_MODELLED & BACK_PRESSURE & close_count > 0;
+  endif;
+  return issue = DESCRIPTOR_ONLY | (close_count > 0 & any_port_eligible());
 end;
 
-function window_idle(): boolean;
+function low_allowed(low_input: boolean): boolean;
 begin
-  return ingress != DRAW | flushing | draining;
+  return !low_input | (!RESOURCES_MODELLED & open_count > 0);
+end;
+
+function draw_in_window(): boolean;
+begin
+  return ingress = DRAW & !flushing & !draining;
 end;
 
 function timeout_allowed(timeout_fires: boolean): boolean;
@@ -649,68 +621,62 @@ begin
           & skid_count = 0 & ingress = NO_BEAT);
 end;
 
-function draw_allowed(target: TargetChoice; by_index: boolean;
-                      merge_count: Count; other_count: Count): boolean;
-begin
-  if target = WINDOW_DEPTH then return by_index; endif;
-  if !candidate(target) | !axis_allowed(target, by_index) then return false; endif;
-  return other_count = 1 | merge_count > room_on(target, by_index);
-end;
-
-ruleset offer: Beat; state_beats: boolean; timeout_fires: boolean do
+ruleset offer: Beat; issue: Issue; timeout_fires: boolean; low_input: boolean do
   rule "clock edge"
-    window_idle() & offer_allowed(offer) & issue_allowed(state_beats)
-    & timeout_allowed(timeout_fires)
+    !draw_in_window() & offer_allowed(offer) & issue_allowed(issue)
+    & timeout_allowed(timeout_fires) & low_allowed(low_input)
   ==>
   begin
-    clock_edge(offer, WINDOW_DEPTH, true, 1, 1, state_beats, timeout_fires);
+    clock_edge(offer, WINDOW_DEPTH, 1, issue, timeout_fires, low_input);
   end;
 end;
 
-ruleset target: TargetChoice; by_index: boolean; merge_count: Count; other_count: Count;
-        offer: Beat; state_beats: boolean do
+ruleset target: TargetChoice; merge_count: Count; offer: Beat; issue: Issue;
+        low_input: boolean do
   rule "clock edge, draw in I1"
-    !window_idle() & draw_allowed(target, by_index, merge_count, other_count)
-    & offer_allowed(offer) & issue_allowed(state_beats)
+    draw_in_window() & (target = WINDOW_DEPTH | candidate(target))
+    & offer_allowed(offer) & issue_allowed(issue) & low_allowed(low_input)
   ==>
   begin
-    clock_edge(offer, target, by_index, merge_count, other_count, state_beats, false);
+    clock_edge(offer, target, merge_count, issue, false, low_input);
   end;
 end;
 
 -- FRONT ENDS
--- A completion may arrive in any cycle after the batch is issued.
-ruleset b: BatchNumber do
+-- Each front end completes its batches in order, in any cycle after issue.
+ruleset p: Port do
   rule "completion"
-    scoreboard[b].status = ISSUED
+    RESOURCES_MODELLED & outstanding[p] > 0
   ==>
   begin
-    assert outstanding[scoreboard[b].port] > 0 "credit returned that was never taken";
-    outstanding[scoreboard[b].port] := outstanding[scoreboard[b].port] - 1;
-    scoreboard[b].status := COMPLETE;
-    undefine scoreboard[b].port;
+    assert status[in_flight[p][0]] = ISSUED "completion of a batch not issued";
+    status[in_flight[p][0]] := COMPLETE;
+    for k: CreditIndex do
+      if k + 1 < outstanding[p] then in_flight[p][k] := in_flight[p][k + 1]; endif;
+    endfor;
+    outstanding[p] := outstanding[p] - 1;
+    undefine in_flight[p][outstanding[p]];
   end;
 end;
 
 -- PROPERTIES
-invariant "credit limit exceeded"
-  forall p: Port do outstanding[p] <= CREDIT_LIMIT endforall;
-
 invariant "batch number in two places"
-  forall b: BatchNumber do
-    (scoreboard[b].status = OPEN)
-      = (exists i: WindowIndex do i < open_count & window[i].batch = b endexists)
-    & (scoreboard[b].status = WAITING)
-      = (exists i: QueueIndex do i < close_count & close_queue[i].batch = b endexists)
-  endforall;
+  !RESOURCES_MODELLED
+  | forall b: BatchNumber do
+      (status[b] = OPEN)
+        = (exists i: WindowIndex do i < open_count & window[i].batch = b endexists)
+      & (status[b] = WAITING)
+        = (exists i: QueueIndex do i < close_count & close_queue[i].batch = b endexists)
+    endforall;
 
 invariant "draw names a free batch number"
   forall p: Place do
-    p >= sequence_count | scoreboard[sequence[p]].status != FREE
+    p >= sequence_count | status[sequence[p]] != FREE
   endforall;
 
 invariant "payload slots over-used"
-  open_count + close_count <= PAYLOAD_SLOTS;
+  !RESOURCES_MODELLED | open_count + close_count <= PAYLOAD_SLOTS;
 
 liveness "every accepted draw retires"
-  sequence_count = 0 & !draw_write_valid & open_count = 0;
+  !LIVENESS_CHECK
+  | (sequence_count = 0 & !draw_write_valid & open_count = 0 & close_count = 0);

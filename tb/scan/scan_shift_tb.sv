@@ -5,6 +5,7 @@ module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int EXTRA_CYCLES = 64;   // checked cycles after each chain is full
   localparam real PERIOD_NS = 10.0;   // shift clock from the tester
+  localparam int MAX_CYCLES = 8192;
 
   logic              core_clk = 1'b0;
   logic              cfg_clk = 1'b0;
@@ -27,11 +28,14 @@ module scan_shift_tb;
 
   int length [CHAINS];
   int inversions [CHAINS];
-  bit pattern [CHAINS][$];
+  logic pattern [CHAINS * MAX_CYCLES];
+  logic expected;
   int checked [CHAINS];
   int errors [CHAINS];
   logic [31:0] lfsr [CHAINS];
   int cycles;
+  int argument_length;
+  int argument_inversions;
   int failures;
 
   always #(PERIOD_NS / 2) core_clk = ~core_clk;
@@ -40,13 +44,19 @@ module scan_shift_tb;
   initial begin
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
-          !$value$plusargs($sformatf("inversions%0d=%%d", chain), inversions[chain])) begin
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), argument_length) ||
+          !$value$plusargs($sformatf("inversions%0d=%%d", chain), argument_inversions)) begin
         $display("scan_shift: FAIL no length or inversion count given for chain %0d", chain);
         $finish;
       end
+      length[chain] = argument_length;
+      inversions[chain] = argument_inversions;
       lfsr[chain] = 32'hACE1_0000 + chain;
       if (length[chain] + EXTRA_CYCLES > cycles) cycles = length[chain] + EXTRA_CYCLES;
+    end
+    if (cycles > MAX_CYCLES) begin
+      $display("scan_shift: FAIL chains longer than %0d flops", MAX_CYCLES - EXTRA_CYCLES);
+      $finish;
     end
 
     scan_en = 1'b1;
@@ -57,16 +67,16 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (edge_count >= length[chain]) begin
           checked[chain]++;
-          if (scan_out[chain] !== (pattern[chain][edge_count - length[chain]] ^ inversions[chain][0])) begin
+          expected = pattern[chain * MAX_CYCLES + edge_count - length[chain]] ^ (inversions[chain] % 2);
+          if (scan_out[chain] !== expected) begin
             if (errors[chain] < 4) begin
-              $display("chain %0d: cycle %0d scan_out %b, expected %b", chain, edge_count, scan_out[chain],
-                       pattern[chain][edge_count - length[chain]] ^ inversions[chain][0]);
+              $display("chain %0d: cycle %0d scan_out %b, expected %b", chain, edge_count, scan_out[chain], expected);
             end
             errors[chain]++;
           end
         end
         lfsr[chain] = {lfsr[chain][30:0], lfsr[chain][31] ^ lfsr[chain][21] ^ lfsr[chain][1] ^ lfsr[chain][0]};
-        pattern[chain].push_back(lfsr[chain][0]);
+        pattern[chain * MAX_CYCLES + edge_count] = lfsr[chain][0];
         scan_in[chain] = lfsr[chain][0];
       end
     end
