@@ -22,7 +22,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the registers once the tree is built.
-# The functional budgets hold in shift mode too, where they are far inside the 10 ns period.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
@@ -60,6 +59,23 @@ set_input_delay {*}$cfg_outside -max 2000 $register_inputs
 set_input_delay {*}$cfg_outside -min 0 $register_inputs
 set_output_delay {*}$cfg_outside -max 2000 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
+
+# SCAN PORTS
+# The limits give the scan ports no budget, so their delays sit at the clock edge and each path between a scan pin
+# and its chain end is bounded within one core_clk period, latency aside, in both modes. Hold stays checked.
+# Chains 0 to 14 shift on core_clk and chain 15 on cfg_clk.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_outside 0 $core_scan_inputs
+set_output_delay {*}$core_outside 0 $core_scan_outputs
+set_input_delay {*}$cfg_outside 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside 0 [get_ports {scan_out[15]}]
+# Scan paths have no budget of their own in the limits; bound them to one core_clk period.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports {scan_in[*]}]
+# Scan outputs likewise.
+set_max_delay -ignore_clock_latency 1176 -to [get_ports {scan_out[*]}]
 
 # RESETS
 # Each reset arrives with no relation to either clock and is sampled by a two-flop synchroniser in its own domain.

@@ -367,6 +367,9 @@ completion is valid when its tag's port field is K, the batch number is issued
 and not yet completed, it was issued on port K, and the generation matches.
 Any other completion (stray, duplicate, wrong port or old generation) is
 dropped, increments ``STRAY_COUNT`` and sets ``STATUS.stray_completion``.
+A duplicate or late completion is recognised only while its batch number
+has been taken fewer than 64 times since, because the generation has six
+bits.
 
 Each valid completion returns one credit to port K.
 
@@ -517,7 +520,8 @@ applied configuration returns to its reset values. ``cmd_ready`` first rises
 one edge after the rest of the core leaves reset.
 
 A beat accepted after ``core_rst_n`` falls and before ``cmd_ready`` falls is
-dropped. Completions are ignored during a core reset. Front ends must be reset
+dropped. Completions are ignored during a core reset. Draws accepted before a core reset that have not been reported get no
+retire report. Front ends must be reset
 or drained together with ``core_rst_n``, because a completion from before the
 reset could match a tag issued after it.
 

@@ -21,7 +21,7 @@ set macro_tap_cell BUFx4_ASAP7_75t_SL
 set pad_cell BUFx2_ASAP7_75t_SL
 set tap_columns 5
 set tap_rows 3
-set node_fanout 5
+set node_fanout 8
 set max_segment 100.0       ;# um between trunk buffers
 set pad_delay 11.0          ;# ps, a BUFx2 pad at typical
 set balance_tolerance 5.0   ;# ps of tap midpoint spread left unpadded
@@ -203,11 +203,18 @@ proc build_node {points name} {
     return [$node findITerm A]
 }
 
+# The macro taps get a trunk of their own from the root, because their pins must lead the flops by their latency.
 set points {}
+set macro_points {}
 dict for {tap pin} $taps {
-    lappend points [list {*}[iterm_location [$tap findITerm $pin]] [$tap findITerm $pin]]
+    set point [list {*}[iterm_location [$tap findITerm $pin]] [$tap findITerm $pin]]
+    if {[dict get $tap_latency $tap] > 0} {
+        lappend macro_points $point
+    } else {
+        lappend points $point
+    }
 }
-set top_input [build_node $points clock_node]
+set top_inputs [list [build_node $points clock_node] [build_node $macro_points clock_macro_node]]
 
 # The root sits under the pin on the north edge.
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -222,7 +229,9 @@ foreach iterm [$clock_net getITerms] {
 }
 set root_net [add_net clock_root_net]
 [$root findITerm Y] connect $root_net
-feed $top_input $root_net $root_x $root_y
+foreach top_input $top_inputs {
+    feed $top_input $root_net $root_x $root_y
+}
 utl::info FLW 305 "trunk: [dict size $taps] taps, $repeaters repeaters"
 global_connect
 detailed_placement

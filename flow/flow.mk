@@ -32,7 +32,7 @@ $(STAMPS)/$(1).sha: $(if $(3),$(STAMPS)/$(3).sha) FORCE
 endef
 
 FLOW_SETTINGS = $(FLOW_DIR) $(NUM_CORES) $(FLOW_DONT_USE)
-STAGE_COMMON = flow/config.mk flow/stages.mk flow/load.tcl $(SDC_FILES)
+STAGE_COMMON = flow/config.mk flow/stages.mk flow/load.tcl
 
 $(eval $(call stage_hash,macros,scripts/macro_libs.tcl,,$(FLOW_SETTINGS)))
 # Synthesis takes only the clock period from the constraints, which every later stage reads for itself
@@ -41,9 +41,9 @@ $(eval $(call stage_hash,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/s
 $(eval $(call stage_hash,floorplan,$(STAGE_COMMON) flow/floorplan.tcl flow/macro_place.tcl flow/pin_order.csv,synth,))
 $(eval $(call stage_hash,scan,$(STAGE_COMMON) flow/scan_swap.tcl,floorplan,))
 $(eval $(call stage_hash,pdn,$(STAGE_COMMON) flow/pdn.tcl,scan,))
-$(eval $(call stage_hash,global_place,$(STAGE_COMMON) flow/global_place.tcl flow/scan_stitch.tcl,pdn,))
-$(eval $(call stage_hash,detail_place,$(STAGE_COMMON) flow/detail_place.tcl flow/place_report.tcl,global_place,))
-$(eval $(call stage_hash,ci_checks,$(STAGE_COMMON) flow/ci_checks.tcl,global_place,))
+$(eval $(call stage_hash,global_place,$(STAGE_COMMON) $(SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl,pdn,))
+$(eval $(call stage_hash,detail_place,$(STAGE_COMMON) $(SDC_FILES) flow/detail_place.tcl flow/place_report.tcl,global_place,))
+$(eval $(call stage_hash,ci_checks,$(STAGE_COMMON) $(SDC_FILES) flow/ci_checks.tcl,global_place,))
 
 .PHONY: FORCE
 FORCE:

@@ -34,44 +34,38 @@ view (50, 60, 70 and 80 ps). The latest midpoint before padding is the
 target, and every earlier tap gets BUFx2 pads in front of it, one for each
 11 ps of shortfall, until it lies within 5 ps. Two rounds added 176 pads.
 
-Arrivals at the sinks, from ``scripts/clock_skew.tcl`` (ps, macro pins with
-their internal latency):
+Before balancing, the sinks arrived from 191.0 to 282.1 ps at TT (all sinks,
+macro pins with their latency), a skew of 91.1 ps. After it, the arrivals from
+``scripts/clock_skew.tcl`` were (ps, macro pins with their internal latency):
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
-     - TT before balancing
-     - TT after
-     - SS after
-     - FF after
+     - TT
+     - SS
+     - FF
    * - flops (min to max)
-     - BEFORE_FLOP
      - 250 to 301
      - 325 to 393
      - 209 to 252
    * - fakeregfile_64x64
-     - BEFORE_RF64
      - 266 to 276
      - 334 to 349
      - 229 to 237
    * - fakeregfile_128x64
-     - BEFORE_RF128
      - 272 to 274
      - 339 to 342
      - 235 to 237
    * - fakeram7_128x64
-     - BEFORE_RAM128
      - 273 to 275
      - 335 to 337
      - 239 to 242
    * - fakeram7_256x32
-     - BEFORE_RAM256
      - 267 to 272
      - 323 to 332
      - 238 to 241
    * - skew, all sinks
-     - BEFORE_SKEW
      - 51
      - 70
      - 43

@@ -263,8 +263,9 @@ begin
   endif;
 end;
 
--- rule 2: a: the youngest candidate that the draw abuts and cannot fit, b: an
--- order-dependent youngest entry, c: the oldest entry when the window stays full
+-- Rule 2 closes (a) the youngest candidate that the draw abuts and cannot fit,
+-- (b) an order-dependent youngest entry and (c) the oldest entry when the
+-- window would stay full.
 procedure open_with_closes(b: BatchNumber; a: 0..WINDOW_DEPTH);
 var close: array [WindowIndex] of boolean;
 var order: array [0..1] of 0..WINDOW_DEPTH;

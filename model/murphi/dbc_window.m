@@ -29,13 +29,14 @@ const
   -- resource-close rule: 1 as written in the interface, 2 as proposed, 0 none
   RESOURCE_RULE: 2;
 
-  -- the liveness pass takes minutes on the full tables, so only the latency
-  -- run makes it; the full run relies on stuttering deadlock detection
+  -- The liveness pass takes minutes on the full tables, so only the latency
+  -- run makes it. The full run relies on stuttering deadlock detection.
   LIVENESS_CHECK: false;
 
   -- rules under test, each flipped by one fault run
   NEW_BATCH_STAYS_OPEN: true;
   DOUBLE_CLOSE_QUEUE: true;
+  DISPLACE_ORDER_DEPENDENT: true;
 
 -- TYPES
 type
@@ -73,7 +74,7 @@ type
   CloseRecord: record
     batch: BatchNumber;
     slot: StateSlot;
-    bounded: boolean;         -- closed by a draw, so the nine-cycle bound applies (latency run)
+    bounded: boolean;         -- closed by a draw, so the nine-cycle bound applies
     waited: 0..2;             -- latency run
   end;
 
@@ -455,7 +456,7 @@ begin
       endif;
       if open_count > 0 then
         youngest := open_count - 1;
-        if window[youngest].state = 1 & !closing[youngest] then
+        if DISPLACE_ORDER_DEPENDENT & window[youngest].state = 1 & !closing[youngest] then
           closing[youngest] := true;
           order[draw_closes] := youngest;
           draw_closes := draw_closes + 1;

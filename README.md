@@ -15,8 +15,9 @@ queues (yellow, south) and sequence table (purple, east).
 
 **The block is not signed off.** It has been taken through detailed
 placement. Scan stitching, the clock tree, routing, GDS and a whole sign-off
-run have scripts but have not been run on the design yet. Open items are in
-`signoff/pending`.
+run have scripts but have not been run on the design yet. The Murphi window
+model finds one case in which a resource close breaks the nine-cycle bound by
+one edge (doc/protocol_model.rst). Open items are in `signoff/pending`.
 
 ## Targets and results
 
