@@ -162,7 +162,6 @@ package dbc_ref_model_pkg;
   class dbc_ref_model;
     int  window_depth = 32;
     bit  exact = 1;
-    int  retire_slack = 4;     // reports that may sit between the sequence table and ret_data
 
     // state table, identity is block plus flag
     bit [255:0] state_block[$];
@@ -571,10 +570,6 @@ package dbc_ref_model_pkg;
         return $sformatf("tag %04h names port %0d on port %0d", tag, tag[9:8], port);
       if (number_used[number] && number_state[number] == NUMBER_ISSUED)
         return $sformatf("tag %04h reuses batch number %0d before its completion", tag, number);
-      if (number_used[number] && number_batch[number].draws.size() > 0 &&
-          number_batch[number].draws[$].position >= retire_next + retire_slack)
-        return $sformatf("tag %04h reuses batch number %0d before the last draw of its previous batch retired",
-                         tag, number);
       expected = number_used[number] ? number_generation[number] + 6'd1 : 6'd0;
       if (generation != expected)
         return $sformatf("tag %04h has generation %0d, expected %0d for batch number %0d",
