@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is a 3:2 rectangle with the long side north, 246.891 um by
-164.594 um. The core is inset by 2.052 um on the west and 2.160 um on the
+The block is a 3:2 rectangle with the long side north, 245.595 um by
+163.730 um. The core is inset by 2.052 um on the west and 2.160 um on the
 south, which puts its corner on the site and row grid, and by about 2 um on
 the other two sides. The wide interfaces enter on the north edge, and the
 register port, ``cfg_clk``, the resets and the test pins on the west edge.
@@ -18,7 +18,7 @@ the clock tree and hold buffers come on top of that figure.
 ``scripts/size_floorplan.py`` measures the database of the power-grid stage
 and writes ``DIE_AREA`` and ``CORE_AREA`` into ``flow/stages.mk``
 (``make size-floorplan``). The figures below are from the synthesis of the RTL
-as it stood on the first full run of the flow. They move with the RTL, and the
+at ``WINDOW_DEPTH`` 16 (commit 0680344). They move with the RTL, and the
 outline is fixed when the RTL is frozen.
 
 .. list-table::
@@ -27,20 +27,20 @@ outline is fixed when the RTL is frozen.
    * - Item
      - Area (um2)
    * - standard cells after the scan swap
-     - 15,901.8
+     - 15,666.8
    * - taps and end caps
-     - 157.9 (0.41% of the core)
+     - 158.1 (0.41% of the core)
    * - macros (4 x 361.2, 2 x 351.1, 2 x 280.9, 8 x 234.1)
      - 4,581.3
 
 The taps follow the length and number of rows, so we hold them at their
 measured share of the core. The core must then be::
 
-    A_core = (15,901.8 + 4,581.3) / (0.530 - 0.0041) = 38,946 um2
+    A_core = (15,666.8 + 4,581.3) / (0.530 - 0.0041) = 38,499 um2
 
 The smallest die of 3 by 2 units, on a 1 nm grid, whose snapped core holds that
-figure is 246.891 um by 164.594 um, with a core of 242.838 um by 160.380 um
-(38,946.4 um2) at 53.00%. ``make check-floorplan`` holds the database to
+figure is 245.595 um by 163.730 um, with a core of 241.542 um by 159.570 um
+(38,542.9 um2) at 52.94%. ``make check-floorplan`` holds the database to
 53% within half a point.
 
 Macros
@@ -91,12 +91,12 @@ port list and the outline, and the floorplan stage places every port from it.
 A port missing from the file stops the stage.
 
 * North, west to east: command input, bat0, cpl0, bat1, cpl1, ``core_clk``,
-  bat2, cpl2, bat3, cpl3, retire. That is 817 pins at 0.288 um on average,
+  bat2, cpl2, bat3, cpl3, retire. That is 817 pins at 0.286 um on average,
   alternating M5 and M7, with two empty slots between groups, so each group's
-  span follows its width. ``core_clk`` lies 139.6 um from the west end.
+  span follows its width. ``core_clk`` lies 138.8 um from the west end.
 * West, north to south: register port, ``cfg_clk``, ``cfg_rst_n``,
   ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``. The
-  112 pins alternate M4 and M6 above the state table, from 161.3 um down to
+  112 pins alternate M4 and M6 above the state table, from 160.4 um down to
   92.8 um.
 
 Every pin sits on a track of its layer, 0.5 um deep from the die edge.
@@ -179,6 +179,10 @@ off the grid, outside the core or overlapping another, and on a supply pin
 that is not on its net or a grid that does not reach every macro and tap.
 In shift mode OpenSTA passes no clock edge through an ICG whose test enable is
 held at 1, so the check holds the scan flops' SE pins at 1 instead of the port.
+An endpoint that only a ``set_max_delay`` from an unclocked port reaches, such
+as the first stage of a reset synchroniser, counts as timed. ``make
+ci-checks-bad`` runs the checks on ``tests/cases/ci_unmatched.sdc``, which
+misspells a port, and passes only when they fail on it.
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed
 database for the utilisation at floorplan, the outline, the keep-outs and

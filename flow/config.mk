@@ -22,6 +22,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# ABC renames every gate of a flat netlist, so only kept unit modules let cells be counted by unit.
+# The units meet at registers, so little is lost across their boundaries. Only the units are kept,
+# by flow/synth_keep.tcl, and the size threshold is set out of reach so that nothing else is.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000
 export SYNTH_CANONICALIZE_TCL = flow/synth_keep.tcl

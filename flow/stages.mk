@@ -1,7 +1,7 @@
 # FLOORPLAN
 # Outline from scripts/size_floorplan.py, derived in doc/floorplan.rst
-export DIE_AREA = 0.000 0.000 246.891 164.594
-export CORE_AREA = 2.052 2.160 244.890 162.540
+export DIE_AREA = 0.000 0.000 245.595 163.730
+export CORE_AREA = 2.052 2.160 243.594 161.730
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAP_DISTANCE = 25

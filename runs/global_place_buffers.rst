@@ -1,7 +1,7 @@
 Global placement with and without the synthesis buffers
 =======================================================
 
-The first global placement of the real RTL (WINDOW_DEPTH 16, 113,047 cells
+The first global placement of the real RTL (WINDOW_DEPTH 16, 114,946 cells
 after synthesis, 16,397 scan flops) ran timing-driven and routability-driven at
 a density of 0.63 on the 246.891 um by 164.594 um outline. Its first
 timing-driven iteration keeps the resizer's changes, and after the usual
@@ -20,6 +20,8 @@ it. The pass spends its time taking apart the buffers that ABC leaves in the
 netlist (``buffer -c`` in the speed script), so the stage now runs
 ``remove_buffers`` before global placement, as the stock flow does when it
 places for timing.
+The second run below is on the netlist of commit 6532dc2, synthesised again
+after a change to the window (113,047 cells), on the same outline.
 
 .. code-block:: text
 
@@ -44,6 +46,6 @@ places for timing.
      - not reached
      - -819.9
 
-Both runs used six threads pinned to their own processors. The time of a
-whole CI run is still above its 20-minute aim, mostly synthesis (11 min) and
-global placement (12.5 min); that is listed as open in the flow's report.
+Both runs used six threads pinned to their own processors. A whole CI run is
+still above its 20-minute aim: synthesis takes 11 minutes and global
+placement 11 to 12.5, and neither is shortened yet.

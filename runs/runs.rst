@@ -48,3 +48,53 @@ stage named. Each row links its record.
      - not run
      - 15,423 with taps
      - place_depth16.rst
+   * - Stub, tree and hold repair
+     - 22168a0, work tree
+     - 4_2_cts (hold only)
+     - -1075.3
+     - not recorded
+     - -1.5
+     -
+     -
+     - 10,786.6
+     - backend_stub_hold.rst
+   * - Stub, global and detailed route
+     - 22168a0, work tree
+     - 5_1_grt (detailed route killed, out of memory)
+     - -1203.0
+     - -1,140,842
+     - -80.9 before repair
+     - 0
+     - not measured
+     - not measured
+     - backend_stub_route.rst
+   * - Design, scan chains and tree
+     - 6532dc2, work tree
+     - 4_2_tree
+     - -134.8
+     - -7,410
+     - not measured
+     -
+     -
+     - not measured
+     - backend_clock_tree.rst
+   * - global placement, ABC buffers kept
+     - 09638df with later RTL edits
+     - global placement, stopped after 30 min
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 15,902 with taps, at floorplan
+     - global_place_buffers.rst
+   * - placement, resized outline
+     - 0680344 with the outline of place_resized.rst
+     - detailed placement
+     - +2.5
+     - 0
+     - -14.2
+     - not run
+     - not run
+     - 15,402 with taps
+     - place_resized.rst

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write flow/pin_order.csv, the pin order of the block's edges for the distribution channel."""
 import argparse
+import os
 import re
 import sys
 from pathlib import Path
@@ -82,7 +83,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", default="rtl/maracal_dbc.sv")
     parser.add_argument("--stages", default="flow/stages.mk")
-    parser.add_argument("--lef", default="/opt/orfs/flow/platforms/asap7/lef/fakeram7_128x64.lef")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/asap7/lef/fakeram7_128x64.lef"))
     parser.add_argument("--output", default="flow/pin_order.csv")
     args = parser.parse_args()
 

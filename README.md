@@ -27,9 +27,9 @@ one edge (doc/protocol_model.rst). Open items are in `signoff/pending`.
 | Issue latency | at most 9 cycles | 9 | bench `test=workload`, commit f085ae2 |
 | Size | about 48,000 cells | 113,047 cells at `WINDOW_DEPTH` 16 (open) | synthesis, runs/synthesis_size.rst |
 | Standard-cell area | (7,000 um2 planned) | 14,516 um2 at synthesis | same |
-| Outline | 3:2, long side north, 53% at floorplan | 246.891 x 164.594 um | doc/floorplan.rst |
-| Setup at SS, placed | within 5% of 1176 ps | WNS +1.9 ps, TNS 0 (before the clock tree) | placement, commit 6532dc2 |
-| Hold at FF, placed | no target before the clock tree | WNS -14.7 ps | same |
+| Outline | 3:2, long side north, 53% at floorplan | 245.595 x 163.730 um, 52.94% at floorplan | doc/floorplan.rst |
+| Setup at SS, placed | within 5% of 1176 ps | WNS +2.5 ps, TNS 0 (before the clock tree) | runs/place_resized.rst |
+| Hold at FF, placed | no target before the clock tree | WNS -14.2 ps | same |
 | Setup and hold at SS and FF, routed | met with OCV | not run | |
 | Skew with macro latency | 80 ps | not run on the design | |
 | Insertion delay | 350 ps | not run on the design | |
