@@ -98,3 +98,13 @@ stage named. Each row links its record.
      - not run
      - 15,402 with taps
      - place_resized.rst
+   * - Design, hold repair after the tree
+     - 6532dc2, work tree
+     - 4_2_cts (hold only)
+     - -133.2
+     - -6,647
+     - -3.4
+     -
+     -
+     - 16,464.6
+     - backend_hold.rst
