@@ -162,6 +162,7 @@ package dbc_ref_model_pkg;
   class dbc_ref_model;
     int  window_depth = 32;
     bit  exact = 1;
+    int  retire_slack = 4;     // reports that may sit between the sequence table and ret_data
 
     // state table, identity is block plus flag
     bit [255:0] state_block[$];
@@ -570,6 +571,15 @@ package dbc_ref_model_pkg;
         return $sformatf("tag %04h names port %0d on port %0d", tag, tag[9:8], port);
       if (number_used[number] && number_state[number] == NUMBER_ISSUED)
         return $sformatf("tag %04h reuses batch number %0d before its completion", tag, number);
+      // the simulator may evaluate every operand of &&, so handles are tested in their own if
+      if (number_used[number] && number_batch[number] != null) begin
+        if (number_batch[number].draws.size() > 0) begin
+          if (number_batch[number].draws[number_batch[number].draws.size() - 1].position >=
+              retire_next + retire_slack)
+            return $sformatf("tag %04h reuses batch number %0d before the last draw of its previous batch retired",
+                             tag, number);
+        end
+      end
       expected = number_used[number] ? number_generation[number] + 6'd1 : 6'd0;
       if (generation != expected)
         return $sformatf("tag %04h has generation %0d, expected %0d for batch number %0d",
@@ -588,10 +598,9 @@ package dbc_ref_model_pkg;
     function bit completion_valid(int port, bit [15:0] tag);
       int number;
       number = int'(tag[7:0]);
-      return int'(tag[9:8]) == port && number_used[number] &&
-             number_state[number] == NUMBER_ISSUED &&
-             number_batch[number].port == port &&
-             number_generation[number] == tag[15:10];
+      if (int'(tag[9:8]) != port || !number_used[number] || number_state[number] != NUMBER_ISSUED) return 0;
+      if (number_batch[number] == null) return 0;
+      return number_batch[number].port == port && number_generation[number] == tag[15:10];
     endfunction
 
     // a completion sampled by the block, giving its batch when valid

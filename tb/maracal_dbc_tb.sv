@@ -25,6 +25,7 @@ module maracal_dbc_tb;
   localparam int CFG_RESET_EDGES  = 8;
   localparam int SEQUENCE_PLACES  = 512;
   localparam int RETIRE_SLACK     = 4;     // reports that may sit between the table and ret_data
+  localparam int RETIRE_LIMIT     = 8;     // edges from the earliest retire to the report, twice the planned 4
   localparam int PROGRESS_LIMIT   = 4000;
   localparam int REG_LIMIT        = 200;
 
@@ -196,6 +197,8 @@ module maracal_dbc_tb;
   bit            ret_holding = 0;
   bit [23:0]     ret_hold_data;
   longint        reports = 0;
+  longint        last_report_edge = 0;
+  longint        ret_high_since = 0;
 
   // latency and figures
   bit            bound_check = 1;
@@ -848,6 +851,7 @@ module maracal_dbc_tb;
 
   function automatic void watch_retire(longint now, bit active);
     dbc_draw draw;
+    longint  due;
     if (active && ret_valid === 1'b1) begin
       if ($isunknown(ret_data)) fail("ret_data has unknown bits");
       if (ret_holding) begin
@@ -858,7 +862,9 @@ module maracal_dbc_tb;
           fail($sformatf("retire report %06h with no draw left to retire", ret_data));
         else if (ret_data != draw.draw_id)
           fail($sformatf("retire report %06h, expected %06h (%s)", ret_data, draw.draw_id, draw.describe()));
-        else if (draw.batch == null || !draw.batch.completed)
+        else if (draw.batch == null)
+          fail($sformatf("retire report %06h before its batch was issued", ret_data));
+        else if (!draw.batch.completed)
           fail($sformatf("retire report %06h before its batch completed", ret_data));
         else if (now < draw.batch.complete_cycle + 2)
           fail($sformatf("retire report %06h valid %0d edges after its completion", ret_data,
@@ -867,11 +873,30 @@ module maracal_dbc_tb;
     end else if (active && ret_holding) begin
       fail("ret_valid fell without a transfer");
     end
+    // a completed head draw is reported within RETIRE_LIMIT edges while ret_ready stays 1
+    if (active && ret_valid !== 1'b1) begin
+      draw = model.next_retire();
+      if (draw != null) begin
+        if (draw.batch != null) begin
+          if (draw.batch.completed) begin
+            due = draw.batch.complete_cycle + 2;
+            if (last_report_edge + 1 > due) due = last_report_edge + 1;
+            if (ret_high_since > due) due = ret_high_since;
+            if (now > due + RETIRE_LIMIT)
+              fail($sformatf("no retire report %0d edges after draw %06h could retire", now - due,
+                             draw.draw_id));
+          end
+        end
+      end
+    end
+
     ret_ready = pattern(ret_mode, ret_percent);
+    if (!ret_ready || !active) ret_high_since = now + 1;
     ret_holding = active && ret_valid === 1'b1 && !ret_ready;
     ret_hold_data = ret_data;
     if (active && ret_valid === 1'b1 && ret_ready) begin
       if (trace && !finished) $display("TRACE %0d retire %06h", now + 1, ret_data);
+      last_report_edge = now + 1;
       if (model.next_retire() != null) model.retire(model.next_retire());
       reports++;
       last_progress_edge = now;
@@ -958,8 +983,9 @@ module maracal_dbc_tb;
   endfunction
 
   function automatic bit work_pending();
-    return cmd_queue.size() > 0 || cmd_presented || model.closed.size() > 0 || completions_pending() ||
-           model.unretired_count() > 0 && model.next_retire().batch != null;
+    if (cmd_queue.size() > 0 || cmd_presented || model.closed.size() > 0 || completions_pending()) return 1;
+    if (model.next_retire() == null) return 0;
+    return model.next_retire().batch != null;
   endfunction
 
   // CORE AND CFG RESETS
@@ -967,6 +993,7 @@ module maracal_dbc_tb;
   // Front ends, the command source and the model are reset with the core.
   function automatic void core_reset_bench();
     model.reset();
+    model.retire_slack = RETIRE_SLACK;
     planner.reset();
     planner_beats = 0;
     cmd_queue.delete();
@@ -1152,7 +1179,9 @@ module maracal_dbc_tb;
   function automatic bit retire_caught_up();
     dbc_draw draw;
     draw = model.next_retire();
-    return draw == null || draw.batch == null || draw.batch.port < 0;
+    if (draw == null) return 1;
+    if (draw.batch == null) return 1;
+    return draw.batch.port < 0;
   endfunction
 
   // every closed batch issued, completed and retired
@@ -1755,6 +1784,28 @@ module maracal_dbc_tb;
     quiesce();
     reg_write(REG_CREDIT, CREDIT_RESET);
 
+    // every port alone, its queue filled by a stopped front end
+    for (int port = 0; port < 4; port++) begin
+      quiesce();
+      all_ready();
+      reg_write(REG_CREDIT, 32'h40 << (8 * port));
+      ready_mode[port] = READY_LOW;
+      fork
+        run_generator(300);
+        begin
+          edges(150);
+          ready_mode[port] = READY_RANDOM;
+          ready_percent[port] = 50;
+          edges(100);
+          ready_mode[port] = READY_LOW;
+          edges(80);
+          ready_mode[port] = READY_HIGH;
+        end
+      join
+    end
+    quiesce();
+    reg_write(REG_CREDIT, CREDIT_RESET);
+
     // FLUSH beats under back-pressure
     random_ready(70);
     gen_flush_permille = 25;
@@ -1979,6 +2030,23 @@ module maracal_dbc_tb;
     wait_retired(20000, "sequence table release");
     ret_mode = READY_HIGH;
     drain();
+
+    // long completions out of order keep many batch numbers in use
+    all_ready();
+    cpl_delay_min = 30;
+    cpl_delay_max = 300;
+    set_generator(20, 30, 40);
+    gen_nofit_percent = 5;
+    gen_fill_percent = 5;
+    gen_big_percent = 5;
+    gen_wrap_percent = 2;
+    gen_zero_percent = 0;
+    gen_revisit_percent = 10;
+    gen_age_limit = 0;
+    run_generator(1500);
+    drain();
+    cpl_delay_min = 8;
+    cpl_delay_max = 40;
 
     // order-dependent draws every cycle beside one old order-independent entry
     queue_state(new_block(), 1);
