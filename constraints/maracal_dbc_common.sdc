@@ -16,8 +16,21 @@ foreach macro {fakeram7_128x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64
 }
 
 # CLOCK TREE
+# Before the tree, each macro clock pin carries the lead that the tree will give it, since the pin is driven early by the
+# macro's internal latency. Placement repair then sees the paths into and out of the macros as they will be timed.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    foreach {macro lead} {fakeregfile_64x64 50 fakeregfile_128x64 60 fakeram7_128x64 70 fakeram7_256x32 80} {
+        set macro_clock_pins {}
+        foreach cell [get_cells -hierarchical -filter "ref_name == $macro"] {
+            lappend macro_clock_pins {*}[get_pins -quiet [get_full_name $cell]/*clk]
+        }
+        if {[llength $macro_clock_pins] == 0} {
+            error "no clock pin found on $macro"
+        }
+        set_clock_latency [expr {-$lead}] $macro_clock_pins
+    }
 }
 
 # PORT BUDGETS

@@ -177,9 +177,11 @@ Second review
      - Steady order-dependent draws close one batch every cycle, so a
        resource close never runs and the input stalls for a round trip.
      - serious
-     - A resource close may join a single draw close while the close queue
-       is empty, which still leaves a backlog of at most one. Two issues per
-       cycle were not adopted, because the state table and the payload
-       store have one read port each.
+     - A resource close may join the close of a draw of an order-dependent
+       state while at most one record waits, which still leaves a backlog of
+       at most one, since a STATE packet lies between it and the next double
+       close (Murphi window model, finding 1). Two issues per cycle were not
+       adopted, because the state table and the payload store have one read
+       port each.
      - ``test=resources`` (steady order-dependent draws with an old
        order-independent entry); Murphi window model

@@ -259,9 +259,10 @@ Other closes
   closes as on FLUSH, with the same ``cmd_ready`` behaviour.
 * Resource closes: when fewer than 64 batch numbers, 64 sequence-table places,
   16 payload slots or 16 state slots are free, the oldest open batch closes. At
-  most one such close happens per cycle, and only in a cycle where the command
-  input closes nothing, or closes one batch while at most one earlier close
-  is waiting to be issued.
+  most one such close happens per cycle, only while at most one earlier close
+  is waiting to be issued, and only in a cycle where no draw is accepted or
+  the accepted draw is of an order-dependent state and leaves the oldest
+  batch alone.
 
 Stalls
 ~~~~~~

@@ -146,7 +146,9 @@ is valid after edge 9. A double close (rule 2a with 2b) needs an
 order-dependent youngest batch and a draw of another state, so a STATE packet
 (two beats with no draw) lies between any two double closes and the backlog of
 one record drains. A resource close joins a draw close only while the close
-queue holds nothing but the record issued at that edge, so it too leaves a
+queue holds nothing but the record issued at that edge, and only beside a draw
+of an order-dependent state, which closes at most one batch; a STATE packet
+therefore lies between it and the next double close, so it too leaves a
 backlog of at most one. The exception is a cycle in which that record cannot
 be issued (the state table taken by a write and no port holding the batch's
 state), which can leave a backlog of two and delay the next batch by one

@@ -441,11 +441,13 @@ module dbc_window
 
   // RESOURCE CLOSES
   // A resource close runs only with at most one record pending, which the
-  // distributor issues at this edge, and beside a draw only when the draw
-  // cannot close twice or touch the oldest batch. Steady order-dependent draws
-  // always leave the previous draw's record pending, so requiring none would
-  // never let the close run. Either way the close queue never holds two
-  // records ahead of a double close, which keeps the issue latency bound.
+  // distributor issues at this edge, and beside a draw only when the current
+  // state is order-dependent and the draw cannot touch the oldest batch. Such
+  // a draw closes at most one batch, and a double close needs an
+  // order-independent state, so a STATE packet lies between this cycle and the
+  // next double close and the backlog drains (Murphi window model, finding 1).
+  // Steady order-dependent draws always leave the previous draw's record
+  // pending, so requiring none would never let the close run.
   logic resource_low;
   logic resource_alone;
   logic resource_beside_draw;
@@ -457,7 +459,7 @@ module dbc_window
 
   assign resource_beside_draw = draw_taken
                               & (close_pending <= 5'd1)
-                              & ~(current_state_order_independent & dependent_found)
+                              & ~current_state_order_independent
                               & ~|(oldest & (candidate | dependent_close))
                               & ~window_full;
 
