@@ -225,9 +225,12 @@ module dbc_window
     logic        instance_exact;
     close_record_t record;
 
+    // The gate opens for every draw in I1, so its enable comes straight from
+    // registers. The late merge decision picks the entry on the data side,
+    // where the flops' clock arrives after the gate's.
     dbc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write[e] | rst),
+      .enable      ((in_valid & in_draw) | rst),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -261,10 +264,8 @@ module dbc_window
     // Match against a state about to become current
     assign state_match[e] = (hash == new_state_hash) & (order_independent == new_state_order_independent);
 
-    // The clock runs only for an open or a merge, and no entry can join when
-    // a batch opens, so the early join_ok tells the two apart. A merging
-    // entry already holds the current state, so the hash and flag load on
-    // every write and need no hold path.
+    // An entry loads only for an open or a merge, and no entry can join when
+    // a batch opens, so the early join_ok tells the two apart.
     always_ff @(posedge entry_clk) begin
       if (rst) begin
         order_independent <= 1'b0;
@@ -282,7 +283,7 @@ module dbc_window
         instance_count    <= '0;
         instance_room     <= '0;
         instance_over     <= 1'b0;
-      end else if (!join_ok[e]) begin
+      end else if (entry_write[e] && !join_ok[e]) begin
         order_independent <= current_state_order_independent;
         hash              <= current_state_hash;
         kind              <= KIND_NONE;
@@ -298,14 +299,14 @@ module dbc_window
         instance_count    <= draw_instance_count;
         instance_room     <= draw_instance_room;
         instance_over     <= draw_instance_over;
-      end else if (abut_index[e]) begin
+      end else if (entry_write[e] && abut_index[e]) begin
         order_independent <= current_state_order_independent;
         hash              <= current_state_hash;
         kind              <= KIND_INDEX;
         index_end         <= in_index_end;
         index_count       <= {3'd0, index_sum};
         index_room        <= index_left[12:0];
-      end else begin
+      end else if (entry_write[e]) begin
         order_independent <= current_state_order_independent;
         hash              <= current_state_hash;
         kind              <= KIND_INSTANCE;

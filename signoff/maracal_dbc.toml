@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/backend/6_final.odb"
+gds = "build/backend/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -39,3 +39,31 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan; the RTL declares the scan ports and ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+reason = "the core reset is asserted and released through its own two-flop synchroniser on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage1_q"]
+reason = "the cfg reset is asserted and released through its own two-flop synchroniser on cfg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.core_acknowledge_q", "u_regs.core_running_q"]
+reason = "request, acknowledge and core-running levels of the four-phase register handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bundle_addr_q", "u_regs.bundle_we_q", "u_regs.bundle_wdata_q"]
+reason = "the request bundle is held from before the request rises until the acknowledge is seen, and core_clk loads it only on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata_q"]
+reason = "the read data is held from before the acknowledge rises until the request falls, and cfg_clk loads it only on the synchronised acknowledge"
