@@ -294,6 +294,11 @@ registers and the port output registers. Their test enable is ``scan_en``. The
 domain's reset is ORed into every gate's enable, so a synchronous reset reaches
 every flop and no gated clock is unknown after reset.
 
+Each gate sits at a trunk tap, so its clock pin is reached well ahead of the
+flops that it drives, and its enable must come from registers by a short path.
+The window's entry gates therefore open for every draw in I1, and the merge
+decision picks the entry on the data side of its flops.
+
 The modes are ``func`` and ``shift``. Full scan: every flop but the reset
 synchronisers becomes a scan flop after floorplan, stitched into 16 chains by
 placement, 15 on core_clk and 1 on cfg_clk. No chain ends on a synchroniser's

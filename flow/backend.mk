@@ -1,13 +1,19 @@
 BACKEND_DIR ?= build/backend
-BACKEND_CORES ?= 4
-BACKEND_CPUS ?= 5-8
+BACKEND_CORES ?= $(NUM_CORES)
+BACKEND_CPUS ?= $(FLOW_CPUS)
 BACKEND_INPUT_DB ?= $(FLOW_RESULTS)/3_2_detail_place.odb
 BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
-BACKEND_ORFS = taskset -c $(BACKEND_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Routing is the long stage, so it gets more threads of its own.
+ROUTE_CORES ?= 12
+ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
+
+backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BACKEND_DIR)/orfs \
-	FLOW_DIR=$(FLOW_DIR) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(BACKEND_CORES) \
+	FLOW_DIR=$(FLOW_DIR) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(2) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' BACKEND_DIR=$(BACKEND_DIR)
+BACKEND_ORFS = $(call backend_orfs,$(BACKEND_CPUS),$(BACKEND_CORES))
+ROUTE_ORFS = $(call backend_orfs,$(ROUTE_CPUS),$(ROUTE_CORES))
 
 # STAGE HASHES
 # As in flow.mk, but each stage names the full path of the stamp before it, since the first follows detailed placement.
@@ -21,8 +27,8 @@ endef
 BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_DB)
 
 $(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
-$(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
-$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl,$(BACKEND_STAMPS)/cts.sha,))
+$(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
+$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl,$(BACKEND_STAMPS)/cts.sha,$(ROUTE_CORES)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl,$(BACKEND_STAMPS)/route.sha,))
 
 # SCAN CHAINS
@@ -33,11 +39,12 @@ $(BACKEND_DIR)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sha $(BACKEND_INPUT_DB)
 # CLOCK TREE
 $(BACKEND_DIR)/4_2_cts.odb: $(BACKEND_STAMPS)/cts.sha $(BACKEND_DIR)/4_1_scan.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/cts.tcl RUN_LOG_NAME_STEM=4_2_tree
+	$(BACKEND_ORFS) run RUN_SCRIPT=flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_2_setup
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts
 
 # ROUTING
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/route.sha $(BACKEND_DIR)/4_2_cts.odb
-	$(BACKEND_ORFS) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_route
+	$(ROUTE_ORFS) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_route
 
 # FINAL VIEWS
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/finish.sha $(BACKEND_DIR)/5_route.odb

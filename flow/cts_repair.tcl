@@ -1,11 +1,10 @@
 # The SDC is read again with the tree built, so clocks are propagated and port budgets follow the mean arrival.
 set ::clock_tree_built 1
-set input_db $::env(BACKEND_DIR)/4_2_tree.odb
+set input_db $::env(BACKEND_DIR)/4_2_setup.odb
 source flow/load.tcl
 set_wire_rc -clock -layer M5
 
 set hold_margin 5      ;# ps, left for extraction and the router
-set setup_margin 0
 
 # The trunk, its pads and the upsized clock gates were placed and balanced by cts.tcl.
 set_dont_touch [get_cells {clock_root clock_node* clock_repeater_* clock_tap_* clock_pad_*}]
@@ -13,14 +12,8 @@ set_dont_touch [get_cells {clock_root clock_node* clock_repeater_* clock_tap_* c
 estimate_parasitics -placement
 report_clock_skew -include_internal_latency -digits 1
 
-# ELECTRICAL REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-detailed_placement
-estimate_parasitics -placement
-
-# SETUP AND HOLD
-# Both corners are loaded, so setup is repaired at the slow corner and hold at the fast one.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# HOLD
+# Both corners are loaded, so hold is repaired at the fast corner without breaking setup at the slow one.
 repair_timing -hold -hold_margin $hold_margin
 
 # LEGALIZATION

@@ -1,7 +1,7 @@
 FLOW_DIR ?= build/flow
 FLOW_RESULTS = $(FLOW_DIR)/results
 DESIGN_JSON ?= design.json
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 # Stages run pinned to the last NUM_CORES processors that this process may use
 FLOW_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(NUM_CORES):])))')
 FLOW_HOME ?= /opt/orfs/flow

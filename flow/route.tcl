@@ -4,6 +4,7 @@ source flow/load.tcl
 
 set hold_margin 5                                 ;# ps, as after the tree
 set route_wns_floor [expr {-0.05 * 1176}]         ;# ps, 5% of the core_clk period
+set setup_iterations 50                           ;# each move takes seconds with both corners loaded
 
 # GLOBAL ROUTE
 # Signals and clocks stay on M7 and below, since M8 and M9 carry the power mesh.
@@ -18,7 +19,7 @@ report_worst_slack -min -digits 1
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair.rpt

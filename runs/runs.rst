@@ -108,3 +108,23 @@ stage named. Each row links its record.
      -
      - 16,464.6
      - backend_hold.rst
+   * - placement with the macro lead
+     - 9f0116e
+     - detailed placement
+     - +2.2
+     - 0
+     - -3.8
+     - not run
+     - not run
+     - 15,420.9 with taps
+     - tree_gate_enable.rst
+   * - tree with the macro lead
+     - 9f0116e
+     - 4_2_tree, setup repair stopped
+     - -123.8
+     - -6,449
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - tree_gate_enable.rst

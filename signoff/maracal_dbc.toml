@@ -40,6 +40,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan; the RTL declares the scan ports and ties scan_out low"
 
+# INPUTS WITHOUT LOADS
+[[allow]]
+what = "unread_input"
+names = ["cmd_type[5]", "cmd_type[6]", "cmd_type[7]"]
+reason = "the interface reserves cmd_type[7:5], which the block ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[23]", "reg_wdata[31]"]
+reason = "no register stores these bits: CREDIT keeps seven bits of each byte and CONFIG only [15:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the test pin is declared for the tester and held at 0 in both modes; no logic of the block reads it"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
