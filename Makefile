@@ -8,19 +8,24 @@ SIGNOFF_CONFIG := signoff/maracal_dbc.toml
 all: test
 
 include flow/flow.mk
--include flow/backend.mk
--include tb/bench.mk
--include model/model.mk
+include flow/backend.mk
+include tb/bench.mk
+include model/model.mk
 
 # CI
 # The landing test: specification-level sign-off groups on the RTL, the
 # flow through global placement with its own checks, and the early sign-off
 # run on the placed database.
-test: signoff-rtl ci-flow check-floorplan early
+test: signoff-rtl bench-depths ci-flow check-floorplan early
 
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rtl
 
 # SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Every stage to GDS, then our own checks and the whole sign-off run. A failed own check does not stop the sign-off
+# run, so one pass shows every miss, and make still fails at the end.
+signoff: $(BACKEND_DIR)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-scripts check-cases || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status

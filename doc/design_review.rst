@@ -184,4 +184,6 @@ Second review
        adopted, because the state table and the payload store have one read
        port each.
      - ``test=resources`` (steady order-dependent draws with an old
-       order-independent entry); Murphi window model
+       order-independent entry; the Murphi finding-1 sequence with 46 batch
+       numbers free, whose second close meets the bound with no margin;
+       every credit at 0 with five closes waiting); Murphi window model

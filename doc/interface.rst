@@ -120,8 +120,9 @@ register port is on cfg_clk.
      -
      - scan chains, 15 on core_clk and 1 on cfg_clk
 
-A valid/ready transfer happens at a rising edge where both are 1. Valid-side
-signals are held while valid is 1 and ready is 0. ``cmd_ready`` may fall in any
+A valid/ready transfer happens at a rising edge where both are 1. A valid is
+never held back to wait for ready, and valid-side signals are held while
+valid is 1 and ready is 0. ``cmd_ready`` may fall in any
 cycle without a transfer. Every output leaves a flop, so no output depends
 combinationally on an input.
 

@@ -135,6 +135,7 @@ package dbc_ref_model_pkg;
     // issue, as seen at the port
     int           port = -1;
     bit [15:0]    tag;
+    bit           state_beats;
     longint       last_beat_cycle;
     bit           completed;
     longint       complete_cycle;
@@ -149,6 +150,13 @@ package dbc_ref_model_pkg;
       if (cause != CLOSE_OPEN) text = {text, $sformatf(", closed by %s", cause.name())};
       if (closer != null) text = {text, $sformatf(" at draw %06h", closer.draw_id)};
       return text;
+    endfunction
+
+    // everything that the descriptor beat carries
+    function bit same_fields(dbc_batch other);
+      return order_independent == other.order_independent && kind == other.kind &&
+             first_index == other.first_index && index_count == other.index_count &&
+             first_instance == other.first_instance && instance_count == other.instance_count;
     endfunction
 
     function bit same_content(dbc_batch other);
@@ -438,6 +446,28 @@ package dbc_ref_model_pkg;
 
     function int open_count();
       return window.size();
+    endfunction
+
+    // A resource close comes at a cycle that the bench cannot predict, so it
+    // is taken from the descriptor beat, which leaves in close order on every
+    // port. Returns the age rank of the open batch that it closed, or -1.
+    function int take_resource_close(dbc_batch seen);
+      dbc_batch entry;
+      foreach (closed[i]) begin
+        if (closed[i].same_fields(seen)) return -1;
+      end
+      foreach (window[i]) begin
+        if (window[i].same_fields(seen)) begin
+          entry = window[i];
+          window.delete(i);
+          entry.cause = CLOSE_RESOURCE;
+          entry.closer = null;
+          entry.close_serial = -1;
+          closed.push_back(entry);
+          return i;
+        end
+      end
+      return -1;
     endfunction
 
     // Give up beat-by-beat prediction: open entries go back to the pool of

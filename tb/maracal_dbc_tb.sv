@@ -202,6 +202,8 @@ module maracal_dbc_tb;
 
   // latency and figures
   bit            bound_check = 1;
+  bit            resource_closes = 0;     // an open batch may leave by a resource close
+  int            resource_closes_seen = 0;
   int            latency_max = 0;
   longint        latency_batches = 0;
   bit            measuring = 0;
@@ -687,6 +689,7 @@ module maracal_dbc_tb;
       end
     end
     batch.last_beat_cycle = last_seen;
+    batch.state_beats = follows;
 
     // close order on one port
     if (batch.close_serial >= 0) begin
@@ -731,6 +734,24 @@ module maracal_dbc_tb;
     return text;
   endfunction
 
+  function automatic void resource_descriptor(int port, bit [127:0] data);
+    dbc_batch seen;
+    int       rank;
+    seen = new();
+    seen.order_independent = data[113];
+    seen.kind = data[115:114];
+    seen.first_index = data[31:0];
+    seen.index_count = int'(data[47:32]);
+    seen.first_instance = data[79:48];
+    seen.instance_count = int'(data[95:80]);
+    rank = model.take_resource_close(seen);
+    if (rank < 0) return;
+    resource_closes_seen++;
+    if (rank > 0)
+      fail($sformatf("port %0d: a resource close took %s with %0d older batches open", port,
+                     seen.describe(), rank));
+  endfunction
+
   function automatic void port_beat(int port, bit [127:0] data, bit [15:0] tag,
                                     longint seen, longint at_edge);
     if (trace && !finished) $display("TRACE %0d port %0d beat %032h tag %04h valid since %0d", at_edge, port, data, tag, seen);
@@ -748,6 +769,7 @@ module maracal_dbc_tb;
           fail($sformatf("port %0d index merge of %0d above 4,096", port, data[47:32]));
         if (data[115:114] == KIND_INSTANCE && (data[95:80] > MAX_MERGED_COUNT))
           fail($sformatf("port %0d instance merge of %0d above 4,096", port, data[95:80]));
+        if (model.exact && resource_closes) resource_descriptor(port, data);
         parse_descriptor[port] = data;
         parse_tag[port] = tag;
         outstanding[port]++;
@@ -1482,6 +1504,21 @@ module maracal_dbc_tb;
     wait_quiet();
     check_counters("after directed merges");
 
+    // opening counts above 4,096 in the first entry of an empty window, then
+    // an abutting draw that cannot fit on that axis
+    queue_state(new_block(), 1);
+    a = base();
+    b = base();
+    void'(queue_draw(a, 7, b, 5000));
+    void'(queue_draw(a, 7, b + 5000, 10));
+    queue_flush();
+    c = base();
+    d = base();
+    void'(queue_draw(c, 5000, d, 3));
+    void'(queue_draw(c + 5000, 10, d, 3));
+    queue_flush();
+    wait_quiet();
+
     // merge-heavy random traffic on the default timeout
     reg_write(REG_CONFIG, 64);
     set_generator(15, 30, 80);
@@ -1793,7 +1830,10 @@ module maracal_dbc_tb;
       fork
         run_generator(300);
         begin
+          // the port offers its first beat without waiting for ready
           edges(150);
+          if (bat_valid[port] !== 1'b1)
+            fail($sformatf("port %0d offered no beat in 150 edges of traffic with bat%0d_ready at 0", port, port));
           ready_mode[port] = READY_RANDOM;
           ready_percent[port] = 50;
           edges(100);
@@ -1830,6 +1870,19 @@ module maracal_dbc_tb;
     end
     return 0;
   endfunction
+
+  // One completion of every batch number on every port, each with the
+  // generation of the last issue of its number (63 for a number never taken),
+  // while no batch is issued. Every one of them is stray.
+  task automatic stray_sweep();
+    bit [5:0] generation;
+    for (int n = 0; n < BATCH_NUMBERS; n++) begin
+      generation = model.number_used[n] ? model.number_generation[n] : 6'd63;
+      for (int port = 0; port < 4; port++) cpl_queue[port].push_back('{0, {generation, 2'(port), 8'(n)}, 1, 0});
+    end
+    while (completions_pending()) @(negedge core_clk);
+    edges(4);
+  endtask
 
   task automatic test_errors();
     bit [255:0] block;
@@ -1878,6 +1931,11 @@ module maracal_dbc_tb;
     for (port = 0; port < 4; port++) inject_completion(port, 16'(prng.range(0, 65535)), 0);
     edges(8);
     check_counters("after four strays at once");
+
+    // every batch number on every port with the generation that its first
+    // issue will follow, before any batch was issued
+    stray_sweep();
+    check_counters("after a completion of every number before any issue");
 
     // duplicate, wrong-port and old-generation completions against live batches
     cpl_delay_min = 400;
@@ -1978,6 +2036,195 @@ module maracal_dbc_tb;
     run_generator(draws);
   endtask
 
+  // Window model, first finding: a resource close beside a filling draw
+  // would leave two records ahead of the double close that follows, so Y
+  // would miss the bound.
+  task automatic resource_double_close();
+    bit [255:0] block_s;
+    bit [31:0]  a_index;
+    bit [31:0]  e_index;
+    bit [31:0]  first_instance;
+    int         first_serial;
+    int         held;
+    int         y_position;
+    int         fill_position;
+    int         abut_position;
+    dbc_batch   batch;
+
+    all_ready();
+    bound_check = 1;
+    stall_check = 0;
+    reg_write(REG_CONFIG, 0);
+    resource_closes = 1;
+    resource_closes_seen = 0;
+    first_serial = model.open_serial;
+
+    // batch numbers held by order-dependent batches that cannot retire
+    ret_mode = READY_LOW;
+    queue_state(new_block(), 0);
+    repeat (200) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
+
+    // X, A and E of S behind six older batches that resource closes take first
+    block_s = new_block();
+    queue_state(block_s, 1);
+    repeat (6) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 2));
+    void'(queue_draw(base(), 100, base(), 2));
+    a_index = base();
+    e_index = base();
+    first_instance = base();
+    void'(queue_draw(a_index, 1000, first_instance, 3));
+    void'(queue_draw(e_index, 3000, first_instance, 3));
+
+    // Y of T, a state that no port has sent
+    queue_state(new_block(), 0);
+    void'(queue_draw(base(), 50, base(), 1));
+    y_position = planner.draws.size() - 1;
+
+    // A filled to 4,096, then a draw that abuts E and does not fit
+    queue_state(block_s, 1);
+    void'(queue_draw(a_index + 1000, 3096, first_instance, 3));
+    fill_position = planner.draws.size() - 1;
+    void'(queue_draw(e_index + 3000, 2000, first_instance, 3));
+    abut_position = planner.draws.size() - 1;
+    wait_sent();
+    edges(40);
+
+    held = model.open_serial - first_serial - 1;
+    if (BATCH_NUMBERS - held >= 64)
+      fail($sformatf("bench: %0d batch numbers free at the filling draw, not below 64", BATCH_NUMBERS - held));
+    if (resource_closes_seen == 0)
+      fail($sformatf("no resource close with %0d batch numbers free", BATCH_NUMBERS - held));
+    batch = model.draws[fill_position].batch;
+    if (batch == null || batch.port < 0 || batch.cause != CLOSE_FULL)
+      fail("batch A was not issued as filled by its fourth draw");
+    batch = model.draws[y_position].batch;
+    if (batch == null || batch.port < 0)
+      fail("batch Y was not issued");
+    else if (batch.cause != CLOSE_ORDER || batch.closer == null || batch.closer.position != abut_position)
+      fail($sformatf("batch Y was not closed by the draw that abuts E: %s", batch.describe()));
+    else if (!batch.state_beats)
+      fail("batch Y left without state beats");
+    else
+      note($sformatf("Y of a double close after a filling draw, %0d batch numbers free, %0d resource closes: last beat %0d edges after its closing draw",
+                     BATCH_NUMBERS - held, resource_closes_seen, batch.last_beat_cycle - batch.closer.accept_cycle));
+
+    ret_mode = READY_HIGH;
+    drain();
+    resource_closes = 0;
+    reg_write(REG_CONFIG, 64);
+  endtask
+
+  // Window model, second finding: with no credit on any port the close queue
+  // fills, and resource closes of the batches still open must not overflow it.
+  task automatic resource_queue_full();
+    bit [31:0] a;
+    bit [31:0] b;
+    bit [31:0] first_instance;
+    bit [31:0] first [7];
+    int        held;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CREDIT, 0);
+
+    // one batch of 460 draws leaves fewer than 64 sequence places
+    queue_state(new_block(), 0);
+    a = base();
+    b = base();
+    for (int i = 0; i < 460; i++) void'(queue_draw(a + i, 1, b, 1));
+
+    // seven open batches, five of them closed by draws that cannot fit
+    queue_state(new_block(), 1);
+    first_instance = base();
+    foreach (first[i]) begin
+      first[i] = base();
+      void'(queue_draw(first[i], 100, first_instance, 1));
+    end
+    for (int i = 0; i < 5; i++) void'(queue_draw(first[i] + 100, 4000, first_instance, 1));
+
+    hold_until_stall("close queue filled with every credit at 0", held);
+    if (held != 0 || bat_valid != 4'b0000) fail("a batch left a port with every credit at 0");
+    note($sformatf("close queue held with every credit at 0: %0d draws held, %0d beats left to send",
+                   model.unretired_count(), cmd_queue.size() + cmd_presented));
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    drain();
+  endtask
+
+  // Wait for a stall of the command input with every completion held, and
+  // count the batches that the ports have out.
+  task automatic hold_until_stall(string what, output int held);
+    int waited;
+    waited = 0;
+    while (stall_run < 200) begin
+      @(negedge core_clk);
+      if (++waited > 8000) fatal($sformatf("%s: the command input never stalled", what));
+    end
+    held = outstanding[0] + outstanding[1] + outstanding[2] + outstanding[3];
+  endtask
+
+  // Every batch number in use at once, twice. Between the two, the batches
+  // complete one at a time in issue order, so each number is seen complete
+  // and retired on its own, and a number that is not freed shows in the
+  // second count.
+  task automatic number_sweep();
+    int       held;
+    int       order;
+    dbc_batch batch;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 4; port++) cpl_hold[port] = 1;
+      queue_state(new_block(), 0);
+      repeat (300) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
+      hold_until_stall("all batch numbers held", held);
+      if (held != BATCH_NUMBERS)
+        fail($sformatf("command input stalled with %0d batches out and every completion held, not %0d",
+                       held, BATCH_NUMBERS));
+
+      // completions in issue order, six edges apart
+      if (round == 0) begin
+        order = 0;
+        for (int i = model.retire_next; i < model.draws.size(); i++) begin
+          batch = model.draws[i].batch;
+          if (batch == null) continue;
+          if (batch.port < 0 || batch.draws[0] != model.draws[i]) continue;
+          foreach (cpl_queue[batch.port][j]) begin
+            if (cpl_queue[batch.port][j].tag == batch.tag && !cpl_queue[batch.port][j].injected) begin
+              cpl_queue[batch.port][j].due = core_edges + 6 * order;
+              order++;
+              break;
+            end
+          end
+        end
+      end else begin
+        for (int port = 0; port < 4; port++)
+          foreach (cpl_queue[port][i]) cpl_queue[port][i].due = core_edges + prng.range(1, 40);
+      end
+      for (int port = 0; port < 4; port++) cpl_hold[port] = 0;
+      drain();
+    end
+  endtask
+
+  // Every window entry with its own state and payload while no port has
+  // credit, so both slot searches run with most of the low slots taken.
+  task automatic slot_occupancy();
+    int held;
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CREDIT, 0);
+    for (int i = 0; i < window_depth + 8; i++) begin
+      queue_state(new_block(), prng.chance(3, 4));
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 16'(prng.range(1, 8))));
+    end
+    hold_until_stall("window and close queue full", held);
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    drain();
+  endtask
+
   task automatic test_resources();
     int     old_position;
     int     waited;
@@ -1985,7 +2232,13 @@ module maracal_dbc_tb;
     longint first_edge;
     longint first_beats;
 
+    resource_double_close();
     model.drop_to_invariants();
+    resource_queue_full();
+    slot_occupancy();
+    number_sweep();
+    stray_sweep();
+    check_counters("after a completion of every number on every port");
     all_ready();
     bound_check = 0;
     stall_check = 0;
