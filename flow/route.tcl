@@ -17,9 +17,13 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR AT GLOBAL ROUTE
+# Setup is repaired here only when it would stop detailed routing, since the setup repair after the tree
+# spent 25 minutes before its first move on this design, and setup usually improves after detailed routing.
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $route_wns_floor} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair.rpt
