@@ -239,7 +239,15 @@ detailed_placement
 # LEAVES
 # Only the free taps, the gated nets and cfg_clk are built, so the trunk and the macro taps stay as placed.
 # The names go in as one plain string, since the tool looks up each word as it stands.
-lappend leaf_nets [[[$block findBTerm cfg_clk] getNet] getName]
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+lappend leaf_nets [$cfg_net getName]
+# A gated net is buffered only when it is listed, and the cfg_clk gates drive up to 122 flops each.
+foreach iterm [$cfg_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 30 \
     -sink_clustering_max_diameter 60 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 global_connect

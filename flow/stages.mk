@@ -1,7 +1,7 @@
 # FLOORPLAN
 # Outline from scripts/size_floorplan.py, derived in doc/floorplan.rst
-export DIE_AREA = 0.000 0.000 245.595 163.730
-export CORE_AREA = 2.052 2.160 243.594 161.730
+export DIE_AREA = 0.000 0.000 249.240 166.160
+export CORE_AREA = 2.052 2.160 247.212 164.160
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAP_DISTANCE = 25
