@@ -99,8 +99,10 @@ First review
      - serious
      - Macros balanced at TT, each clock gate at a trunk tap, 25 ps budget
        for the macro offset and 50 ps for the leaves.
-     - skew script at SS, TT and FF (not run yet: the clock tree stage is
-       not built)
+     - skew script at SS, TT and FF on the first pass (runs/pass1.rst):
+       66.9, 37.7 and 40.0 ps with the latency counted, placement
+       estimates; macros with latency within about 30 ps of the flop mean
+       at SS
    * - R12
      - The outline was sized from the area before scan, so placement starts
        near 58%.
@@ -118,12 +120,14 @@ First review
      - ``core_clk`` lies about 103 um from the west end, not in the middle.
      - minor
      - The trunk is planned from the real pin place.
-     - skew script, insertion delay (not run yet)
+     - skew script on the first pass: insertion 479.2 / 370.7 / 320.4 ps at
+       SS / TT / FF, target missed at SS and TT (open item clock_insertion)
    * - R15
      - M6 and M8 both run horizontally, so they never join.
      - minor
      - Narrow M7 straps at the M8 pitch.
-     - sign-off grid and ir checks (not run yet: needs the routed design)
+     - sign-off grid check on the placed database (passes); ir not run yet,
+       since it needs the routed design
 
 Second review
 -------------

@@ -128,3 +128,43 @@ stage named. Each row links its record.
      - not run
      - not measured
      - tree_gate_enable.rst
+   * - first pass, placement
+     - 86af236 on the outline of 0680344
+     - detailed placement
+     - -4.1
+     - -4.1
+     - -3.8
+     - not run
+     - not run
+     - 15,976.4 with taps
+     - pass1.rst
+   * - first pass, tree, setup and hold repair
+     - 86af236, flow of a773fa6
+     - 4_2_cts
+     - -0.1
+     - -0.1
+     - -1.7
+     - not run
+     - not run
+     - 16,992.0
+     - pass1.rst
+   * - first pass, global route
+     - 86af236, flow of 61dac25
+     - 5_1 global route, detailed routing not started
+     - -144.0 (-106.4 after electrical repair)
+     - -111,429 after electrical repair
+     - -20.4
+     - 0
+     - not run
+     - not measured
+     - pass1.rst
+   * - resized outline, placement
+     - 0131f62
+     - detailed placement
+     - +1.4
+     - 0
+     - -3.4
+     - not run
+     - not run
+     - not measured
+     - pass1.rst

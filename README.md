@@ -7,36 +7,44 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Placed layout](runs/placed_layout.png)
+![Clock tree and hold repair](runs/pass1_cts.png)
 
-The picture is the detailed placement of the RTL at commit 6532dc2: cell
-density in grey, the state table (blue, west), payload store (green), port
-queues (yellow, south) and sequence table (purple, east).
+The picture is the placed design after the clock tree and hold repair of the
+first back-end pass (RTL of commit 86af236, runs/pass1.rst): cell density in
+grey, the state table (blue, west), payload store (green), port queues
+(yellow, south) and sequence table (purple, east).
 
-**The block is not signed off.** It has been taken through detailed
-placement. Scan stitching, the clock tree, routing, GDS and a whole sign-off
-run have scripts but have not been run on the design yet. The Murphi window
-model finds one case in which a resource close breaks the nine-cycle bound by
-one edge (doc/protocol_model.rst). Open items are in `signoff/pending`.
+**The block is not signed off.** The first back-end pass reached global
+routing. Global routing has no overflow, but setup at SS reads -144 ps there,
+from the draw fan-out into the window comparators and the completion decode
+of the retire scoreboard, so detailed routing was not started and there is
+no GDS or whole sign-off run yet. Both paths need RTL changes, so the RTL is
+not frozen. Open items are in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f085ae2 |
-| Issue latency | at most 9 cycles | 9 | bench `test=workload`, commit f085ae2 |
-| Size | about 48,000 cells | 113,047 cells at `WINDOW_DEPTH` 16 (open) | synthesis, runs/synthesis_size.rst |
-| Standard-cell area | (7,000 um2 planned) | 14,516 um2 at synthesis | same |
-| Outline | 3:2, long side north, 53% at floorplan | 245.595 x 163.730 um, 52.94% at floorplan | doc/floorplan.rst |
-| Setup at SS, placed | within 5% of 1176 ps | WNS +2.5 ps, TNS 0 (before the clock tree) | runs/place_resized.rst |
-| Hold at FF, placed | no target before the clock tree | WNS -14.2 ps | same |
-| Setup and hold at SS and FF, routed | met with OCV | not run | |
-| Skew with macro latency | 80 ps | not run on the design | |
-| Insertion delay | 350 ps | not run on the design | |
-| Hold buffers | under 10% of cell area | not run on the design | |
-| SLVT share | at most 32% of cells | 22.7% at synthesis | synthesis report |
+| Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
+| Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
+| Size | about 48,000 cells | 118,546 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 86af236, runs/pass1.rst |
+| Standard-cell area | (7,000 um2 planned) | 15,052 um2 at synthesis, 16,992 um2 after the tree and hold repair | runs/pass1.rst |
+| Outline | 3:2, long side north, 53% at floorplan | 249.240 x 166.160 um (41,413.7 um2), 52.92% at floorplan | commit 0131f62, doc/floorplan.rst |
+| Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
+| Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
+| Setup at SS, global route | met with OCV | WNS -144.0 ps (open) | runs/pass1.rst |
+| Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
+| Setup and hold, routed and extracted | met in both modes | not run | |
+| Skew with macro latency | 80 ps | 66.9 / 37.7 / 40.0 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl`, runs/pass1.rst |
+| Insertion delay | 350 ps | 479.2 / 370.7 / 320.4 ps at SS / TT / FF (open, estimate) | same |
+| Hold buffers | under 10% of cell area | 2.62% (6,101 buffers) | `scripts/hold_buffer_area.tcl`, runs/pass1.rst |
+| SLVT share | at most 32% of cells | 19.0% after hold repair | `scripts/vt_share.tcl`, runs/pass1.rst |
 | IR drop | 3% per rail | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 60% of 30 (open), control passed | `signoff --only mutants`, commit f085ae2 |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open), 19 of 20 in control | `signoff --only mutants`, commit f98a043 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
+
+Figures after the tree rest on the macros' abstract views and on the planned
+internal latencies, so they are estimates.
 
 ## Layout of the repository
 
@@ -65,10 +73,15 @@ counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the CI test: `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
+| `make cts`, `make route`, `make finish` | scan chains, clock tree and repair, routing, and the final views with the GDS |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run |
+
+The stages are keyed by the content of their inputs and by their thread
+count (8, and 12 for routing), so a run with another count starts again from
+synthesis.
 
 `.ci/run` installs what it needs and calls `make test`.
