@@ -162,9 +162,27 @@ the placement estimate had said (-0.1 ps). With the slow corner alone, the
      - 256
      - -111.0
 
+The stage then repaired setup with both corners loaded. It again spent its
+first minutes without a move, then made 880 resizes and 30 buffers and ended
+at -23.7 ps with 17 failing endpoints. Hold repair added 917 buffers, and after
+legalisation and the incremental global route setup was back below the floor
+that holds back detailed routing:
+
+.. code-block:: text
+
+       final |       3 |     880 |       30 |      1 |    29 |    +0.0% |  -23.651 |    -8136.3 |      -88.9 |     17 | u_window/close_record\[160\]...
+   [INFO RSZ-0032] Inserted 917 hold buffers.
+   tns max -11972.6
+   [INFO FLW-0400] global route: setup WNS -63.4 ps, hold WNS -13.6 ps
+   [ERROR FLW-0401] setup WNS -63.4 ps is below -58.8 ps, so detailed routing does not start
+
+So the pass ends at global route, with no overflow, setup at -63.4 ps and
+hold at -13.6 ps. Not run: detailed routing, fill, the GDS, extraction, the
+scan shift simulation on the final netlist and the whole sign-off run.
+
 Both groups are long wires with high fanout: the draw in I1 fans out to the
 comparators of all sixteen entries (``place20284`` drives 45 loads), and a
-completion tag is decoded against all 256 scoreboard entries. Neither can be
-mended by sizing within 5% of the period; they call for RTL changes ahead of
-the next pass (a copy of the draw fields per group of entries, and the
+completion tag is decoded against all 256 scoreboard entries. Sizing took them to
+-23.7 ps and the hold buffers took 40 ps of that back, so they call for RTL
+changes ahead of the next pass (a copy of the draw fields per group of entries, and the
 completion decode registered before the scoreboard update).

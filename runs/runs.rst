@@ -151,9 +151,9 @@ stage named. Each row links its record.
    * - first pass, global route
      - 86af236, flow of 61dac25
      - 5_1 global route, detailed routing not started
-     - -144.0 (-106.4 after electrical repair)
-     - -111,429 after electrical repair
-     - -20.4
+     - -144.0 before repair, -63.4 after
+     - -11,973 after repair
+     - -13.6 after repair
      - 0
      - not run
      - not measured

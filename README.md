@@ -15,10 +15,11 @@ grey, the state table (blue, west), payload store (green), port queues
 (yellow, south) and sequence table (purple, east).
 
 **The block is not signed off.** The first back-end pass reached global
-routing. Global routing has no overflow, but setup at SS reads -144 ps there,
-from the draw fan-out into the window comparators and the completion decode
-of the retire scoreboard, so detailed routing was not started and there is
-no GDS or whole sign-off run yet. Both paths need RTL changes, so the RTL is
+routing. Global routing has no overflow, but setup at SS reads -144 ps there
+before repair and -63.4 ps after, from the draw fan-out into the window
+comparators and the completion decode of the retire scoreboard. That is below
+the 5% floor for detailed routing, so there is no GDS or whole sign-off run
+yet. Both paths need RTL changes, so the RTL is
 not frozen. Open items are in `signoff/pending`.
 
 ## Targets and results
@@ -32,7 +33,8 @@ not frozen. Open items are in `signoff/pending`.
 | Outline | 3:2, long side north, 53% at floorplan | 249.240 x 166.160 um (41,413.7 um2), 52.92% at floorplan | commit 0131f62, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
-| Setup at SS, global route | met with OCV | WNS -144.0 ps (open) | runs/pass1.rst |
+| Setup at SS, global route | met with OCV | WNS -63.4 ps after repair, -144.0 ps before (open) | runs/pass1.rst |
+| Hold at FF, global route | met with OCV | WNS -13.6 ps after repair (open) | runs/pass1.rst |
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
 | Setup and hold, routed and extracted | met in both modes | not run | |
 | Skew with macro latency | 80 ps | 66.9 / 37.7 / 40.0 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl`, runs/pass1.rst |
