@@ -176,6 +176,13 @@ that holds back detailed routing:
    [INFO FLW-0400] global route: setup WNS -63.4 ps, hold WNS -13.6 ps
    [ERROR FLW-0401] setup WNS -63.4 ps is below -58.8 ps, so detailed routing does not start
 
+A second run of the same stage from the tree database, stopped before its
+end, read setup again after the hold buffers and legalisation but before the
+incremental global route: still -23.7 ps with 17 failing endpoints. The 40 ps
+are therefore lost when the incremental route rewires the moved and added
+cells, not in the hold buffers' own delay, so the next pass should repair
+setup after that route as well.
+
 So the pass ends at global route, with no overflow, setup at -63.4 ps and
 hold at -13.6 ps. Not run: detailed routing, fill, the GDS, extraction, the
 scan shift simulation on the final netlist and the whole sign-off run.
