@@ -28,6 +28,19 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
+
+# The hold buffers and the incremental route cost 40 ps of setup on the first pass (-23.7 to -63.4 ps), so setup
+# is repaired once more on the new routes, with hold repaired after it at no margin so as to move little.
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 402 [format "after the incremental route: setup WNS %.1f ps" $wns]
+if {$wns < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+    repair_timing -hold -hold_margin 0
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair2.rpt
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 
 # Detailed routing is the long step, so it starts only when global routing has left no overflow (global_route
