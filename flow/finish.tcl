@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input_db $::env(BACKEND_DIR)/5_route.odb
+set input_db $::env(BACKEND_DIR)/5_eco.odb
 source flow/load.tcl
 set output $::env(BACKEND_DIR)/6_final
 
@@ -20,7 +20,9 @@ write_sdc $output.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output.spef
-read_spef $output.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $output.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
