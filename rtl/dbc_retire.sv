@@ -109,8 +109,9 @@ module dbc_retire
     end
   end
 
-  // Each completion port reads the scoreboard through its own one-hot
-  // select, which also picks the entry to mark complete.
+  // Each completion port reads the scoreboard by its tag, and its one-hot
+  // select picks the entry to mark complete. The read is indexed rather than
+  // an OR over the select, so it maps to a mux tree of eight levels.
   logic [BATCH_NUMBERS-1:0] completion_select [PORT_COUNT];
   logic [BATCH_NUMBERS-1:0] port_complete_select [PORT_COUNT];
   logic [3:0]               found_awaiting;
@@ -120,14 +121,8 @@ module dbc_retire
     complete_select = '0;
     for (int k = 0; k < PORT_COUNT; k++) begin
       completion_select[k] = decode(completion_tag[k][7:0]);
-      found_awaiting[k]    = 1'b0;
-      found_generation[k]  = '0;
-      for (int n = 0; n < BATCH_NUMBERS; n++) begin
-        if (completion_select[k][n]) begin
-          found_awaiting[k]   = found_awaiting[k] | awaiting[n][k];
-          found_generation[k] = found_generation[k] | next_generation[n];
-        end
-      end
+      found_awaiting[k]    = awaiting[completion_tag[k][7:0]][k];
+      found_generation[k]  = next_generation[completion_tag[k][7:0]];
       completion_good[k] = completion_valid[k]
                            && completion_tag[k][9:8] == 2'(k)
                            && found_awaiting[k]
