@@ -2225,6 +2225,44 @@ module maracal_dbc_tb;
     drain();
   endtask
 
+  // Order-independent batches stay open while the order-dependent ones
+  // around them issue, so new states and payloads land in freed slots that
+  // lie between taken ones. The idle timeout is off, because it would close
+  // the old entries during the stall.
+  task automatic slot_reuse();
+    int held;
+    int states;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CONFIG, 0);
+    reg_write(REG_CREDIT, 0);
+
+    // window full of order-independent batches, then order-dependent ones
+    for (int i = 0; i < window_depth; i++) begin
+      queue_state(new_block(), 1);
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 16'(prng.range(1, 8))));
+    end
+    for (int i = 0; i < 12; i++) begin
+      queue_state(new_block(), 0);
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 16'(prng.range(1, 8))));
+    end
+    hold_until_stall("window and close queue full of own states", held);
+    states = window_depth + 12 - (cmd_queue.size() + int'(cmd_presented)) / 2;
+
+    // new states in freed slots while older entries still hold theirs
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    for (int i = 0; i < 4 * window_depth; i++) begin
+      queue_state(new_block(), prng.chance(1, 2));
+      void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 16'(prng.range(1, 8))));
+    end
+    drain();
+    note($sformatf("slot reuse: %0d states accepted before the stall, then %0d more", states,
+                   4 * window_depth));
+    reg_write(REG_CONFIG, CONFIG_RESET);
+  endtask
+
   task automatic test_resources();
     int     old_position;
     int     waited;
@@ -2236,6 +2274,7 @@ module maracal_dbc_tb;
     model.drop_to_invariants();
     resource_queue_full();
     slot_occupancy();
+    slot_reuse();
     number_sweep();
     stray_sweep();
     check_counters("after a completion of every number on every port");
