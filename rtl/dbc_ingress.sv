@@ -28,6 +28,12 @@ module dbc_ingress
   output logic [47:0]  in_crc,
   input  logic         in_hold,
 
+  // BEAT IN I0, FOR THE WINDOW'S EARLY COMPARE
+  output logic         ahead_load,
+  output logic [95:0]  ahead_data,
+  output logic [31:0]  ahead_index_end,
+  output logic [31:0]  ahead_instance_end,
+
   // EVENTS
   output logic         event_unknown,
   output logic         event_state_split,
@@ -228,6 +234,11 @@ module dbc_ingress
 
   assign index_end    = i0_data[31:0] + {16'd0, i0_data[47:32]};
   assign instance_end = i0_data[79:48] + {16'd0, i0_data[95:80]};
+
+  assign ahead_load         = i1_load;
+  assign ahead_data         = i0_data[95:0];
+  assign ahead_index_end    = index_end;
+  assign ahead_instance_end = instance_end;
 
   // INGRESS REGISTER
   // The kind flags are cleared when I1 empties, so each of them implies in_valid.

@@ -24,6 +24,12 @@ module dbc_window
   input  logic [31:0]   in_instance_end,
   output logic          in_hold,
 
+  // BEAT IN I0
+  input  logic          ahead_load,
+  input  logic [95:0]   ahead_data,
+  input  logic [31:0]   ahead_index_end,
+  input  logic [31:0]   ahead_instance_end,
+
   // STATE UNIT
   input  logic          new_state_valid,
   input  logic [47:0]   new_state_hash,
@@ -129,6 +135,64 @@ module dbc_window
   assign draw_index_room    = FULL_ROOM - draw_index_count[12:0];
   assign draw_instance_room = FULL_ROOM - draw_instance_count[12:0];
 
+  // NEXT DRAW
+  // The beat in I0 is compared with every entry a cycle ahead, so that I1
+  // starts from registered match and room bits. An entry that the draw in I1
+  // writes at the same edge will hold that draw's ends and counts whichever way
+  // it was written (the merge conditions make the untouched fields equal), so
+  // one compare with the draw in I1 stands in for it. Its room is the draw's
+  // own after an open, or the entry's room less the draw's count after a merge.
+  logic        ahead_clk;
+  logic [31:0] next_first_index;
+  logic [15:0] next_index_count;
+  logic [31:0] next_first_instance;
+  logic [15:0] next_instance_count;
+  logic [13:0] next_index_left_opened;
+  logic [13:0] next_instance_left_opened;
+  logic        forward_index_match;
+  logic        forward_instance_match;
+  logic        opened_index_fit;
+  logic        opened_index_exact;
+  logic        opened_instance_fit;
+  logic        opened_instance_exact;
+
+  assign next_first_index    = ahead_data[31:0];
+  assign next_index_count    = ahead_data[47:32];
+  assign next_first_instance = ahead_data[79:48];
+  assign next_instance_count = ahead_data[95:80];
+
+  assign next_index_left_opened    = {1'b0, draw_index_room} - {1'b0, next_index_count[12:0]};
+  assign next_instance_left_opened = {1'b0, draw_instance_room} - {1'b0, next_instance_count[12:0]};
+
+  dbc_clock_gate u_ahead_gate (
+    .clk         (clk),
+    .enable      (ahead_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_clk)
+  );
+
+  always_ff @(posedge ahead_clk) begin
+    if (rst) begin
+      forward_index_match    <= 1'b0;
+      forward_instance_match <= 1'b0;
+      opened_index_fit       <= 1'b0;
+      opened_index_exact     <= 1'b0;
+      opened_instance_fit    <= 1'b0;
+      opened_instance_exact  <= 1'b0;
+    end else begin
+      forward_index_match    <= (next_first_index == in_index_end)
+                              & (next_instance_count == draw_instance_count)
+                              & (ahead_instance_end == in_instance_end);
+      forward_instance_match <= (next_first_instance == in_instance_end)
+                              & (next_index_count == draw_index_count)
+                              & (ahead_index_end == in_index_end);
+      opened_index_fit       <= ~next_index_left_opened[13];
+      opened_index_exact     <= next_index_left_opened[12:0] == 13'd0;
+      opened_instance_fit    <= ~next_instance_left_opened[13];
+      opened_instance_exact  <= next_instance_left_opened[12:0] == 13'd0;
+    end
+  end
+
   // WINDOW STATE
   logic [DEPTH-1:0]            entry_valid;
   logic [DEPTH-1:0]            entry_match;
@@ -224,6 +288,23 @@ module dbc_window
     logic        index_exact;
     logic        instance_exact;
     close_record_t record;
+    logic [13:0] next_index_left;
+    logic [13:0] next_instance_left;
+    logic [13:0] next_index_left_merged;
+    logic [13:0] next_instance_left_merged;
+    logic        written;
+    logic        index_match;
+    logic        instance_match;
+    logic        stored_index_fit;
+    logic        stored_index_exact;
+    logic        stored_instance_fit;
+    logic        stored_instance_exact;
+    logic        merged_index_fit;
+    logic        merged_index_exact;
+    logic        merged_instance_fit;
+    logic        merged_instance_exact;
+    logic        index_room_fit;
+    logic        instance_room_fit;
 
     // The gate opens for every draw in I1, so its enable comes straight from
     // registers. The late merge decision picks the entry on the data side,
@@ -235,23 +316,68 @@ module dbc_window
       .gated_clk   (entry_clk)
     );
 
+    // Next draw against this entry
+    assign next_index_left           = {1'b0, index_room} - {1'b0, next_index_count[12:0]};
+    assign next_instance_left        = {1'b0, instance_room} - {1'b0, next_instance_count[12:0]};
+    assign next_index_left_merged    = {1'b0, index_left[12:0]} - {1'b0, next_index_count[12:0]};
+    assign next_instance_left_merged = {1'b0, instance_left[12:0]} - {1'b0, next_instance_count[12:0]};
+
+    always_ff @(posedge ahead_clk) begin
+      if (rst) begin
+        written               <= 1'b0;
+        index_match           <= 1'b0;
+        instance_match        <= 1'b0;
+        stored_index_fit      <= 1'b0;
+        stored_index_exact    <= 1'b0;
+        stored_instance_fit   <= 1'b0;
+        stored_instance_exact <= 1'b0;
+        merged_index_fit      <= 1'b0;
+        merged_index_exact    <= 1'b0;
+        merged_instance_fit   <= 1'b0;
+        merged_instance_exact <= 1'b0;
+      end else begin
+        written               <= entry_write[e];
+        index_match           <= (next_first_index == index_end)
+                               & (next_instance_count == instance_count)
+                               & (ahead_instance_end == instance_end);
+        instance_match        <= (next_first_instance == instance_end)
+                               & (next_index_count == index_count)
+                               & (ahead_index_end == index_end);
+        stored_index_fit      <= ~next_index_left[13];
+        stored_index_exact    <= next_index_left[12:0] == 13'd0;
+        stored_instance_fit   <= ~next_instance_left[13];
+        stored_instance_exact <= next_instance_left[12:0] == 13'd0;
+        merged_index_fit      <= ~next_index_left_merged[13];
+        merged_index_exact    <= next_index_left_merged[12:0] == 13'd0;
+        merged_instance_fit   <= ~next_instance_left_merged[13];
+        merged_instance_exact <= next_instance_left_merged[12:0] == 13'd0;
+      end
+    end
+
     // Abutment
-    assign abut_index[e] = (kind != KIND_INSTANCE)
-                         & (draw_first_index == index_end)
-                         & (draw_instance_count == instance_count)
-                         & (in_instance_end == instance_end);
-    assign abut_instance[e] = (kind != KIND_INDEX)
-                            & (draw_first_instance == instance_end)
-                            & (draw_index_count == index_count)
-                            & (in_index_end == index_end);
+    // After a merge on one axis the other cannot abut, so the room bits of an
+    // opened entry serve for it.
+    assign abut_index[e]    = (kind != KIND_INSTANCE) & (written ? forward_index_match : index_match);
+    assign abut_instance[e] = (kind != KIND_INDEX) & (written ? forward_instance_match : instance_match);
+
+    assign index_room_fit    = !written                ? stored_index_fit
+                             : (kind == KIND_INDEX)    ? merged_index_fit
+                             :                           opened_index_fit;
+    assign instance_room_fit = !written                ? stored_instance_fit
+                             : (kind == KIND_INSTANCE) ? merged_instance_fit
+                             :                           opened_instance_fit;
+    assign index_exact       = !written                ? stored_index_exact
+                             : (kind == KIND_INDEX)    ? merged_index_exact
+                             :                           opened_index_exact;
+    assign instance_exact    = !written                ? stored_instance_exact
+                             : (kind == KIND_INSTANCE) ? merged_instance_exact
+                             :                           opened_instance_exact;
 
     // Fit against the stored room
     assign index_left     = {1'b0, index_room} - {1'b0, draw_index_count[12:0]};
     assign instance_left  = {1'b0, instance_room} - {1'b0, draw_instance_count[12:0]};
-    assign index_fit      = ~index_over & (draw_index_count[15:13] == 3'd0) & ~index_left[13];
-    assign instance_fit   = ~instance_over & (draw_instance_count[15:13] == 3'd0) & ~instance_left[13];
-    assign index_exact    = index_left[12:0] == 13'd0;
-    assign instance_exact = instance_left[12:0] == 13'd0;
+    assign index_fit      = ~index_over & (draw_index_count[15:13] == 3'd0) & index_room_fit;
+    assign instance_fit   = ~instance_over & (draw_instance_count[15:13] == 3'd0) & instance_room_fit;
     assign index_sum      = index_count[12:0] + draw_index_count[12:0];
     assign instance_sum   = instance_count[12:0] + draw_instance_count[12:0];
 
@@ -688,6 +814,25 @@ module dbc_window
   assign state_reference = opening;
 
   // INVARIANTS
+  for (genvar e = 0; e < DEPTH; e++) begin : g_ahead_check
+    assert property (@(posedge clk) disable iff (rst) !(in_valid && in_draw) ||
+      abut_index[e] == ((g_entry[e].kind != KIND_INSTANCE)
+                        & (draw_first_index == g_entry[e].index_end)
+                        & (draw_instance_count == g_entry[e].instance_count)
+                        & (in_instance_end == g_entry[e].instance_end)));
+    assert property (@(posedge clk) disable iff (rst) !(in_valid && in_draw) ||
+      abut_instance[e] == ((g_entry[e].kind != KIND_INDEX)
+                           & (draw_first_instance == g_entry[e].instance_end)
+                           & (draw_index_count == g_entry[e].index_count)
+                           & (in_index_end == g_entry[e].index_end)));
+    assert property (@(posedge clk) disable iff (rst) !(in_valid && in_draw && abut_index[e]) ||
+      (g_entry[e].index_room_fit == ~g_entry[e].index_left[13]
+       && g_entry[e].index_exact == (g_entry[e].index_left[12:0] == 13'd0)));
+    assert property (@(posedge clk) disable iff (rst) !(in_valid && in_draw && abut_instance[e]) ||
+      (g_entry[e].instance_room_fit == ~g_entry[e].instance_left[13]
+       && g_entry[e].instance_exact == (g_entry[e].instance_left[12:0] == 13'd0)));
+  end
+
   assert property (@(posedge clk) disable iff (rst) !close_valid[1] || close_valid[0]);
   assert property (@(posedge clk) disable iff (rst) (join_select & (join_select - DEPTH'(1))) == '0);
   assert property (@(posedge clk) disable iff (rst) (first_close & second_close) == '0);

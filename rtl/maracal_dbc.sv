@@ -95,6 +95,10 @@ module maracal_dbc
   logic         in_order_independent;
   logic [127:0] in_data;
   logic [31:0]  in_index_end;
+  logic         ahead_load;
+  logic [95:0]  ahead_data;
+  logic [31:0]  ahead_index_end;
+  logic [31:0]  ahead_instance_end;
   logic [31:0]  in_instance_end;
   logic [47:0]  in_crc;
   logic         in_hold;
@@ -194,6 +198,10 @@ module maracal_dbc
     .in_instance_end      (in_instance_end),
     .in_crc               (in_crc),
     .in_hold              (in_hold),
+    .ahead_load           (ahead_load),
+    .ahead_data           (ahead_data),
+    .ahead_index_end      (ahead_index_end),
+    .ahead_instance_end   (ahead_instance_end),
     .event_unknown        (event_unknown),
     .event_state_split    (event_state_split),
     .event_no_state       (event_no_state),
@@ -245,6 +253,10 @@ module maracal_dbc
     .in_index_end                    (in_index_end),
     .in_instance_end                 (in_instance_end),
     .in_hold                         (in_hold),
+    .ahead_load                      (ahead_load),
+    .ahead_data                      (ahead_data),
+    .ahead_index_end                 (ahead_index_end),
+    .ahead_instance_end              (ahead_instance_end),
     .new_state_valid                 (new_state_valid),
     .new_state_hash                  (new_state_hash),
     .new_state_order_independent     (new_state_order_independent),
