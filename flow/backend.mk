@@ -4,8 +4,9 @@ BACKEND_CPUS ?= $(FLOW_CPUS)
 BACKEND_INPUT_DB ?= $(FLOW_RESULTS)/3_2_detail_place.odb
 BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
-# Routing is the long stage, so it gets more threads of its own.
-ROUTE_CORES ?= 12
+# Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst),
+# so routing runs at 6.
+ROUTE_CORES ?= 6
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -168,3 +168,23 @@ stage named. Each row links its record.
      - not run
      - not measured
      - pass1.rst
+   * - Second pass, 86af236 on the outline of 0131f62
+     - b3215ac
+     - global route; detailed route killed for memory
+     - -19.6
+     - -63.9
+     - -0.3
+     - 0
+     - not run
+     - not read
+     - pass2.rst
+   * - Placement of the window change
+     - 82adca0
+     - detailed placement
+     - +23.6
+     - 0
+     - -3.9
+     - not run
+     - not run
+     - 15,983 with taps
+     - pass2.rst

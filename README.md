@@ -14,13 +14,14 @@ first back-end pass (RTL of commit 86af236, runs/pass1.rst): cell density in
 grey, the state table (blue, west), payload store (green), port queues
 (yellow, south) and sequence table (purple, east).
 
-**The block is not signed off.** The first back-end pass reached global
-routing. Global routing has no overflow, but setup at SS reads -144 ps there
-before repair and -63.4 ps after, from the draw fan-out into the window
-comparators and the completion decode of the retire scoreboard. That is below
-the 5% floor for detailed routing, so there is no GDS or whole sign-off run
-yet. Both paths need RTL changes, so the RTL is
-not frozen. Open items are in `signoff/pending`.
+**The block is not signed off.** The second back-end pass (RTL of 86af236,
+runs/pass2.rst) reached global routing with no overflow, setup WNS -19.6 ps
+and hold -0.3 ps at SS and FF, inside the 5% floor. Detailed routing then ran
+out of memory at 12 threads and was killed, so there is no routed database,
+GDS or whole sign-off run yet. The two path groups that global routing failed
+on were changed in the RTL (commits aace38e and 82adca0) and are placed only,
+with setup at +23.6 ps. The RTL is not frozen until those changes have gone
+through routing. Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,13 +29,14 @@ not frozen. Open items are in `signoff/pending`.
 | --- | --- | --- | --- |
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
-| Size | about 48,000 cells | 118,546 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 86af236, runs/pass1.rst |
+| Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
 | Standard-cell area | (7,000 um2 planned) | 15,052 um2 at synthesis, 16,992 um2 after the tree and hold repair | runs/pass1.rst |
 | Outline | 3:2, long side north, 53% at floorplan | 249.240 x 166.160 um (41,413.7 um2), 52.92% at floorplan | commit 0131f62, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
-| Setup at SS, global route | met with OCV | WNS -63.4 ps after repair, -144.0 ps before (open) | runs/pass1.rst |
-| Hold at FF, global route | met with OCV | WNS -13.6 ps after repair (open) | runs/pass1.rst |
+| Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
+| Setup at SS, global route | met with OCV | WNS -19.6 ps, TNS -63.9 ps after repair, -131.3 ps before (open) | RTL 86af236, flow b3215ac, runs/pass2.rst |
+| Hold at FF, global route | met with OCV | WNS -0.3 ps after repair (open) | runs/pass2.rst |
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
 | Setup and hold, routed and extracted | met in both modes | not run | |
 | Skew with macro latency | 80 ps | 66.9 / 37.7 / 40.0 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl`, runs/pass1.rst |
@@ -42,7 +44,7 @@ not frozen. Open items are in `signoff/pending`.
 | Hold buffers | under 10% of cell area | 2.62% (6,101 buffers) | `scripts/hold_buffer_area.tcl`, runs/pass1.rst |
 | SLVT share | at most 32% of cells | 19.0% after hold repair | `scripts/vt_share.tcl`, runs/pass1.rst |
 | IR drop | 3% per rail | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open), 19 of 20 in control | `signoff --only mutants`, commit f98a043 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` on the RTL of 82adca0 with the bench of 01f6321 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
 
 Figures after the tree rest on the macros' abstract views and on the planned
