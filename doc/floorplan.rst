@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The block is a 3:2 rectangle with the long side north, 249.240 um by
-166.160 um. The core is inset by 2.052 um on the west and 2.160 um on the
+The block is a 3:2 rectangle with the long side north, 251.481 um by
+167.654 um. The core is inset by 2.052 um on the west and 2.160 um on the
 south, which puts its corner on the site and row grid, and by about 2 um on
 the other two sides. The wide interfaces enter on the north edge, and the
 register port, ``cfg_clk``, the resets and the test pins on the west edge.
@@ -18,8 +18,8 @@ the clock tree and hold buffers come on top of that figure.
 ``scripts/size_floorplan.py`` measures the database of the power-grid stage
 and writes ``DIE_AREA`` and ``CORE_AREA`` into ``flow/stages.mk``
 (``make size-floorplan``). The figures below are from the synthesis of the RTL
-at ``WINDOW_DEPTH`` 16 (commit 86af236, with the window entry gates open
-for every draw). They move with the RTL, and the
+at ``WINDOW_DEPTH`` 16 (commit 82adca0, with the abutment and room bits
+computed a cycle ahead). They move with the RTL, and the
 outline is fixed when the RTL is frozen.
 
 .. list-table::
@@ -28,20 +28,20 @@ outline is fixed when the RTL is frozen.
    * - Item
      - Area (um2)
    * - standard cells after the scan swap
-     - 16,275.9
+     - 16,674.7
    * - taps and end caps
-     - 157.1 (0.41% of the core)
+     - 161.2 (0.41% of the core)
    * - macros (4 x 361.2, 2 x 351.1, 2 x 280.9, 8 x 234.1)
      - 4,581.3
 
 The taps follow the length and number of rows, so we hold them at their
 measured share of the core. The core must then be::
 
-    A_core = (16,275.9 + 4,581.3) / (0.530 - 0.0041) = 39,658 um2
+    A_core = (16,674.7 + 4,581.3) / (0.530 - 0.0041) = 40,415 um2
 
 The smallest die of 3 by 2 units, on a 1 nm grid, whose snapped core holds that
-figure is 249.240 um by 166.160 um, with a core of 245.160 um by 162.000 um
-(39,715.9 um2) at 52.92%. ``make check-floorplan`` holds the database to
+figure is 251.481 um by 167.654 um (42,161.6 um2), with a core of 247.428 um
+by 163.350 um (40,417.4 um2) at 53.00%. ``make check-floorplan`` holds the database to
 53% within half a point.
 
 Macros

@@ -1,7 +1,7 @@
 # FLOORPLAN
 # Outline from scripts/size_floorplan.py, derived in doc/floorplan.rst
-export DIE_AREA = 0.000 0.000 249.240 166.160
-export CORE_AREA = 2.052 2.160 247.212 164.160
+export DIE_AREA = 0.000 0.000 251.481 167.654
+export CORE_AREA = 2.052 2.160 249.480 165.510
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAP_DISTANCE = 25

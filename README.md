@@ -31,7 +31,7 @@ through routing. Open items are in `signoff/pending`.
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
 | Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
 | Standard-cell area | (7,000 um2 planned) | 15,052 um2 at synthesis, 16,992 um2 after the tree and hold repair | runs/pass1.rst |
-| Outline | 3:2, long side north, 53% at floorplan | 249.240 x 166.160 um (41,413.7 um2), 52.92% at floorplan | commit 0131f62, doc/floorplan.rst |
+| Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
 | Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
