@@ -55,12 +55,32 @@ proc net_signatures {} {
 source $::env(FASTROUTE_TCL)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set before [net_signatures]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 if {$setup < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
 }
 repair_timing -hold -hold_margin $hold_margin
+
+# Cells that the repair left alone are locked while the new and resized ones are legalised, so that only
+# those move and the routed wires of their neighbours stay valid.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 502 "[llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set after [net_signatures]
