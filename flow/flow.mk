@@ -63,7 +63,13 @@ $(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(FLOW_DIR)/macros/done
 	$(call RUN_STAGE,synth_report,1_3_synth_report)
 
 # FLOORPLAN, SCAN AND POWER GRID
+# The pin-order file is generated from the outline, so a file left behind by a new outline stops the stage.
 $(FLOW_RESULTS)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha $(FLOW_RESULTS)/1_synth.odb
+	@mkdir -p $(FLOW_DIR)/reports
+	python3 scripts/pin_order.py --rtl rtl/maracal_dbc.sv --stages flow/stages.mk \
+		--output $(FLOW_DIR)/reports/pin_order.csv > /dev/null
+	@cmp -s $(FLOW_DIR)/reports/pin_order.csv flow/pin_order.csv \
+		|| { echo "flow/pin_order.csv does not follow rtl/maracal_dbc.sv and flow/stages.mk: run make pin-order"; exit 1; }
 	$(call RUN_STAGE,floorplan,2_1_floorplan)
 
 $(FLOW_RESULTS)/2_2_scan.odb: $(STAMPS)/scan.sha $(FLOW_RESULTS)/2_1_floorplan.odb
