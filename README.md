@@ -85,7 +85,7 @@ counts as signed off.
 | `make signoff` | every stage to GDS, our own checks, then the whole sign-off run |
 
 The stages are keyed by the content of their inputs and by their thread
-count (8, and 12 for routing), so a run with another count starts again from
+count (8, and 6 for routing), so a run with another count starts again from
 synthesis.
 
 `.ci/run` installs what it needs and calls `make test`.
