@@ -99,6 +99,35 @@ trip's worth: issue (9 cycles) plus a completion within 40 cycles plus retire
 closes the oldest open batch, so the open batch that holds back retire is
 pushed out long before the resource runs out.
 
+Outline and RTL freeze
+----------------------
+
+The outline is derived from the area measured at floorplan, after the scan
+swap and the taps: a 3:2 rectangle with the long side north, sized so that
+cells, taps and macros fill 53% of the core (floorplan.rst). For the RTL of
+commit 82adca0 the measured areas are 16,674.7 um2 of standard cells,
+161.2 um2 of taps and end caps and 4,581.3 um2 of macros, which give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 251.481 um by 167.654 um, 42,161.6 um2
+   * - Core
+     - 247.428 um by 163.350 um from (2.052, 2.160), 40,417.4 um2
+   * - Utilisation at floorplan
+     - 53.00%
+
+The RTL is frozen at commit 82adca0. Its netlist reached global routing
+with setup and hold met at SS and FF after repair (runs/pass3.rst), and no
+report of the full pass asks for an RTL change. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason. The size is open against the plan (123,551 cells
+for about 48,000, item ``size_plan`` in signoff/pending); a change for size
+would be such a change and would move the outline.
+
 Pipeline
 --------
 

@@ -188,3 +188,23 @@ stage named. Each row links its record.
      - not run
      - 15,983 with taps
      - pass2.rst
+   * - Third pass trial, pin-order file of the old outline
+     - f084d2f
+     - detailed route, first iteration (stopped for memory)
+     - +0.2
+     - 0
+     - +0.1
+     - 0
+     - 55,148 after the first iteration
+     - not read
+     - pass3.rst
+   * - Third pass, 82adca0 on its own outline
+     - bb0eb60
+     - global route (detailed route running)
+     - -0.0
+     - 0
+     - +0.1
+     - 0
+     - not run
+     - not read
+     - pass3.rst

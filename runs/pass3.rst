@@ -1,0 +1,120 @@
+Third back-end pass
+===================
+
+The RTL of commit 82adca0 (retire lookup by tag, window bits computed a cycle
+ahead) on its own outline, sized again from its area at floorplan: die
+251.481 um by 167.654 um, core at 53.00% (commit f084d2f, doc/floorplan.rst).
+The flow is that of commit bb0eb60, run from a clean work tree with 8 threads
+and 6 for routing. Synthesis was taken from the build cache, whose stamp
+matched the content of its inputs; every later stage ran in this pass.
+
+A trial on a stale pin-order file
+---------------------------------
+
+The first run of this pass used the new outline with the pin-order file of the
+old one, and reached detailed routing before the fault was found:
+
+.. code-block:: text
+
+   FAIL pins: cmd_valid is not on the north edge; cmd_type[0] is not on the north edge; ...
+
+``make check-floorplan`` in a clean-clone run of the CI gave this line: the
+north pins stood at y = 166.160 um, 1.494 um inside the new die, because
+``flow/pin_order.csv`` is generated from the outline and had not been
+generated again. The floorplan stage now generates the file into the build
+folder and stops when it differs from the committed one (commit bb0eb60).
+
+The trial still showed what detailed routing of this netlist costs. Its
+tree, repair and global route came within a few picoseconds of the pass below
+(global route: setup +0.2 ps, hold +0.1 ps). Detailed routing at 6 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 55148.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    548      0    207      0     28      0     25      0
+   EOL                  0   3813      0    748      0    300      0     22      0      1      0      0
+   Metal Spacing      304   1428      0   3000      0    615      0    112      0     14      0      4
+   Recheck             30   6875      0   4428      0   1166      0    235      0     35      0      3
+   Short                0   5601    190   1226     32    659     31    144      8     82      2      8
+   [INFO DRT-0267] cpu time = 03:42:10, elapsed time = 00:38:20, memory = 41080.59 (MB), peak = 42092.39 (MB)
+
+The first iteration took 38 minutes and 42.1 GB; the second grew to 42.6 GB,
+and the trial was stopped then, so that the pass below could route in the
+machine's 48 GB. A swap file of 16 GB was added on the machine as a guard for
+the pass's detailed route; it is not part of the flow.
+
+Clock tree and repair
+---------------------
+
+.. code-block:: text
+
+   [INFO FLW-0300] core_clk: 7106 free sinks, 77 clock gates, 16 macros
+   [INFO FLW-0305] trunk: 108 taps, 5 repeaters
+   [INFO FLW-0302] unbalanced tree: sinks arrive from 250.6 to 353.6 ps, skew 103.0 ps
+   [INFO FLW-0302] balanced tree: sinks arrive from 338.4 to 373.7 ps, skew 35.3 ps
+   [INFO FLW-0304] 629 pad buffers in the trunk
+   [INFO RSZ-0032] Inserted 7141 hold buffers.
+   worst slack max 11.8
+   worst slack min -1.8
+
+With the tree built and the SDC sourced again, setup at SS was -17.1 ps (TNS
+-174.6 ps); setup repair took it to +10.0 ps. Hold repair at a 5 ps margin
+found 5,568 endpoints (worst -75.0 ps, nearly all on scan-in pins) and added
+7,141 buffers (+2.4% area), leaving setup at +11.8 ps and hold at -1.8 ps on
+placement parasitics.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Total          5655406       1748064           30.91%             0 /  0 /  0
+   worst slack max -47.7
+   worst slack min -19.9
+   [INFO RSZ-0032] Inserted 823 hold buffers.
+   [INFO FLW-0402] after the incremental route: setup WNS -48.6 ps
+       final |       0 |      27 |        7 |      0 |     1 |    +0.0% |    0.001 |    -7395.7 |        0.0 |      0 | u_window/close_record\[199\]...
+   [INFO RSZ-0032] Inserted 98 hold buffers.
+   tns max 0.0
+   [INFO FLW-0400] global route: setup WNS -0.0 ps, hold WNS 0.1 ps
+
+No overflow, 30.9% of the routing resources used (M2 48%, M3 45%). Setup
+started at -47.7 ps, inside the 5% floor, so the first round repaired design
+rules and hold only (823 buffers); the second round, on the new routes,
+brought setup to -0.0 ps with TNS 0.0 ps and hold to +0.1 ps. The window's
+compare and the completion lookup, which global routing failed on in the
+second pass (-19.6 ps), no longer limit: the last endpoint repaired is a close
+record flop. Against the second pass, with the RTL of 86af236 on the old
+outline, global route before repair moved from -131.3 ps to -47.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - placed
+     - +22.9
+     - -3.6
+   * - tree built, before repair
+     - -17.1
+     - -75.0
+   * - after setup and hold repair
+     - +11.8
+     - -1.8
+   * - global route, before repair
+     - -47.7
+     - -19.9
+   * - after the incremental route
+     - -48.6
+     -
+   * - after the second round
+     - -0.0
+     - +0.1
+
+Detailed routing
+----------------
+
+Detailed routing started from this database at 6 threads. At this commit it
+had not finished, and no routed figure of the pass exists yet.
