@@ -14,14 +14,12 @@ first back-end pass (RTL of commit 86af236, runs/pass1.rst): cell density in
 grey, the state table (blue, west), payload store (green), port queues
 (yellow, south) and sequence table (purple, east).
 
-**The block is not signed off.** The second back-end pass (RTL of 86af236,
-runs/pass2.rst) reached global routing with no overflow, setup WNS -19.6 ps
-and hold -0.3 ps at SS and FF, inside the 5% floor. Detailed routing then ran
-out of memory at 12 threads and was killed, so there is no routed database,
-GDS or whole sign-off run yet. The two path groups that global routing failed
-on were changed in the RTL (commits aace38e and 82adca0) and are placed only,
-with setup at +23.6 ps. The RTL is not frozen until those changes have gone
-through routing. Open items are in `signoff/pending`.
+**The block is not signed off.** The RTL is frozen at commit 82adca0
+(doc/spec.rst, "Outline and RTL freeze"). The third back-end pass, that RTL on
+its own outline (runs/pass3.rst), reached global routing with no overflow,
+setup WNS -0.0 ps and TNS 0 at SS, and hold +0.1 ps at FF, after repair.
+Detailed routing, the routed repair, the GDS and the whole sign-off run had
+not finished at this commit. Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,8 +33,8 @@ through routing. Open items are in `signoff/pending`.
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
 | Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
-| Setup at SS, global route | met with OCV | WNS -19.6 ps, TNS -63.9 ps after repair, -131.3 ps before (open) | RTL 86af236, flow b3215ac, runs/pass2.rst |
-| Hold at FF, global route | met with OCV | WNS -0.3 ps after repair (open) | runs/pass2.rst |
+| Setup at SS, global route | met with OCV | WNS -0.0 ps, TNS 0 after repair, -47.7 ps before | RTL 82adca0, flow bb0eb60, runs/pass3.rst |
+| Hold at FF, global route | met with OCV | WNS +0.1 ps after repair | RTL 82adca0, flow bb0eb60, runs/pass3.rst |
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
 | Setup and hold, routed and extracted | met in both modes | not run | |
 | Skew with macro latency | 80 ps | 66.9 / 37.7 / 40.0 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl`, runs/pass1.rst |
