@@ -116,3 +116,11 @@ check-cases: $(FLOW_DIR)/macros/done
 		tests/cases/scan_shift_chains.txt $(CASES_DIR)/scan_shift)
 	$(call expect_fail,reset_xcheck,python3 scripts/reset_xcheck.py $(CASES_DIR)/reset_xcheck rtl \
 		tests/cases/reset_xcheck_unreset.sv)
+
+# PICTURE
+# The routed layout as a small PNG for the run records; the name of the picture is given on the command line.
+LAYOUT_IMAGE ?= runs/routed_layout.png
+.PHONY: layout-image
+layout-image: $(FINAL).gds
+	$(PYTHON_EXE) scripts/gds_image.py --gds $(FINAL).gds --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--out $(LAYOUT_IMAGE)
