@@ -23,9 +23,10 @@ signoff-rtl:
 
 # SIGN-OFF
 # Every stage to GDS, then our own checks and the whole sign-off run. A failed own check does not stop the sign-off
-# run, so one pass shows every miss, and make still fails at the end.
+# run, so one pass shows every miss, and make still fails at the end. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv.
 signoff: $(BACKEND_DIR)/6_final.gds
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-scripts check-cases || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
