@@ -22,11 +22,16 @@ signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rtl
 
 # SIGN-OFF
-# Every stage to GDS, then our own checks and the whole sign-off run. A failed own check does not stop the sign-off
-# run, so one pass shows every miss, and make still fails at the end. SIGNOFF_ARGS=--record writes the run's
+# Every stage to GDS, then our own checks beside the whole sign-off run. A failed own check does not stop the
+# sign-off run, so one pass shows every miss, and make still fails at the end. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv.
 signoff: $(BACKEND_DIR)/6_final.gds
-	status=0; \
-	$(MAKE) --no-print-directory -k signoff-scripts check-cases || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 2 signoff-own signoff-whole
+
+# Our own checks, one after another, beside the whole sign-off run
+.PHONY: signoff-own signoff-whole
+signoff-own: $(BACKEND_DIR)/6_final.gds
+	$(MAKE) --no-print-directory -k signoff-scripts check-cases
+
+signoff-whole: $(BACKEND_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
