@@ -29,8 +29,9 @@ BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_D
 
 $(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
-$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl,$(BACKEND_STAMPS)/cts.sha,$(ROUTE_CORES)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/eco.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES)))
+$(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/cts.sha,))
+$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/eco.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl,$(BACKEND_STAMPS)/eco.sha,))
 
 # SCAN CHAINS
@@ -45,7 +46,11 @@ $(BACKEND_DIR)/4_2_cts.odb: $(BACKEND_STAMPS)/cts.sha $(BACKEND_DIR)/4_1_scan.od
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts
 
 # ROUTING
-$(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/route.sha $(BACKEND_DIR)/4_2_cts.odb
+# Global route with its repair, then detailed routing from the saved guides in a stage of its own.
+$(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha $(BACKEND_DIR)/4_2_cts.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=flow/grt.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/route.sha $(BACKEND_DIR)/5_1_grt.odb
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_route
 
 # REPAIR ON THE ROUTED DATABASE
@@ -56,9 +61,10 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route.odb
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/finish.sha $(BACKEND_DIR)/5_eco.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
 
-.PHONY: scan-stitch cts route eco finish
+.PHONY: scan-stitch cts grt route eco finish
 scan-stitch: $(BACKEND_DIR)/4_1_scan.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
+grt: $(BACKEND_DIR)/5_1_grt.odb
 route: $(BACKEND_DIR)/5_route.odb
 eco: $(BACKEND_DIR)/5_eco.odb
 finish: $(BACKEND_DIR)/6_final.gds

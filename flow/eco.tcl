@@ -52,8 +52,7 @@ proc net_signatures {} {
 
 # REPAIR
 # The routed wires stay as they are for every untouched net, and global routing gives the changed nets new guides.
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/route_layers.tcl
 set before [net_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
