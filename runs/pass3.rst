@@ -37,6 +37,7 @@ tree, repair and global route came within a few picoseconds of the pass below
    Metal Spacing      304   1428      0   3000      0    615      0    112      0     14      0      4
    Recheck             30   6875      0   4428      0   1166      0    235      0     35      0      3
    Short                0   5601    190   1226     32    659     31    144      8     82      2      8
+   eolKeepOut           0  19359      0   2446      0   1323      0     90      0      6      0      0
    [INFO DRT-0267] cpu time = 03:42:10, elapsed time = 00:38:20, memory = 41080.59 (MB), peak = 42092.39 (MB)
 
 The first iteration took 38 minutes and 42.1 GB; the second grew to 42.6 GB,
@@ -113,8 +114,40 @@ outline, global route before repair moved from -131.3 ps to -47.7 ps.
      - -0.0
      - +0.1
 
-Detailed routing
-----------------
+Detailed routing with the platform's layer adjustment
+-----------------------------------------------------
 
-Detailed routing started from this database at 6 threads. At this commit it
-had not finished, and no routed figure of the pass exists yet.
+Detailed routing at 6 threads from this database (stage of commit bb0eb60,
+0.25 global-route adjustment on every layer):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54550.
+   [INFO DRT-0267] cpu time = 03:42:43, elapsed time = 00:38:14, memory = 41126.31 (MB), peak = 42381.88 (MB)
+   [INFO DRT-0199]   Number of violations = 11125.
+   [INFO DRT-0267] cpu time = 04:19:59, elapsed time = 00:44:41, memory = 41352.70 (MB), peak = 44965.27 (MB)
+   [INFO DRT-0199]   Number of violations = 9042.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      1      0      0      0      0      0      1      0      0      0
+   CutSpcTbl            0      0      0      0    170      0     49      0     11      0      1
+   EOL                  0    811      0    144      0    127      0      5      0      0      0
+   Metal Spacing      202    189      0   1179      0    138      0     12      0      0      0
+   Recheck             11    307      0    230      0     30      0      0      0      0      0
+   Short                0    496     16    256      1    136      2      3      0      1      0
+   [INFO DRT-0267] cpu time = 03:25:08, elapsed time = 00:35:24, memory = 40054.99 (MB), peak = 44965.27 (MB)
+
+After the first iteration, 45,700 of the 54,550 violations (84%) were on M2
+and M3, the end-of-line keep-out on M2 alone 19,464. The third iteration took
+35 minutes to go from 11,125 to 9,042, about a fifth, and at that rate the
+route would not have ended in the time left for the pass, so it was stopped
+in its fourth iteration.
+
+The cause read from the reports: global routing spread demand evenly over the
+layers' nominal room (M2 48%, M3 45%, M4 34%, M5 22%, M6 19%, M7 2%), while
+on the pin layers the room that detailed routing can use is much less than
+nominal, since the cells' M1 pins and their access vias take most of M2.
+Commit 49abd21 gives global routing less room on M2 (0.50) and M3 (0.40) and
+more on M5 (0.20), M6 and M7 (0.15), in flow/route_layers.tcl, which the
+global route, the routed repair and any later round share. It also splits the
+stage, so that detailed routing starts from the saved guides of 5_1_grt.odb
+and a later run need not repeat the global route and its repair.

@@ -200,11 +200,11 @@ stage named. Each row links its record.
      - pass3.rst
    * - Third pass, 82adca0 on its own outline
      - bb0eb60
-     - global route (detailed route running)
-     - -0.0
+     - detailed route, three iterations, stopped as not converging
+     - -0.0 (global route)
      - 0
      - +0.1
      - 0
-     - not run
+     - 9,042 after the third iteration
      - not read
      - pass3.rst
