@@ -99,10 +99,10 @@ First review
      - serious
      - Macros balanced at TT, each clock gate at a trunk tap, 25 ps budget
        for the macro offset and 50 ps for the leaves.
-     - skew script at SS, TT and FF on the first pass (runs/pass1.rst):
-       66.9, 37.7 and 40.0 ps with the latency counted, placement
-       estimates; macros with latency within about 30 ps of the flop mean
-       at SS
+     - skew script at SS, TT and FF on the global-route database of the
+       third pass (runs/pass3.rst): 77.4, 50.5 and 37.1 ps with the latency
+       counted, placement estimates; first pass 66.9, 37.7 and 40.0 ps
+       (runs/pass1.rst)
    * - R12
      - The outline was sized from the area before scan, so placement starts
        near 58%.
@@ -120,8 +120,9 @@ First review
      - ``core_clk`` lies about 103 um from the west end, not in the middle.
      - minor
      - The trunk is planned from the real pin place.
-     - skew script on the first pass: insertion 479.2 / 370.7 / 320.4 ps at
-       SS / TT / FF, target missed at SS and TT (open item clock_insertion)
+     - skew script on the third pass at global route: insertion 459.4 /
+       352.1 / 295.0 ps at SS / TT / FF, target missed at SS and TT (open
+       item clock_insertion, runs/pass3.rst)
    * - R15
      - M6 and M8 both run horizontally, so they never join.
      - minor

@@ -151,3 +151,57 @@ more on M5 (0.20), M6 and M7 (0.15), in flow/route_layers.tcl, which the
 global route, the routed repair and any later round share. It also splits the
 stage, so that detailed routing starts from the saved guides of 5_1_grt.odb
 and a later run need not repeat the global route and its repair.
+
+Global route with the new adjustment
+------------------------------------
+
+The database after the tree and its repair was routed again with the stages
+of commit b5c19a5:
+
+.. code-block:: text
+
+   M2              622508        327814           52.66%             0 /  0 /  0
+   M3              994284        490466           49.33%             0 /  0 /  0
+   M4              997894        394051           39.49%             0 /  0 /  0
+   M5             1008968        279457           27.70%             0 /  0 /  0
+   M6              782827        198461           25.35%             0 /  0 /  0
+   M7              842326         65100            7.73%             0 /  0 /  0
+   Total          5248807       1755349           33.44%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1252024 um
+   worst slack max -47.9
+   worst slack min -22.2
+   [INFO RSZ-0032] Inserted 716 hold buffers.
+   [INFO FLW-0402] after the incremental route: setup WNS -60.2 ps
+   [INFO RSZ-0032] Inserted 231 hold buffers.
+   tns max 0.0
+   [INFO FLW-0400] global route: setup WNS 0.7 ps, hold WNS 0.0 ps
+
+No overflow. Demand on M2 fell from 452,137 to 327,814 (-27%) and on M3 from
+588,537 to 490,466 (-17%); M6 rose from 129,814 to 198,461 and M7 from
+16,875 to 65,100, for 0.6% more wire (1,244,832 to 1,252,024 um). Timing
+after the two repair rounds is as before: setup +0.7 ps, TNS 0, hold 0.0 ps.
+The picture (runs/pass3_grt.png) is this database: cell density in grey,
+macros in colour.
+
+The first detailed-route stage of commit 49abd21 stopped at once with
+``[ERROR DRT-0509] -bottom_routing_layer is deprecated. Use
+set_routing_layers command instead.``; commit b5c19a5 drops the flags, since
+route_layers.tcl already sets the layers.
+
+Own checks on the global-route database
+---------------------------------------
+
+Our own scripts, run on 5_1_grt.odb of the adjusted global route with
+placement parasitics (the clock figures are estimates; the macros' internal
+latencies come from the run-time Liberty copies):
+
+.. code-block:: text
+
+   hold_buffer_area: PASS 7420 hold buffers, 540.9 um2 of 17136.7 um2 standard-cell area, 3.16% (limit 10%)
+   vt_share: PASS 123351 cells, LVT 28016, RVT 72704, SLVT 22631, SLVT 18.3% (limit 32%)
+   clock_skew: FAIL slow skew 77.4 ps (limit 80), insertion 459.4 ps (limit 350)
+   clock_skew: FAIL typical skew 50.5 ps (limit 80), insertion 352.1 ps (limit 350)
+   clock_skew: PASS fast skew 37.1 ps (limit 80), insertion 295.0 ps (limit 350)
+
+Skew meets 80 ps at every corner; insertion misses 350 ps at SS and, by
+2.1 ps, at TT (item clock_insertion).

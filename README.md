@@ -7,19 +7,23 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Clock tree and hold repair](runs/pass1_cts.png)
+![Third pass at global route](runs/pass3_grt.png)
 
-The picture is the placed design after the clock tree and hold repair of the
-first back-end pass (RTL of commit 86af236, runs/pass1.rst): cell density in
-grey, the state table (blue, west), payload store (green), port queues
-(yellow, south) and sequence table (purple, east).
+The picture is the third back-end pass after the clock tree, its repair and
+global routing (RTL of commit 82adca0, runs/pass3.rst): cell density in grey,
+the state table (blue, west), payload store (green), port queues (yellow,
+south) and sequence table (purple, east).
 
 **The block is not signed off.** The RTL is frozen at commit 82adca0
 (doc/spec.rst, "Outline and RTL freeze"). The third back-end pass, that RTL on
 its own outline (runs/pass3.rst), reached global routing with no overflow,
-setup WNS -0.0 ps and TNS 0 at SS, and hold +0.1 ps at FF, after repair.
-Detailed routing, the routed repair, the GDS and the whole sign-off run had
-not finished at this commit. Open items are in `signoff/pending`.
+setup WNS +0.7 ps and TNS 0 at SS, and hold 0.0 ps at FF, after repair.
+Detailed routing with the platform's layer adjustment did not converge (9,042
+violations after three iterations of 35 to 45 minutes) and was stopped; the
+global route was run again with less room on M2 and M3, and its detailed
+route had not finished at this commit. So there is no routed database, GDS,
+extracted timing or whole sign-off run yet. Open items are in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -28,19 +32,19 @@ not finished at this commit. Open items are in `signoff/pending`.
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
 | Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
-| Standard-cell area | (7,000 um2 planned) | 15,052 um2 at synthesis, 16,992 um2 after the tree and hold repair | runs/pass1.rst |
+| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,136.7 um2 at global route | synthesis and 5_1_grt.odb of RTL 82adca0, runs/pass3.rst |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
 | Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
-| Setup at SS, global route | met with OCV | WNS -0.0 ps, TNS 0 after repair, -47.7 ps before | RTL 82adca0, flow bb0eb60, runs/pass3.rst |
-| Hold at FF, global route | met with OCV | WNS +0.1 ps after repair | RTL 82adca0, flow bb0eb60, runs/pass3.rst |
+| Setup at SS, global route | met with OCV | WNS +0.7 ps, TNS 0 after repair, -47.9 ps before | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
+| Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
 | Setup and hold, routed and extracted | met in both modes | not run | |
-| Skew with macro latency | 80 ps | 66.9 / 37.7 / 40.0 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl`, runs/pass1.rst |
-| Insertion delay | 350 ps | 479.2 / 370.7 / 320.4 ps at SS / TT / FF (open, estimate) | same |
-| Hold buffers | under 10% of cell area | 2.62% (6,101 buffers) | `scripts/hold_buffer_area.tcl`, runs/pass1.rst |
-| SLVT share | at most 32% of cells | 19.0% after hold repair | `scripts/vt_share.tcl`, runs/pass1.rst |
+| Skew with macro latency | 80 ps | 77.4 / 50.5 / 37.1 ps at SS / TT / FF (estimate, placement parasitics) | `scripts/clock_skew.tcl` on 5_1_grt.odb, runs/pass3.rst |
+| Insertion delay | 350 ps | 459.4 / 352.1 / 295.0 ps at SS / TT / FF (open, estimate) | same |
+| Hold buffers | under 10% of cell area | 3.16% (7,420 buffers, 540.9 of 17,136.7 um2) at global route | `scripts/hold_buffer_area.tcl` on 5_1_grt.odb, runs/pass3.rst |
+| SLVT share | at most 32% of cells | 18.3% (22,631 of 123,351) at global route | `scripts/vt_share.tcl` on 5_1_grt.odb, runs/pass3.rst |
 | IR drop | 3% per rail | not run | |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` on the RTL of 82adca0 with the bench of 01f6321 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
@@ -77,7 +81,7 @@ counts as signed off.
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
-| `make cts`, `make route`, `make finish` | scan chains, clock tree and repair, routing, and the final views with the GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | scan chains, clock tree and repair, global route with repair, detailed route, repair on the routed database, and the final views with the GDS |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every stage to GDS, our own checks, then the whole sign-off run |
