@@ -205,3 +205,26 @@ latencies come from the run-time Liberty copies):
 
 Skew meets 80 ps at every corner; insertion misses 350 ps at SS and, by
 2.1 ps, at TT (item clock_insertion).
+
+Detailed routing with the new adjustment
+----------------------------------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41194.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    427      0    297      0     74      0     10      0
+   EOL                  0   2424      0    316      0    235      0     23      0      8      0      0
+   Metal Spacing      273    872      0   2007      0    595      0    155      0     29      0      3
+   Recheck             26   6257      0   4094      0   1101      0    239      0     42      0      1
+   Short                0   2662     98    604     25    684     35    205     12    138      0      1
+   eolKeepOut           0  14934      0   1040      0   1091      0    117      0     39      0      0
+   [INFO DRT-0267] cpu time = 03:08:16, elapsed time = 00:32:29, memory = 38051.63 (MB), peak = 38994.54 (MB)
+
+After the first iteration: 41,194 violations against 54,550 (-24%), M2
+shorts 2,662 against 5,431, the M2 end-of-line keep-out 14,934 against
+19,464, in 32.5 minutes against 38.2 and at a peak of 39.0 GB against 42.4.
+The later iterations had not run at this commit, and this record has no
+routed figure. Whether the route converges in the time of a session is still
+open: the first run needed three iterations to reach 9,042.

@@ -208,3 +208,13 @@ stage named. Each row links its record.
      - 9,042 after the third iteration
      - not read
      - pass3.rst
+   * - Third pass, global route again with less room on M2 and M3
+     - b5c19a5
+     - detailed route, first iteration (not finished at this commit)
+     - +0.7 (global route)
+     - 0
+     - 0.0
+     - 0
+     - 41,194 after the first iteration
+     - 17,136.7
+     - pass3.rst
