@@ -7,6 +7,9 @@ BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 # Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst),
 # so routing runs at 6.
 ROUTE_CORES ?= 6
+# Iterations of the detailed router: 64 routes to the end; fewer give a bounded, dirty route on which the later
+# stages and the sign-off run can still be taken (flow/route.tcl), and the routed repair is then left out.
+ROUTE_ITERATIONS ?= 64
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -14,7 +17,7 @@ backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	FLOW_DIR=$(FLOW_DIR) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(2) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' BACKEND_DIR=$(BACKEND_DIR)
 BACKEND_ORFS = $(call backend_orfs,$(BACKEND_CPUS),$(BACKEND_CORES))
-ROUTE_ORFS = $(call backend_orfs,$(ROUTE_CPUS),$(ROUTE_CORES))
+ROUTE_ORFS = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call backend_orfs,$(ROUTE_CPUS),$(ROUTE_CORES))
 
 # STAGE HASHES
 # As in flow.mk, but each stage names the full path of the stamp before it, since the first follows detailed placement.
@@ -30,8 +33,8 @@ BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_D
 $(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
 $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/cts.sha,))
-$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/eco.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES)))
+$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/eco.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl,$(BACKEND_STAMPS)/eco.sha,))
 
 # SCAN CHAINS

@@ -32,6 +32,13 @@ if {$setup >= 0 && $hold >= 0} {
     write_db $output_db
     exit
 }
+# On a route bounded below the full 64 iterations (ROUTE_ITERATIONS), the repair round is left out: its own
+# detailed route would first have to clear every violation that the bounded route left.
+if {$::env(ROUTE_ITERATIONS) < 64} {
+    utl::warn FLW 503 "route bounded at $::env(ROUTE_ITERATIONS) iterations: the repair round is left out"
+    write_db $output_db
+    exit
+}
 
 # NET SIGNATURES
 # A net is rerouted when any of its pins was added, removed, resized or moved by the repair.

@@ -8,7 +8,12 @@ source flow/load.tcl
 source flow/route_layers.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(BACKEND_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+# ROUTE_ITERATIONS (backend.mk, 64 by default) bounds the router's iterations. A bounded run ends with the
+# violations that are left, so that every later stage and the sign-off run can be taken on a route that is not
+# yet clean; its figures are then those of a dirty route.
+set iterations $::env(ROUTE_ITERATIONS)
+utl::info FLW 510 "detailed route: at most $iterations iterations"
+detailed_route -output_drc $::env(BACKEND_DIR)/5_route_drc.rpt -droute_end_iter $iterations -verbose 1
 check_antennas
 
 write_db $::env(BACKEND_DIR)/5_route.odb
