@@ -8,6 +8,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# NET NAMES
+# No net may bear a port's name without reaching it (flow/net_names.tcl). Databases stitched before this was done
+# at the scan stage get their nets renamed here; for the others the count is 0.
+source flow/net_names.tcl
+set renamed [rename_port_named_nets]
+foreach line $renamed {
+    utl::info FLW 520 "net renamed off a port's name: $line"
+}
+utl::info FLW 521 "[llength $renamed] nets renamed off port names"
+
 # VIEWS
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $output.odb
