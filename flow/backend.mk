@@ -30,7 +30,7 @@ endef
 
 BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_DB)
 
-$(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl flow/net_names.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
+$(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
 $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/cts.sha,))
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))

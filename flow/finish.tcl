@@ -9,8 +9,9 @@ global_connect
 check_placement -verbose
 
 # NET NAMES
-# No net may bear a port's name without reaching it (flow/net_names.tcl). Databases stitched before this was done
-# at the scan stage get their nets renamed here; for the others the count is 0.
+# No net may bear a port's name without reaching it (flow/net_names.tcl). The scan stage leaves such nets at the
+# ends of chains whose scan_out port the placement repair had buffered; they are renamed here, ahead of every
+# view, so that the stages before keep their databases.
 source flow/net_names.tcl
 set renamed [rename_port_named_nets]
 foreach line $renamed {

@@ -256,9 +256,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_wns -digits 1
 report_tns -digits 1
 
-source flow/net_names.tcl
-foreach line [rename_port_named_nets] {
-    utl::info FLW 520 "net renamed off a port's name: $line"
-}
-
 write_db $::env(BACKEND_DIR)/4_1_scan.odb
