@@ -228,3 +228,83 @@ shorts 2,662 against 5,431, the M2 end-of-line keep-out 14,934 against
 The later iterations had not run at this commit, and this record has no
 routed figure. Whether the route converges in the time of a session is still
 open: the first run needed three iterations to reach 9,042.
+
+Rebuild on a replaced machine
+-----------------------------
+
+The machine was replaced between sessions, and its build cache with it. Every
+stage was run again from commit 1b279d6 in a fresh build folder, with 8
+threads and 6 for routing: synthesis took 12.5 minutes, floorplan to detailed
+placement 17. The stages repeat exactly: the tree (108 taps, 629 pad buffers,
+35.3 ps at TT), its repair (setup -17.1, then +10.0 and +11.8 ps; hold -1.8 ps)
+and the global route (total demand 1,755,349, 1,252,024 um of wire, setup
++0.7 ps and hold 0.0 ps after the two rounds) came out as above. The placed
+database reads setup +31.4 ps at SS and hold -3.9 ps at FF in
+``build/flow/reports/place.rpt``.
+
+A clean-clone run of the CI on commit 1b279d6 (empty HOME, fresh build folder,
+cores 8 to 14 beside the pass) passed; the whole of ``make test`` took 100
+minutes there.
+
+Detailed routing on this machine runs at about half the earlier speed:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 01:35:41, elapsed time = 00:16:01, memory = 2237.18 (MB), peak = 2362.20 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 80% with 23576 violations.
+       elapsed time = 00:48:54, memory = 36318.42 (MB).
+
+Pin access took 16 minutes, and the first iteration had reached 80% after 49
+minutes, against 32.5 minutes for the whole iteration before. The earlier
+run's first three iterations took 118 minutes and still left 9,042
+violations; at this speed they alone would take about four hours, beside the
+two hours of the stages before them, which is more than a session holds. The route was stopped, and commit
+5b7850b added ``ROUTE_ITERATIONS`` (64 by default) to bound the router, so
+that a first, dirty route can be taken through the later stages and the
+whole sign-off run (the routed repair is then left out).
+
+Logic checks on the global-route netlist
+----------------------------------------
+
+While the route ran, the logic groups of the sign-off run were taken on the
+global-route database, with a scratch copy of the configuration under build/
+whose ``odb`` names that database (``signoff run ... --only
+gatesim,equiv,rtl,structure,crossings``):
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 69 s
+           fail drivers: 6 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[11], scan_out[12], scan_out[13], scan_out[14], scan_out[15] and 1 more
+   PASS  crossings    7 of 7 items passed, 143 s
+   FAIL  equiv        4 of 6 items passed, 263 s
+           fail registers: 80 of 16585 registers' next states differ from the synthesised netlist: u_distributor.state_block[189], u_distributor.state_block[71], u_ingress.i0_kind[3], u_regs.bundle_addr_q[0], u_regs.bundle_addr_q[1] and 75 more
+           fail macros: 2 of 1826 macro inputs differ from the synthesised netlist: u_state_unit.u_state_ram_2.u_macro/wd_in[61], u_state_unit.u_state_ram_1.u_macro/wd_in[7]
+   FAIL  gatesim      12 of 24 items passed, 593 s
+           fail final/test=workload,seed=1: fails from seed1, seed2, seed3, ones: BENCH FAIL workload: port 0 sent state beats of a state never received (flag 0), ...
+
+The ``rtl`` group did not end: a memory guard on the side run stopped it so
+that the route beside it kept its memory. ``equiv`` passed on the placed
+database and failed in the same way on the scan-stitched one (4_1_scan.odb),
+so the fault came in with the scan stage. In the database the wiring was
+intact; the netlist written from it was not. The first stitch, at global
+placement, joins the last flop of each chain to its ``scan_out`` port; the
+placement repair then buffered six of those port nets, so that the port's net,
+still named ``scan_out[N]``, carried the flop's functional loads; the second
+stitch moved the port to a net of its own behind a buffer and left the
+functional net with the port's name. Written to Verilog, a net named
+``scan_out[14]`` is the port's bit, so the functional loads were joined to the
+port and its buffer.
+
+Commits b44d009 and 27ef297: ``flow/net_names.tcl`` renames any net that bears
+a port's name without reaching that port, and the finish stage calls it ahead
+of every view (the stages before keep their databases; the rename changes no
+connection). On a copy of the global-route database it renamed the six nets
+(``scan_out_1_net``, ``scan_out_11_net`` to ``scan_out_15_net``), a second call
+renamed none, and the same groups then passed:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  equiv        6 of 6 items passed, 122 s
+   PASS  gatesim      24 of 24 items passed, 664 s
