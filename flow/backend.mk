@@ -7,8 +7,10 @@ BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 # Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst),
 # so routing runs at 6.
 ROUTE_CORES ?= 6
-# Iterations of the detailed router: 64 routes to the end; fewer give a bounded, dirty route on which the later
-# stages and the sign-off run can still be taken (flow/route.tcl), and the routed repair is then left out.
+# The detailed router's last iteration (-droute_end_iter): it runs iterations 0 to ROUTE_ITERATIONS, so 1 gives
+# two (runs/pass3.rst). 64 routes to the end; a lower value gives a bounded, dirty route on which the later stages
+# and the sign-off run can still be taken (flow/route.tcl), and the routed repair is then left out. The stage's
+# log line FLW-0510 calls the value a count of iterations, which is one short.
 ROUTE_ITERATIONS ?= 64
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 

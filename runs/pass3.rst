@@ -308,3 +308,28 @@ renamed none, and the same groups then passed:
    PASS  structure    7 of 7 items passed, 70 s
    PASS  equiv        6 of 6 items passed, 122 s
    PASS  gatesim      24 of 24 items passed, 664 s
+
+Bounded route
+-------------
+
+``make signoff ROUTE_ITERATIONS=1 SIGNOFF_ARGS=--record`` (commit 5b7850b for
+the route; the finish stage reads ``flow/finish.tcl`` when it starts, which is
+that of commit 27ef297) reused the databases up to the global route, and
+routed from 5_1_grt.odb at 6 threads:
+
+.. code-block:: text
+
+   [INFO FLW-0510] detailed route: at most 1 iterations
+   [INFO DRT-0199]   Number of violations = 41194.
+   [INFO DRT-0267] cpu time = 07:30:20, elapsed time = 01:18:24, memory = 37766.89 (MB), peak = 39023.17 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+
+The first iteration left the same 41,194 violations, layer by layer, as on the
+earlier machine, in 78 minutes against 32.5 and 7.5 hours of CPU time against
+3.1: the route repeats exactly, and the present cores are about 2.4 times
+slower. ``-droute_end_iter 1`` names the last iteration, so the router went on
+to a second one; the log line FLW-0510, which calls the value a count, is one
+short (the comment in flow/backend.mk says so; route.tcl is left as it is, so
+that the saved route stays valid for its stage). At this commit the second
+iteration was running, with the routed repair check, the finish stage, our
+own checks and the whole sign-off run after it.

@@ -218,3 +218,23 @@ stage named. Each row links its record.
      - 41,194 after the first iteration
      - 17,136.7
      - pass3.rst
+   * - Third pass rebuilt on the replaced machine, full route
+     - 1b279d6
+     - detailed route, first iteration at 80% (stopped: half the speed)
+     - +0.7 (global route)
+     - 0
+     - 0.0
+     - 0
+     - 23,576 at 80% of the first iteration
+     - 17,136.7
+     - pass3.rst
+   * - Third pass, bounded route (ROUTE_ITERATIONS=1)
+     - 5b7850b, finish 27ef297
+     - detailed route, second iteration (running at this commit)
+     - +0.7 (global route)
+     - 0
+     - 0.0
+     - 0
+     - 41,194 after the first iteration
+     - 17,136.7
+     - pass3.rst

@@ -16,13 +16,20 @@ south) and sequence table (purple, east).
 
 **The block is not signed off.** The RTL is frozen at commit 82adca0
 (doc/spec.rst, "Outline and RTL freeze"). The third back-end pass, that RTL on
-its own outline (runs/pass3.rst), reached global routing with no overflow,
-setup WNS +0.7 ps and TNS 0 at SS, and hold 0.0 ps at FF, after repair.
-Detailed routing with the platform's layer adjustment did not converge (9,042
-violations after three iterations of 35 to 45 minutes) and was stopped; the
-global route was run again with less room on M2 and M3, and its detailed
-route had not finished at this commit. So there is no routed database, GDS,
-extracted timing or whole sign-off run yet. Open items are in
+its own outline (runs/pass3.rst), reaches global routing with no overflow,
+setup WNS +0.7 ps and TNS 0 at SS, and hold 0.0 ps at FF, after repair; on a
+replaced machine every stage up to there was rebuilt from the committed files
+with the same figures. Detailed routing does not yet fit a session: the full
+route was stopped twice (9,042 violations after three iterations on the first
+machine; on the present one, which routes at about half that speed, the first
+iteration alone took 78 minutes and left 41,194). A bounded route
+(`make signoff ROUTE_ITERATIONS=1`, two iterations), to be taken through the
+later stages and the whole sign-off run, had not finished at this commit. So
+there is no routed database, GDS, extracted timing or whole sign-off run yet.
+The logic groups of the sign-off run, taken on the global-route netlist, found
+six functional nets that bore `scan_out` port names and so joined the ports in
+the written netlist; the finish stage now renames them, and `structure`,
+`equiv` and `gatesim` then passed on that netlist. Open items are in
 `signoff/pending`.
 
 ## Targets and results
@@ -41,6 +48,7 @@ extracted timing or whole sign-off run yet. Open items are in
 | Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
 | Setup and hold, routed and extracted | met in both modes | not run | |
+| Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the global-route netlist with the port-named nets renamed (fail before: 80 registers, 6 nets) | `signoff run --only` on a copy of 5_1_grt.odb, flow 27ef297, runs/pass3.rst |
 | Skew with macro latency | 80 ps | 77.4 / 50.5 / 37.1 ps at SS / TT / FF (estimate, placement parasitics) | `scripts/clock_skew.tcl` on 5_1_grt.odb, runs/pass3.rst |
 | Insertion delay | 350 ps | 459.4 / 352.1 / 295.0 ps at SS / TT / FF (open, estimate) | same |
 | Hold buffers | under 10% of cell area | 3.16% (7,420 buffers, 540.9 of 17,136.7 um2) at global route | `scripts/hold_buffer_area.tcl` on 5_1_grt.odb, runs/pass3.rst |
@@ -84,7 +92,7 @@ counts as signed off.
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | scan chains, clock tree and repair, global route with repair, detailed route, repair on the routed database, and the final views with the GDS |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run |
+| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run; `ROUTE_ITERATIONS=N` bounds detailed routing to iterations 0 to N and leaves out the routed repair, for a first, dirty pass |
 
 The stages are keyed by the content of their inputs and by their thread
 count (8, and 6 for routing), so a run with another count starts again from
