@@ -330,6 +330,49 @@ earlier machine, in 78 minutes against 32.5 and 7.5 hours of CPU time against
 slower. ``-droute_end_iter 1`` names the last iteration, so the router went on
 to a second one; the log line FLW-0510, which calls the value a count, is one
 short (the comment in flow/backend.mk says so; route.tcl is left as it is, so
-that the saved route stays valid for its stage). At this commit the second
-iteration was running, with the routed repair check, the finish stage, our
-own checks and the whole sign-off run after it.
+that the saved route stays valid for its stage). The second iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7026.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    170      0     66      0     21      0      3
+   EOL                  0    572      0     66      0     84      0      5      0      2      0
+   Metal Spacing      169    112      0    890      0    114      0     12      0      4      0
+   Recheck             17    487      0    317      0     38      0      1      0      0      0
+   Short                0    269      4    156      2     94      1      3      0      0      0
+   eolKeepOut           0   2739      0    233      0    338      0     27      0      9      0
+   [INFO DRT-0267] cpu time = 08:18:32, elapsed time = 01:27:02, memory = 37287.89 (MB), peak = 42173.89 (MB)
+   [INFO DRT-0267] cpu time = 15:48:55, elapsed time = 02:45:29, memory = 37288.09 (MB), peak = 42173.89 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+After two iterations 7,026 violations are left, against 11,125 after two and
+9,042 after three with the platform's adjustment: the adjustment of
+flow/route_layers.tcl helps beyond the first iteration too. The M2
+end-of-line keep-out is still the largest class (2,739). The violations of
+``5_route_drc.rpt`` spread over the whole core rather than gathering at one
+place; counted in a grid of 10 by 6 tiles (west to east, north row first),
+the northern half holds most:
+
+.. code-block:: text
+
+       7    59    46    47   197   147   194   184   185    46
+      69   182   327   350   154   140   250   395   302    54
+      41    81   184   374   223   212   112   131   176    65
+      14    74    60   151   224   173   106   166   193   144
+      19    52    74    49    66    21   149   103     8     0
+      10     3    22   150     8    16     6    23     8     0
+
+The routed repair stage extracted the route and read timing with both
+corners loaded, then left the repair out as bounded:
+
+.. code-block:: text
+
+   [INFO FLW-0500] routed: setup WNS -40.0 ps, TNS -2504.8 ps, hold WNS -8.7 ps
+   [WARNING FLW-0503] route bounded at 1 iterations: the repair round is left out
+
+These are the first extracted figures of the design, on a route that still
+has 7,026 violations, so they are not sign-off figures: setup fell from
++0.7 ps at global route to -40.0 ps, and hold from 0.0 to -8.7 ps.

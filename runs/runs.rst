@@ -230,11 +230,11 @@ stage named. Each row links its record.
      - pass3.rst
    * - Third pass, bounded route (ROUTE_ITERATIONS=1)
      - 5b7850b, finish 27ef297
-     - detailed route, second iteration (running at this commit)
-     - +0.7 (global route)
+     - detailed route, two iterations; routed timing read, repair left out
+     - -40.0 (extracted, dirty route)
+     - -2,504.8
+     - -8.7
      - 0
-     - 0.0
-     - 0
-     - 41,194 after the first iteration
+     - 7,026 after the second iteration
      - 17,136.7
      - pass3.rst

@@ -23,9 +23,12 @@ with the same figures. Detailed routing does not yet fit a session: the full
 route was stopped twice (9,042 violations after three iterations on the first
 machine; on the present one, which routes at about half that speed, the first
 iteration alone took 78 minutes and left 41,194). A bounded route
-(`make signoff ROUTE_ITERATIONS=1`, two iterations), to be taken through the
-later stages and the whole sign-off run, had not finished at this commit. So
-there is no routed database, GDS, extracted timing or whole sign-off run yet.
+(`make signoff ROUTE_ITERATIONS=1`, two iterations, 2 h 45 min) left 7,026
+violations and no antenna violation; extracted with both corners, it reads
+setup WNS -40.0 ps (TNS -2,504.8 ps) at SS and hold -8.7 ps at FF, figures of
+a route that is not clean. Its finish stage, our own checks and the whole
+sign-off run had not ended at this commit, so there is no GDS, DRC, LVS, IR
+or whole sign-off run yet.
 The logic groups of the sign-off run, taken on the global-route netlist, found
 six functional nets that bore `scan_out` port names and so joined the ports in
 the written netlist; the finish stage now renames them, and `structure`,
@@ -47,7 +50,7 @@ the written netlist; the finish stage now renames them, and `structure`,
 | Setup at SS, global route | met with OCV | WNS +0.7 ps, TNS 0 after repair, -47.9 ps before | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
 | Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
-| Setup and hold, routed and extracted | met in both modes | not run | |
+| Setup and hold, routed and extracted | met in both modes | setup WNS -40.0 ps, TNS -2,504.8 ps; hold -8.7 ps (func mode, both corners in one session, route with 7,026 violations) | routed repair stage of the bounded route, flow 5b7850b, runs/pass3.rst |
 | Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the global-route netlist with the port-named nets renamed (fail before: 80 registers, 6 nets) | `signoff run --only` on a copy of 5_1_grt.odb, flow 27ef297, runs/pass3.rst |
 | Skew with macro latency | 80 ps | 77.4 / 50.5 / 37.1 ps at SS / TT / FF (estimate, placement parasitics) | `scripts/clock_skew.tcl` on 5_1_grt.odb, runs/pass3.rst |
 | Insertion delay | 350 ps | 459.4 / 352.1 / 295.0 ps at SS / TT / FF (open, estimate) | same |
