@@ -376,3 +376,45 @@ corners loaded, then left the repair out as bounded:
 These are the first extracted figures of the design, on a route that still
 has 7,026 violations, so they are not sign-off figures: setup fell from
 +0.7 ps at global route to -40.0 ps, and hold from 0.0 to -8.7 ps.
+
+Final views and sign-off on the bounded route
+---------------------------------------------
+
+The finish stage renamed the six port-named nets (``FLW-0521 6 nets renamed
+off port names``) and read setup -40.0 ps and hold -8.7 ps again. In the
+sub-make of ``make signoff`` its stamp was taken again, found that
+``flow/finish.tcl`` had changed since the run began, and ran the stage once
+more. Then our own checks and the whole sign-off run started side by side.
+These lines were printed before this commit; the run had not ended, so there
+is no verdict, no report.json and no runs/signoff.csv from it:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 114 s
+   PASS  design       14 of 14 items passed, 124 s
+   PASS  structure    7 of 7 items passed, 146 s
+   PASS  bench        16 of 16 items passed, 314 s
+   PASS  coverage     3 of 3 items passed, 373 s
+   PASS  grid         7 of 7 items passed, 424 s
+   PASS  equiv        6 of 6 items passed, 443 s
+   N/A   antenna      the kit has no antenna rules
+   FAIL  lvs          5 of 7 items passed, 1093 s
+           fail gds/wires: 15 wires, vias or pins of the database are missing from the GDS: on M2 at 142.494 10.377 um, ...
+           fail shorts: 254 shorts: VDD to current_state_hash[26] to net12224 to net12286, VSS to net13452 to net15181 to net18311, ...
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   clock_skew: FAIL slow skew 97.8 ps (limit 80), insertion 466.6 ps (limit 350)
+   clock_skew: FAIL typical skew 69.5 ps (limit 80), insertion 365.8 ps (limit 350)
+   clock_skew: PASS fast skew 64.9 ps (limit 80), insertion 318.2 ps (limit 350)
+   hold_buffer_area: PASS 7420 hold buffers, 540.9 um2 of 17136.7 um2 standard-cell area, 3.16% (limit 10%)
+   vt_share: PASS 123351 cells, LVT 28016, RVT 72704, SLVT 22631, SLVT 18.3% (limit 32%)
+   reset_xcheck: PASS 425 samples with every control output known
+
+(``reset_xcheck`` here is the RTL run; the bad cases of ``make check-cases``,
+printed among these, failed as they must and are left out.) ``structure`` and
+``equiv`` pass on the final netlist after the rename. The LVS shorts are the
+router's: the bounded route left 529 shorts among its 7,026 violations. The
+clock figures are the first with extracted parasitics, but they rest on the
+macros' abstract views and planned latencies, so they are estimates: on this
+dirty route skew misses 80 ps at SS (97.8 ps) and insertion misses 350 ps at
+SS and TT.

@@ -26,9 +26,10 @@ iteration alone took 78 minutes and left 41,194). A bounded route
 (`make signoff ROUTE_ITERATIONS=1`, two iterations, 2 h 45 min) left 7,026
 violations and no antenna violation; extracted with both corners, it reads
 setup WNS -40.0 ps (TNS -2,504.8 ps) at SS and hold -8.7 ps at FF, figures of
-a route that is not clean. Its finish stage, our own checks and the whole
-sign-off run had not ended at this commit, so there is no GDS, DRC, LVS, IR
-or whole sign-off run yet.
+a route that is not clean. Its GDS exists; of the whole sign-off run, which had
+not ended at this commit, lock, size, design, structure, bench, coverage, grid
+and equiv passed and lvs failed on the router's shorts (254), so there is no
+verdict, DRC or IR figure yet.
 The logic groups of the sign-off run, taken on the global-route netlist, found
 six functional nets that bore `scan_out` port names and so joined the ports in
 the written netlist; the finish stage now renames them, and `structure`,
@@ -52,10 +53,10 @@ the written netlist; the finish stage now renames them, and `structure`,
 | Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
 | Setup and hold, routed and extracted | met in both modes | setup WNS -40.0 ps, TNS -2,504.8 ps; hold -8.7 ps (func mode, both corners in one session, route with 7,026 violations) | routed repair stage of the bounded route, flow 5b7850b, runs/pass3.rst |
 | Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the global-route netlist with the port-named nets renamed (fail before: 80 registers, 6 nets) | `signoff run --only` on a copy of 5_1_grt.odb, flow 27ef297, runs/pass3.rst |
-| Skew with macro latency | 80 ps | 77.4 / 50.5 / 37.1 ps at SS / TT / FF (estimate, placement parasitics) | `scripts/clock_skew.tcl` on 5_1_grt.odb, runs/pass3.rst |
-| Insertion delay | 350 ps | 459.4 / 352.1 / 295.0 ps at SS / TT / FF (open, estimate) | same |
-| Hold buffers | under 10% of cell area | 3.16% (7,420 buffers, 540.9 of 17,136.7 um2) at global route | `scripts/hold_buffer_area.tcl` on 5_1_grt.odb, runs/pass3.rst |
-| SLVT share | at most 32% of cells | 18.3% (22,631 of 123,351) at global route | `scripts/vt_share.tcl` on 5_1_grt.odb, runs/pass3.rst |
+| Skew with macro latency | 80 ps | 97.8 / 69.5 / 64.9 ps at SS / TT / FF (estimate, extracted, route with 7,026 violations) | `scripts/clock_skew.tcl` on 6_final.odb of the bounded route, runs/pass3.rst |
+| Insertion delay | 350 ps | 466.6 / 365.8 / 318.2 ps at SS / TT / FF (open, estimate) | same |
+| Hold buffers | under 10% of cell area | 3.16% (7,420 buffers, 540.9 of 17,136.7 um2) | `scripts/hold_buffer_area.tcl` on 6_final.odb of the bounded route, runs/pass3.rst |
+| SLVT share | at most 32% of cells | 18.3% (22,631 of 123,351) | `scripts/vt_share.tcl` on 6_final.odb of the bounded route, runs/pass3.rst |
 | IR drop | 3% per rail | not run | |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` on the RTL of 82adca0 with the bench of 01f6321 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
