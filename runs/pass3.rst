@@ -409,8 +409,13 @@ is no verdict, no report.json and no runs/signoff.csv from it:
    hold_buffer_area: PASS 7420 hold buffers, 540.9 um2 of 17136.7 um2 standard-cell area, 3.16% (limit 10%)
    vt_share: PASS 123351 cells, LVT 28016, RVT 72704, SLVT 22631, SLVT 18.3% (limit 32%)
    reset_xcheck: PASS 425 samples with every control output known
+   PASS  placement    4 of 4 items passed, 2409 s
+   scan_shift: PASS 16 chains
+   PASS  gatesim      24 of 24 items passed, 2588 s
+   reset_xcheck: PASS 425 samples with every control output known
 
-(``reset_xcheck`` here is the RTL run; the bad cases of ``make check-cases``,
+(The first ``reset_xcheck`` line is the RTL run and the second the final
+netlist's; ``scan_shift`` ran on the final netlist; the bad cases of ``make check-cases``,
 printed among these, failed as they must and are left out.) ``structure`` and
 ``equiv`` pass on the final netlist after the rename. The LVS shorts are the
 router's: the bounded route left 529 shorts among its 7,026 violations. The

@@ -27,8 +27,9 @@ iteration alone took 78 minutes and left 41,194). A bounded route
 violations and no antenna violation; extracted with both corners, it reads
 setup WNS -40.0 ps (TNS -2,504.8 ps) at SS and hold -8.7 ps at FF, figures of
 a route that is not clean. Its GDS exists; of the whole sign-off run, which had
-not ended at this commit, lock, size, design, structure, bench, coverage, grid
-and equiv passed and lvs failed on the router's shorts (254), so there is no
+not ended at this commit, lock, size, design, structure, bench, coverage, grid,
+equiv, placement and gatesim passed, our scan shift and four-state checks
+passed on the final netlist, and lvs failed on the router's shorts (254), so there is no
 verdict, DRC or IR figure yet.
 The logic groups of the sign-off run, taken on the global-route netlist, found
 six functional nets that bore `scan_out` port names and so joined the ports in
