@@ -7,11 +7,15 @@ BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 # Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst),
 # so routing runs at 6.
 ROUTE_CORES ?= 6
-# The detailed router's last iteration (-droute_end_iter): it runs iterations 0 to ROUTE_ITERATIONS, so 1 gives
-# two (runs/pass3.rst). 64 routes to the end; a lower value gives a bounded, dirty route on which the later stages
-# and the sign-off run can still be taken (flow/route.tcl), and the routed repair is then left out. The stage's
-# log line FLW-0510 calls the value a count of iterations, which is one short.
-ROUTE_ITERATIONS ?= 64
+# Detailed routing runs in two stages, each saving its database.
+# ROUTE_ITERATIONS is the first stage's last iteration (-droute_end_iter, flow/route.tcl): it runs iterations 0 to
+# ROUTE_ITERATIONS, so 1 gives two. The second stage (flow/route_clean.tcl) takes the first one's database, removes
+# the wires of every net that a violation names, and routes on to ROUTE_CLEAN_ITERATIONS; `none` leaves it out, for a
+# first, dirty pass. A route whose last stage runs below 64 iterations counts as bounded, and the routed repair is
+# then left out (flow/eco.tcl). The first stage's log line FLW-0510 calls its value a count of iterations, which is
+# one short.
+ROUTE_ITERATIONS ?= 1
+ROUTE_CLEAN_ITERATIONS ?= 64
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -19,7 +23,7 @@ backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 	FLOW_DIR=$(FLOW_DIR) DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(2) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' BACKEND_DIR=$(BACKEND_DIR)
 BACKEND_ORFS = $(call backend_orfs,$(BACKEND_CPUS),$(BACKEND_CORES))
-ROUTE_ORFS = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(call backend_orfs,$(ROUTE_CPUS),$(ROUTE_CORES))
+ROUTE_ORFS = ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_CLEAN_ITERATIONS=$(ROUTE_CLEAN_ITERATIONS) $(call backend_orfs,$(ROUTE_CPUS),$(ROUTE_CORES))
 
 # STAGE HASHES
 # As in flow.mk, but each stage names the full path of the stamp before it, since the first follows detailed placement.
@@ -36,7 +40,8 @@ $(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/det
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
 $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/cts.sha,))
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/eco.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
+$(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/eco.sha,))
 
 # SCAN CHAINS
@@ -58,19 +63,26 @@ $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha $(BACKEND_DIR)/4_2_cts.odb
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/route.sha $(BACKEND_DIR)/5_1_grt.odb
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_route
 
+$(BACKEND_DIR)/5_route_clean.odb: $(BACKEND_STAMPS)/route_clean.sha $(BACKEND_DIR)/5_route.odb
+	$(ROUTE_ORFS) run RUN_SCRIPT=flow/route_clean.tcl RUN_LOG_NAME_STEM=5_route_clean
+
 # REPAIR ON THE ROUTED DATABASE
-$(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route.odb
+# Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes
+# only the SPEF, and the repair stage reads that SPEF.
+$(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean.odb
+	$(BACKEND_ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_extract
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 
 # FINAL VIEWS
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/finish.sha $(BACKEND_DIR)/5_eco.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
 
-.PHONY: scan-stitch cts grt route eco finish
+.PHONY: scan-stitch cts grt route route-clean eco finish
 scan-stitch: $(BACKEND_DIR)/4_1_scan.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 grt: $(BACKEND_DIR)/5_1_grt.odb
 route: $(BACKEND_DIR)/5_route.odb
+route-clean: $(BACKEND_DIR)/5_route_clean.odb
 eco: $(BACKEND_DIR)/5_eco.odb
 finish: $(BACKEND_DIR)/6_final.gds
 

@@ -1,11 +1,17 @@
 set ::clock_tree_built 1
-set input_db $::env(BACKEND_DIR)/5_route.odb
+set input_db $::env(BACKEND_DIR)/5_route_clean.odb
 source flow/load.tcl
 set output_db $::env(BACKEND_DIR)/5_eco.odb
+# Written by flow/extract.tcl from the input database, in a session of its own
 set spef $::env(BACKEND_DIR)/5_route.spef
+set eco_spef $::env(BACKEND_DIR)/5_eco.spef
 
-set hold_margin 0
+set hold_margin 2
 set setup_iterations 50
+# Clock slew at the register pins, read at SS: signoff's limit is 60 ps at TT for ASAP7.
+set leaf_slew_target 64.0
+set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx24_ASAP7_75t_SL}
 
 proc read_extraction {spef} {
     foreach corner $::env(CORNERS) {
@@ -21,22 +27,25 @@ proc timing_summary {label} {
     return [list $setup $hold]
 }
 
-# EXTRACTION
-# One set of extraction rules serves both corners, so the same SPEF is read for each.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+if {![file exists $spef]} {
+    utl::error FLW 506 "$spef is missing: flow/extract.tcl has not run on $input_db"
+}
 read_extraction $spef
 lassign [timing_summary "routed"] setup hold
-if {$setup >= 0 && $hold >= 0} {
-    write_db $output_db
-    exit
+
+# A bounded route (backend.mk) ends with violations, and the repair round is left out on it: its own detailed route
+# would first have to clear every violation that the bounded route left. A route is full when its last stage ran to
+# 64 iterations.
+set clean_iterations $::env(ROUTE_CLEAN_ITERATIONS)
+if {$clean_iterations eq "none"} {
+    set full [expr {$::env(ROUTE_ITERATIONS) >= 64}]
+} else {
+    set full [expr {$clean_iterations >= 64}]
 }
-# On a route bounded below the full 64 iterations (ROUTE_ITERATIONS), the repair round is left out: its own
-# detailed route would first have to clear every violation that the bounded route left.
-if {$::env(ROUTE_ITERATIONS) < 64} {
-    utl::warn FLW 503 "route bounded at $::env(ROUTE_ITERATIONS) iterations: the repair round is left out"
-    write_db $output_db
+if {!$full} {
+    utl::warn FLW 503 "route bounded (ROUTE_ITERATIONS=$::env(ROUTE_ITERATIONS),\
+        ROUTE_CLEAN_ITERATIONS=$clean_iterations): the repair round is left out"
+    file copy -force $input_db $output_db
     exit
 }
 
@@ -66,7 +75,69 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-if {$setup < 0} {
+
+# PORT BUFFERS
+# Every input that switches drives a buffer of its own (signoff's electrical group); the stages before leave the
+# ports as synthesis wrote them. Inputs that already drive a single buffer are left alone by buffer_ports.
+set before_count [llength [[ord::get_db_block] getInsts]]
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+utl::info FLW 507 "[expr {[llength [[ord::get_db_block] getInsts]] - $before_count}] input port buffers"
+
+# SLEW, CAPACITANCE AND FANOUT
+# On extracted parasitics: the bounded route's sign-off run read 67 signal pins over their slew limit at SS.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# CLOCK LEAVES
+# Leaf nets of about 30 registers behind the window's entry gates reached 87.7 ps of clock slew at TT in the bounded
+# route's sign-off run. Each leaf buffer whose register pins read more than the target at SS takes the next larger
+# size of the tree's own flavour, until the target is met or the largest size is reached.
+proc leaf_slew {inst} {
+    set worst 0.0
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return $worst
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        # slew_max_rise and slew_max_fall are in ps, the worst over the corners loaded
+        foreach property {slew_max_rise slew_max_fall} {
+            set slew [get_property $pin $property]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+    }
+    return $worst
+}
+set upsized 0
+set leaves [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf_leaf_*]
+foreach name $leaves {
+    set inst [[ord::get_db_block] findInst $name]
+    set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+    if {$size < 0} continue
+    while {[leaf_slew $inst] > $leaf_slew_target && $size < [llength $leaf_sizes] - 1} {
+        incr size
+        replace_cell $name [lindex $leaf_sizes $size]
+        incr upsized
+    }
+}
+set over 0
+set worst_leaf 0.0
+foreach name $leaves {
+    set slew [leaf_slew [[ord::get_db_block] findInst $name]]
+    if {$slew > $leaf_slew_target} {
+        incr over
+    }
+    set worst_leaf [expr {max($worst_leaf, $slew)}]
+}
+utl::info FLW 504 "[llength $leaves] clock leaves, $upsized size steps"
+utl::info FLW 505 [format "%d clock leaves over %.0f ps at SS after sizing, worst %.1f ps" $over \
+    $leaf_slew_target $worst_leaf]
+
+# TIMING
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
 }
 repair_timing -hold -hold_margin $hold_margin
@@ -108,9 +179,12 @@ global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/conges
 detailed_route -output_drc $::env(BACKEND_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 
-# TIMING AFTER THE ROUND
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-read_extraction $spef
-timing_summary "after the repair round"
+# The database is written ahead of extraction, which drops the router's patches.
 write_db $output_db
+
+# TIMING AFTER THE ROUND
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_spef
+read_extraction $eco_spef
+timing_summary "after the repair round"

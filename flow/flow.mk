@@ -18,7 +18,9 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 RUN_STAGE = $(ORFS) run RUN_SCRIPT=flow/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SDC_FILES = constraints/maracal_dbc_func.sdc constraints/maracal_dbc_shift.sdc constraints/maracal_dbc_common.sdc
+# The flow stages read the functional constraints only; the CI checks read both modes.
+FLOW_SDC_FILES = constraints/maracal_dbc_func.sdc constraints/maracal_dbc_common.sdc
+SDC_FILES = $(FLOW_SDC_FILES) constraints/maracal_dbc_shift.sdc
 STAMPS = $(FLOW_DIR)/stamps
 
 # STAGE HASHES
@@ -41,8 +43,8 @@ $(eval $(call stage_hash,synth,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/s
 $(eval $(call stage_hash,floorplan,$(STAGE_COMMON) flow/floorplan.tcl flow/macro_place.tcl flow/pin_order.csv,synth,))
 $(eval $(call stage_hash,scan,$(STAGE_COMMON) flow/scan_swap.tcl,floorplan,))
 $(eval $(call stage_hash,pdn,$(STAGE_COMMON) flow/pdn.tcl,scan,))
-$(eval $(call stage_hash,global_place,$(STAGE_COMMON) $(SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl,pdn,))
-$(eval $(call stage_hash,detail_place,$(STAGE_COMMON) $(SDC_FILES) flow/detail_place.tcl flow/place_report.tcl,global_place,))
+$(eval $(call stage_hash,global_place,$(STAGE_COMMON) $(FLOW_SDC_FILES) flow/global_place.tcl flow/scan_stitch.tcl,pdn,))
+$(eval $(call stage_hash,detail_place,$(STAGE_COMMON) $(FLOW_SDC_FILES) flow/detail_place.tcl flow/place_report.tcl,global_place,))
 $(eval $(call stage_hash,ci_checks,$(STAGE_COMMON) $(SDC_FILES) flow/ci_checks.tcl,global_place,))
 
 .PHONY: FORCE
