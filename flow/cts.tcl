@@ -248,7 +248,9 @@ foreach iterm [$cfg_net getITerms] {
         lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 30 \
+# Leaves of 20 sinks at most: with 30, leaf nets of about 30 registers behind the window's entry gates read 87.7 ps
+# of clock slew at TT in the bounded route's sign-off run, against signoff's 60 ps for ASAP7 (runs/pass3.rst).
+clock_tree_synthesis -clk_nets [join $leaf_nets] -sink_clustering_enable -sink_clustering_size 20 \
     -sink_clustering_max_diameter 60 -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 global_connect
 detailed_placement
