@@ -102,7 +102,8 @@ First review
      - skew script at SS, TT and FF on the global-route database of the
        third pass (runs/pass3.rst): 77.4, 50.5 and 37.1 ps with the latency
        counted, placement estimates; first pass 66.9, 37.7 and 40.0 ps
-       (runs/pass1.rst)
+       (runs/pass1.rst); on the bounded route, extracted, 97.8, 69.5 and
+       64.9 ps, estimates, SS missed (open item clock_insertion)
    * - R12
      - The outline was sized from the area before scan, so placement starts
        near 58%.
@@ -122,13 +123,15 @@ First review
      - The trunk is planned from the real pin place.
      - skew script on the third pass at global route: insertion 459.4 /
        352.1 / 295.0 ps at SS / TT / FF, target missed at SS and TT (open
-       item clock_insertion, runs/pass3.rst)
+       item clock_insertion, runs/pass3.rst); on the bounded route,
+       extracted, 466.6 / 365.8 / 318.2 ps, estimates
    * - R15
      - M6 and M8 both run horizontally, so they never join.
      - minor
      - Narrow M7 straps at the M8 pitch.
-     - sign-off grid check on the placed database (passes); ir not run yet,
-       since it needs the routed design
+     - sign-off grid check on the placed database (passes); ir on the
+       bounded route passes at 2.71% on VDD and 2.52% on VSS, static, at
+       131 mW (an estimate, runs/pass3.rst)
 
 Second review
 -------------

@@ -423,3 +423,103 @@ clock figures are the first with extracted parasitics, but they rest on the
 macros' abstract views and planned latencies, so they are estimates: on this
 dirty route skew misses 80 ps at SS (97.8 ps) and insertion misses 350 ps at
 SS and TT.
+
+Whole sign-off run on the bounded route
+---------------------------------------
+
+The whole run of ``signoff run signoff/maracal_dbc.toml`` on the bounded
+route (commit 94ac457) reached 29 groups in 1 h 33 min and was stopped in the
+``rtl`` group after 1 h 55 min, at 33 GB, to free memory for detailed
+routing. ``rtl``, ``levels``, ``goals``, ``faults`` and ``record`` were not
+reached, so the run has no verdict and no line in runs/signoff.csv. Its
+groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Groups
+   * - PASS
+     - lock, size, design, structure, bench, equiv, grid, placement,
+       coverage, gatesim (24 of 24), power, crossings, mutants, parasitics,
+       corners, exceptions, constrained, sdc, macros, ir (static drop 2.71%
+       on VDD and 2.52% on VSS at 131 mW, an estimate on the macros'
+       abstract views)
+   * - N/A
+     - frozen, rebuilt, antenna
+   * - FAIL
+     - lvs (254 shorts; 15 M2 wires of the database missing from the GDS),
+       drc (12 rules; V1.M2.EN.2 30,565 times in 89 of 442 windows),
+       electrical (67 signal pins over their slew limit at SS; 33 inputs
+       with no buffer), slack (func setup -40.0 ps at SS on 211 endpoints,
+       hold -8.7 ps at FF on 140 and -1.3 ps at TT on 3; shift mode 500
+       setup misses, and reg_ack output setup -0.98 ns), clocks (clock slew
+       87.7 ps at TT on 548 of 16,585 core_clk register pins), routing
+
+What each failure showed, and the change that followed:
+
+- Lost patches. The routed repair stage extracted the route and then wrote
+  its database; extraction drops the router's patches from the database in
+  memory (237,799 in 5_route.odb, 4 in 5_eco.odb), so the GDS lacked the M2
+  end caps over V1 that drc then found. Extraction now runs in a session of
+  its own (flow/extract.tcl), which writes only the SPEF, and every stage
+  writes its database before it extracts (commit 1c36857).
+- Port buffers. 33 inputs drove logic directly, since no stage buffers the
+  ports. The routed repair round now runs ``buffer_ports -inputs``; tried
+  on the final database, it buffered 34.
+- Shift mode. The shift SDC bounded the functional ports with
+  ``set_max_delay -ignore_clock_latency``. OpenSTA gives such a path no
+  capture clock latency: without the flag, the worst path (cmd_type[3] into
+  the ingress) still read -162.2 ps at SS in shift mode, against +157 ps in
+  func mode. The shift SDC now times those ports on the common file's
+  budgets against the 10 ns shift clocks (commit 1c36857). The CI checks
+  pass in both modes with it; no whole sign-off run has read it yet.
+- Signal slew. The routed repair round now runs ``repair_design`` on the
+  extracted parasitics.
+- Clock slew. The pins over the limit sat on 49 leaf nets of about 30
+  registers each behind the window's entry gates, driven by BUFx8 (SLVT).
+  cts.tcl now builds leaves of 20 sinks at most (commit f843a0e), and
+  the routed repair round sizes a leaf buffer up until its registers read
+  64 ps at SS. Tried on the bounded route's final database, that sizing
+  alone took 76 size steps and left 15 leaf nets over 64 ps at SS, the worst
+  at 79.4 ps. cfg_clk read 16.4 ps at worst on its 127 register pins, within
+  the limit.
+
+Second routing stage
+--------------------
+
+Detailed routing is split in two stages: flow/route.tcl ends at
+``ROUTE_ITERATIONS`` (1 by default) and saves 5_route.odb with its
+violations; flow/route_clean.tcl continues from that database up to
+``ROUTE_CLEAN_ITERATIONS``.
+
+Continued on the wires as they stood, the second stage made no progress: its
+first iteration (40 minutes) left 6,665 violations, and 30% into the next it
+still counted 6,665. The router's repair iterations leave the nets that it
+reads in routed alone. The stage now removes the wires of every net that a
+violation of 5_route_drc.rpt names (3,568 nets) and routes them again from
+the guides of the global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Violations
+     - Elapsed
+   * - pin access
+     -
+     - 12 min
+   * - first iteration
+     - 27,360
+     - 72 min
+   * - 30% of the second
+     - 21,107
+     - 22 min
+   * - 60% of the second
+     - 15,355
+     - 49 min
+
+The second iteration makes progress, at about the rate of the first stage
+(22,938 at 60% of its second iteration, 7,026 at its end). The run ended with
+the session before the stage finished, and no database was written, so it
+has no routed figure. The machine was then replaced, with its build cache.

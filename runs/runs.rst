@@ -238,3 +238,23 @@ stage named. Each row links its record.
      - 7,026 after the second iteration
      - 17,136.7
      - pass3.rst
+   * - Whole sign-off run on the bounded route
+     - 94ac457
+     - sign-off run, stopped in the rtl group after 1 h 55 min
+     - -40.0 (func, SS, signoff)
+     - -2,505
+     - -8.7 (func, FF, signoff)
+     - 0
+     - drc failed on 12 rules; lvs 254 shorts
+     - 17,136.7
+     - pass3.rst
+   * - Second routing stage on the bounded route
+     - 94ac457, second stage as in 1c36857
+     - second iteration at 60%, ended with the session
+     - not read
+     - not read
+     - not read
+     - 0
+     - 15,355 at 60% of the second iteration
+     - 17,136.7
+     - pass3.rst
