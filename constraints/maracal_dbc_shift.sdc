@@ -12,15 +12,7 @@ set_case_analysis 1 [get_ports scan_en]
 source constraints/maracal_dbc_common.sdc
 
 # FUNCTIONAL PORTS IN SHIFT MODE
-# The functional ports are not sampled while the chains shift, and the limits give their budgets for func mode only.
-# The common file's port delays are taken off them, and every path from or to them is bounded within one core_clk
-# period, latency aside. With the delays left on, a bound counted the func budget on top of the path (reg_ack read
-# -0.98 ns against its 2 ns output delay).
-set functional_inputs [get_ports {cmd_valid cmd_type[*] cmd_data[*] bat*_ready cpl*_valid cpl*_tag[*] ret_ready
-    reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set functional_outputs [get_ports {cmd_ready bat*_valid bat*_data[*] bat*_tag[*] ret_valid ret_data[*] reg_ack
-    reg_rdata[*]}]
-unset_input_delay $functional_inputs
-unset_output_delay $functional_outputs
-set_max_delay -ignore_clock_latency 1176 -from $functional_inputs
-set_max_delay -ignore_clock_latency 1176 -to $functional_outputs
+# The functional ports keep the budgets of the common file, timed against the 10 ns shift clocks, and the sign-off
+# configuration holds them to the func budgets in this mode too. They are not bounded by set_max_delay: a bound counts
+# the port delay into the path (reg_ack read -0.98 ns against its 2 ns output delay), and OpenSTA can't unset a
+# delay that has a reference pin.

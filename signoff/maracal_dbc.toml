@@ -33,6 +33,38 @@ sdc = ["constraints/maracal_dbc_func.sdc"]
 name = "shift"
 sdc = ["constraints/maracal_dbc_shift.sdc"]
 
+# SHIFT-MODE PORT BUDGETS
+# The limits budget the functional ports in func mode only. The shift SDC keeps the same budgets against the 10 ns
+# shift clocks, and these entries hold it to them.
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "bat*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "cpl*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,111 @@
+Fourth back-end pass
+====================
+
+The frozen RTL of commit 82adca0 on its own outline, with the flow of commit
+a64b004: leaves of 20 sinks at most in the clock tree, detailed routing in two
+stages, extraction in a session of its own, and the routed repair round with
+port buffers, slew repair and clock-leaf sizing. The machine had been replaced
+again, with its build cache, so every stage ran from an empty build folder,
+with 8 threads and 6 for routing.
+
+This machine is faster than the one before: synthesis took 4.9 minutes
+against 12.5, and pin access in detailed routing 6.9 minutes against 16.
+
+Clock tree and global route
+---------------------------
+
+.. code-block:: text
+
+   [INFO FLW-0300] core_clk: 7106 free sinks, 77 clock gates, 16 macros
+   [INFO FLW-0305] trunk: 108 taps, 5 repeaters
+   [INFO FLW-0302] unbalanced tree: sinks arrive from 250.6 to 353.6 ps, skew 103.0 ps
+   [INFO FLW-0302] balanced tree: sinks arrive from 341.5 to 372.7 ps, skew 31.2 ps
+   [INFO FLW-0304] 632 pad buffers in the trunk
+   [INFO RSZ-0032] Inserted 7191 hold buffers.
+   Total          5248840       1760255           33.54%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1255199 um
+   worst slack max -58.2
+   worst slack min -25.2
+   [INFO FLW-0402] after the incremental route: setup WNS -42.3 ps
+   [INFO FLW-0400] global route: setup WNS 0.4 ps, hold WNS 0.0 ps
+
+The tree builder made 1,427 leaf buffers on 98 nets. Against the third pass,
+whose leaves held up to 30 sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Third pass
+     - Fourth pass
+   * - tap skew after balancing, TT (ps)
+     - 35.3
+     - 31.2
+   * - pad buffers
+     - 629
+     - 632
+   * - hold buffers after the tree
+     - 7,141
+     - 7,191
+   * - setup / hold after the tree's repair (ps)
+     - +11.8 / -1.8
+     - +7.2 / -1.2
+   * - global route, before repair (ps)
+     - -47.9 / -22.2
+     - -58.2 / -25.2
+   * - global route, after repair (ps)
+     - +0.7 / 0.0
+     - +0.4 / 0.0
+   * - wire (um)
+     - 1,252,024
+     - 1,255,199
+
+Global routing has no overflow, and uses M2 at 52.8% and M3 at 49.4%, as in
+the third pass.
+
+Shift-mode constraints in the CI
+--------------------------------
+
+The CI run of the flow changes of the session before failed in
+``signoff run --early``:
+
+.. code-block:: text
+
+   FAIL  sdc          21 of 23 items passed, 147 s
+           fail input_delay/shift: bat0_ready, bat1_ready, bat2_ready and 1 more: no [[timing.port]] gives input_ns (the SDC has [0, 0.53] ns as written at SS); ...
+           fail output_delay/shift: bat0_data[0], bat0_data[100], bat0_data[101] and 577 more: no [[timing.port]] gives output_ns ...
+
+The limits give the functional ports budgets in func mode only, and that
+change had left the common file's port delays on them in shift mode with no
+entry to hold them to. A first fix took the delays off in the shift SDC
+(``unset_input_delay``) and bounded the ports by ``set_max_delay``. It passed
+``signoff --early``, but a timing run on the global-route database with the
+tree built showed the delays still in place:
+
+.. code-block:: text
+
+   Startpoint: reg_addr[0] (input port clocked by cfg_clk)
+   Endpoint: u_regs/reg_rdata[30]$_SDFF_PP0_ (rising edge-triggered flip-flop)
+                        2000.0 2156.9 ^ input external delay
+                               2510.5   data arrival time
+                        1176.0 1176.0   max_delay
+                               -1357.4   slack (VIOLATED)
+
+Once the tree is built, ``at_mean_arrival`` gives each delay a reference
+pin, and such a delay can't be unset in OpenSTA, so the unset without a clock
+matched nothing. The shift SDC now keeps the common budgets against the 10 ns
+shift clocks, with no bound on the functional ports, and
+signoff/maracal_dbc.toml holds them to the func budgets in shift mode too.
+With that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff --early``, placed database
+     - sdc 23 of 23, constrained 19 of 19, exceptions 3 of 3
+   * - CI checks, placed database
+     - pass in func and shift mode
+   * - shift mode, global-route database, SS setup / FF hold
+     - +522.2 ps / +3.0 ps (global-route parasitics)
