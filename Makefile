@@ -9,6 +9,7 @@ all: test
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/views.mk
 include tb/bench.mk
 include model/model.mk
 

@@ -79,6 +79,37 @@ hand-off.
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty at the slow and fast
-corners, the final netlist, the extracted parasitics, and the SDC of each
-mode under ``build/views/``.
+``make views`` writes the views of the final database under ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``maracal_dbc.gds``
+     - layout, in which the SRAM macros are empty cells
+   * - ``maracal_dbc.lef``
+     - abstract with the signal pins, the VDD and VSS straps on M9, and an obstruction over the whole block on
+       every layer from M1 to M9
+   * - ``maracal_dbc_slow.lib``, ``maracal_dbc_fast.lib``
+     - timing models at SS and FF in functional mode, on the extracted parasitics
+   * - ``maracal_dbc.v``
+     - final netlist
+   * - ``maracal_dbc.spef``
+     - extracted parasitics, which serve both corners
+   * - ``maracal_dbc_func.sdc``, ``maracal_dbc_shift.sdc``
+     - constraints of each mode
+
+Notes on the views:
+
+* Every input has setup and hold arcs to its clock, and every output a
+  clock-to-output arc. The resets have a setup arc only. Inputs that no
+  register samples in functional mode have no arc (``scan_en``,
+  ``test_mode``, ``cmd_type[7:5]``, ``reg_wdata[23]`` and ``reg_wdata[31]``).
+* The models are written without the driving cell and the load that the
+  block's constraints put on the ports, so the chip's own drivers and wires
+  are timed against them. They keep the block's OCV derates but not its
+  clock uncertainty.
+* In the SDC files each port budget refers to a named register clock pin,
+  the one nearest the mean clock arrival, so they need none of the block's
+  scripts.

@@ -95,6 +95,7 @@ counts as signed off.
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make finish` | scan chains, clock tree and repair, global route with repair, the two detailed-routing stages, extraction and repair on the routed database, and the final views with the GDS |
+| `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF (each corner in a session of its own), netlist, SPEF and the SDC of each mode (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (1), then a second stage removes the wires of the nets that its violations name and routes on to `ROUTE_CLEAN_ITERATIONS` (64); `ROUTE_CLEAN_ITERATIONS=none` leaves the second stage out, and a route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass |
