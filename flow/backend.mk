@@ -63,8 +63,10 @@ $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_STAMPS)/grt.sha $(BACKEND_DIR)/4_2_cts.odb
 $(BACKEND_DIR)/5_route.odb: $(BACKEND_STAMPS)/route.sha $(BACKEND_DIR)/5_1_grt.odb
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/route.tcl RUN_LOG_NAME_STEM=5_route
 
+# A stage that is left out copies its input, and the copy keeps the input's date, so the target is touched.
 $(BACKEND_DIR)/5_route_clean.odb: $(BACKEND_STAMPS)/route_clean.sha $(BACKEND_DIR)/5_route.odb
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/route_clean.tcl RUN_LOG_NAME_STEM=5_route_clean
+	touch $@
 
 # REPAIR ON THE ROUTED DATABASE
 # Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes
@@ -72,6 +74,7 @@ $(BACKEND_DIR)/5_route_clean.odb: $(BACKEND_STAMPS)/route_clean.sha $(BACKEND_DI
 $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_extract
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	touch $@
 
 # FINAL VIEWS
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/finish.sha $(BACKEND_DIR)/5_eco.odb
