@@ -109,3 +109,88 @@ With that:
      - pass in func and shift mode
    * - shift mode, global-route database, SS setup / FF hold
      - +522.2 ps / +3.0 ps (global-route parasitics)
+
+Detailed routing, first stage
+-----------------------------
+
+The first routing stage ran iterations 0 and 1 (``ROUTE_ITERATIONS=1``) at
+6 threads from the saved guides:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 00:40:59, elapsed time = 00:06:52, memory = 2246.81 (MB), peak = 2371.80 (MB)
+   [INFO DRT-0267] cpu time = 03:11:23, elapsed time = 00:33:34, memory = 36653.05 (MB), peak = 37287.44 (MB)
+   [INFO DRT-0199]   Number of violations = 7174.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    147      0     78      0     18      0      4
+   EOL                  0    640      0     62      0     94      0      7      0      4      0
+   Metal Spacing      168    130      0    909      0    125      0     14      0      6      0
+   Recheck             12    375      0    273      0     35      0      0      0      0      0
+   Short                0    279      2    130      0     92      1      4      0      0      0
+   eolKeepOut           0   2919      0    221      0    386      0     27      0     12      0
+   [INFO DRT-0267] cpu time = 04:49:12, elapsed time = 00:49:51, memory = 36549.60 (MB), peak = 39920.12 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Third pass
+     - Fourth pass
+   * - violations after iteration 0
+     - 41,194
+     - 41,306
+   * - violations after iteration 1
+     - 7,026
+     - 7,174
+   * - M2 end-of-line keep-out after iteration 1
+     - 2,739
+     - 2,919
+   * - shorts after iteration 1
+     - 529
+     - 508
+   * - elapsed, pin access to the end
+     - 2 h 45 min
+     - 1 h 23 min
+
+The smaller leaves of the tree changed the route little. The machine routes
+about twice as fast as the one before, so a route to the end may fit a
+session now; the second stage has not run on this database.
+
+Final views of the bounded route
+--------------------------------
+
+``make signoff ROUTE_CLEAN_ITERATIONS=none SIGNOFF_ARGS=--record`` took the
+first stage's route without the second stage, extracted it in a session of
+its own and left out the repair round:
+
+.. code-block:: text
+
+   [INFO FLW-0514] first routing stage: 7174 violations on 3625 nets
+   [WARNING FLW-0511] second routing stage left out (ROUTE_CLEAN_ITERATIONS=none): 7174 violations stay
+   [INFO FLW-0500] routed: setup WNS -42.0 ps, TNS -2392.2 ps, hold WNS -11.4 ps
+   [WARNING FLW-0503] route bounded (ROUTE_ITERATIONS=1, ROUTE_CLEAN_ITERATIONS=none): the repair round is left out
+   [INFO FLW-0521] 6 nets renamed off port names
+
+The stages that were left out copy their input database, and ``file copy``
+keeps the input's date. In the sub-make that runs our checks beside the
+sign-off run, 5_eco.odb was then older than its stamp, and the repair and
+finish stages began again while the sign-off run read the final views. That
+branch was stopped before it wrote anything, the copies were given the time
+of their stages, and our checks were run on their own with the same settings.
+backend.mk now touches both databases after their stages (commit 9bb32a5).
+
+Our own checks on the final views (the clock figures are estimates, on the
+macros' abstract views and the planned internal latencies):
+
+.. code-block:: text
+
+   clock_skew: FAIL slow skew 98.8 ps (limit 80), insertion 468.9 ps (limit 350)
+   clock_skew: FAIL typical skew 74.2 ps (limit 80), insertion 367.3 ps (limit 350)
+   clock_skew: PASS fast skew 60.1 ps (limit 80), insertion 313.8 ps (limit 350)
+   hold_buffer_area: PASS 7391 hold buffers, 538.8 um2 of 17181.5 um2 standard-cell area, 3.14% (limit 10%)
+   vt_share: PASS 123594 cells, LVT 28051, RVT 72773, SLVT 22770, SLVT 18.4% (limit 32%)
+   scan_shift: PASS 16 chains
+   reset_xcheck: PASS 425 samples with every control output known
+
+The bad cases of ``make check-cases`` failed as they must.

@@ -7,35 +7,32 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Third pass at global route](runs/pass3_grt.png)
+![Fourth pass, routed](runs/pass4_routed.png)
 
-The picture is the third back-end pass after the clock tree, its repair and
-global routing (RTL of commit 82adca0, runs/pass3.rst): cell density in grey,
-the state table (blue, west), payload store (green), port queues (yellow,
-south) and sequence table (purple, east).
+The picture is the final GDS of the fourth back-end pass (runs/pass4.rst),
+drawn on M2 to M5. The SRAM macros are the empty boxes along the west, south
+and east edges, since their views have no layout.
 
 **The block is not signed off.** The RTL is frozen at commit 82adca0
-(doc/spec.rst, "Outline and RTL freeze"). The third back-end pass, that RTL on
-its own outline (runs/pass3.rst), reaches global routing with no overflow,
-setup WNS +0.7 ps and TNS 0 at SS, and hold 0.0 ps at FF, after repair; on a
-replaced machine every stage up to there was rebuilt from the committed files
-with the same figures. Detailed routing does not yet fit a session: the full
-route was stopped twice (9,042 violations after three iterations on the first
-machine; on the present one, which routes at about half that speed, the first
-iteration alone took 78 minutes and left 41,194). A bounded route
-(`make signoff ROUTE_ITERATIONS=1`, two iterations, 2 h 45 min) left 7,026
-violations and no antenna violation; extracted with both corners, it reads
-setup WNS -40.0 ps (TNS -2,504.8 ps) at SS and hold -8.7 ps at FF, figures of
-a route that is not clean. Its GDS exists; of the whole sign-off run, which had
-not ended at this commit, lock, size, design, structure, bench, coverage, grid,
-equiv, placement and gatesim passed, our scan shift and four-state checks
-passed on the final netlist, and lvs failed on the router's shorts (254), so there is no
-verdict, DRC or IR figure yet.
-The logic groups of the sign-off run, taken on the global-route netlist, found
-six functional nets that bore `scan_out` port names and so joined the ports in
-the written netlist; the finish stage now renames them, and `structure`,
-`equiv` and `gatesim` then passed on that netlist. Open items are in
-`signoff/pending`.
+(doc/spec.rst, "Outline and RTL freeze"). The fourth back-end pass ran
+`make signoff ROUTE_CLEAN_ITERATIONS=none SIGNOFF_ARGS=--record` from an
+empty build folder to GDS and the whole sign-off run (runs/pass4.rst). It is
+a first, dirty pass. Detailed routing stopped after two iterations with
+7,174 violations, and the repair round on the routed database, which buffers
+the ports and repairs slew and hold, runs only on a finished route. Global
+routing had no overflow, setup +0.4 ps and hold 0.0 ps after repair.
+
+Of the whole sign-off run, lock, size, design, structure, grid, placement,
+crossings, equiv, bench, coverage, gatesim, power, parasitics, corners,
+macros, exceptions, constrained, sdc, mutants and ir passed. routing, lvs,
+drc, slack, electrical and clocks failed, each on the unfinished route or on
+the repair that only a finished route gets (table below). Shift mode met
+setup. The rtl group, which proves the final netlist against the RTL, had
+not ended after 1 h 25 min, so the run has no verdict yet.
+
+Finishing the route is the next step: `make signoff` with its defaults runs
+the second routing stage to 64 iterations and then the repair round. Open
+items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -44,21 +41,26 @@ the written netlist; the finish stage now renames them, and `structure`,
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
 | Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
-| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,136.7 um2 at global route | synthesis and 5_1_grt.odb of RTL 82adca0, runs/pass3.rst |
+| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,181.5 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the fourth pass (runs/pass4.rst) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
 | Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
-| Setup at SS, global route | met with OCV | WNS +0.7 ps, TNS 0 after repair, -47.9 ps before | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
-| Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow b5c19a5, runs/pass3.rst |
-| Hold at FF, after the tree | met with OCV | WNS -1.7 ps (placement parasitics) | runs/pass1.rst |
-| Setup and hold, routed and extracted | met in both modes | setup WNS -40.0 ps, TNS -2,504.8 ps; hold -8.7 ps (func mode, both corners in one session, route with 7,026 violations) | routed repair stage of the bounded route, flow 5b7850b, runs/pass3.rst |
-| Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the global-route netlist with the port-named nets renamed (fail before: 80 registers, 6 nets) | `signoff run --only` on a copy of 5_1_grt.odb, flow 27ef297, runs/pass3.rst |
-| Skew with macro latency | 80 ps | 97.8 / 69.5 / 64.9 ps at SS / TT / FF (estimate, extracted, route with 7,026 violations) | `scripts/clock_skew.tcl` on 6_final.odb of the bounded route, runs/pass3.rst |
-| Insertion delay | 350 ps | 466.6 / 365.8 / 318.2 ps at SS / TT / FF (open, estimate) | same |
-| Hold buffers | under 10% of cell area | 3.16% (7,420 buffers, 540.9 of 17,136.7 um2) | `scripts/hold_buffer_area.tcl` on 6_final.odb of the bounded route, runs/pass3.rst |
-| SLVT share | at most 32% of cells | 18.3% (22,631 of 123,351) | `scripts/vt_share.tcl` on 6_final.odb of the bounded route, runs/pass3.rst |
-| IR drop | 3% per rail | not run | |
+| Setup at SS, global route | met with OCV | WNS +0.4 ps, TNS 0 after repair, -58.2 ps before | RTL 82adca0, flow a64b004, runs/pass4.rst |
+| Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow a64b004, runs/pass4.rst |
+| Setup, routed and extracted | met in both modes | func: -42.0 ps at SS on 262 endpoints (TNS -2.392 ns); shift: met | whole sign-off run on the route with 7,174 violations, no routed repair, commit e2ff432, runs/pass4.rst |
+| Hold, routed and extracted | met in both modes | -11.4 ps at FF on 152 endpoints, -4.5 ps at TT on 3, in both modes | same |
+| Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the final netlist | same |
+| Clock slew at the registers | 60 ps at TT | 79.58 ps on 33 of 16,585 pins | same |
+| Signal slew and port buffers | Liberty's limits, a buffer at each input | 31 pins over 320 ps at SS; 32 inputs without a buffer | same |
+| DRC | no error beyond a stock block's | 7 rules on M4 to V5, 208 markers in 89 of 442 windows | same |
+| LVS | clean | 267 shorts, the router's | same |
+| IR drop | 3% per rail | 2.71% on VDD, 2.52% on VSS (static, estimate) | same |
+| Skew with macro latency | 80 ps | 98.8 / 74.2 / 60.1 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the fourth pass, runs/pass4.rst |
+| Insertion delay | 350 ps | 468.9 / 367.3 / 313.8 ps at SS / TT / FF (estimate) | same |
+| Hold buffers | under 10% of cell area | 3.14% (7,391 buffers, 538.8 of 17,181.5 um2) | `scripts/hold_buffer_area.tcl`, same views |
+| SLVT share | at most 32% of cells | 18.4% (22,770 of 123,594) | `scripts/vt_share.tcl`, same views |
+| Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` on the RTL of 82adca0 with the bench of 01f6321 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
 
