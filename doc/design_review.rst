@@ -103,7 +103,8 @@ First review
        third pass (runs/pass3.rst): 77.4, 50.5 and 37.1 ps with the latency
        counted, placement estimates; first pass 66.9, 37.7 and 40.0 ps
        (runs/pass1.rst); on the bounded route, extracted, 97.8, 69.5 and
-       64.9 ps, estimates, SS missed (open item clock_insertion)
+       64.9 ps, estimates, SS missed; fourth pass, extracted, 98.8, 74.2
+       and 60.1 ps (open item clock_insertion, runs/pass4.rst)
    * - R12
      - The outline was sized from the area before scan, so placement starts
        near 58%.
@@ -124,14 +125,16 @@ First review
      - skew script on the third pass at global route: insertion 459.4 /
        352.1 / 295.0 ps at SS / TT / FF, target missed at SS and TT (open
        item clock_insertion, runs/pass3.rst); on the bounded route,
-       extracted, 466.6 / 365.8 / 318.2 ps, estimates
+       extracted, 466.6 / 365.8 / 318.2 ps, estimates; fourth pass 468.9 /
+       367.3 / 313.8 ps
    * - R15
      - M6 and M8 both run horizontally, so they never join.
      - minor
      - Narrow M7 straps at the M8 pitch.
      - sign-off grid check on the placed database (passes); ir on the
        bounded route passes at 2.71% on VDD and 2.52% on VSS, static, at
-       131 mW (an estimate, runs/pass3.rst)
+       131 mW (an estimate, runs/pass3.rst), and again on the fourth pass
+       (runs/pass4.rst)
 
 Second review
 -------------

@@ -258,3 +258,23 @@ stage named. Each row links its record.
      - 15,355 at 60% of the second iteration
      - 17,136.7
      - pass3.rst
+   * - Fourth pass, global route (leaves of 20 sinks)
+     - f843a0e
+     - global route with repair
+     - +0.4 (global-route parasitics, after repair)
+     - 0
+     - 0.0
+     - 0
+     - not run
+     - not read
+     - pass4.rst
+   * - Fourth pass, bounded route to GDS and the whole sign-off run
+     - e2ff432
+     - sign-off run on the route with two iterations, no second stage, no routed repair
+     - -42.0 (func, SS, signoff)
+     - -2,392
+     - -11.4 (func, FF, signoff)
+     - 0
+     - 7,174 router violations; drc 7 rules, 208 markers in 89 windows; lvs 267 shorts
+     - 17,181.5
+     - pass4.rst
