@@ -194,3 +194,67 @@ macros' abstract views and the planned internal latencies):
    reset_xcheck: PASS 425 samples with every control output known
 
 The bad cases of ``make check-cases`` failed as they must.
+
+Whole sign-off run
+------------------
+
+The whole run took 2 h 20 min, 2 h 14 min of it in the rtl group, and wrote
+its figures to runs/signoff.csv (``--record``):
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 560 s
+           fail shorts: 267 shorts: VDD to clknet_2_0__leaf_u_distributor/g_port_update[2].last_clk to ...
+   FAIL  electrical   6 of 13 items passed, 1051 s
+           fail slew/func/SS: 31 pins over; worst u_window/_44591_/C 0.3401 ns (at most 0.32), ...
+           fail port_buffers: 32 ports meet logic with no buffer or pad between: bat0_ready, bat1_ready, cmd_valid, ...
+   FAIL  slack        31 of 36 items passed, 1061 s
+           fail setup/func/SS: -0.041956 ns (at least 0), u_window/g_entry[12].index_match$_SDFF_PP0_/QN to u_window/close_record[119]$_SDFF_PP0_/D; 262 of 34402 endpoints miss, by 2.392 ns in all
+           fail hold/func/FF: -0.011369 ns (at least 0), ...; 152 of 34400 endpoints miss, by 0.3922 ns in all
+   FAIL  clocks       14 of 16 items passed, 1750 s
+           fail slew/func/TT: 79.58 ps (at most 60), u_window/g_entry[12].index_end[0]$_SDFFE_PP0P_/CLK; 33 of 16585 pins over
+   FAIL  drc          3 of 10 items passed, 2139 s
+   PASS  ir           2 of 2 items passed, 2431 s
+   FAIL  routing      4 of 31 items passed, 2900 s
+   FAIL  rtl          4 of 6 items passed, 8049 s
+           fail registers: 2005 of 16417 registers' next states differ from the RTL: u_distributor.outstanding[1][0], ...
+           fail macros: 38 of 1826 macro inputs differ from the RTL: u_state_unit.u_state_ram_3.u_macro/addr_in[0], ...
+           note: 187 registers of the RTL have no partner: u_state_unit.group_free_q[15][2], ...
+           note: 129 registers of the final netlist have no partner: u_distributor.c_port[0], u_distributor.c_port[1], u_distributor.in_flight[0][0], ...
+   SIGNOFF FAIL maracal_dbc (not signed off): 21 passed; failed: rtl, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the whole run on the third pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass
+     - Fourth pass
+   * - drc
+     - 12 rules, V1.M2.EN.2 30,565 times
+     - 7 rules, 208 markers
+   * - lvs
+     - 254 shorts, 15 wires missing from the GDS
+     - 267 shorts, no wire missing
+   * - slack, shift mode
+     - 500 setup misses
+     - setup met
+   * - clocks
+     - 87.7 ps on 548 pins
+     - 79.58 ps on 33 pins
+   * - electrical
+     - 67 slew pins, 33 ports
+     - 31 slew pins, 32 ports
+   * - rtl
+     - not reached
+     - failed
+
+The rtl group is new to us. Of its 2,431 listed points, 27 registers differ,
+72 are undecided and 1,978 are unmatched, most in u_retire (1,161) and
+u_distributor (918); 316 registers have no partner on the other side. The
+final netlist passes equiv against the synthesised one, and the bench passes
+on both netlists, so the first suspect is how synthesis named or merged the
+unpartnered registers, but no cause has been found yet. The route's own
+faults (lvs, drc, routing) and the misses that the routed repair round
+serves (slack, electrical, clocks) wait for the second routing stage.

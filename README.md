@@ -22,13 +22,16 @@ a first, dirty pass. Detailed routing stopped after two iterations with
 the ports and repairs slew and hold, runs only on a finished route. Global
 routing had no overflow, setup +0.4 ps and hold 0.0 ps after repair.
 
-Of the whole sign-off run, lock, size, design, structure, grid, placement,
-crossings, equiv, bench, coverage, gatesim, power, parasitics, corners,
-macros, exceptions, constrained, sdc, mutants and ir passed. routing, lvs,
-drc, slack, electrical and clocks failed, each on the unfinished route or on
-the repair that only a finished route gets (table below). Shift mode met
-setup. The rtl group, which proves the final netlist against the RTL, had
-not ended after 1 h 25 min, so the run has no verdict yet.
+The whole sign-off run ended with SIGNOFF FAIL in 2 h 20 min: 21 groups
+passed, among them equiv, structure, gatesim, crossings, mutants, coverage,
+power (132.2 mW), ir and sdc. routing, lvs, drc, slack, electrical and
+clocks failed on the unfinished route or on the repair that only a finished
+route gets (table below). Shift mode met setup. The rtl group, which proves
+the final netlist against the RTL, failed: 2,005 of 16,417 registers and 38
+macro inputs were not shown equal, with 187 RTL and 129 netlist registers
+left without a partner. Equivalence of the final netlist with synthesis and
+the bench on both netlists pass, and the cause is not yet found. The figures
+are in runs/signoff.csv.
 
 Finishing the route is the next step: `make signoff` with its defaults runs
 the second routing stage to 64 iterations and then the repair round. Open
