@@ -258,3 +258,11 @@ on both netlists, so the first suspect is how synthesis named or merged the
 unpartnered registers, but no cause has been found yet. The route's own
 faults (lvs, drc, routing) and the misses that the routed repair round
 serves (slack, electrical, clocks) wait for the second routing stage.
+
+Hand-off views
+--------------
+
+``make views ROUTE_CLEAN_ITERATIONS=none`` then wrote every view of the final
+database in 4 minutes: the GDS, LEF abstract (151 kB), Liberty at SS and FF
+(874 and 871 kB), netlist, SPEF and both modes' SDC. The views are those of
+the unfinished route.
