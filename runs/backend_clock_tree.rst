@@ -124,7 +124,7 @@ early therefore loses its latency from every path into it. We have not
 checked whether the launch of its read data leaves the latency out as well.
 ``signoff`` times with OpenSTA too, so it will judge these paths the same
 way. This needs a decision on the architecture's
-balancing rule (see the report to the lead).
+balancing rule.
 
 Not run
 -------
