@@ -7,15 +7,16 @@ BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 # Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst),
 # so routing runs at 6.
 ROUTE_CORES ?= 6
-# Detailed routing runs in two stages, each saving its database.
+# Detailed routing runs in one or two stages, each saving its database.
 # ROUTE_ITERATIONS is the first stage's last iteration (-droute_end_iter, flow/route.tcl): it runs iterations 0 to
-# ROUTE_ITERATIONS, so 1 gives two. The second stage (flow/route_clean.tcl) takes the first one's database, removes
-# the wires of every net that a violation names, and routes on to ROUTE_CLEAN_ITERATIONS; `none` leaves it out, for a
-# first, dirty pass. A route whose last stage runs below 64 iterations counts as bounded, and the routed repair is
-# then left out (flow/eco.tcl). The first stage's log line FLW-0510 calls its value a count of iterations, which is
-# one short.
-ROUTE_ITERATIONS ?= 1
-ROUTE_CLEAN_ITERATIONS ?= 64
+# ROUTE_ITERATIONS, so 1 gives two, and 64 routes to the end. The second stage (flow/route_clean.tcl) is for a first
+# stage that was bounded for a quick look: it removes every signal wire and routes the whole block again from the
+# global route's guides to ROUTE_CLEAN_ITERATIONS, since a reroute of only the violating nets stopped with DRT-1231
+# (runs/pass5.rst); `none` leaves it out. A route whose last stage runs below 64 iterations counts as bounded, and
+# the routed repair is then left out (flow/eco.tcl). The first stage's log line FLW-0510 calls its value a count of
+# iterations, which is one short.
+ROUTE_ITERATIONS ?= 64
+ROUTE_CLEAN_ITERATIONS ?= none
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -39,9 +40,9 @@ BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_D
 $(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
 $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/cts.sha,))
-$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
-$(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
+$(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/eco.sha,))
 
 # SCAN CHAINS

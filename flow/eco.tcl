@@ -69,6 +69,7 @@ proc net_signatures {} {
 # REPAIR
 # The routed wires stay as they are for every untouched net, and global routing gives the changed nets new guides.
 source flow/route_layers.tcl
+source flow/detailed_route.tcl
 set before [net_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -176,7 +177,7 @@ utl::info FLW 501 "$changed nets changed by the repair get new routes"
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(BACKEND_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+route_detailed -output_drc $::env(BACKEND_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas
 
 # The database is written ahead of extraction, which drops the router's patches.

@@ -6,6 +6,7 @@ source flow/load.tcl
 # own and can be run again without the global route and its repair. set_routing_layers in route_layers.tcl
 # gives the detailed router its layers too.
 source flow/route_layers.tcl
+source flow/detailed_route.tcl
 
 # DETAILED ROUTE
 # ROUTE_ITERATIONS (backend.mk, 64 by default) bounds the router's iterations. A bounded run ends with the
@@ -13,7 +14,7 @@ source flow/route_layers.tcl
 # yet clean; its figures are then those of a dirty route.
 set iterations $::env(ROUTE_ITERATIONS)
 utl::info FLW 510 "detailed route: at most $iterations iterations"
-detailed_route -output_drc $::env(BACKEND_DIR)/5_route_drc.rpt -droute_end_iter $iterations -verbose 1
+route_detailed -output_drc $::env(BACKEND_DIR)/5_route_drc.rpt -droute_end_iter $iterations -verbose 1
 check_antennas
 
 write_db $::env(BACKEND_DIR)/5_route.odb
