@@ -278,3 +278,23 @@ stage named. Each row links its record.
      - 7,174 router violations; drc 7 rules, 208 markers in 89 windows; lvs 267 shorts
      - 17,181.5
      - pass4.rst
+   * - Second routing stage on the fourth pass's route (violating nets' wires removed)
+     - 0ff6865
+     - second iteration at 90%, stopped with DRT-1231, no database
+     - not read
+     - not read
+     - not read
+     - 0
+     - 23,761 after the first iteration, 9,337 at 80% of the second
+     - 17,181.5
+     - pass5.rst
+   * - Synthesis with the register arrays' RTL names
+     - 9ecfc94
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15,450.6
+     - pass5.rst
