@@ -157,3 +157,102 @@ stage bounded for a quick look. The routed repair round (flow/eco.tcl) runs
 detailed routing on a routed database too; flow/detailed_route.tcl, which
 all three stages now use, removes the wires of the nets that a DRT-1231
 names and runs the router again, at most five times.
+
+Fifth pass: the netlist with RTL names, routed to the end
+---------------------------------------------------------
+
+Synthesis with the fix (commit 9ecfc94) and the routing defaults of commit
+b1189ce, from an empty build folder: every stage through the global route
+on 8 threads, detailed routing on 6.
+
+Clock tree and global route:
+
+.. code-block:: text
+
+   [INFO FLW-0302] balanced tree: sinks arrive from 340.3 to 371.9 ps, skew 31.6 ps
+   [INFO FLW-0304] 612 pad buffers in the trunk
+   M2              622739        330171           53.02%             0 /  0 /  0
+   M3              994284        490015           49.28%             0 /  0 /  0
+   Total          5249038       1741233           33.17%             0 /  0 /  0
+   [INFO FLW-0402] after the incremental route: setup WNS -35.4 ps
+   [INFO FLW-0400] global route: setup WNS 3.0 ps, hold WNS 0.0 ps
+
+Detailed routing ran iterations 0 to 64 in one stage, in 2 h 31 min with pin
+access (5 minutes), and peaked at 42.3 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Elapsed
+   * - 0
+     - 27,932
+     - 29.7 min
+   * - 1
+     - 5,816
+     - 39.9 min
+   * - 2
+     - 4,300
+     - 28.3 min
+   * - 3
+     - 98
+     - 15.1 min
+   * - 4
+     - 5
+     -
+   * - 5 to 64
+     - 4
+     - about 40 min in all
+
+The four that stay are one and the same M4 spacing fault, at four stacked
+pairs of macros:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+        srcs: inst:u_state_unit/u_state_ram_0.u_macro net:u_state_unit/u_state_ram_1.rdata\[0\]
+        bbox = (18.7480, 23.7600) - (18.7720, 23.8080) on Layer M4
+
+The macros of each stack abut: u_state_ram_0 spans y 2.16 to 23.76 um and
+u_state_ram_1 starts at 23.76 (read from 5_1_grt.odb), and so on up the west
+stack and in the east edge's pair of sequence RAMs. rd_out[0] is the pin
+nearest a macro's lower edge, 0.048 um above it on M4, so the wire that
+reaches it lies within the M4 spacing of the macro below. The router moved
+it for 60 iterations without a legal place; the cure is a gap between
+stacked macros in the floorplan, which needs the flow to run again from the
+floorplan.
+
+Routed repair round
+-------------------
+
+flow/eco.tcl on the routed database, with its own extraction (5_route.spef)
+and both corners loaded:
+
+.. code-block:: text
+
+   [INFO FLW-0500] routed: setup WNS -41.1 ps, TNS -2061.2 ps, hold WNS -9.8 ps
+   [INFO FLW-0507] 19 input port buffers
+   [INFO RSZ-0034] Found 20 slew violations.
+   [INFO RSZ-0038] Inserted 26 buffers in 21 nets.
+   [INFO FLW-0504] 571 clock leaves, 15 size steps
+   [INFO FLW-0505] 0 clock leaves over 64 ps at SS after sizing, worst 63.4 ps
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -41.070 |    -7709.8 |    -1826.3 |    163 | u_window/g_entry\[0\].instance_count\[6\]$_SDFFE_PP0P
+    final |       0 |      29 |        0 |      0 |     3 |    +0.0% |    0.301 |    -7391.6 |        0.0 |      0 | u_window/g_entry\[10\].instance_count\[10\]$_SDFFE_PP
+        0 |       0 |       0 |            0 |    +0.0% | -16.490 | -578.284 | u_window/g_entry[3].hash[41]$_SDFFE_PP0P_/SI
+    final |       0 |     313 |            0 |    +0.1% |   2.023 |   0.000 | u_window/g_entry[3].index_end[14]$_SDFFE_PP0P_/SI
+   [INFO FLW-0501] 803 nets changed by the repair get new routes
+       Completing 100% with 2248 violations.
+   [INFO DRT-0267] cpu time = 02:21:57, elapsed time = 00:24:44, memory = 43268.65 (MB), peak = 45388.58 (MB)
+
+Setup was repaired from -41.1 ps to +0.3 ps by 29 resized cells (26 of them
+a faster threshold voltage) and 3 pin swaps, and hold from -16.5 ps (with
+the 2 ps margin) to +2.0 ps by 313 buffers; the figures after repair are the
+resizer's, on the routed parasitics of the nets that it left alone. The
+worst endpoints are in the window, as in the fourth pass.
+
+The round's detailed route sweeps the whole block: its first iteration took
+25 minutes and left 2,248 violations around the 803 changed nets, and its
+second had not finished when this record was written. The round's database,
+the final views and a sign-off run of the fifth pass do not exist yet, so
+this pass has no signed-off figure: the slack above is the flow's.

@@ -298,3 +298,23 @@ stage named. Each row links its record.
      - not run
      - 15,450.6
      - pass5.rst
+   * - Fifth pass, global route (RTL names in synthesis)
+     - b1189ce
+     - global route with repair
+     - +3.0 (global-route parasitics, after repair)
+     - 0
+     - 0.0
+     - 0
+     - not run
+     - not read
+     - pass5.rst
+   * - Fifth pass, detailed route to the end and the routed repair round
+     - b1189ce
+     - repair round's detailed route, second iteration running at the end of the session
+     - -41.1 routed, +0.3 after repair (flow extraction, resizer's estimate)
+     - -2,061.2 routed
+     - -9.8 routed, +2.0 after repair (with 2 ps margin)
+     - 0
+     - 4 router violations after iteration 64 (M4 spacing at abutted macro stacks)
+     - not read
+     - pass5.rst

@@ -29,13 +29,27 @@ clocks failed on the unfinished route or on the repair that only a finished
 route gets (table below). Shift mode met setup. The rtl group, which proves
 the final netlist against the RTL, failed: 2,005 of 16,417 registers and 38
 macro inputs were not shown equal, with 187 RTL and 129 netlist registers
-left without a partner. Equivalence of the final netlist with synthesis and
-the bench on both netlists pass, and the cause is not yet found. The figures
-are in runs/signoff.csv.
+left without a partner. The figures are in runs/signoff.csv.
 
-Finishing the route is the next step: `make signoff` with its defaults runs
-the second routing stage to 64 iterations and then the repair round. Open
-items are in `signoff/pending`.
+The cause of the rtl failure is found (runs/pass5.rst): synthesis named the
+flip-flops of unpacked arrays after the words that its memory passes had
+joined, so that netlist register outstanding[1][0] was RTL register
+outstanding[2][0]. Synthesis now gives each bit its RTL name (commit
+9ecfc94). A fifth pass of the same RTL with that fix ran from an empty build
+folder through detailed routing to the end and into the routed repair
+round (runs/pass5.rst). Global routing had no overflow, setup +3.0 ps and hold
+0.0 ps after repair. Detailed routing ran to iteration 64 in 2 h 31 min and
+left 4 violations, one M4 spacing fault at each of four abutted macro
+stacks. On the routed database the flow read setup -41.1 ps (TNS -2.06 ns)
+and hold -9.8 ps; the repair round's resizer brought them to +0.3 ps and
++2.0 ps, and its detailed route had not finished when this was written.
+This pass has no final views and no sign-off run yet, so the rtl fix is not
+yet proven by the rtl group.
+
+The next steps are a gap between stacked macros in the floorplan, for the
+four M4 spacing faults that detailed routing leaves, and then `make signoff`
+from the floorplan on, whose whole run judges the rtl fix. Open items are in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -51,6 +65,9 @@ items are in `signoff/pending`.
 | Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
 | Setup at SS, global route | met with OCV | WNS +0.4 ps, TNS 0 after repair, -58.2 ps before | RTL 82adca0, flow a64b004, runs/pass4.rst |
 | Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow a64b004, runs/pass4.rst |
+| Setup and hold, global route, fifth pass | met with OCV | setup +3.0 ps, hold 0.0 ps after repair, no overflow | RTL 82adca0, flow b1189ce, runs/pass5.rst |
+| Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks, open) | flow b1189ce, runs/pass5.rst |
+| Setup and hold, routed, fifth pass | met with OCV | flow extraction: setup -41.1 ps, hold -9.8 ps before the repair round; the resizer's +0.3 / +2.0 ps after it (estimate, no sign-off run) | same |
 | Setup, routed and extracted | met in both modes | func: -42.0 ps at SS on 262 endpoints (TNS -2.392 ns); shift: met | whole sign-off run on the route with 7,174 violations, no routed repair, commit e2ff432, runs/pass4.rst |
 | Hold, routed and extracted | met in both modes | -11.4 ps at FF on 152 endpoints, -4.5 ps at TT on 3, in both modes | same |
 | Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the final netlist | same |
@@ -103,7 +120,7 @@ counts as signed off.
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF (each corner in a session of its own), netlist, SPEF and the SDC of each mode (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (1), then a second stage removes the wires of the nets that its violations name and routes on to `ROUTE_CLEAN_ITERATIONS` (64); `ROUTE_CLEAN_ITERATIONS=none` leaves the second stage out, and a route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass |
+| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (64, to the end); for a quick look, a smaller value bounds it, and a second stage then removes every signal wire and routes the block again to `ROUTE_CLEAN_ITERATIONS` (`none` by default, which leaves it out). A route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass |
 
 The stages are keyed by the content of their inputs and by their thread
 count (8, and 6 for routing), so a run with another count starts again from
