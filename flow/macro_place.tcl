@@ -62,13 +62,19 @@ for {set port 0} {$port < 4} {incr port} {
                           [expr {$centre + $channel_width / 2.0}] [expr {$core_bottom + $queue_height + $queue_clearance}]]
 }
 
+# STACKS
+# Stacked macros keep a gap of their two row halos (MACRO_ROWS_HALO_Y, flow/stages.mk), four rows. Abutted, the wire
+# to rd_out[0], 0.048 um above a macro's lower edge on M4, broke M4 spacing to the macro below in all four stacks,
+# and detailed routing left exactly those four violations after 64 iterations (runs/pass5.rst).
+set stack_gap [expr {2 * $::env(MACRO_ROWS_HALO_Y)}]
+
 # STATE TABLE
 # Stacked in the south-west corner, flush with the core edges, pins facing the state unit to the east.
 lassign [macro_size fakeram7_128x64] state_width state_height
 set y $core_bottom
 foreach macro [find_macros fakeram7_128x64 *u_state_unit*] {
     place_macro -macro_name $macro -location [list $core_left $y] -orientation MY
-    set y [expr {$y + $state_height}]
+    set y [expr {$y + $state_height + $stack_gap}]
 }
 
 # PAYLOAD STORE
@@ -84,10 +90,10 @@ place_macro -macro_name $east_macro -location [list $centre $bottom] -orientatio
 # SEQUENCE TABLE
 # Stacked on the east edge below the retire pins, pins facing west.
 lassign [macro_size fakeram7_256x32] sequence_width sequence_height
-set y [expr {$core_top - $north_clearance - 2 * $sequence_height}]
+set y [expr {$core_top - $north_clearance - 2 * $sequence_height - $stack_gap}]
 foreach macro [find_macros fakeram7_256x32 *u_retire*] {
     place_macro -macro_name $macro -location [list [expr {$core_right - $sequence_width}] $y] -orientation R0
-    set y [expr {$y + $sequence_height}]
+    set y [expr {$y + $sequence_height + $stack_gap}]
 }
 
 foreach inst [$block getInsts] {
