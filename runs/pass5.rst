@@ -256,3 +256,16 @@ The round's detailed route sweeps the whole block: its first iteration took
 second had not finished when this record was written. The round's database,
 the final views and a sign-off run of the fifth pass do not exist yet, so
 this pass has no signed-off figure: the slack above is the flow's.
+
+Gap between stacked macros
+--------------------------
+
+flow/macro_place.tcl now leaves two row halos (MACRO_ROWS_HALO_Y, 0.54 um
+each) between stacked macros (commit 02ff06d). In a clean clone,
+``make ci-flow check-floorplan early`` passed with it: the CI checks in both
+modes, every floorplan check (53.03% of the core at floorplan, halos clear
+of rows) and the early sign-off run (placement, sdc, constrained,
+exceptions). In its floorplan the gaps read 1.104, 1.056 and 1.104 um
+between u_state_ram_0/1/2 and 1.104 um between the sequence RAMs, after
+place_macro's snapping. Whether it clears the four violations needs the
+flow to run again from the floorplan through detailed routing.

@@ -318,3 +318,13 @@ stage named. Each row links its record.
      - 4 router violations after iteration 64 (M4 spacing at abutted macro stacks)
      - not read
      - pass5.rst
+   * - Gap between stacked macros, clean clone to the early sign-off run
+     - 02ff06d
+     - global placement, floorplan checks and early sign-off run
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - pass5.rst

@@ -46,10 +46,10 @@ and hold -9.8 ps; the repair round's resizer brought them to +0.3 ps and
 This pass has no final views and no sign-off run yet, so the rtl fix is not
 yet proven by the rtl group.
 
-The next steps are a gap between stacked macros in the floorplan, for the
-four M4 spacing faults that detailed routing leaves, and then `make signoff`
-from the floorplan on, whose whole run judges the rtl fix. Open items are in
-`signoff/pending`.
+The floorplan now keeps a gap between stacked macros (commit 02ff06d), for
+the four M4 spacing faults; its floorplan and CI checks pass, but it has not
+been routed. The next step is `make signoff` from the floorplan on, whose
+whole run also judges the rtl fix. Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ from the floorplan on, whose whole run judges the rtl fix. Open items are in
 | Setup at SS, global route | met with OCV | WNS +0.4 ps, TNS 0 after repair, -58.2 ps before | RTL 82adca0, flow a64b004, runs/pass4.rst |
 | Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow a64b004, runs/pass4.rst |
 | Setup and hold, global route, fifth pass | met with OCV | setup +3.0 ps, hold 0.0 ps after repair, no overflow | RTL 82adca0, flow b1189ce, runs/pass5.rst |
-| Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks, open) | flow b1189ce, runs/pass5.rst |
+| Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks; gap added in 02ff06d, not yet routed) | flow b1189ce, runs/pass5.rst |
 | Setup and hold, routed, fifth pass | met with OCV | flow extraction: setup -41.1 ps, hold -9.8 ps before the repair round; the resizer's +0.3 / +2.0 ps after it (estimate, no sign-off run) | same |
 | Setup, routed and extracted | met in both modes | func: -42.0 ps at SS on 262 endpoints (TNS -2.392 ns); shift: met | whole sign-off run on the route with 7,174 violations, no routed repair, commit e2ff432, runs/pass4.rst |
 | Hold, routed and extracted | met in both modes | -11.4 ps at FF on 152 endpoints, -4.5 ps at TT on 3, in both modes | same |
