@@ -20,7 +20,8 @@ proc route_detailed {args} {
         }
         set destroyed 0
         foreach {line pin} $pins {
-            set pin [string map {\\ {}} $pin]
+            # The log prints the name as the database holds it, with its brackets escaped; a first version that
+            # removed the backslashes found no instance (FLW-0521 in the fifth pass's repair round).
             set slash [string last "/" $pin]
             set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
             if {$inst eq "NULL"} {
