@@ -252,10 +252,24 @@ resizer's, on the routed parasitics of the nets that it left alone. The
 worst endpoints are in the window, as in the fourth pass.
 
 The round's detailed route sweeps the whole block: its first iteration took
-25 minutes and left 2,248 violations around the 803 changed nets, and its
-second had not finished when this record was written. The round's database,
-the final views and a sign-off run of the fifth pass do not exist yet, so
-this pass has no signed-off figure: the slack above is the flow's.
+25 minutes and left 2,248 violations around the 803 changed nets, its second
+left 584, and 40% into its third it stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_window/close_record\[111\]$_SDFF_PP0_/SE does not have access point
+       Completing 40% with 579 violations.
+   [ERROR FLW-0521] DRT-1231 names u_window/close_record[111]$_SDFF_PP0_/SE, whose instance the database does not hold
+   Error: eco.tcl, 180 FLW-0521
+
+This is the fault that flow/detailed_route.tcl was written for, but its
+retry removed the backslashes from the printed name, and the database holds
+the name with them: findInst of the printed name finds the instance in
+5_1_grt.odb, the unescaped one finds none. The retry now uses the name as
+printed (commit af001bc); it has not yet run. Each retry starts the round's
+route again from pin access, about an hour here. The round's database, the
+final views and a sign-off run of the fifth pass do not exist, so this pass
+has no signed-off figure: the slack above is the flow's.
 
 Gap between stacked macros
 --------------------------

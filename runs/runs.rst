@@ -310,7 +310,7 @@ stage named. Each row links its record.
      - pass5.rst
    * - Fifth pass, detailed route to the end and the routed repair round
      - b1189ce
-     - repair round's detailed route, second iteration running at the end of the session
+     - repair round's detailed route, stopped in its third iteration with DRT-1231 (579 violations at 40%)
      - -41.1 routed, +0.3 after repair (flow extraction, resizer's estimate)
      - -2,061.2 routed
      - -9.8 routed, +2.0 after repair (with 2 ps margin)

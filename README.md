@@ -42,7 +42,9 @@ round (runs/pass5.rst). Global routing had no overflow, setup +3.0 ps and hold
 left 4 violations, one M4 spacing fault at each of four abutted macro
 stacks. On the routed database the flow read setup -41.1 ps (TNS -2.06 ns)
 and hold -9.8 ps; the repair round's resizer brought them to +0.3 ps and
-+2.0 ps, and its detailed route had not finished when this was written.
++2.0 ps, but its detailed route stopped with DRT-1231 in its third
+iteration, and the retry for that error failed on an escaped name (fixed in
+commit af001bc, not yet run).
 This pass has no final views and no sign-off run yet, so the rtl fix is not
 yet proven by the rtl group.
 
