@@ -328,3 +328,33 @@ stage named. Each row links its record.
      - not run
      - not read
      - pass5.rst
+   * - Clean clone, full .ci/run
+     - a901651
+     - the CI test (make test), passed in 44 min
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - pass6.rst
+   * - Sixth pass, global route (gap between stacked macros)
+     - a901651
+     - global route with repair
+     - +1.4 (global-route parasitics, after repair)
+     - 0
+     - +0.2
+     - 0
+     - not run
+     - not read
+     - pass6.rst
+   * - Sixth pass, detailed route
+     - a901651
+     - detailed route, 0 violations after six iterations (2 h 10 min)
+     - -51.5 routed (flow extraction)
+     - -718.5 routed
+     - -5.3 routed
+     - 0
+     - 0 router violations
+     - not read
+     - pass6.rst

@@ -35,23 +35,22 @@ The cause of the rtl failure is found (runs/pass5.rst): synthesis named the
 flip-flops of unpacked arrays after the words that its memory passes had
 joined, so that netlist register outstanding[1][0] was RTL register
 outstanding[2][0]. Synthesis now gives each bit its RTL name (commit
-9ecfc94). A fifth pass of the same RTL with that fix ran from an empty build
-folder through detailed routing to the end and into the routed repair
-round (runs/pass5.rst). Global routing had no overflow, setup +3.0 ps and hold
-0.0 ps after repair. Detailed routing ran to iteration 64 in 2 h 31 min and
-left 4 violations, one M4 spacing fault at each of four abutted macro
-stacks. On the routed database the flow read setup -41.1 ps (TNS -2.06 ns)
-and hold -9.8 ps; the repair round's resizer brought them to +0.3 ps and
-+2.0 ps, but its detailed route stopped with DRT-1231 in its third
-iteration, and the retry for that error failed on an escaped name (fixed in
-commit af001bc, not yet run).
-This pass has no final views and no sign-off run yet, so the rtl fix is not
-yet proven by the rtl group.
+9ecfc94). A fifth pass with that fix routed to the end
+with 4 violations, one M4 spacing fault at each of four abutted macro
+stacks, and its routed repair round stopped with DRT-1231 (runs/pass5.rst).
 
-The floorplan now keeps a gap between stacked macros (commit 02ff06d), for
-the four M4 spacing faults; its floorplan and CI checks pass, but it has not
-been routed. The next step is `make signoff` from the floorplan on, whose
-whole run also judges the rtl fix. Open items are in `signoff/pending`.
+The sixth pass (runs/pass6.rst) ran `make signoff SIGNOFF_ARGS=--record` at
+commit a901651 from the floorplan on, with a gap between stacked macros
+(commit 02ff06d). Global routing had no overflow, setup +1.4 ps and hold
++0.2 ps after repair. Detailed routing ended with no violation after six
+iterations (2 h 10 min). On the routed database the flow read setup
+-51.5 ps (TNS -0.72 ns, 54 endpoints) and hold -5.3 ps; the repair round's
+resizer brought them to +2.5 ps and +2.0 ps. The round's detailed route
+stopped once with DRT-1231, and the retry went on (runs/pass6.rst, which
+says how far it got). This pass has no final views and no sign-off run yet,
+so the rtl fix is not yet proven by the rtl group. The next step is
+`make signoff` again: it starts from the repair round, since the route is
+saved. Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -68,7 +67,11 @@ whole run also judges the rtl fix. Open items are in `signoff/pending`.
 | Setup at SS, global route | met with OCV | WNS +0.4 ps, TNS 0 after repair, -58.2 ps before | RTL 82adca0, flow a64b004, runs/pass4.rst |
 | Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow a64b004, runs/pass4.rst |
 | Setup and hold, global route, fifth pass | met with OCV | setup +3.0 ps, hold 0.0 ps after repair, no overflow | RTL 82adca0, flow b1189ce, runs/pass5.rst |
-| Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks; gap added in 02ff06d, not yet routed) | flow b1189ce, runs/pass5.rst |
+| Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks; gap added in 02ff06d) | flow b1189ce, runs/pass5.rst |
+| Setup and hold, global route, sixth pass | met with OCV | setup +1.4 ps, hold +0.2 ps after repair, no overflow | RTL 82adca0, flow a901651, runs/pass6.rst |
+| Detailed route, sixth pass | clean | 0 violations after six iterations (2 h 10 min) | flow a901651, runs/pass6.rst |
+| Setup and hold, routed, sixth pass | met with OCV | flow extraction: setup -51.5 ps (54 endpoints), hold -5.3 ps before the repair round; the resizer's +2.5 / +2.0 ps after it (estimate, no sign-off run) | same |
+| Skew and insertion, routed, fifth pass | 80 ps, 350 ps | skew 57.9 / 87.6 ps, insertion 356.3 / 463.2 ps at TT / SS, before the repair round (estimate) | `scripts/clock_skew.tcl` on the fifth pass's 5_route.odb, runs/pass6.rst |
 | Setup and hold, routed, fifth pass | met with OCV | flow extraction: setup -41.1 ps, hold -9.8 ps before the repair round; the resizer's +0.3 / +2.0 ps after it (estimate, no sign-off run) | same |
 | Setup, routed and extracted | met in both modes | func: -42.0 ps at SS on 262 endpoints (TNS -2.392 ns); shift: met | whole sign-off run on the route with 7,174 violations, no routed repair, commit e2ff432, runs/pass4.rst |
 | Hold, routed and extracted | met in both modes | -11.4 ps at FF on 152 endpoints, -4.5 ps at TT on 3, in both modes | same |
