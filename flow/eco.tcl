@@ -165,16 +165,29 @@ set after [net_signatures]
 set changed 0
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set net [[ord::get_db_block] findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
         incr changed
     }
 }
-utl::info FLW 501 "$changed nets changed by the repair get new routes"
+utl::info FLW 501 "$changed nets changed by the repair get new global routes"
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_eco.rpt
+
+# Then every signal wire is removed, after the incremental global route so that it reroutes only the changed nets,
+# and the round's detailed route routes the whole block again from the guides: those
+# of the changed nets are new, the rest are the global route's, which the database keeps. With the wires of only the
+# changed nets removed, the router computed access points only for their pins, and stopped with DRT-1231 when it
+# ripped up a net that had kept its wires: in the fifth pass's round 40% into its third iteration, in the sixth
+# pass's round in its first iteration and again at the start of its third, each retry starting from pin access
+# (runs/pass6.rst). The full route from the same guides ended with no violation after six iterations.
+set destroyed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 508 "wires of all $destroyed routed signal nets removed ahead of the round's detailed route"
 
 # DETAILED ROUTE
 route_detailed -output_drc $::env(BACKEND_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -149,4 +149,37 @@ first iteration, on a pin of a net that it had not been asked to reroute:
    [WARNING FLW-0520] detailed route stopped with DRT-1231 on 1 pins: wires of 1 nets removed, attempt 2 of 5
 
 The retry of flow/detailed_route.tcl found the instance this time, removed
-the wires of that pin's net, and ran the router again from pin access.
+the wires of that pin's net, and ran the router again from pin access. The
+second attempt's first iteration left 3,516 violations (35 minutes), its
+second 1,881 (25 minutes), and at the start of its third it stopped again,
+on another net that had kept its wires:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_port_queue_0/g_stage\[1\].entry\[95\]$_SDFF_PP0_/D does not have access point
+   [WARNING FLW-0520] detailed route stopped with DRT-1231 on 1 pins: wires of 1 nets removed, attempt 3 of 5
+
+Each attempt starts again from pin access and costs an hour or more, and
+any net near a violation can be the next, so the run was stopped there, two
+hours into the round's route, with no round database. The retry is not a
+cure: the router computes access points only for the pins of the nets that
+it is given without wires, so a routed net that it rips up later may have a
+pin without one.
+
+The round now removes every signal wire after its incremental global route
+and routes the whole block again from the guides (flow/eco.tcl): the
+changed nets' guides are new, the others are the global route's. The full
+route of this pass, from the same guides, ended with no violation in
+2 h 10 min, which is about what the incremental route had already spent
+without ending. A start of the round with this change reached its repair
+(section below); its route has not run.
+
+Clean-clone CI
+--------------
+
+The full ``.ci/run`` of commit a901651 in a clean clone, with an empty HOME
+and an empty build folder, on 7 cores beside this pass's global placement,
+passed in 44 minutes: signoff-rtl (lock, design, bench, coverage, mutants),
+the bench at depths 16 and 48, the flow through global placement with its
+checks (53.03% of the core at floorplan, 16 chains, 16,579 scan flops), the
+floorplan checks and the early sign-off run.

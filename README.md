@@ -46,11 +46,14 @@ commit a901651 from the floorplan on, with a gap between stacked macros
 iterations (2 h 10 min). On the routed database the flow read setup
 -51.5 ps (TNS -0.72 ns, 54 endpoints) and hold -5.3 ps; the repair round's
 resizer brought them to +2.5 ps and +2.0 ps. The round's detailed route
-stopped once with DRT-1231, and the retry went on (runs/pass6.rst, which
-says how far it got). This pass has no final views and no sign-off run yet,
-so the rtl fix is not yet proven by the rtl group. The next step is
-`make signoff` again: it starts from the repair round, since the route is
-saved. Open items are in `signoff/pending`.
+stopped with DRT-1231 in its first iteration and, after a retry, again in
+its third, each time on a net that had kept its wires, so the run was
+stopped without a round database (runs/pass6.rst). The round now removes
+every signal wire and routes the whole block again from the guides
+(flow/eco.tcl); that route has not yet run. This pass has no final views
+and no sign-off run, so the rtl fix is not yet proven by the rtl group. The
+next step is `make signoff` again: it starts from the repair round, since
+the route is saved. Open items are in `signoff/pending`.
 
 ## Targets and results
 
