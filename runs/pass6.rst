@@ -171,8 +171,20 @@ and routes the whole block again from the guides (flow/eco.tcl): the
 changed nets' guides are new, the others are the global route's. The full
 route of this pass, from the same guides, ended with no violation in
 2 h 10 min, which is about what the incremental route had already spent
-without ending. A start of the round with this change reached its repair
-(section below); its route has not run.
+without ending. A start of the round with this change (``make eco``) repeated the repair
+with the same figures as above, then:
+
+.. code-block:: text
+
+   [INFO FLW-0501] 462 nets changed by the repair get new global routes
+   [INFO FLW-0508] wires of all 125014 routed signal nets removed ahead of the round's detailed route
+   #stdCellPinNoAp        = 0
+   #stdCellPinCnt         = 455174
+   [INFO DRT-0157] Number of guides:     1388548
+
+It was stopped in its route's first iteration, at the end of the session's
+time, so whether the full route of the round ends clean, and how far slack
+moves with it, is not yet known.
 
 Clean-clone CI
 --------------
