@@ -358,3 +358,13 @@ stage named. Each row links its record.
      - 0 router violations
      - not read
      - pass6.rst
+   * - Sixth pass, routed repair round
+     - a901651, then d506218
+     - repair round; its incremental detailed route stopped twice on DRT-1231, and the full reroute of d506218 was stopped in its first iteration
+     - +2.5 after repair (resizer's estimate)
+     - 0 after repair (resizer's estimate)
+     - +2.0 after repair (with 2 ps margin)
+     - 0
+     - 1,881 after the second attempt's second iteration
+     - not read
+     - pass6.rst
