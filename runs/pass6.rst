@@ -182,8 +182,8 @@ with the same figures as above, then:
    #stdCellPinCnt         = 455174
    [INFO DRT-0157] Number of guides:     1388548
 
-It was stopped in its route's first iteration, at the end of the session's
-time, so whether the full route of the round ends clean, and how far slack
+It was stopped in its route's first iteration, for lack of time to finish
+it, so whether the full route of the round ends clean, and how far slack
 moves with it, is not yet known.
 
 Clean-clone CI
