@@ -43,7 +43,8 @@ $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
 $(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/eco.sha,))
+$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/hold.sha,))
 
 # SCAN CHAINS
 $(BACKEND_DIR)/4_1_scan.odb: $(BACKEND_STAMPS)/scan.sha $(BACKEND_INPUT_DB)
@@ -77,17 +78,25 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	touch $@
 
+# HOLD ECO
+# The repair round's full reroute moves hold by a few ps; this stage repairs hold again on its extraction and routes
+# only the changed nets (flow/eco_hold.tcl).
+$(BACKEND_DIR)/5_hold.odb: $(BACKEND_STAMPS)/hold.sha $(BACKEND_DIR)/5_eco.odb
+	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_hold
+	touch $@
+
 # FINAL VIEWS
-$(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/finish.sha $(BACKEND_DIR)/5_eco.odb
+$(BACKEND_DIR)/6_final.gds: $(BACKEND_STAMPS)/finish.sha $(BACKEND_DIR)/5_hold.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/finish.tcl RUN_LOG_NAME_STEM=6_finish
 
-.PHONY: scan-stitch cts grt route route-clean eco finish
+.PHONY: scan-stitch cts grt route route-clean eco eco-hold finish
 scan-stitch: $(BACKEND_DIR)/4_1_scan.odb
 cts: $(BACKEND_DIR)/4_2_cts.odb
 grt: $(BACKEND_DIR)/5_1_grt.odb
 route: $(BACKEND_DIR)/5_route.odb
 route-clean: $(BACKEND_DIR)/5_route_clean.odb
 eco: $(BACKEND_DIR)/5_eco.odb
+eco-hold: $(BACKEND_DIR)/5_hold.odb
 finish: $(BACKEND_DIR)/6_final.gds
 
 # OWN CHECKS

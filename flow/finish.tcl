@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set input_db $::env(BACKEND_DIR)/5_eco.odb
+set input_db $::env(BACKEND_DIR)/5_hold.odb
 source flow/load.tcl
 set output $::env(BACKEND_DIR)/6_final
 

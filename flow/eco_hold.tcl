@@ -1,0 +1,184 @@
+# Hold ECO on the routed database, after the repair round (flow/eco.tcl).
+#
+# The repair round routes the whole block again, and the new wires move hold slack by a few ps: in the sixth pass
+# the round's own extraction read hold -1.6 ps after its route, and the sign-off run read -2.0 ps at FF on 9
+# endpoints in both modes (runs/pass6.rst). This stage repairs hold with a margin on the extracted parasitics of the
+# round's route, legalises only the new and resized cells, and routes only the nets that the repair changed, keeping
+# every other wire. If the router stops with DRT-1231 on a net that kept its wires, route_detailed removes that
+# net's wires and runs again (flow/detailed_route.tcl).
+set ::clock_tree_built 1
+set input_db $::env(BACKEND_DIR)/5_eco.odb
+source flow/load.tcl
+set output_db $::env(BACKEND_DIR)/5_hold.odb
+# Written by flow/eco.tcl after its route, from the database that it wrote
+set spef $::env(BACKEND_DIR)/5_eco.spef
+set hold_spef $::env(BACKEND_DIR)/5_hold.spef
+
+# ps: the sign-off run read hold 0.4 ps worse than the round's extraction in the sixth pass
+set hold_margin 5
+
+proc read_extraction {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc timing_summary {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    utl::info FLW 530 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup \
+        [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
+}
+
+# A net is rerouted when any of its pins was added, removed, resized or moved by the repair.
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# On a bounded route the repair round is left out (flow/eco.tcl), and so is this stage.
+set clean_iterations $::env(ROUTE_CLEAN_ITERATIONS)
+set last_iterations [expr {$clean_iterations eq "none" ? $::env(ROUTE_ITERATIONS) : $clean_iterations}]
+if {$last_iterations < 64} {
+    utl::warn FLW 534 "route bounded (ROUTE_ITERATIONS=$::env(ROUTE_ITERATIONS),\
+        ROUTE_CLEAN_ITERATIONS=$clean_iterations): the hold ECO is left out"
+    file copy -force $input_db $output_db
+    exit
+}
+if {![file exists $spef]} {
+    utl::error FLW 531 "$spef is missing: flow/eco.tcl has not run to its end on $input_db"
+}
+read_extraction $spef
+timing_summary "after the repair round"
+
+# REPAIR
+source flow/route_layers.tcl
+source flow/detailed_route.tcl
+set before [net_signatures]
+set masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before_count [llength [[ord::get_db_block] getInsts]]
+global_route -start_incremental
+
+# CLOCK LEAVES
+# The sign-off run of the sixth pass read 91.6 ps of clock slew at TT on 5 register pins of one leaf behind the
+# window's entry gate 11, against 60 ps, where the repair round, on its own extraction at SS, had read 71.6 ps after
+# sizing the leaf buffer up as far as it goes (runs/pass6.rst). A leaf whose register pins read more than
+# leaf_split_target at SS gets a twin buffer of the same cell, driven from the same net and placed at the centroid
+# of the leaf's farther half of sinks, which it then drives. Both buffers keep one stage, so the sinks' arrival moves
+# by the change in load and wire alone.
+set leaf_split_target 60.0
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        # slew_max_rise and slew_max_fall are in ps, the worst over the corners loaded
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+set block [ord::get_db_block]
+set splits 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set slew [leaf_slew $net]
+    if {$slew <= $leaf_split_target} continue
+    lassign [[$inst findITerm Y] getAvgXY] found x0 y0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+    }
+    if {[llength $sinks] < 4} continue
+    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set sx 0.0
+    set sy 0.0
+    foreach sink $far {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] "clock_leaf_split_$splits"]
+    $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "clock_leaf_split_${splits}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $far {
+        set iterm [lindex $sink 3]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    utl::info FLW 535 [format "leaf %s: %.1f ps at SS, %d of %d sinks moved to clock_leaf_split_%d" \
+        [$inst getName] $slew [llength $far] [llength $sinks] $splits]
+    incr splits
+}
+utl::info FLW 536 "$splits clock leaves split"
+global_connect
+
+repair_timing -hold -hold_margin $hold_margin
+utl::info FLW 532 "[expr {[llength [[ord::get_db_block] getInsts]] - $before_count}] cells added by the hold repair"
+
+# Cells that the repair left alone are locked while the new and resized ones are legalised.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Only the changed nets lose their wires and get new guides.
+set after [net_signatures]
+set changed 0
+dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set net [[ord::get_db_block] findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+utl::info FLW 533 "$changed nets changed by the hold repair are routed again"
+global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_hold.rpt
+
+# DETAILED ROUTE
+route_detailed -output_drc $::env(BACKEND_DIR)/5_hold_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $output_db
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $hold_spef
+read_extraction $hold_spef
+timing_summary "after the hold ECO"
