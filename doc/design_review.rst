@@ -104,7 +104,9 @@ First review
        counted, placement estimates; first pass 66.9, 37.7 and 40.0 ps
        (runs/pass1.rst); on the bounded route, extracted, 97.8, 69.5 and
        64.9 ps, estimates, SS missed; fourth pass, extracted, 98.8, 74.2
-       and 60.1 ps (open item clock_insertion, runs/pass4.rst)
+       and 60.1 ps (runs/pass4.rst); sixth pass, final views, 89.1, 60.6
+       and 48.1 ps, SS missed (open item clock_insertion, runs/pass6.rst);
+       macro arrivals before and after balancing in runs/pass6.rst
    * - R12
      - The outline was sized from the area before scan, so placement starts
        near 58%.
@@ -126,7 +128,9 @@ First review
        352.1 / 295.0 ps at SS / TT / FF, target missed at SS and TT (open
        item clock_insertion, runs/pass3.rst); on the bounded route,
        extracted, 466.6 / 365.8 / 318.2 ps, estimates; fourth pass 468.9 /
-       367.3 / 313.8 ps
+       367.3 / 313.8 ps; sixth pass, final views, 462.6 / 354.2 / 297.6 ps;
+       a binary H-tree from the pin, at the tree stage, 427.1 / 337.2 /
+       289.8 ps (runs/tree_probe.rst)
    * - R15
      - M6 and M8 both run horizontally, so they never join.
      - minor

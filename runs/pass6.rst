@@ -186,6 +186,210 @@ It was stopped in its route's first iteration, for lack of time to finish
 it, so whether the full route of the round ends clean, and how far slack
 moves with it, is not yet known.
 
+Repair round with the full reroute
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit 273b13d (flow as of
+d506218) started from the saved clean route: the flow's extraction, the
+repair round, its route, the final views and the sign-off run. The repair
+repeated the figures above exactly (21 port buffers, 17 slew buffers, 15
+leaf size steps, 22 resizes, 143 hold buffers, 462 changed nets). The round
+then removed the wires of all 125,014 routed signal nets and routed the
+whole block again from the guides on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Violations after it
+     - 39,840
+     - 6,377
+     - 4,719
+     - 142
+     - 3
+     - 0
+   * - Minutes
+     - 36.6
+     - 48.7
+     - 34.7
+     - 19.1
+     - 1.7
+     - 0.0
+
+No DRT-1231 stopped it. It took 2 h 20 min 54 s with a peak of 39.9 GB,
+10 minutes more than the pass's first route, and left 1,024,261 um of wire
+and 1,455,778 vias. The round's own extraction then read:
+
+.. code-block:: text
+
+   [INFO FLW-0500] after the repair round: setup WNS 1.1 ps, TNS 0.0 ps, hold WNS -1.6 ps
+
+These are the flow's figures, with both corners loaded in one session; the
+sign-off run's figures follow.
+
+Final views and own checks
+--------------------------
+
+flow/finish.tcl placed the fill, renamed 5 nets off port names, wrote the
+views and streamed the GDS; its own extraction read setup +1.1 ps and hold
+-1.6 ps. Our own checks on the final views (the clock figures are
+estimates, on the macros' abstract views and the planned internal
+latencies):
+
+.. code-block:: text
+
+   clock_skew: FAIL slow skew 89.1 ps (limit 80), insertion 462.6 ps (limit 350)
+   clock_skew: FAIL typical skew 60.6 ps (limit 80), insertion 354.2 ps (limit 350)
+   clock_skew: PASS fast skew 48.1 ps (limit 80), insertion 297.6 ps (limit 350)
+   hold_buffer_area: PASS 7785 hold buffers, 567.5 um2 of 17306.8 um2 standard-cell area, 3.28% (limit 10%)
+   vt_share: PASS 124904 cells, LVT 29014, RVT 69856, SLVT 26034, SLVT 20.8% (limit 32%)
+   scan_shift: PASS 16 chains
+   reset_xcheck: PASS 425 samples with every control output known
+
+The bad cases of ``make check-cases`` gave their FAIL verdicts.
+
+How the macro clock pins were balanced: each macro has a tap of its own on
+a trunk of its own from the root, and the tree stage pads every tap, at TT,
+until the midpoint of its sinks' arrivals, macro pins counted with their
+internal latency (50, 60, 70 and 80 ps for fakeregfile_64x64,
+fakeregfile_128x64, fakeram7_128x64 and fakeram7_256x32), lies within 5 ps
+of the latest tap's. At the tree stage the macro taps arrived from 279.1 to
+353.2 ps with their latency before padding, and every tap's sinks from 340.1
+to 375.8 ps after it. On the final views (ps, min / mean / max):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - flops
+     - 378.5 / 417.5 / 462.6
+     - 293.6 / 321.9 / 354.2
+     - 249.5 / 271.7 / 297.6
+   * - fakeregfile_128x64, pin + 60
+     - 381.2 / 381.9 / 382.7
+     - 307.4 / 308.1 / 308.9
+     - 268.0 / 268.7 / 269.4
+   * - fakeregfile_64x64, pin + 50
+     - 388.3 / 414.8 / 423.6
+     - 308.5 / 325.9 / 334.6
+     - 265.6 / 277.6 / 286.5
+   * - fakeram7_256x32, pin + 80
+     - 373.5 / 376.0 / 378.4
+     - 308.8 / 309.6 / 310.4
+     - 274.4 / 274.5 / 274.6
+   * - fakeram7_128x64, pin + 70
+     - 384.1 / 392.9 / 401.5
+     - 310.6 / 317.0 / 323.4
+     - 271.0 / 276.0 / 281.3
+
+The macros sit inside the flops' spread at every corner, and at SS they
+arrive 40 to 90 ps before the latest flops, since their latency arcs do not
+scale with the corner while the tree does. Skew misses at SS (89.1 ps) and
+insertion at SS and TT; the trunk probe of runs/tree_probe.rst is the next
+step for both.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/maracal_dbc.toml --record`` on the final views, beside
+our own checks. Every group but those below passed: lock, size, placement,
+structure, design, grid, bench, equiv, crossings, coverage, parasitics,
+corners, gatesim, macros, power, mutants, exceptions, constrained, sdc and
+ir. The groups that did not pass:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 756 s
+           fail pending/slew/*: nothing fails under the pending row maracal_dbc:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row maracal_dbc:electrical:port_buffers: remove the row
+   FAIL  slack        34 of 37 items passed, 768 s
+           fail pending/setup/func/SS: nothing fails under the pending row maracal_dbc:slack:setup/func/SS: remove the row
+           fail hold/func/FF: -0.002018 ns (at least 0), cmd_data[56] to u_ingress/skid_data[56]$_SDFF_PP0_/D; 9 of 34400 endpoints miss, by 0.007045 ns in all [open: ...]
+           fail hold/shift/FF: -0.002018 ns (at least 0), cmd_data[56] to u_ingress/skid_data[56]$_SDFF_PP0_/D; 9 of 34400 endpoints miss, by 0.007045 ns in all [open: ...]
+   FAIL  lvs          7 of 8 items passed, 880 s
+           fail pending/shorts: nothing fails under the pending row maracal_dbc:lvs:shorts: remove the row
+   FAIL  drc          3 of 4 items passed, 1017 s
+           fail pending/rule/*: nothing fails under the pending row maracal_dbc:drc:rule/*: remove the row
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+           note: 42777 markers lie in 18 rules that stock blocks break too, and are not judged
+   OPEN  clocks       14 of 16 items passed, 1574 s
+           fail slew/func/TT: 91.559 ps (at most 60), u_window/g_entry[11].instance_count[11]$_SDFFE_PP0P_/CLK; 5 of 16585 pins over [open: ...]
+           fail slew/shift/TT: 91.559 ps (at most 60), u_window/g_entry[11].instance_count[11]$_SDFFE_PP0P_/CLK; 5 of 16585 pins over [open: ...]
+   FAIL  routing      6 of 7 items passed, 2375 s
+           fail pending/rules/*: nothing fails under the pending row maracal_dbc:routing:rules/*: remove the row
+   FAIL  rtl          7 of 9 items passed, 3934 s
+           fail pending/registers: nothing fails under the pending row maracal_dbc:rtl:registers: remove the row
+           fail pending/macros: nothing fails under the pending row maracal_dbc:rtl:macros: remove the row
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 49 of 52217 compare points rest on 20000 random cycles (u_ingress.in_crc[0], u_ingress.in_crc[10], u_ingress.in_crc[11] and 46 more)
+   SIGNOFF FAIL maracal_dbc (not signed off): 21 passed; failed: rtl, routing, drc, lvs, slack, electrical; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The whole run took 1 h 25 min (the rtl group 1 h 6 min, against 2 h 14 min
+in the fourth pass) and wrote its figures to runs/signoff.csv
+(``--record``): setup slack +1.065 ps, hold slack -2.018 ps, 17,306.8 um2 of
+cells, 1,024,260 um of wire, 132.3 mW.
+
+So the rtl group now finds the final netlist equal to the RTL: the naming
+fix of synthesis (commit 9ecfc94) cured its 2,005 registers and 38 macro
+inputs. Routing, DRC (on the windows drawn), LVS, setup in both modes, slew,
+capacitance and the port buffers pass too. Every group that failed did so
+only because its pending row had nothing left under it, except slack (hold)
+and clocks (slew), whose misses stand under their rows; the stale rows are
+removed, so the same views would now read open on slack and clocks and pass
+elsewhere.
+Against the fourth pass's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth pass
+     - Sixth pass
+   * - routing
+     - 7,174 router violations
+     - pass
+   * - drc
+     - 7 rules, 208 markers
+     - pass
+   * - lvs
+     - 267 shorts
+     - pass
+   * - setup, func, SS
+     - -42.0 ps on 262 endpoints
+     - met
+   * - hold, FF, both modes
+     - -11.4 ps on 152 endpoints
+     - -2.0 ps on 9 endpoints
+   * - clock slew, TT
+     - 79.58 ps on 33 pins
+     - 91.56 ps on 5 pins
+   * - electrical
+     - 31 slew pins, 32 ports
+     - pass
+   * - rtl
+     - 2,005 registers and 38 macro inputs not shown equal
+     - pass; 49 of 52,217 compare points rest on 20,000 random cycles, not on a proof
+   * - IR drop, VDD / VSS
+     - 2.71% / 2.52%
+     - 2.71% / 2.51%
+
+Hold: the repair round's resizer left +2.0 ps, and its full reroute moved
+the worst path to -1.6 ps by the round's own extraction (the nets that it
+rerouted are all nets), which sign-off reads as -2.0 ps. Clock slew: the one
+leaf that the round could not size below its target (71.6 ps at SS) read
+94.7 ps at SS after the reroute, by the flow's extraction, and 91.6 ps at TT
+in sign-off. Both follow from routing the whole block again after the
+repair, so a repair on the round's own route is the fix (below).
+
 Clean-clone CI
 --------------
 

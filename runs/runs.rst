@@ -368,3 +368,23 @@ stage named. Each row links its record.
      - 1,881 after the second attempt's second iteration
      - not read
      - pass6.rst
+   * - Sixth pass, repair round with full reroute, final views and whole sign-off run
+     - 273b13d (flow of d506218)
+     - GDS and the whole sign-off run: SIGNOFF FAIL, 21 groups passed, clocks open; rtl, routing, drc, lvs, electrical and slack's setup failed only on stale pending rows
+     - +1.1 (sign-off, SS)
+     - 0 (sign-off)
+     - -2.0 (sign-off, FF, 9 endpoints)
+     - 0
+     - pass (89 of 442 windows)
+     - 17,306.8
+     - pass6.rst
+   * - Clock trunk probe
+     - a901651 (scan database)
+     - tree stage only, eight trunk variants
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - tree_probe.rst

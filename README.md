@@ -7,53 +7,47 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Fourth pass, routed](runs/pass4_routed.png)
+![Sixth pass, routed](runs/pass6_routed.png)
 
-The picture is the final GDS of the fourth back-end pass (runs/pass4.rst),
+The picture is the final GDS of the sixth back-end pass (runs/pass6.rst),
 drawn on M2 to M5. The SRAM macros are the empty boxes along the west, south
 and east edges, since their views have no layout.
 
 **The block is not signed off.** The RTL is frozen at commit 82adca0
-(doc/spec.rst, "Outline and RTL freeze"). The fourth back-end pass ran
-`make signoff ROUTE_CLEAN_ITERATIONS=none SIGNOFF_ARGS=--record` from an
-empty build folder to GDS and the whole sign-off run (runs/pass4.rst). It is
-a first, dirty pass. Detailed routing stopped after two iterations with
-7,174 violations, and the repair round on the routed database, which buffers
-the ports and repairs slew and hold, runs only on a finished route. Global
-routing had no overflow, setup +0.4 ps and hold 0.0 ps after repair.
+(doc/spec.rst, "Outline and RTL freeze"). The sixth back-end pass ran
+`make signoff SIGNOFF_ARGS=--record` to GDS and the whole sign-off run in
+both modes (runs/pass6.rst): from the floorplan on at commit a901651, then,
+after its routed repair round had stopped on DRT-1231, again from that round
+at commit 273b13d, whose round routes the whole block again. Detailed
+routing ended with no violation both times.
 
-The whole sign-off run ended with SIGNOFF FAIL in 2 h 20 min: 21 groups
-passed, among them equiv, structure, gatesim, crossings, mutants, coverage,
-power (132.2 mW), ir and sdc. routing, lvs, drc, slack, electrical and
-clocks failed on the unfinished route or on the repair that only a finished
-route gets (table below). Shift mode met setup. The rtl group, which proves
-the final netlist against the RTL, failed: 2,005 of 16,417 registers and 38
-macro inputs were not shown equal, with 187 RTL and 129 netlist registers
-left without a partner. The figures are in runs/signoff.csv.
+The whole sign-off run on its final views ended with SIGNOFF FAIL: 21
+groups passed and clocks stayed open. rtl, routing, drc, lvs and electrical
+failed only because their rows in `signoff/pending` had nothing left under
+them, and slack for that reason on its setup row; those rows are removed.
+The rtl group now shows the final netlist equal to the RTL, since synthesis
+names each register bit as the RTL does (commit 9ecfc94); 49 of its 52,217
+compare points rest on 20,000 random cycles rather than a proof. The route
+has no violation, the DRC deck found no judged marker on the 89 of 442
+windows that it drew, and the traced layout has no short. Setup is met at
+SS in both modes (+1.1 ps), and slew, capacitance and the port buffers
+pass. Hold misses at FF by 2.0 ps on 9 endpoints in both modes, since the
+repair round's full reroute moved it, and clock slew at TT reads 91.6 ps
+against 60 ps on 5 register pins of one leaf; both stand open in
+`signoff/pending`. Our own checks pass for hold-buffer area (3.28%), SLVT
+share (20.8%), scan shift and the four-state reset run; skew misses at SS
+(89.1 ps) and insertion at SS and TT (462.6 and 354.2 ps, estimates).
 
-The cause of the rtl failure is found (runs/pass5.rst): synthesis named the
-flip-flops of unpacked arrays after the words that its memory passes had
-joined, so that netlist register outstanding[1][0] was RTL register
-outstanding[2][0]. Synthesis now gives each bit its RTL name (commit
-9ecfc94). A fifth pass with that fix routed to the end
-with 4 violations, one M4 spacing fault at each of four abutted macro
-stacks, and its routed repair round stopped with DRT-1231 (runs/pass5.rst).
-
-The sixth pass (runs/pass6.rst) ran `make signoff SIGNOFF_ARGS=--record` at
-commit a901651 from the floorplan on, with a gap between stacked macros
-(commit 02ff06d). Global routing had no overflow, setup +1.4 ps and hold
-+0.2 ps after repair. Detailed routing ended with no violation after six
-iterations (2 h 10 min). On the routed database the flow read setup
--51.5 ps (TNS -0.72 ns, 54 endpoints) and hold -5.3 ps; the repair round's
-resizer brought them to +2.5 ps and +2.0 ps. The round's detailed route
-stopped with DRT-1231 in its first iteration and, after a retry, again in
-its third, each time on a net that had kept its wires, so the run was
-stopped without a round database (runs/pass6.rst). The round now removes
-every signal wire and routes the whole block again from the guides
-(flow/eco.tcl); that route has not yet run. This pass has no final views
-and no sign-off run, so the rtl fix is not yet proven by the rtl group. The
-next step is `make signoff` again: it starts from the repair round, since
-the route is saved. Open items are in `signoff/pending`.
+A hold ECO stage on the routed database (flow/eco_hold.tcl, `make eco-hold`)
+now follows the repair round: it splits the clock leaves that read over
+60 ps at SS and repairs hold with a 5 ps margin, routing only the changed
+nets. A run of it beside the sign-off run split 8 leaves (the worst read
+94.7 ps at SS) and added 420 hold buffers, and was killed for memory in its
+route; `make eco-hold` is running it again in the build folder. No sign-off
+run has judged it yet. A binary H-tree trunk cut the insertion at
+the tree stage by 39 ps at TT and 53 ps at SS in a probe
+(runs/tree_probe.rst), but still misses 350 ps at SS; it is the trunk for
+the next full pass. Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -62,7 +56,7 @@ the route is saved. Open items are in `signoff/pending`.
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
 | Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
-| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,181.5 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the fourth pass (runs/pass4.rst) |
+| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,306.8 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the sixth pass (runs/pass6.rst) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
@@ -73,21 +67,23 @@ the route is saved. Open items are in `signoff/pending`.
 | Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks; gap added in 02ff06d) | flow b1189ce, runs/pass5.rst |
 | Setup and hold, global route, sixth pass | met with OCV | setup +1.4 ps, hold +0.2 ps after repair, no overflow | RTL 82adca0, flow a901651, runs/pass6.rst |
 | Detailed route, sixth pass | clean | 0 violations after six iterations (2 h 10 min) | flow a901651, runs/pass6.rst |
-| Setup and hold, routed, sixth pass | met with OCV | flow extraction: setup -51.5 ps (54 endpoints), hold -5.3 ps before the repair round; the resizer's +2.5 / +2.0 ps after it (estimate, no sign-off run) | same |
+| Setup and hold, routed, sixth pass | met with OCV | flow extraction: setup -51.5 ps (54 endpoints), hold -5.3 ps before the repair round; +1.1 / -1.6 ps after it and its full reroute | flow 273b13d, runs/pass6.rst |
+| Repair round's full reroute, sixth pass | clean | 0 violations after six iterations (2 h 21 min) | same |
 | Skew and insertion, routed, fifth pass | 80 ps, 350 ps | skew 57.9 / 87.6 ps, insertion 356.3 / 463.2 ps at TT / SS, before the repair round (estimate) | `scripts/clock_skew.tcl` on the fifth pass's 5_route.odb, runs/pass6.rst |
-| Setup and hold, routed, fifth pass | met with OCV | flow extraction: setup -41.1 ps, hold -9.8 ps before the repair round; the resizer's +0.3 / +2.0 ps after it (estimate, no sign-off run) | same |
-| Setup, routed and extracted | met in both modes | func: -42.0 ps at SS on 262 endpoints (TNS -2.392 ns); shift: met | whole sign-off run on the route with 7,174 violations, no routed repair, commit e2ff432, runs/pass4.rst |
-| Hold, routed and extracted | met in both modes | -11.4 ps at FF on 152 endpoints, -4.5 ps at TT on 3, in both modes | same |
+| Setup, routed and extracted | met in both modes | met at SS in func and shift | whole sign-off run on the sixth pass, commit 273b13d, runs/pass6.rst |
+| Hold, routed and extracted | met in both modes | -2.0 ps at FF on 9 endpoints (TNS -7.0 ps), in both modes | same |
 | Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the final netlist | same |
-| Clock slew at the registers | 60 ps at TT | 79.58 ps on 33 of 16,585 pins | same |
-| Signal slew and port buffers | Liberty's limits, a buffer at each input | 31 pins over 320 ps at SS; 32 inputs without a buffer | same |
-| DRC | no error beyond a stock block's | 7 rules on M4 to V5, 208 markers in 89 of 442 windows | same |
-| LVS | clean | 267 shorts, the router's | same |
-| IR drop | 3% per rail | 2.71% on VDD, 2.52% on VSS (static, estimate) | same |
-| Skew with macro latency | 80 ps | 98.8 / 74.2 / 60.1 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the fourth pass, runs/pass4.rst |
-| Insertion delay | 350 ps | 468.9 / 367.3 / 313.8 ps at SS / TT / FF (estimate) | same |
-| Hold buffers | under 10% of cell area | 3.14% (7,391 buffers, 538.8 of 17,181.5 um2) | `scripts/hold_buffer_area.tcl`, same views |
-| SLVT share | at most 32% of cells | 18.4% (22,770 of 123,594) | `scripts/vt_share.tcl`, same views |
+| Clock slew at the registers | 60 ps at TT | 91.6 ps on 5 of 16,585 pins, one leaf behind the window's entry gate 11 | same |
+| Signal slew and port buffers | Liberty's limits, a buffer at each input | pass | same |
+| Routing | no violation | pass | same |
+| DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same |
+| IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same |
+| Skew with macro latency | 80 ps | 89.1 / 60.6 / 48.1 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the sixth pass, runs/pass6.rst |
+| Insertion delay | 350 ps | 462.6 / 354.2 / 297.6 ps at SS / TT / FF (estimate) | same |
+| Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
+| Hold buffers | under 10% of cell area | 3.28% (7,785 buffers, 567.5 of 17,306.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the sixth pass |
+| SLVT share | at most 32% of cells | 20.8% (26,034 of 124,904) | `scripts/vt_share.tcl`, same views |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` on the RTL of 82adca0 with the bench of 01f6321 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
@@ -124,7 +120,7 @@ counts as signed off.
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make finish` | scan chains, clock tree and repair, global route with repair, the two detailed-routing stages, extraction and repair on the routed database, and the final views with the GDS |
+| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with repair, the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO with its leaf splits, and the final views with the GDS |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF (each corner in a session of its own), netlist, SPEF and the SDC of each mode (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
