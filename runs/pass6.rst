@@ -390,6 +390,54 @@ leaf that the round could not size below its target (71.6 ps at SS) read
 in sign-off. Both follow from routing the whole block again after the
 repair, so a repair on the round's own route is the fix (below).
 
+Hold ECO stage
+--------------
+
+flow/eco_hold.tcl (commit c85037b) follows the repair round: on the
+round's own extraction it gives each clock leaf that reads over 60 ps at SS
+a twin buffer of the same cell, fed from the same net, for the farther half
+of its sinks; then it repairs hold with a 5 ps margin (sign-off read the
+worst hold 0.4 ps below the round's extraction), legalises only new and
+resized cells, removes the wires of the changed nets only and routes them
+again. A first run outside make, on 4 threads beside the sign-off run, read:
+
+.. code-block:: text
+
+   [INFO FLW-0530] after the repair round: setup WNS 1.1 ps, TNS 0.0 ps, hold WNS -1.6 ps
+   [INFO FLW-0535] leaf clkbuf_leaf_0_u_window\/g_entry\[11\].entry_clk: 94.7 ps at SS, 10 of 20 sinks moved to clock_leaf_split_7
+   [INFO FLW-0536] 8 clock leaves split
+   [INFO RSZ-0032] Inserted 420 hold buffers.
+   [INFO FLW-0533] 842 nets changed by the hold repair are routed again
+
+The other seven split leaves read 60.2 to 65.1 ps at SS. The kernel killed
+that run for memory 20% into its route's first iteration (no violation so
+far), when the sign-off run's rtl group grew; its score had been raised so
+that it, not the sign-off run, would go first. ``make eco-hold`` then ran
+the stage in the build folder on 6 threads, with the same figures up to the
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+   * - Violations after it
+     - 1,690
+     - 557
+   * - Minutes
+     - 29.5
+     - 31.6
+
+Each iteration of this incremental route walked the whole die, as the full
+route does, and the run peaked at 45.5 GB, above the full route's 39.9 GB.
+It was stopped in its third iteration, 75 minutes in, to land this session,
+so it wrote no database and its timing after the route is not known. The
+stage is therefore neither finished nor signed off. Two routes' worth of
+time (the round's full reroute, then this one) is too much for a hold fix of
+2 ps: the next step is to fold the leaf splits and the hold margin into the
+repair round itself, ahead of its full reroute, and to weigh a larger hold
+margin there against the setup slack (+1.1 ps).
 Clean-clone CI
 --------------
 
@@ -399,3 +447,11 @@ passed in 44 minutes: signoff-rtl (lock, design, bench, coverage, mutants),
 the bench at depths 16 and 48, the flow through global placement with its
 checks (53.03% of the core at floorplan, 16 chains, 16,579 scan flops), the
 floorplan checks and the early sign-off run.
+
+The full ``.ci/run`` of commit 26a1811 (the hold ECO stage and this pass's
+records) ran the same way on 7 cores beside the hold ECO's route, in about
+53 minutes, to its last step, the early sign-off run, with no make error:
+signoff-rtl passed its four groups (lock is not applicable in a clone
+without a lock), the benches passed, and the floorplan check read 53.03% at
+floorplan. Its exit status was not captured.
+

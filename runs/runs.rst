@@ -388,3 +388,13 @@ stage named. Each row links its record.
      - not run
      - not read
      - tree_probe.rst
+   * - Sixth pass, hold ECO stage
+     - c85037b
+     - 8 leaf splits and 420 hold buffers; incremental route stopped in its third iteration (1,690 and 557 violations after the first two), no database
+     - +1.1 before the stage (flow)
+     - 0 before the stage (flow)
+     - -1.6 before the stage (flow)
+     - 0
+     - 557 router violations when stopped
+     - not read
+     - pass6.rst

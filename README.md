@@ -41,10 +41,11 @@ share (20.8%), scan shift and the four-state reset run; skew misses at SS
 A hold ECO stage on the routed database (flow/eco_hold.tcl, `make eco-hold`)
 now follows the repair round: it splits the clock leaves that read over
 60 ps at SS and repairs hold with a 5 ps margin, routing only the changed
-nets. A run of it beside the sign-off run split 8 leaves (the worst read
-94.7 ps at SS) and added 420 hold buffers, and was killed for memory in its
-route; `make eco-hold` is running it again in the build folder. No sign-off
-run has judged it yet. A binary H-tree trunk cut the insertion at
+nets. It split 8 leaves (the worst read 94.7 ps at SS) and added 420 hold
+buffers, but its incremental route walks the whole die at each iteration
+(1,690 and 557 violations after 30 minutes each, 45.5 GB): it was stopped
+in its third iteration, so it has no database and no sign-off run has judged
+it (runs/pass6.rst). A binary H-tree trunk cut the insertion at
 the tree stage by 39 ps at TT and 53 ps at SS in a probe
 (runs/tree_probe.rst), but still misses 350 ps at SS; it is the trunk for
 the next full pass. Open items are in `signoff/pending`.
