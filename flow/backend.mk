@@ -79,8 +79,9 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean
 	touch $@
 
 # HOLD ECO
-# The repair round's full reroute moves hold by a few ps; this stage repairs hold again on its extraction and routes
-# only the changed nets (flow/eco_hold.tcl).
+# The repair round's full reroute moves hold by a few ps. Where the round's extraction still shows a hold miss or a
+# clock leaf over its slew target, this stage repairs again and routes only the changed nets; otherwise it copies the
+# round's database (flow/eco_hold.tcl).
 $(BACKEND_DIR)/5_hold.odb: $(BACKEND_STAMPS)/hold.sha $(BACKEND_DIR)/5_eco.odb
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_hold
 	touch $@

@@ -6,10 +6,15 @@ set output_db $::env(BACKEND_DIR)/5_eco.odb
 set spef $::env(BACKEND_DIR)/5_route.spef
 set eco_spef $::env(BACKEND_DIR)/5_eco.spef
 
-set hold_margin 2
+# ps. The round's full reroute moved hold by up to 4.0 ps against the resizer's figure in the sixth pass (+2.0 ps
+# before the route, -2.0 ps at FF in the sign-off run), and setup came out at +1.1 ps (runs/pass6.rst).
+set hold_margin 8
+set setup_margin 3
 set setup_iterations 50
-# Clock slew at the register pins, read at SS: signoff's limit is 60 ps at TT for ASAP7.
-set leaf_slew_target 64.0
+# Clock slew at the register pins, read at SS: signoff's limit is 60 ps at TT for ASAP7, and the two corners read
+# within 4% of each other on the leaves (94.7 ps at SS by the flow's extraction, 91.6 ps at TT in the sign-off run).
+# The reroute took the worst leaf from 71.6 to 94.7 ps and seven more from under 64 to 60.2 to 65.1 ps at SS.
+set leaf_slew_target 55.0
 set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
     BUFx24_ASAP7_75t_SL}
 
@@ -91,7 +96,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # CLOCK LEAVES
 # Leaf nets of about 30 registers behind the window's entry gates reached 87.7 ps of clock slew at TT in the bounded
 # route's sign-off run. Each leaf buffer whose register pins read more than the target at SS takes the next larger
-# size of the tree's own flavour, until the target is met or the largest size is reached.
+# size of the tree's own flavour, until the target is met or the largest size is reached. A leaf still over the
+# target then gets a twin buffer (see SPLIT below).
 proc leaf_slew {inst} {
     set worst 0.0
     set net [[$inst findITerm Y] getNet]
@@ -137,9 +143,56 @@ utl::info FLW 504 "[llength $leaves] clock leaves, $upsized size steps"
 utl::info FLW 505 [format "%d clock leaves over %.0f ps at SS after sizing, worst %.1f ps" $over \
     $leaf_slew_target $worst_leaf]
 
+# SPLIT
+# In the sixth pass one leaf stayed at 71.6 ps at SS with the largest buffer, and read 91.6 ps at TT in the sign-off
+# run after the reroute (runs/pass6.rst). A leaf still over the target gets a twin buffer of the same cell, driven
+# from the same net and placed at the centroid of the leaf's farther half of sinks, which it then drives. Both
+# buffers keep one stage, so the sinks' arrival moves by the change in load and wire alone, and the hold and setup
+# repair below see the new arrivals.
+set block [ord::get_db_block]
+set splits 0
+foreach name $leaves {
+    set inst [$block findInst $name]
+    set slew [leaf_slew $inst]
+    if {$slew <= $leaf_slew_target} continue
+    set net [[$inst findITerm Y] getNet]
+    lassign [[$inst findITerm Y] getAvgXY] found x0 y0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+    }
+    if {[llength $sinks] < 4} continue
+    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set sx 0.0
+    set sy 0.0
+    foreach sink $far {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+    }
+    set twin [odb::dbInst_create $block [$inst getMaster] "clock_leaf_split_$splits"]
+    $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block "clock_leaf_split_${splits}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $far {
+        set iterm [lindex $sink 3]
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    utl::info FLW 509 [format "leaf %s: %.1f ps at SS, %d of %d sinks moved to clock_leaf_split_%d" $name $slew \
+        [llength $far] [llength $sinks] $splits]
+    incr splits
+}
+global_connect
+utl::info FLW 515 "$splits clock leaves split"
+
 # TIMING
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_iterations
 }
 repair_timing -hold -hold_margin $hold_margin
 

@@ -2,10 +2,13 @@
 #
 # The repair round routes the whole block again, and the new wires move hold slack by a few ps: in the sixth pass
 # the round's own extraction read hold -1.6 ps after its route, and the sign-off run read -2.0 ps at FF on 9
-# endpoints in both modes (runs/pass6.rst). This stage repairs hold with a margin on the extracted parasitics of the
-# round's route, legalises only the new and resized cells, and routes only the nets that the repair changed, keeping
-# every other wire. If the router stops with DRT-1231 on a net that kept its wires, route_detailed removes that
-# net's wires and runs again (flow/detailed_route.tcl).
+# endpoints in both modes (runs/pass6.rst). The round now repairs with a margin of 8 ps and splits the clock leaves
+# itself, ahead of its route, so this stage acts only where the round's extraction still shows a miss: hold under
+# hold_trigger or a clock leaf over leaf_split_target at SS. It then repairs hold with a margin on the extracted
+# parasitics of the round's route, legalises only the new and resized cells, and routes only the nets that the
+# repair changed, keeping every other wire. If the router stops with DRT-1231 on a net that kept its wires,
+# route_detailed removes that net's wires and runs again (flow/detailed_route.tcl). In the sixth pass that route
+# walked the whole die in each iteration, about 30 minutes apiece at 45 GB (runs/pass6.rst).
 set ::clock_tree_built 1
 set input_db $::env(BACKEND_DIR)/5_eco.odb
 source flow/load.tcl
@@ -16,6 +19,9 @@ set hold_spef $::env(BACKEND_DIR)/5_hold.spef
 
 # ps: the sign-off run read hold 0.4 ps worse than the round's extraction in the sixth pass
 set hold_margin 5
+set hold_trigger 1.0
+# ps at SS, against signoff's 60 ps at TT; the two corners read within 4% of each other on the leaves
+set leaf_split_target 60.0
 
 proc read_extraction {spef} {
     foreach corner $::env(CORNERS) {
@@ -28,6 +34,7 @@ proc timing_summary {label} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     utl::info FLW 530 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup \
         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
+    return $hold
 }
 
 # A net is rerouted when any of its pins was added, removed, resized or moved by the repair.
@@ -59,7 +66,37 @@ if {![file exists $spef]} {
     utl::error FLW 531 "$spef is missing: flow/eco.tcl has not run to its end on $input_db"
 }
 read_extraction $spef
-timing_summary "after the repair round"
+set hold [timing_summary "after the repair round"]
+
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        # slew_max_rise and slew_max_fall are in ps, the worst over the corners loaded
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+set worst_leaf 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clock_leaf_split_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+        set worst_leaf [expr {max($worst_leaf, [leaf_slew $net])}]
+    }
+}
+utl::info FLW 537 [format "worst clock leaf %.1f ps at SS" $worst_leaf]
+if {$hold >= $hold_trigger && $worst_leaf <= $leaf_split_target} {
+    utl::warn FLW 538 [format "hold %.1f ps and clock leaves within %.0f ps at SS: the hold ECO is left out" \
+        $hold $leaf_split_target]
+    file copy -force $input_db $output_db
+    file copy -force $spef $hold_spef
+    exit
+}
 
 # REPAIR
 source flow/route_layers.tcl
@@ -79,24 +116,10 @@ global_route -start_incremental
 # leaf_split_target at SS gets a twin buffer of the same cell, driven from the same net and placed at the centroid
 # of the leaf's farther half of sinks, which it then drives. Both buffers keep one stage, so the sinks' arrival moves
 # by the change in load and wire alone.
-set leaf_split_target 60.0
-proc leaf_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} continue
-        # slew_max_rise and slew_max_fall are in ps, the worst over the corners loaded
-        foreach property {slew_max_rise slew_max_fall} {
-            set worst [expr {max($worst, [get_property $pin $property])}]
-        }
-    }
-    return $worst
-}
 set block [ord::get_db_block]
 set splits 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clock_leaf_split_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set slew [leaf_slew $net]
@@ -116,11 +139,11 @@ foreach inst [$block getInsts] {
         set sx [expr {$sx + [lindex $sink 1]}]
         set sy [expr {$sy + [lindex $sink 2]}]
     }
-    set twin [odb::dbInst_create $block [$inst getMaster] "clock_leaf_split_$splits"]
+    set twin [odb::dbInst_create $block [$inst getMaster] "clock_leaf_hold_split_$splits"]
     $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
     $twin setPlacementStatus PLACED
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block "clock_leaf_split_${splits}_net"]
+    set twin_net [odb::dbNet_create $block "clock_leaf_hold_split_${splits}_net"]
     $twin_net setSigType CLOCK
     [$twin findITerm Y] connect $twin_net
     foreach sink $far {
@@ -128,7 +151,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         $iterm connect $twin_net
     }
-    utl::info FLW 535 [format "leaf %s: %.1f ps at SS, %d of %d sinks moved to clock_leaf_split_%d" \
+    utl::info FLW 535 [format "leaf %s: %.1f ps at SS, %d of %d sinks moved to clock_leaf_hold_split_%d" \
         [$inst getName] $slew [llength $far] [llength $sinks] $splits]
     incr splits
 }
