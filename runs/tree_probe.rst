@@ -161,3 +161,81 @@ starts the flow again from the tree, and a full pass from there (two
 detailed routes of over two hours each and the sign-off run) does not fit
 in one session beside the sign-off of the sixth pass's layout. The H-tree
 alone does not meet 350 ps at SS, so the open item clock_insertion stays.
+
+Leaf-gate probe
+---------------
+
+The three leaf levels under a clock gate took 110 ps at TT above, so a
+second probe put every group of registers on a tap of its own, with no tree
+below the taps: the free registers and the registers of each clock gate were
+split by recursive bisection into groups of at most 12, 16 or 20; each free
+group got a tap buffer and each gated group a clone of its clock gate (same
+enable and test enable), all hung on a deeper binary H-tree. The script is
+runs/tree_probe_leafgate.tcl (its header says how to run it); it started
+from the same scan database and ran with two threads beside the seventh
+pass's repair round. Placement estimates at TT, macro pins with their
+internal latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Taps (gate clones)
+     - Unbalanced arrivals
+     - Balanced latest
+     - Skew
+     - Pad buffers
+     - Worst register clock slew
+   * - chosen H-tree above, 4 levels, tree builder below the taps
+     - 108 (none)
+     - 246.9 to 328.8
+     - 337.2
+     - 34.7
+     - 322
+     - not read
+   * - 6 levels, groups of 16, ICGx5 and BUFx8, macros at level 5
+     - 1,261 (656)
+     - 249.6 to 334.0
+     - 350.4
+     - 25.4
+     - 7,973
+     - 94.2
+   * - 5 levels, groups of 20, ICGx5 and BUFx12f, macros at level 4
+     - 1,186 (581)
+     - 233.8 to 324.1
+     - 346.9
+     - 32.5
+     - 7,101
+     - 132.1
+   * - 6 levels, groups of 12, ICGx5 and BUFx8, macros at level 2
+     - 2,226 (1,109)
+     - 251.1 to 326.2
+     - 341.3
+     - 22.3
+     - 10,592
+     - 94.2
+
+None of them lowered the latest arrival, and each added thousands of pad
+buffers and broke the 60 ps clock slew limit. The latest flop of the last
+variant, walked back at TT:
+
+.. code-block:: text
+
+   clock_root                  BUFx16f at (142.2,163.6) in  16.8 out  36.3 fanout 1
+   clock_node ... _1_0_0_1_0   six H-tree nodes                        out 222.9
+   clock_node_1_0_0_1_0_1      BUFx16f at (141.8, 74.2) in 225.5 out 245.6 fanout 56
+   clock_pad_8486 ... 10509    four BUFx2 pads                  in 264.0 out 322.4
+   clock_gate_clone_1040       ICGx5   at (125.5, 64.5) in 322.6 out 340.9 fanout 7
+
+The leaf delay is gone (the gate clone drives its 7 registers in 18 ps),
+but the trunk now takes it: two more levels of the H-tree cost about 50 ps,
+each last node drives 35 to 56 taps with slow edges, so the taps beneath it
+arrive up to 20 ps after its output, and the balance then pads every tap up
+to the latest one. With the chosen four-level trunk the last nodes reach
+their taps at about 196 ps at TT, and a tap, a gate and one leaf level would
+add about 60 ps: flat leaves under that trunk could arrive near 260 ps at TT
+(about 330 ps at SS by the ratio 427.1 / 337.2 of the chosen trunk), but
+only if the flat taps were fed by a small tree of their own under each last
+node rather than by the node itself, and if no tap ran late. That is an
+estimate from the two paths above, not a run. The flow keeps the chosen
+trunk and the tree builder below the taps; clock_insertion stays open.
