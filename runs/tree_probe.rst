@@ -169,12 +169,15 @@ The three leaf levels under a clock gate took 110 ps at TT above, so a
 second probe put every group of registers on a tap of its own, with no tree
 below the taps: the free registers and the registers of each clock gate were
 split by recursive bisection into groups of at most 12, 16 or 20; each free
-group got a tap buffer and each gated group a clone of its clock gate (same
-enable and test enable), all hung on a deeper binary H-tree. The script is
-runs/tree_probe_leafgate.tcl (its header says how to run it); it started
-from the same scan database and ran with two threads beside the seventh
-pass's repair round. Placement estimates at TT, macro pins with their
-internal latency:
+group got a tap buffer (BUFx8 or BUFx12f) and each gated group a clone of
+its clock gate (ICGx5, same enable and test enable), all hung on a binary
+H-tree. In some variants each last node of the H-tree drives its taps in
+groups of 6 or 8 through a sub-node (BUFx16f) each. The script is
+runs/tree_probe_leafgate.tcl (its header says how to run it and names the
+variables); it started from the same scan database and ran with two threads
+beside the seventh pass's repair round. Placement estimates at TT, macro
+pins with their internal latency; SS by scripts/clock_skew.tcl on the same
+database:
 
 .. list-table::
    :header-rows: 1
@@ -182,42 +185,69 @@ internal latency:
    * - Variant
      - Taps (gate clones)
      - Unbalanced arrivals
-     - Balanced latest
-     - Skew
+     - Balanced latest, TT
+     - Latest, SS
+     - Skew TT / SS
      - Pad buffers
-     - Worst register clock slew
    * - chosen H-tree above, 4 levels, tree builder below the taps
      - 108 (none)
      - 246.9 to 328.8
      - 337.2
-     - 34.7
+     - 427.1
+     - 34.7 / 45.7
      - 322
-     - not read
-   * - 6 levels, groups of 16, ICGx5 and BUFx8, macros at level 5
+   * - 6 levels, groups of 16, macros at level 5, no sub-nodes
      - 1,261 (656)
      - 249.6 to 334.0
      - 350.4
-     - 25.4
+     - not read
+     - 25.4 / not read
      - 7,973
-     - 94.2
-   * - 5 levels, groups of 20, ICGx5 and BUFx12f, macros at level 4
+   * - 5 levels, groups of 20, BUFx12f taps, macros at level 4, no sub-nodes
      - 1,186 (581)
      - 233.8 to 324.1
      - 346.9
-     - 32.5
+     - not read
+     - 32.5 / not read
      - 7,101
-     - 132.1
-   * - 6 levels, groups of 12, ICGx5 and BUFx8, macros at level 2
+   * - 6 levels, groups of 12, macros at level 2, no sub-nodes
      - 2,226 (1,109)
      - 251.1 to 326.2
      - 341.3
-     - 22.3
+     - not read
+     - 22.3 / not read
      - 10,592
-     - 94.2
+   * - 4 levels, groups of 12, macros at level 2, sub-nodes of 6
+     - 2,226 (1,109)
+     - 248.8 to 329.0
+     - 343.8
+     - not read
+     - 23.5 / not read
+     - 9,408
+   * - 4 levels, groups of 16, macros at level 3, sub-nodes of 8
+     - 1,261 (656)
+     - 238.9 to 304.8
+     - 317.1
+     - 408.5
+     - 21.5 / 43.5
+     - 5,211
+   * - 4 levels, groups of 16, macros at level 2, sub-nodes of 8
+     - 1,261 (656)
+     - 243.9 to 303.6
+     - 312.8
+     - 401.5
+     - 22.1 / 51.0
+     - 4,038
+   * - 4 levels, groups of 16, macros at level 1, sub-nodes of 8
+     - 1,261 (656)
+     - 256.6 to 315.3
+     - 324.2
+     - not read
+     - 21.4 / not read
+     - 4,022
 
-None of them lowered the latest arrival, and each added thousands of pad
-buffers and broke the 60 ps clock slew limit. The latest flop of the last
-variant, walked back at TT:
+Where each last node drove its taps directly (the first three variants),
+the latest arrival rose: the latest flop of the third, walked back at TT:
 
 .. code-block:: text
 
@@ -227,15 +257,20 @@ variant, walked back at TT:
    clock_pad_8486 ... 10509    four BUFx2 pads                  in 264.0 out 322.4
    clock_gate_clone_1040       ICGx5   at (125.5, 64.5) in 322.6 out 340.9 fanout 7
 
-The leaf delay is gone (the gate clone drives its 7 registers in 18 ps),
-but the trunk now takes it: two more levels of the H-tree cost about 50 ps,
-each last node drives 35 to 56 taps with slow edges, so the taps beneath it
-arrive up to 20 ps after its output, and the balance then pads every tap up
-to the latest one. With the chosen four-level trunk the last nodes reach
-their taps at about 196 ps at TT, and a tap, a gate and one leaf level would
-add about 60 ps: flat leaves under that trunk could arrive near 260 ps at TT
-(about 330 ps at SS by the ratio 427.1 / 337.2 of the chosen trunk), but
-only if the flat taps were fed by a small tree of their own under each last
-node rather than by the node itself, and if no tap ran late. That is an
-estimate from the two paths above, not a run. The flow keeps the chosen
-trunk and the tree builder below the taps; clock_insertion stays open.
+Two more levels of the H-tree cost about 50 ps, and a last node with 35 to
+56 taps reaches them 20 ps after its output. With four levels and sub-nodes
+of 8, the best variant reached 312.8 ps at TT and 401.5 ps at SS, against
+337.2 and 427.1 ps for the chosen trunk: 25 ps better at both corners, for
+4,038 pad buffers in place of 322 and one gate clone for every 14 gated
+registers. Before padding, the latest sinks were the macros (their taps'
+inputs at 172 ps, pins plus internal latency at about 299 ps) and the
+farthest gate clones (inputs at 257 to 269 ps, registers at up to 304 ps);
+the trunk to its last nodes alone takes about 200 ps at TT. So flat leaves
+do not bring SS under 350 ps on this outline: the trunk is the larger part,
+and its length follows the die (size_plan). Three faults of the probe also
+stand in the way of using it as it is: groups made by bisection alone can
+span a wide area (nine bat_data registers on one gate clone read 94.2 ps of
+clock slew at TT), the balance pads every tap on its own instead of a
+shared sub-node, and the gate clones' equivalence with the RTL is not
+checked. The flow keeps the chosen trunk and the tree builder below the
+taps; clock_insertion stays open.

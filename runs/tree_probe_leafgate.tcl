@@ -1,9 +1,10 @@
 # Leaf-gate probe of runs/tree_probe.rst: runs/tree_probe_cts.tcl with every sink group of at most PROBE_CLUSTER
 # registers (recursive bisection) on a tap of its own, free groups on a PROBE_TAP_CELL buffer and gated groups on a
 # clone of their clock gate (PROBE_GATE_CELL), with no tree below the taps; a binary H-tree of PROBE_LEVELS levels,
-# macro taps on the nodes of level PROBE_MACRO_LEVEL. It is not part of the flow. Run as runs/tree_probe_cts.tcl,
+# macro taps on the nodes of level PROBE_MACRO_LEVEL; with PROBE_SUB above 0 each last node drives its taps in groups
+# of at most PROBE_SUB through a sub-node each (0 for none). It is not part of the flow. Run as runs/tree_probe_cts.tcl,
 # with the PROBE_ variables set in the environment, e.g. PROBE_LEVELS=5 PROBE_CLUSTER=20
-# PROBE_GATE_CELL=ICGx5_ASAP7_75t_SL PROBE_TAP_CELL=BUFx12f_ASAP7_75t_SL PROBE_MACRO_LEVEL=4.
+# PROBE_GATE_CELL=ICGx5_ASAP7_75t_SL PROBE_TAP_CELL=BUFx12f_ASAP7_75t_SL PROBE_MACRO_LEVEL=4 PROBE_SUB=0.
 # It writes DIR/4_2_tree.odb, which scripts/clock_skew.tcl reads with CHECK_DB and no CHECK_SPEF.
 # The tree is built and balanced at the typical corner alone, since the macro latency arcs come from a typical view.
 set ::env(CORNERS) typical
@@ -221,8 +222,25 @@ proc h_node {level box points name} {
     set net [add_net "${name}_net"]
     [$node findITerm Y] connect $net
     if {$level == $h_levels} {
-        foreach point $points {
-            feed [lindex $point 2] $net $x $y
+        # With PROBE_SUB above 0, the node drives groups of at most PROBE_SUB taps through a sub-node each.
+        set sub $::env(PROBE_SUB)
+        if {$sub > 0 && [llength $points] > $sub} {
+            set group_index 0
+            foreach group [bisect $points $sub] {
+                lassign [centroid $group] gx gy
+                set sub_node [add_buffer $node_cell "${name}_s$group_index" $gx $gy]
+                set sub_net [add_net "${name}_s${group_index}_net"]
+                [$sub_node findITerm Y] connect $sub_net
+                foreach point $group {
+                    feed [lindex $point 2] $sub_net $gx $gy
+                }
+                feed [$sub_node findITerm A] $net $x $y
+                incr group_index
+            }
+        } else {
+            foreach point $points {
+                feed [lindex $point 2] $net $x $y
+            }
         }
         return [$node findITerm A]
     }
