@@ -398,3 +398,13 @@ stage named. Each row links its record.
      - 557 router violations when stopped
      - not read
      - pass6.rst
+   * - Leaf-gate clock probe
+     - a901651 (scan database), script of 42ca2f2
+     - tree stage only, seven variants of gate clones on flat taps
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - tree_probe.rst
