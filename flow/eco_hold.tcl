@@ -3,8 +3,9 @@
 # The repair round routes the whole block again, and the new wires move hold slack by a few ps: in the sixth pass
 # the round's own extraction read hold -1.6 ps after its route, and the sign-off run read -2.0 ps at FF on 9
 # endpoints in both modes (runs/pass6.rst). The round now repairs with a margin of 8 ps and splits the clock leaves
-# itself, ahead of its route, so this stage acts only where the round's extraction still shows a miss: hold under
-# hold_trigger or a clock leaf over leaf_split_target at SS. It then repairs hold with a margin on the extracted
+# itself, ahead of its route, so this stage acts only where the round's extraction still shows a miss. A setup miss
+# is repaired by threshold swaps alone, which need no route. Hold under hold_trigger or a clock leaf over
+# leaf_split_target at SS then starts the routed ECO: it repairs hold with a margin on the extracted
 # parasitics of the round's route, legalises only the new and resized cells, and routes only the nets that the
 # repair changed, keeping every other wire. If the router stops with DRT-1231 on a net that kept its wires,
 # route_detailed removes that net's wires and runs again (flow/detailed_route.tcl). In the sixth pass that route
@@ -34,7 +35,7 @@ proc timing_summary {label} {
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     utl::info FLW 530 [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $setup \
         [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $hold]
-    return $hold
+    return [list $setup $hold]
 }
 
 # A net is rerouted when any of its pins was added, removed, resized or moved by the repair.
@@ -66,7 +67,34 @@ if {![file exists $spef]} {
     utl::error FLW 531 "$spef is missing: flow/eco.tcl has not run to its end on $input_db"
 }
 read_extraction $spef
-set hold [timing_summary "after the repair round"]
+lassign [timing_summary "after the repair round"] setup hold
+
+# SETUP BY THRESHOLD SWAPS
+# The round's reroute moves setup by a few ps too: in the seventh pass from the resizer's +3.3 ps to -0.3 ps by the
+# round's extraction (runs/pass7.rst). A cell swapped to a faster threshold flavour keeps its footprint and its pins,
+# since the kit's LEF views of the three flavours differ only in the implant layers, so the routed wires stay valid
+# and the swap needs no route. Only threshold swaps are allowed here.
+set setup_margin 2
+set swapped 0
+if {$setup < 0} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
+            utl::error FLW 539 "$name was added by the threshold swaps, which may only swap cells"
+        }
+        if {[dict get $masters $name] ne $master} {
+            utl::info FLW 540 "threshold swap: $name [dict get $masters $name] -> $master"
+            incr swapped
+        }
+    }
+    lassign [timing_summary "after $swapped threshold swaps"] setup hold
+}
 
 proc leaf_slew {net} {
     set worst 0.0
@@ -93,7 +121,12 @@ utl::info FLW 537 [format "worst clock leaf %.1f ps at SS" $worst_leaf]
 if {$hold >= $hold_trigger && $worst_leaf <= $leaf_split_target} {
     utl::warn FLW 538 [format "hold %.1f ps and clock leaves within %.0f ps at SS: the hold ECO is left out" \
         $hold $leaf_split_target]
-    file copy -force $input_db $output_db
+    # The swapped cells keep every pin where it was, so the round's extraction still holds.
+    if {$swapped > 0} {
+        write_db $output_db
+    } else {
+        file copy -force $input_db $output_db
+    }
     file copy -force $spef $hold_spef
     exit
 }
