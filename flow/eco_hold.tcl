@@ -74,9 +74,16 @@ lassign [timing_summary "after the repair round"] setup hold
 # round's extraction (runs/pass7.rst). A cell swapped to a faster threshold flavour keeps its footprint and its pins,
 # since the kit's LEF views of the three flavours differ only in the implant layers, so the routed wires stay valid
 # and the swap needs no route. Only threshold swaps are allowed here.
+# An incremental global route is opened first, since the global router's callback on swapMaster stops the session
+# with a segmentation fault when no global route is set up (grt::GlobalRouter::addDirtyNet, seen in the seventh
+# pass). It is ended only if the routed ECO below follows; the swaps alone reroute nothing.
 set setup_margin 2
 set swapped 0
+set global_route_open 0
 if {$setup < 0} {
+    source flow/route_layers.tcl
+    global_route -start_incremental
+    set global_route_open 1
     set masters {}
     foreach inst [[ord::get_db_block] getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -140,7 +147,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set before_count [llength [[ord::get_db_block] getInsts]]
-global_route -start_incremental
+if {!$global_route_open} {
+    global_route -start_incremental
+}
 
 # CLOCK LEAVES
 # The sign-off run of the sixth pass read 91.6 ps of clock slew at TT on 5 register pins of one leaf behind the
