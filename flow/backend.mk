@@ -17,6 +17,9 @@ ROUTE_CORES ?= 6
 # iterations, which is one short.
 ROUTE_ITERATIONS ?= 64
 ROUTE_CLEAN_ITERATIONS ?= none
+# The hold ECO stage (flow/eco_hold.tcl) routes the nets that its repair changed; 0 leaves that route out and keeps
+# the stage to threshold swaps, with any hold or clock-leaf miss reported and left open.
+HOLD_ECO_ROUTE ?= 1
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,7 +46,7 @@ $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
 $(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/hold.sha,))
 
 # SCAN CHAINS
@@ -83,7 +86,7 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean
 # clock leaf over its slew target, this stage repairs again and routes only the changed nets; otherwise it copies the
 # round's database (flow/eco_hold.tcl).
 $(BACKEND_DIR)/5_hold.odb: $(BACKEND_STAMPS)/hold.sha $(BACKEND_DIR)/5_eco.odb
-	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_hold
+	HOLD_ECO_ROUTE=$(HOLD_ECO_ROUTE) $(ROUTE_ORFS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_hold
 	touch $@
 
 # FINAL VIEWS

@@ -125,9 +125,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 537 [format "worst clock leaf %.1f ps at SS" $worst_leaf]
-if {$hold >= $hold_trigger && $worst_leaf <= $leaf_split_target} {
-    utl::warn FLW 538 [format "hold %.1f ps and clock leaves within %.0f ps at SS: the hold ECO is left out" \
-        $hold $leaf_split_target]
+# HOLD_ECO_ROUTE = 0 (backend.mk) leaves the routed ECO out: its incremental route walks the whole die in each
+# iteration, and a session that must end before it does keeps the misses open instead. They are then reported here.
+set routed_eco $::env(HOLD_ECO_ROUTE)
+if {($hold >= $hold_trigger && $worst_leaf <= $leaf_split_target) || !$routed_eco} {
+    if {$hold >= $hold_trigger && $worst_leaf <= $leaf_split_target} {
+        utl::warn FLW 538 [format "hold %.1f ps and clock leaves within %.0f ps at SS: the hold ECO is left out" \
+            $hold $leaf_split_target]
+    } else {
+        utl::warn FLW 541 [format "HOLD_ECO_ROUTE=0: the routed hold ECO is left out with hold %.1f ps and the worst\
+            clock leaf at %.1f ps at SS" $hold $worst_leaf]
+    }
     # The swapped cells keep every pin where it was, so the round's extraction still holds.
     if {$swapped > 0} {
         write_db $output_db
