@@ -17,6 +17,10 @@ set output_db $::env(BACKEND_DIR)/5_hold.odb
 # Written by flow/eco.tcl after its route, from the database that it wrote
 set spef $::env(BACKEND_DIR)/5_eco.spef
 set hold_spef $::env(BACKEND_DIR)/5_hold.spef
+# Threshold swaps for flow/apply_swaps.tcl, one "instance master" a line; empty where this stage writes the database
+set swap_list $::env(BACKEND_DIR)/5_hold_swaps.txt
+file delete -force $swap_list
+close [open $swap_list w]
 
 # ps: the sign-off run read hold 0.4 ps worse than the round's extraction in the sixth pass
 set hold_margin 5
@@ -79,6 +83,7 @@ lassign [timing_summary "after the repair round"] setup hold
 # pass). It is ended only if the routed ECO below follows; the swaps alone reroute nothing.
 set setup_margin 2
 set swapped 0
+set swaps {}
 set global_route_open 0
 if {$setup < 0} {
     source flow/route_layers.tcl
@@ -97,6 +102,7 @@ if {$setup < 0} {
         }
         if {[dict get $masters $name] ne $master} {
             utl::info FLW 540 "threshold swap: $name [dict get $masters $name] -> $master"
+            lappend swaps [list $name $master]
             incr swapped
         }
     }
@@ -136,17 +142,24 @@ if {($hold >= $hold_trigger && $worst_leaf <= $leaf_split_target) || !$routed_ec
         utl::warn FLW 541 [format "HOLD_ECO_ROUTE=0: the routed hold ECO is left out with hold %.1f ps and the worst\
             clock leaf at %.1f ps at SS" $hold $worst_leaf]
     }
-    # The swapped cells keep every pin where it was, so the round's extraction still holds.
-    if {$swapped > 0} {
-        write_db $output_db
-    } else {
-        file copy -force $input_db $output_db
+    # The swapped cells keep every pin where it was, so the round's extraction still holds. The swaps are not written
+    # from this session, though: in the seventh pass the resizer's swap here removed the routed wires of the three nets
+    # on the swapped cell, which the sign-off run then found open (runs/pass7.rst), while a plain swapMaster on the
+    # database alone keeps them. So this session copies the round's database and lists the swaps, and
+    # flow/apply_swaps.tcl applies them in a session of its own.
+    file copy -force $input_db $output_db
+    set list [open $swap_list w]
+    foreach swap $swaps {
+        puts $list [join $swap]
     }
+    close $list
     file copy -force $spef $hold_spef
     exit
 }
 
 # REPAIR
+# Here the threshold swaps stay in this session's database, and the nets of the swapped cells, whose wires the
+# resizer removed, are routed again with the changed nets.
 source flow/route_layers.tcl
 source flow/detailed_route.tcl
 set before [net_signatures]
