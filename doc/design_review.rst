@@ -106,7 +106,9 @@ First review
        64.9 ps, estimates, SS missed; fourth pass, extracted, 98.8, 74.2
        and 60.1 ps (runs/pass4.rst); sixth pass, final views, 89.1, 60.6
        and 48.1 ps, SS missed (open item clock_insertion, runs/pass6.rst);
-       macro arrivals before and after balancing in runs/pass6.rst
+       macro arrivals before and after balancing in runs/pass6.rst; seventh
+       pass, final views, 90.9, 63.4 and 49.8 ps, SS missed
+       (runs/pass7.rst)
    * - R12
      - The outline was sized from the area before scan, so placement starts
        near 58%.
@@ -130,7 +132,9 @@ First review
        extracted, 466.6 / 365.8 / 318.2 ps, estimates; fourth pass 468.9 /
        367.3 / 313.8 ps; sixth pass, final views, 462.6 / 354.2 / 297.6 ps;
        a binary H-tree from the pin, at the tree stage, 427.1 / 337.2 /
-       289.8 ps (runs/tree_probe.rst)
+       289.8 ps, and with gate clones on flat taps under it 401.5 / 312.8
+       ps at SS / TT (runs/tree_probe.rst); seventh pass, final views,
+       463.6 / 355.1 / 297.4 ps (runs/pass7.rst)
    * - R15
      - M6 and M8 both run horizontally, so they never join.
      - minor
