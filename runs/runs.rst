@@ -408,3 +408,43 @@ stage named. Each row links its record.
      - not run
      - not read
      - tree_probe.rst
+   * - Seventh pass, repair round with leaf splits and 8 ps hold margin
+     - e27d14a
+     - repair round and its full reroute, 0 violations after seven iterations (2 h 16 min)
+     - -0.3 (flow extraction)
+     - -0.3 (flow extraction)
+     - +1.5 (flow extraction)
+     - 0
+     - 0 router violations
+     - not read
+     - pass7.rst
+   * - Seventh pass, hold ECO stage with its route
+     - 37b31a5
+     - one threshold swap, 2 leaf splits, 34 hold buffers; incremental route stopped in its first iteration (429 violations at 70%)
+     - +3.5 after the swap (flow)
+     - 0 after the swap (flow)
+     - +1.5 before the route (flow)
+     - 0
+     - 429 when stopped
+     - not read
+     - pass7.rst
+   * - Seventh pass, first sign-off run (HOLD_ECO_ROUTE=0)
+     - d2970a4
+     - final views; sign-off run stopped after 15 minutes: lvs and parasitics found the swapped cell's three nets open
+     - +4.1 (flow, finish)
+     - 0 (flow)
+     - +1.5 (flow)
+     - 0
+     - lvs: 3 open nets
+     - not read
+     - pass7.rst
+   * - Seventh pass, second sign-off run (swaps in a session of their own)
+     - c9324ad
+     - final views; sign-off run stopped after 33 minutes with routing and rtl running: every finished group passed but clocks, on a stale pending row
+     - +3.5 (flow, finish)
+     - 0 (sign-off, slack passed)
+     - +1.5 (flow; sign-off slack passed)
+     - 0
+     - drc pass (89 of 442 windows), lvs pass
+     - 17,411.3 (own check)
+     - pass7.rst

@@ -70,6 +70,8 @@ the next full pass. Open items are in `signoff/pending`.
 | Detailed route, sixth pass | clean | 0 violations after six iterations (2 h 10 min) | flow a901651, runs/pass6.rst |
 | Setup and hold, routed, sixth pass | met with OCV | flow extraction: setup -51.5 ps (54 endpoints), hold -5.3 ps before the repair round; +1.1 / -1.6 ps after it and its full reroute | flow 273b13d, runs/pass6.rst |
 | Repair round's full reroute, sixth pass | clean | 0 violations after six iterations (2 h 21 min) | same |
+| Setup and hold, routed, seventh pass | met with OCV | flow extraction after the repair round's full reroute: setup -0.3 ps, hold +1.5 ps; +3.5 / +1.5 ps after one threshold swap in the hold ECO stage | flow c9324ad, runs/pass7.rst |
+| Repair round's full reroute, seventh pass | clean | 0 violations after seven iterations (2 h 16 min), with 4 leaf splits and 1,518 hold buffers (8 ps margin) ahead of it | flow e27d14a, runs/pass7.rst |
 | Skew and insertion, routed, fifth pass | 80 ps, 350 ps | skew 57.9 / 87.6 ps, insertion 356.3 / 463.2 ps at TT / SS, before the repair round (estimate) | `scripts/clock_skew.tcl` on the fifth pass's 5_route.odb, runs/pass6.rst |
 | Setup, routed and extracted | met in both modes | met at SS in func and shift | whole sign-off run on the sixth pass, commit 273b13d, runs/pass6.rst |
 | Hold, routed and extracted | met in both modes | -2.0 ps at FF on 9 endpoints (TNS -7.0 ps), in both modes | same |
@@ -80,11 +82,12 @@ the next full pass. Open items are in `signoff/pending`.
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same |
-| Skew with macro latency | 80 ps | 89.1 / 60.6 / 48.1 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the sixth pass, runs/pass6.rst |
-| Insertion delay | 350 ps | 462.6 / 354.2 / 297.6 ps at SS / TT / FF (estimate) | same |
+| Skew with macro latency | 80 ps | 90.9 / 63.4 / 49.8 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the seventh pass, runs/pass7.rst |
+| Insertion delay | 350 ps | 463.6 / 355.1 / 297.4 ps at SS / TT / FF (estimate) | same |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
-| Hold buffers | under 10% of cell area | 3.28% (7,785 buffers, 567.5 of 17,306.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the sixth pass |
-| SLVT share | at most 32% of cells | 20.8% (26,034 of 124,904) | `scripts/vt_share.tcl`, same views |
+| Insertion delay, gate clones on flat taps under the H-tree | 350 ps | 401.5 / 312.8 ps at SS / TT, 4,038 pad buffers (placement estimate; not in the flow) | probe on the same database, runs/tree_probe.rst |
+| Hold buffers | under 10% of cell area | 3.79% (9,053 buffers, 660.0 of 17,411.3 um2) | `scripts/hold_buffer_area.tcl`, final views of the seventh pass |
+| SLVT share | at most 32% of cells | 20.6% (26,033 of 126,283) | `scripts/vt_share.tcl`, same views |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 in control | `signoff --only mutants` on the RTL of 82adca0 with the bench of 01f6321 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `signoff --only coverage`, commit f98a043 |
@@ -121,11 +124,11 @@ counts as signed off.
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with repair, the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO with its leaf splits, and the final views with the GDS |
+| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with repair, the two detailed-routing stages, extraction and the repair round on the routed database (leaf sizing and splits, setup and hold repair, full reroute), the hold ECO (threshold swaps for setup, applied by `flow/apply_swaps.tcl`; then, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF (each corner in a session of its own), netlist, SPEF and the SDC of each mode (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48 |
 | `make model` | the Murphi models (outside CI) |
-| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (64, to the end); for a quick look, a smaller value bounds it, and a second stage then removes every signal wire and routes the block again to `ROUTE_CLEAN_ITERATIONS` (`none` by default, which leaves it out). A route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass |
+| `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (64, to the end); for a quick look, a smaller value bounds it, and a second stage then removes every signal wire and routes the block again to `ROUTE_CLEAN_ITERATIONS` (`none` by default, which leaves it out). A route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass. `HOLD_ECO_ROUTE=0` keeps the hold ECO stage to its threshold swaps and leaves any hold or clock-leaf miss that it finds open, since its incremental route walks the whole die in each iteration (about 30 minutes each at this size) |
 
 The stages are keyed by the content of their inputs and by their thread
 count (8, and 6 for routing), so a run with another count starts again from
