@@ -252,3 +252,74 @@ was removed (commit 1e7f105). The run was stopped there, with routing and
 rtl still running, so that a whole run with the corrected open items could
 end in this session; the figures above are of that run's groups as they
 ended, not a verdict.
+
+Whole sign-off run
+------------------
+
+``make signoff HOLD_ECO_ROUTE=0 SIGNOFF_ARGS=--record`` at commit e7b3c60
+(the same views; the stages were current, so it ran our own checks and the
+whole sign-off run only). Our own checks gave the figures above again. The
+sign-off run took 1 h 6 min (rtl 3,691 s, routing 2,250 s, ir 1,900 s):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 510 s
+   PASS  electrical   13 of 13 items passed, 678 s
+   PASS  parasitics   3 of 3 items passed, 680 s
+   PASS  slack        36 of 36 items passed, 684 s
+   PASS  drc          3 of 3 items passed, 1054 s
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+   PASS  clocks       16 of 16 items passed, 1582 s
+   PASS  ir           2 of 2 items passed, 1900 s
+   PASS  routing      6 of 6 items passed, 2250 s
+   PASS  rtl          7 of 7 items passed, 3691 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: not a full proof: 49 of 52217 compare points rest on 20000 random cycles (u_ingress.in_crc[0], u_ingress.in_crc[10], u_ingress.in_crc[11] and 46 more)
+   SIGNOFF PASS maracal_dbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every group passed: lock, placement, size, structure, design, grid, bench,
+equiv, crossings, coverage, lvs, electrical, parasitics, slack, corners,
+macros, gatesim, power, drc, mutants, exceptions, clocks, constrained, sdc,
+ir, routing, rtl and goals. Its figures went to runs/signoff.csv
+(``--record``): setup slack +3.465 ps at SS, hold slack +0.097 ps at FF,
+17,411.3 um2 of cells, 1,025,140 um of wire, 132.5 mW; IR drop 2.71% on
+VDD and 2.51% on VSS (static, with ideal supplies on the M9 pins). Figures
+that touch the SRAM macros rest on their typical-only views and are
+estimates.
+
+Hold passed with 0.1 ps to spare, where the flow's extraction had read
++1.5 ps: sign-off read 1.4 ps less than the flow here, against 0.4 ps in
+the sixth pass. The margin left after the round's reroute is thin, and the
+next round should keep more than 8 ps ahead of a full reroute. make itself
+ended with status 2, since our own clock_skew check fails at SS and TT
+(open item clock_insertion).
+
+Against the sixth pass's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sixth pass
+     - Seventh pass
+   * - setup, SS, both modes
+     - +1.1 ps
+     - +3.5 ps
+   * - hold, FF, both modes
+     - -2.0 ps on 9 endpoints
+     - +0.1 ps
+   * - clock slew, TT
+     - 91.6 ps on 5 pins
+     - pass
+   * - verdict
+     - SIGNOFF FAIL (stale rows, hold, clocks open)
+     - SIGNOFF PASS
+   * - skew SS / TT / FF (own check)
+     - 89.1 / 60.6 / 48.1 ps
+     - 90.9 / 63.4 / 49.8 ps
+   * - insertion SS / TT / FF (own check)
+     - 462.6 / 354.2 / 297.6 ps
+     - 463.6 / 355.1 / 297.4 ps
+   * - hold buffers (own check)
+     - 3.28%
+     - 3.79%

@@ -448,3 +448,13 @@ stage named. Each row links its record.
      - drc pass (89 of 442 windows), lvs pass
      - 17,411.3 (own check)
      - pass7.rst
+   * - Seventh pass, whole sign-off run
+     - e7b3c60 (views of c9324ad)
+     - own checks and the whole sign-off run: SIGNOFF PASS, 28 groups passed
+     - +3.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +0.1 (sign-off, FF)
+     - 0
+     - pass (89 of 442 windows)
+     - 17,411.3
+     - pass7.rst

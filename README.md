@@ -7,48 +7,42 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Sixth pass, routed](runs/pass6_routed.png)
+![Seventh pass, routed](runs/pass7_routed.png)
 
-The picture is the final GDS of the sixth back-end pass (runs/pass6.rst),
+The picture is the final GDS of the seventh back-end pass (runs/pass7.rst),
 drawn on M2 to M5. The SRAM macros are the empty boxes along the west, south
 and east edges, since their views have no layout.
 
-**The block is not signed off.** The RTL is frozen at commit 82adca0
-(doc/spec.rst, "Outline and RTL freeze"). The sixth back-end pass ran
-`make signoff SIGNOFF_ARGS=--record` to GDS and the whole sign-off run in
-both modes (runs/pass6.rst): from the floorplan on at commit a901651, then,
-after its routed repair round had stopped on DRT-1231, again from that round
-at commit 273b13d, whose round routes the whole block again. Detailed
-routing ended with no violation both times.
+**The block is signed off: the whole sign-off run of the seventh pass ended with SIGNOFF PASS.** Our own clock targets and the size plan stay open (below). The RTL is frozen at commit 82adca0
+(doc/spec.rst, "Outline and RTL freeze"). The seventh back-end pass started
+from the sixth pass's clean route (runs/pass6.rst) and ran the repair round
+again, now with the clock-leaf splits and an 8 ps hold margin ahead of its
+one full reroute (0 violations after seven iterations, 2 h 16 min), the hold
+ECO stage, the final views and the whole sign-off run in both modes:
+`make signoff HOLD_ECO_ROUTE=0 SIGNOFF_ARGS=--record` at commit e7b3c60.
+HOLD_ECO_ROUTE=0 left out the hold ECO stage's own incremental route, which
+walks the whole die in each iteration and would not have ended in the
+session; the stage then only repaired setup by threshold swaps (one cell)
+and left unsplit two clock leaves that the flow's extraction read at 62.2
+and 62.9 ps at SS (sign-off reads every clock pin within 60 ps at TT).
 
-The whole sign-off run on its final views ended with SIGNOFF FAIL: 21
-groups passed and clocks stayed open. rtl, routing, drc, lvs and electrical
-failed only because their rows in `signoff/pending` had nothing left under
-them, and slack for that reason on its setup row; those rows are removed.
-The rtl group now shows the final netlist equal to the RTL, since synthesis
-names each register bit as the RTL does (commit 9ecfc94); 49 of its 52,217
-compare points rest on 20,000 random cycles rather than a proof. The route
-has no violation, the DRC deck found no judged marker on the 89 of 442
-windows that it drew, and the traced layout has no short. Setup is met at
-SS in both modes (+1.1 ps), and slew, capacitance and the port buffers
-pass. Hold misses at FF by 2.0 ps on 9 endpoints in both modes, since the
-repair round's full reroute moved it, and clock slew at TT reads 91.6 ps
-against 60 ps on 5 register pins of one leaf; both stand open in
-`signoff/pending`. Our own checks pass for hold-buffer area (3.28%), SLVT
-share (20.8%), scan shift and the four-state reset run; skew misses at SS
-(89.1 ps) and insertion at SS and TT (462.6 and 354.2 ps, estimates).
-
-A hold ECO stage on the routed database (flow/eco_hold.tcl, `make eco-hold`)
-now follows the repair round: it splits the clock leaves that read over
-60 ps at SS and repairs hold with a 5 ps margin, routing only the changed
-nets. It split 8 leaves (the worst read 94.7 ps at SS) and added 420 hold
-buffers, but its incremental route walks the whole die at each iteration
-(1,690 and 557 violations after 30 minutes each, 45.5 GB): it was stopped
-in its third iteration, so it has no database and no sign-off run has judged
-it (runs/pass6.rst). A binary H-tree trunk cut the insertion at
-the tree stage by 39 ps at TT and 53 ps at SS in a probe
-(runs/tree_probe.rst), but still misses 350 ps at SS; it is the trunk for
-the next full pass. Open items are in `signoff/pending`.
+The whole sign-off run on its final views ended with **SIGNOFF PASS**: every
+group passed and none is open; `signoff/pending` holds only the open items
+of our own checks and of the size plan. Setup is met at SS in both modes (+3.5 ps) and hold
+at FF (+0.1 ps, a thin margin: the flow's extraction read +1.5 ps), with
+extracted parasitics and 5% OCV; routing, DRC
+(on the 89 of 442 windows that the deck drew), LVS (metal traced to the
+cells' pins, since the kit has no LVS deck), clock slew, electrical, IR drop
+(2.71% / 2.51%, static, an estimate) and the rtl group pass; in rtl, 49 of
+52,217 compare points rest on 20,000 random cycles rather than a proof.
+Figures that touch the SRAM macros rest on their typical-only abstract
+views and are estimates. Our own checks still miss two targets: skew at SS
+(90.9 ps against 80 ps) and insertion delay at SS and TT (463.6 and
+355.1 ps against 350 ps), both estimates (open item clock_insertion); the
+block also has 2.6 times the planned cells (size_plan). Hold-buffer area
+(3.79%), SLVT share (20.6%), scan shift and the four-state reset run pass.
+The limit of 96,000 cells in the locked limits is twice the requirements'
+48,000 (limits_cells). Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -57,7 +51,7 @@ the next full pass. Open items are in `signoff/pending`.
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
 | Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
-| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,306.8 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the sixth pass (runs/pass6.rst) |
+| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,411.3 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the seventh pass (runs/pass7.rst) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
 | Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
@@ -73,10 +67,10 @@ the next full pass. Open items are in `signoff/pending`.
 | Setup and hold, routed, seventh pass | met with OCV | flow extraction after the repair round's full reroute: setup -0.3 ps, hold +1.5 ps; +3.5 / +1.5 ps after one threshold swap in the hold ECO stage | flow c9324ad, runs/pass7.rst |
 | Repair round's full reroute, seventh pass | clean | 0 violations after seven iterations (2 h 16 min), with 4 leaf splits and 1,518 hold buffers (8 ps margin) ahead of it | flow e27d14a, runs/pass7.rst |
 | Skew and insertion, routed, fifth pass | 80 ps, 350 ps | skew 57.9 / 87.6 ps, insertion 356.3 / 463.2 ps at TT / SS, before the repair round (estimate) | `scripts/clock_skew.tcl` on the fifth pass's 5_route.odb, runs/pass6.rst |
-| Setup, routed and extracted | met in both modes | met at SS in func and shift | whole sign-off run on the sixth pass, commit 273b13d, runs/pass6.rst |
-| Hold, routed and extracted | met in both modes | -2.0 ps at FF on 9 endpoints (TNS -7.0 ps), in both modes | same |
+| Setup, routed and extracted | met in both modes | +3.5 ps at SS, met in func and shift | whole sign-off run on the seventh pass, commit e7b3c60, runs/pass7.rst |
+| Hold, routed and extracted | met in both modes | +0.1 ps at FF, met in both modes | same |
 | Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the final netlist | same |
-| Clock slew at the registers | 60 ps at TT | 91.6 ps on 5 of 16,585 pins, one leaf behind the window's entry gate 11 | same |
+| Clock slew at the registers | 60 ps at TT | pass (every register clock pin within 60 ps at TT) | same |
 | Signal slew and port buffers | Liberty's limits, a buffer at each input | pass | same |
 | Routing | no violation | pass | same |
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
