@@ -17,9 +17,11 @@ ROUTE_CORES ?= 6
 # iterations, which is one short.
 ROUTE_ITERATIONS ?= 64
 ROUTE_CLEAN_ITERATIONS ?= none
-# The hold ECO stage (flow/eco_hold.tcl) routes the nets that its repair changed; 0 leaves that route out and keeps
-# the stage to threshold swaps, with any hold or clock-leaf miss reported and left open.
-HOLD_ECO_ROUTE ?= 1
+# The hold ECO stage (flow/eco_hold.tcl) keeps to threshold swaps by default (0): any hold or clock-leaf miss that
+# it finds is reported (FLW-0541) and left open for sign-off to judge. 1 lets it repair hold and split leaves and then
+# route the nets that it changed; that incremental route walks the whole die in each iteration (about 30 minutes
+# each at this size) and has not yet run to its end (runs/pass7.rst), so it is not the default.
+HOLD_ECO_ROUTE ?= 0
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
