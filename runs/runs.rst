@@ -458,3 +458,13 @@ stage named. Each row links its record.
      - pass (89 of 442 windows)
      - 17,411.3
      - pass7.rst
+   * - Rebuild from a clean checkout, first step (``make route``)
+     - 7fc8c5d
+     - synthesis to detailed route, in an empty build folder; same route as the sixth pass's (DEF and guides byte for byte)
+     - +1.4 (flow, global route)
+     - 0 (flow, global route)
+     - +0.2 (flow, global route)
+     - 0
+     - 0 after six iterations (router)
+     - not read
+     - rebuild.rst

@@ -25,6 +25,20 @@ walks the whole die in each iteration and would not have ended in the
 session; the stage then only repaired setup by threshold swaps (one cell)
 and left unsplit two clock leaves that the flow's extraction read at 62.2
 and 62.9 ps at SS (sign-off reads every clock pin within 60 ps at TT).
+HOLD_ECO_ROUTE=0 is now the default (commit 7fc8c5d), so a plain
+`make signoff` runs the chain that was signed off.
+
+Those views were built over several sessions, and the repair round started
+from the sixth pass's saved route. A rebuild of every stage from a fresh
+clone into an empty build folder (runs/rebuild.rst) has run its first step,
+`make route` at commit 7fc8c5d (synthesis to detailed routing, 3 h 30 min):
+its databases up to the tree repair are byte for byte those of the
+signed-off build folder, and its detailed route is the same as the sixth
+pass's (written as DEF, and its route guides, byte for byte). The second
+step, `make signoff` in that folder (repair round, final views, our own
+checks and the whole sign-off run, about four hours), is not yet run, so
+one `make signoff` from a clean checkout through every stage has not yet
+ended.
 
 The whole sign-off run on its final views ended with **SIGNOFF PASS**: every
 group passed and none is open; `signoff/pending` holds only the open items
