@@ -56,7 +56,9 @@ detailed routing). Stage ends, from the logs' times (start 17:48:16):
 
 The same CI test ran beside it from a second fresh clone (``.ci/run`` with
 an empty HOME, on the other 7 processors): it ended with status 0 in 53 min,
-slower than alone since the two shared the machine.
+slower than alone since the two shared the machine. Run again from a fresh
+clone of commit aaf4ed1 (records only changed) with the machine otherwise
+idle, it ended with status 0 in 50 min.
 
 Is the rebuild the same?
 ------------------------
