@@ -15,8 +15,8 @@ minutes, and the whole sign-off run 1 h 6 min), which is longer than one
 working session. It therefore runs in two steps in the same fresh build
 folder, with no stage run twice: ``make route`` (synthesis to the end of
 detailed routing), then ``make signoff SIGNOFF_ARGS=--record``, which finds
-the first step's stages by their stamps and runs the rest. Only the first
-step has run; the second is not yet run.
+the first step's stages by their stamps and runs the rest. Both steps have
+run; the second ended with SIGNOFF PASS (below).
 
 First step: ``make route`` at commit 7fc8c5d
 --------------------------------------------
@@ -91,3 +91,97 @@ iterations, peak 41,549 MB. The whole ``make route`` took 3 h 30 min.
 
 Stage times above are this run's; the stamps of every stage in the fresh
 folder equal those of the signed-off build folder.
+
+Second step: ``make signoff SIGNOFF_ARGS=--record`` at commit 270990d
+--------------------------------------------------------------------
+
+The same checkout, brought to commit 270990d (records only changed since
+7fc8c5d, so no stamp moved), in the same build folder and the same
+``env -i`` environment with an empty HOME. make reported the stages from
+the route-clean stage on as changed (they had not run in this folder) and
+ran only those; the stages of the first step were not run again. Stage
+ends, from the files' times (start 22:33:43):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Took
+   * - route-clean (``ROUTE_CLEAN_ITERATIONS=none``: the second routing
+       stage is left out, the route's 0 violations stay)
+     - 22:34:46
+     - 1.1 min
+   * - repair round: extraction, setup and hold repair, full reroute on 6
+       threads
+     - 01:12:20
+     - 2 h 37.6 min
+   * - hold ECO stage (threshold swaps only) and the swaps applied
+     - 01:16:06
+     - 3.8 min
+   * - final views: fill, DEF, netlist, SDC, SPEF, GDS
+     - 01:19:48
+     - 3.7 min
+   * - our own checks and the whole sign-off run, side by side
+     - 02:23:37
+     - 1 h 3.8 min
+
+The whole ``make signoff`` took 3 h 49 min 54 s (peak resident set
+47,370,332 kB, in the repair round's reroute; the router's own peak was
+46,260 MB) and ended with status 2, as expected: our own clock_skew check
+fails at SS and TT (open item clock_insertion); make goes on with the
+sign-off run beside it (``-k``) and fails at the end.
+
+The repair round gave, line for line, the same figures as the seventh
+pass's (runs/pass7.rst): routed setup WNS -51.5 ps and TNS -718.5 ps and
+hold WNS -5.3 ps before repair, 1,518 hold buffers inserted, 3,199 nets
+given new global routes, reroute violations 40,908 / 6,492 / 5,023 / 103 /
+2 / 2 / 0 over seven iterations (2 h 19 min 57 s), 1,025,141 um of wire and
+1,462,313 vias. The hold ECO stage made the same single threshold swap
+(u_window/_37726_, NAND2x1 RVT to SLVT) with setup +3.5 ps and hold +1.5 ps
+by the flow's extraction.
+
+The whole sign-off run ended::
+
+   SIGNOFF PASS maracal_dbc: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The same groups passed as in the seventh pass's run, whose line says 28
+passed: here the lock group is not applicable, since a fresh clone outside
+the project's working folder has no locked copy of the limits next to it to
+compare with, so nothing was compared.
+The lock group was passed by the seventh pass's run in the project's
+working folder, on the same committed limits. The figures written by
+``--record`` (setup +3.465 ps, hold +0.097 ps, 70,114 timed endpoints, cell
+area 17,411 um2, wire 1,025,140 um, power 132.48 mW) make a
+runs/signoff.csv byte for byte equal to the committed one.
+
+Our own checks gave the seventh pass's figures: clock_skew skew 90.9 /
+63.4 / 49.8 ps and insertion 463.6 / 355.1 / 297.4 ps at SS / TT / FF
+(fails at SS and TT, as before), hold_buffer_area 3.79% (9,053 buffers,
+660.0 of 17,411.3 um2), vt_share 20.6% SLVT of 126,283 cells, scan_shift
+16 chains and reset_xcheck 425 samples pass. Each of the five checks'
+bad-input cases failed, as it should (clock_skew 137.5 ps skew on its case,
+hold_buffer_area 42.86%, vt_share 75.0%, scan_shift 1 of 16 chains,
+reset_xcheck 425 of 425 samples unknown).
+
+Are the final views the same?
+-----------------------------
+
+Compared with the signed-off build folder of the seventh pass:
+
+* the final DEF (6_final.def) and netlist (6_final.v) are byte for byte
+  the same, and so are the hold swap list and the scan chain file;
+* the DEF written from the repair round's and the hold stage's databases
+  (5_eco.odb, 5_hold.odb) is byte for byte the same; the databases
+  themselves differ in 5,478 bytes each, as the route's did;
+* the GDS differs in 2,096 bytes; with the date fields of its library and
+  structure headers set to zero (262 of them, by a short script that
+  walks its 20,874,340 records), the two hash the same;
+* the final SPEF differs only in its date line, and the final SDC in its
+  date comment and the order of two of its derate lines (sorted, the two
+  are the same).
+
+So one ``make signoff`` chain from a fresh clone into an empty build folder
+gives the views that were signed off, and the whole sign-off run on them
+ends with SIGNOFF PASS. The chain ran as two make invocations in one
+folder, split only by the session length; no stage ran twice.

@@ -468,3 +468,13 @@ stage named. Each row links its record.
      - 0 after six iterations (router)
      - not read
      - rebuild.rst
+   * - Rebuild from a clean checkout, second step (``make signoff SIGNOFF_ARGS=--record``)
+     - 270990d
+     - repair round, final views, own checks and the whole sign-off run: SIGNOFF PASS, 27 groups passed (lock not applicable in the clone); final DEF and netlist byte for byte the seventh pass's
+     - +3.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +0.1 (sign-off, FF)
+     - 0
+     - pass (89 of 442 windows)
+     - 17,411.3
+     - rebuild.rst

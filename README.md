@@ -30,15 +30,16 @@ HOLD_ECO_ROUTE=0 is now the default (commit 7fc8c5d), so a plain
 
 Those views were built over several sessions, and the repair round started
 from the sixth pass's saved route. A rebuild of every stage from a fresh
-clone into an empty build folder (runs/rebuild.rst) has run its first step,
-`make route` at commit 7fc8c5d (synthesis to detailed routing, 3 h 30 min):
-its databases up to the tree repair are byte for byte those of the
-signed-off build folder, and its detailed route is the same as the sixth
-pass's (written as DEF, and its route guides, byte for byte). The second
-step, `make signoff` in that folder (repair round, final views, our own
-checks and the whole sign-off run, about four hours), is not yet run, so
-one `make signoff` from a clean checkout through every stage has not yet
-ended.
+clone into an empty build folder (runs/rebuild.rst) has since run to its
+end, in two make invocations in the same folder with no stage run twice
+(split only by the session length): `make route` at commit 7fc8c5d
+(synthesis to detailed routing, 3 h 30 min), then
+`make signoff SIGNOFF_ARGS=--record` at commit 270990d (repair round, final
+views, our own checks and the whole sign-off run, 3 h 50 min). It ended
+with **SIGNOFF PASS** (27 groups passed; the lock group is not applicable
+in a clone with no locked limits beside it), the same figures in
+runs/signoff.csv, and final views (DEF, netlist, GDS apart from its date
+fields) byte for byte those of the seventh pass.
 
 The whole sign-off run on its final views ended with **SIGNOFF PASS**: every
 group passed and none is open; `signoff/pending` holds only the open items
@@ -90,6 +91,7 @@ The limit of 96,000 cells in the locked limits is twice the requirements'
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | SIGNOFF PASS; final DEF and netlist byte for byte the seventh pass's, same runs/signoff.csv | `make route` at 7fc8c5d, then `make signoff SIGNOFF_ARGS=--record` at 270990d, runs/rebuild.rst |
 | Skew with macro latency | 80 ps | 90.9 / 63.4 / 49.8 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the seventh pass, runs/pass7.rst |
 | Insertion delay | 350 ps | 463.6 / 355.1 / 297.4 ps at SS / TT / FF (estimate) | same |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
