@@ -185,3 +185,7 @@ So one ``make signoff`` chain from a fresh clone into an empty build folder
 gives the views that were signed off, and the whole sign-off run on them
 ends with SIGNOFF PASS. The chain ran as two make invocations in one
 folder, split only by the session length; no stage ran twice.
+
+The CI test (``.ci/run`` with an empty HOME) from a fresh clone of commit
+9465aab, which records this second step, ended with status 0 in 62 min
+with the machine otherwise idle.
