@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3

@@ -13,51 +13,28 @@ The picture is the final GDS of the seventh back-end pass (runs/pass7.rst),
 drawn on M2 to M5. The SRAM macros are the empty boxes along the west, south
 and east edges, since their views have no layout.
 
-**The block is signed off: the whole sign-off run of the seventh pass ended with SIGNOFF PASS.** Our own clock targets and the size plan stay open (below). The RTL is frozen at commit 82adca0
-(doc/spec.rst, "Outline and RTL freeze"). The seventh back-end pass started
-from the sixth pass's clean route (runs/pass6.rst) and ran the repair round
-again, now with the clock-leaf splits and an 8 ps hold margin ahead of its
-one full reroute (0 violations after seven iterations, 2 h 16 min), the hold
-ECO stage, the final views and the whole sign-off run in both modes:
-`make signoff HOLD_ECO_ROUTE=0 SIGNOFF_ARGS=--record` at commit e7b3c60.
-HOLD_ECO_ROUTE=0 left out the hold ECO stage's own incremental route, which
-walks the whole die in each iteration and would not have ended in the
-session; the stage then only repaired setup by threshold swaps (one cell)
-and left unsplit two clock leaves that the flow's extraction read at 62.2
-and 62.9 ps at SS (sign-off reads every clock pin within 60 ps at TT).
-HOLD_ECO_ROUTE=0 is now the default (commit 7fc8c5d), so a plain
-`make signoff` runs the chain that was signed off.
+**The block is not signed off.** Three targets are missed on the final
+views of the seventh back-end pass (runs/pass7.rst, RTL 82adca0), each an
+item in `signoff/pending`:
 
-Those views were built over several sessions, and the repair round started
-from the sixth pass's saved route. A rebuild of every stage from a fresh
-clone into an empty build folder (runs/rebuild.rst) has since run to its
-end, in two make invocations in the same folder with no stage run twice
-(split only by the session length): `make route` at commit 7fc8c5d
-(synthesis to detailed routing, 3 h 30 min), then
-`make signoff SIGNOFF_ARGS=--record` at commit 270990d (repair round, final
-views, our own checks and the whole sign-off run, 3 h 50 min). It ended
-with **SIGNOFF PASS** (27 groups passed; the lock group is not applicable
-in a clone with no locked limits beside it), the same figures in
-runs/signoff.csv, and final views (DEF, netlist, GDS apart from its date
-fields) byte for byte those of the seventh pass.
+| Open item | Figure | Target | Key |
+| --- | --- | --- | --- |
+| Size | 123,905 synthesised cells | 72,000 (1.5 x 48,000) | `maracal_dbc:size`, `size_plan` |
+| Skew at SS | 90.9 ps (estimate) | 80 ps | `clock_insertion` |
+| Insertion delay at SS and TT | 463.6 and 355.1 ps (estimate) | 350 ps | `clock_insertion` |
 
-The whole sign-off run on its final views ended with **SIGNOFF PASS**: every
-group passed and none is open; `signoff/pending` holds only the open items
-of our own checks and of the size plan. Setup is met at SS in both modes (+3.5 ps) and hold
-at FF (+0.1 ps, a thin margin: the flow's extraction read +1.5 ps), with
-extracted parasitics and 5% OCV; routing, DRC
+The whole sign-off run on those views (`make signoff SIGNOFF_ARGS=--record`
+at commit 270990d, from a clean checkout, runs/rebuild.rst) passed every
+other group. Setup is met at SS in both modes (+3.5 ps) and hold at FF
+(+0.1 ps, a thin margin), with extracted parasitics and 5% OCV. Routing, DRC
 (on the 89 of 442 windows that the deck drew), LVS (metal traced to the
 cells' pins, since the kit has no LVS deck), clock slew, electrical, IR drop
-(2.71% / 2.51%, static, an estimate) and the rtl group pass; in rtl, 49 of
+(2.71% / 2.51%, static, an estimate) and the rtl group pass. In rtl, 49 of
 52,217 compare points rest on 20,000 random cycles rather than a proof.
 Figures that touch the SRAM macros rest on their typical-only abstract
-views and are estimates. Our own checks still miss two targets: skew at SS
-(90.9 ps against 80 ps) and insertion delay at SS and TT (463.6 and
-355.1 ps against 350 ps), both estimates (open item clock_insertion); the
-block also has 2.6 times the planned cells (size_plan). Hold-buffer area
-(3.79%), SLVT share (20.6%), scan shift and the four-state reset run pass.
-The limit of 96,000 cells in the locked limits is twice the requirements'
-48,000 (limits_cells). Open items are in `signoff/pending`.
+views and are estimates. Hold-buffer area (3.79%), SLVT share (20.6%), scan
+shift and the four-state reset run pass. `make signoff` ends with status 2
+while `scripts/clock_skew.tcl` misses its targets.
 
 ## Targets and results
 
@@ -65,7 +42,7 @@ The limit of 96,000 cells in the locked limits is twice the requirements'
 | --- | --- | --- | --- |
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles | bench `test=workload`, commit f98a043 |
 | Issue latency | at most 9 cycles | 9, also on the Murphi finding-1 sequence | bench `test=workload` and `test=resources`, commit f98a043 |
-| Size | about 48,000 cells | 123,551 cells at `WINDOW_DEPTH` 16 (open) | synthesis, commit 82adca0, runs/pass2.rst |
+| Size | about 48,000 cells, at most 72,000 synthesised | 123,905 synthesised cells at `WINDOW_DEPTH` 16 (open) | sign-off size group, RTL 82adca0, runs/rebuild.rst |
 | Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,411.3 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the seventh pass (runs/pass7.rst) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
@@ -91,7 +68,7 @@ The limit of 96,000 cells in the locked limits is twice the requirements'
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same |
-| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | SIGNOFF PASS; final DEF and netlist byte for byte the seventh pass's, same runs/signoff.csv | `make route` at 7fc8c5d, then `make signoff SIGNOFF_ARGS=--record` at 270990d, runs/rebuild.rst |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | final DEF and netlist byte for byte the seventh pass's, same runs/signoff.csv | `make route` at 7fc8c5d, then `make signoff SIGNOFF_ARGS=--record` at 270990d, runs/rebuild.rst |
 | Skew with macro latency | 80 ps | 90.9 / 63.4 / 49.8 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the seventh pass, runs/pass7.rst |
 | Insertion delay | 350 ps | 463.6 / 355.1 / 297.4 ps at SS / TT / FF (estimate) | same |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
