@@ -28,6 +28,12 @@ module dbc_ingress
   output logic [47:0]  in_crc,
   input  logic         in_hold,
 
+  // IDLE TIMEOUT
+  input  logic [15:0]  idle_timeout,
+  input  logic         window_open,
+  input  logic         window_draining,
+  output logic         timeout_start,
+
   // BEAT IN I0, FOR THE WINDOW'S EARLY COMPARE
   output logic         ahead_load,
   output logic [95:0]  ahead_data,
@@ -194,9 +200,46 @@ module dbc_ingress
     end
   end
 
+  // IDLE TIMER
+  // The timer counts edges without an accepted beat at the port, so a beat
+  // held in I0 or I1 by a stall does not restart it. cmd_ready falls at the
+  // edge that reaches the timeout, and the window starts the drain once the
+  // beats accepted before that edge have all left I1.
+  logic        timer_restart;
+  logic        batch_pending;
+  logic        timeout_accept;
+  logic        timeout_pending_q;
+  logic [15:0] idle_count_q;
+  logic [15:0] idle_count_next;
+
+  assign timer_restart   = accept & !arriving.unknown & !arriving.no_state;
+  assign idle_count_next = (idle_count_q == 16'hFFFF) ? idle_count_q : idle_count_q + 16'd1;
+  assign batch_pending   = window_open | (i0_valid & i0_kind.draw) | (skid_valid & skid_kind.draw) | in_draw;
+
+  assign timeout_accept = (idle_timeout != 16'd0)
+                        & !timer_restart
+                        & (idle_count_next >= idle_timeout)
+                        & batch_pending
+                        & !window_draining
+                        & !flush_pending_q
+                        & !timeout_pending_q;
+
+  assign timeout_start = timeout_pending_q & !skid_valid & !i0_valid & !in_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_count_q      <= '0;
+      timeout_pending_q <= 1'b0;
+    end else begin
+      idle_count_q      <= timer_restart ? 16'd0 : idle_count_next;
+      timeout_pending_q <= timeout_accept | (timeout_pending_q & !timeout_start);
+    end
+  end
+
   // COMMAND READY
   // cmd_ready stays low from the FLUSH until the window holds the port for
   // its drain, and one edge past the FLUSH leaving I1 covers the hand-over.
+  // The timeout is held the same way until its drain starts.
   logic flush_accept;
   logic flush_taken;
 
@@ -215,7 +258,8 @@ module dbc_ingress
     if (rst_early) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= !skid_valid_next & !in_hold & !flush_pending_q & !flush_accept;
+      cmd_ready <= !skid_valid_next & !in_hold & !flush_pending_q & !flush_accept
+                 & !timeout_pending_q & !timeout_accept;
     end
   end
 

@@ -281,6 +281,8 @@ module dbc_state_unit
 
   // WRITE BUFFER
   // Two blocks wait here for a cycle in which the distributor does not read.
+  // A read is refused only while both are full and a third block is in I1,
+  // which is the one cycle that must write.
   logic         buffer_valid [2];
   logic [6:0]   buffer_slot [2];
   logic [255:0] buffer_block [2];
@@ -296,15 +298,15 @@ module dbc_state_unit
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_pointer     <= 1'b0;
-      pop_pointer      <= 1'b0;
-      state_read_block <= 1'b0;
+      push_pointer <= 1'b0;
+      pop_pointer  <= 1'b0;
     end else begin
-      push_pointer     <= push_pointer ^ high_taken;
-      pop_pointer      <= pop_pointer ^ buffer_pop;
-      state_read_block <= buffer_used_next == 2'd2;
+      push_pointer <= push_pointer ^ high_taken;
+      pop_pointer  <= pop_pointer ^ buffer_pop;
     end
   end
+
+  assign state_read_block = buffer_valid[0] & buffer_valid[1] & in_valid & in_state_high;
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
     logic push_here;

@@ -66,8 +66,10 @@ module dbc_window
   output logic [1:0]    close_valid,
   output close_record_t close_record [2],
 
-  // REGISTERS
-  input  logic [15:0]   idle_timeout,
+  // INGRESS AND REGISTERS
+  input  logic          timeout_start,
+  output logic          window_open,
+  output logic          window_draining,
   output logic [7:0]    open_count
 );
 
@@ -77,6 +79,7 @@ module dbc_window
   localparam logic [3:0] CLOSE_QUEUE_HOLD = 4'd4;
   localparam logic [15:0] FULL_COUNT = 16'(MAX_MERGED_COUNT);
   localparam logic [12:0] FULL_ROOM = 13'(MAX_MERGED_COUNT);
+  localparam int SPAN_LIMIT = 64;                       // draws after its first before a batch is aged
 
   // Flat index of the age bit of entries first < second.
   function automatic int pair_index(input int first, input int second);
@@ -208,6 +211,8 @@ module dbc_window
   logic [DEPTH-1:0]            exact_axis;
   logic [DEPTH-1:0]            state_match;
   logic [DEPTH-1:0]            state_current;       // checked by an assertion only
+  logic [DEPTH-1:0]            entry_aged;
+  logic                        draw_taken;
   logic [DEPTH-1:0][7:0]       entry_batch;
   close_record_t [DEPTH-1:0]   entry_record;
   logic [AGE_BITS-1:0]         age_order;
@@ -254,8 +259,9 @@ module dbc_window
 
   // Rule (b) closes an order-dependent batch as soon as any batch opens after
   // it, so it is always the youngest and a state match alone gives the
-  // candidates of either kind of state.
-  assign candidate = entry_valid & entry_match;
+  // candidates of either kind of state. An aged batch takes no more draws
+  // and waits for its resource close.
+  assign candidate = entry_valid & entry_match & ~entry_aged;
 
   // Rule (b): the youngest batch if it is order-dependent
   assign dependent_close = youngest & ~entry_order_independent;
@@ -305,6 +311,7 @@ module dbc_window
     logic        merged_instance_exact;
     logic        index_room_fit;
     logic        instance_room_fit;
+    logic [$clog2(SPAN_LIMIT):0] span;  // draws taken since the opening one, saturating
 
     // The gate opens for every draw in I1, so its enable comes straight from
     // registers. The late merge decision picks the entry on the data side,
@@ -444,6 +451,20 @@ module dbc_window
 
     assign state_current[e] = (hash == current_state_hash) & (order_independent == current_state_order_independent);
 
+    // Span
+    // The count stops at the limit, whose single set bit is the aged flag.
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        span <= '0;
+      end else if (entry_open[e]) begin
+        span <= '0;
+      end else if (draw_taken && !span[$clog2(SPAN_LIMIT)]) begin
+        span <= span + 1'b1;
+      end
+    end
+
+    assign entry_aged[e] = entry_valid[e] & span[$clog2(SPAN_LIMIT)];
+
     assign entry_order_independent[e] = order_independent;
     assign entry_batch[e]             = batch;
 
@@ -460,7 +481,6 @@ module dbc_window
   end
 
   // DRAW DECISION
-  logic             draw_taken;
   logic             flush_taken;
   logic [DEPTH-1:0] join_select;
   logic [DEPTH-1:0] misfit_select;
@@ -533,16 +553,14 @@ module dbc_window
   assign close_room    = (close_pending >= CLOSE_QUEUE_PLACES) ? 5'd0 : CLOSE_QUEUE_PLACES - close_pending;
 
   // FLUSH AND IDLE TIMEOUT
+  // The ingress keeps the idle timer and raises timeout_start with I1 empty.
   logic        draining;
   logic        drain_now;
   logic        drain_release;
-  logic        timeout_fire;
   logic        quiet;
   logic        quiet_last;
-  logic [15:0] idle_cycles;
 
-  assign timeout_fire  = ~draining & ~in_valid & any_open & (idle_timeout != 16'd0) & (idle_cycles >= idle_timeout);
-  assign drain_now     = draining | flush_taken | timeout_fire;
+  assign drain_now     = draining | flush_taken | timeout_start;
   assign quiet         = ~any_open & (close_valid == 2'b00);
 
   // The drained flag is registered in the distributor and may not yet show the
@@ -552,47 +570,62 @@ module dbc_window
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      draining    <= 1'b0;
-      quiet_last  <= 1'b0;
-      idle_cycles <= '0;
+      draining   <= 1'b0;
+      quiet_last <= 1'b0;
     end else begin
       draining   <= drain_now & ~drain_release;
       quiet_last <= quiet;
-      if (in_valid || !any_open || drain_now) begin
-        idle_cycles <= '0;
-      end else if (idle_cycles != 16'hFFFF) begin
-        idle_cycles <= idle_cycles + 16'd1;
-      end
     end
   end
 
+  assign window_open     = any_open;
+  assign window_draining = draining;
+
   // RESOURCE CLOSES
-  // A resource close runs only with at most one record pending, which the
-  // distributor issues at this edge, and beside a draw only when the current
-  // state is order-dependent and the draw cannot touch the oldest batch. Such
-  // a draw closes at most one batch, and a double close needs an
-  // order-independent state, so a STATE packet lies between this cycle and the
-  // next double close and the backlog drains (Murphi window model, finding 1).
-  // Steady order-dependent draws always leave the previous draw's record
-  // pending, so requiring none would never let the close run.
-  logic resource_low;
-  logic resource_alone;
-  logic resource_beside_draw;
-  logic resource_close;
+  // The oldest batch closes for resources once it is aged or a resource runs
+  // low, but not in a cycle in which the draw joins it. Aged batches take no
+  // draws, so only a low resource's close can wait for that.
+  //
+  // A close with no draw close beside it keeps the close queue backlog where
+  // it is. Beside a draw close it adds one record, so it runs only with at
+  // most one record pending and an order-dependent current state, and a
+  // double close then needs a STATE packet first, which drains the backlog
+  // (Murphi window model, finding 1). With a resource low the close runs
+  // beside any single draw close, because a stall is near and the backlog of
+  // unretired draws shrinks only in cycles without a draw.
+  logic             resource_low;
+  logic             resource_due;
+  logic             draw_double;
+  logic             oldest_in_draw;
+  logic             oldest_joined;
+  logic             pick_dependent;
+  logic             resource_alone;
+  logic             resource_beside_draw;
+  logic             resource_close;
 
-  assign resource_low = batch_low | sequence_low | payload_low | state_slot_low;
+  assign resource_low   = batch_low | sequence_low | payload_low | state_slot_low;
+  assign resource_due   = resource_low | (|entry_aged);
+  assign draw_double    = opening & misfit_found & dependent_found & ~|(misfit & dependent_close);
+  assign oldest_in_draw = |(oldest & (draw_first_close | draw_second_close));
+  assign oldest_joined  = draw_taken & |(oldest & join_select);
+  assign pick_dependent = dependent_found & ~|(dependent_close & oldest);
 
-  assign resource_alone = ~draw_taken & (close_pending <= 5'd1);
+  assign resource_alone = ~draw_closes
+                        & ~oldest_joined
+                        & ((close_pending <= 5'd1) | (resource_low & (close_pending <= 5'd4)));
 
-  assign resource_beside_draw = draw_taken
-                              & (close_pending <= 5'd1)
-                              & ~current_state_order_independent
-                              & ~|(oldest & (candidate | dependent_close))
-                              & ~window_full;
+  assign resource_beside_draw = draw_closes
+                              & ~draw_double
+                              & ~join_close
+                              & ~oldest_in_draw
+                              & (((close_pending <= 5'd1) & ~current_state_order_independent)
+                                 | (resource_low & (close_pending <= 5'd4)));
 
-  assign resource_close = resource_low & any_open & ~drain_now & (resource_alone | resource_beside_draw);
+  assign resource_close = resource_due & any_open & ~drain_now & (resource_alone | resource_beside_draw);
 
   // CLOSE SELECTION
+  // Record 1 carries either the (b) close or the oldest. Beside a (b) close
+  // the resource close takes record 0, so record 1 keeps the (b) batch.
   logic [DEPTH-1:0] first_close;
   logic [DEPTH-1:0] second_close;
 
@@ -607,10 +640,13 @@ module dbc_window
         second_close = second_oldest;
       end
     end else if (resource_close) begin
-      if (draw_closes) begin
-        second_close = oldest;
-      end else begin
+      if (!draw_closes) begin
         first_close = oldest;
+      end else if (pick_dependent) begin
+        first_close  = oldest;
+        second_close = dependent_close;
+      end else begin
+        second_close = oldest;
       end
     end
   end
@@ -619,7 +655,7 @@ module dbc_window
   logic second_valid;
 
   assign first_valid  = draw_closes | resource_close | (drain_now & any_open & (close_room >= 5'd1));
-  assign second_valid = (opening & misfit_found & dependent_found & ~|(misfit & dependent_close))
+  assign second_valid = draw_double
                       | (resource_close & draw_closes)
                       | (drain_now & |second_oldest & (close_room >= 5'd2));
 
@@ -631,10 +667,10 @@ module dbc_window
   always_comb begin
     if (drain_now) begin
       second_pick = second_oldest;
-    end else if (resource_close) begin
-      second_pick = oldest;
-    end else begin
+    end else if (dependent_found) begin
       second_pick = dependent_close;
+    end else begin
+      second_pick = oldest;
     end
   end
 
@@ -711,7 +747,7 @@ module dbc_window
   logic record_clk;
   logic record_load;
 
-  assign record_load = in_valid | drain_now | resource_low;
+  assign record_load = in_valid | drain_now | resource_due;
 
   dbc_clock_gate u_record_gate (
     .clk         (clk),
@@ -805,9 +841,9 @@ module dbc_window
                     | sequence_full
                     | (close_queue_level > CLOSE_QUEUE_HOLD);
 
-  // The ingress sees the drain only through the hold, so it stays high for the
+  // The ingress sees the drain through the hold, so it stays high for the
   // whole drain even with I1 empty; otherwise cmd_ready rises mid-drain.
-  assign in_hold = draining | timeout_fire | (in_valid & ((in_draw & draw_stall) | (in_state_low & state_slot_empty)));
+  assign in_hold = draining | timeout_start | (in_valid & ((in_draw & draw_stall) | (in_state_low & state_slot_empty)));
 
   assign batch_take      = opening;
   assign payload_take    = opening;

@@ -102,6 +102,9 @@ module maracal_dbc
   logic [31:0]  in_instance_end;
   logic [47:0]  in_crc;
   logic         in_hold;
+  logic         timeout_start;
+  logic         window_open;
+  logic         window_draining;
 
   // STATE UNIT
   logic         new_state_valid;
@@ -198,6 +201,10 @@ module maracal_dbc
     .in_instance_end      (in_instance_end),
     .in_crc               (in_crc),
     .in_hold              (in_hold),
+    .idle_timeout         (idle_timeout),
+    .window_open          (window_open),
+    .window_draining      (window_draining),
+    .timeout_start        (timeout_start),
     .ahead_load           (ahead_load),
     .ahead_data           (ahead_data),
     .ahead_index_end      (ahead_index_end),
@@ -285,7 +292,9 @@ module maracal_dbc
     .pipeline_drained                (pipeline_drained),
     .close_valid                     (close_valid),
     .close_record                    (close_record),
-    .idle_timeout                    (idle_timeout),
+    .timeout_start                   (timeout_start),
+    .window_open                     (window_open),
+    .window_draining                 (window_draining),
     .open_count                      (open_count)
   );
 
