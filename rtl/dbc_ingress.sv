@@ -32,6 +32,7 @@ module dbc_ingress
   input  logic [15:0]  idle_timeout,
   input  logic         window_open,
   input  logic         window_draining,
+  output logic         timeout_pending,
   output logic         timeout_start,
 
   // BEAT IN I0, FOR THE WINDOW'S EARLY COMPARE
@@ -224,7 +225,8 @@ module dbc_ingress
                         & !flush_pending_q
                         & !timeout_pending_q;
 
-  assign timeout_start = timeout_pending_q & !skid_valid & !i0_valid & !in_valid;
+  assign timeout_pending = timeout_pending_q;
+  assign timeout_start   = timeout_pending_q & !skid_valid & !i0_valid & !in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

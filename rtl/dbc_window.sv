@@ -67,6 +67,7 @@ module dbc_window
   output close_record_t close_record [2],
 
   // INGRESS AND REGISTERS
+  input  logic          timeout_pending,
   input  logic          timeout_start,
   output logic          window_open,
   output logic          window_draining,
@@ -832,14 +833,19 @@ module dbc_window
 
   // HOLD AND TAKES
   // Every draw waits while any resource it might need is out, because which
-  // draws open a batch is only known late in the cycle.
+  // draws open a batch is only known late in the cycle. Once the idle timeout
+  // is due no more beats come, so a draw then goes ahead of the drain as soon
+  // as the close queue has room for both of its records.
   logic draw_stall;
+  logic close_queue_hold;
+
+  assign close_queue_hold = (close_queue_level > CLOSE_QUEUE_HOLD) & ~(timeout_pending & (close_room >= 5'd2));
 
   assign draw_stall = ~batch_offer_valid
                     | ~payload_offer_valid
                     | payload_empty
                     | sequence_full
-                    | (close_queue_level > CLOSE_QUEUE_HOLD);
+                    | close_queue_hold;
 
   // The ingress sees the drain through the hold, so it stays high for the
   // whole drain even with I1 empty; otherwise cmd_ready rises mid-drain.

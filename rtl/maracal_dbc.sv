@@ -102,6 +102,7 @@ module maracal_dbc
   logic [31:0]  in_instance_end;
   logic [47:0]  in_crc;
   logic         in_hold;
+  logic         timeout_pending;
   logic         timeout_start;
   logic         window_open;
   logic         window_draining;
@@ -204,6 +205,7 @@ module maracal_dbc
     .idle_timeout         (idle_timeout),
     .window_open          (window_open),
     .window_draining      (window_draining),
+    .timeout_pending      (timeout_pending),
     .timeout_start        (timeout_start),
     .ahead_load           (ahead_load),
     .ahead_data           (ahead_data),
@@ -292,6 +294,7 @@ module maracal_dbc
     .pipeline_drained                (pipeline_drained),
     .close_valid                     (close_valid),
     .close_record                    (close_record),
+    .timeout_pending                 (timeout_pending),
     .timeout_start                   (timeout_start),
     .window_open                     (window_open),
     .window_draining                 (window_draining),
