@@ -592,8 +592,10 @@ module dbc_window
   // most one record pending and an order-dependent current state, and a
   // double close then needs a STATE packet first, which drains the backlog
   // (Murphi window model, finding 1). With a resource low the close runs
-  // beside any single draw close, because a stall is near and the backlog of
-  // unretired draws shrinks only in cycles without a draw.
+  // beside any single draw close while the queue has room for both records,
+  // because a stall is near and the backlog of unretired draws shrinks only
+  // in cycles without a draw. Draws are held above four records, so each
+  // such close then costs the input one cycle rather than waiting for one.
   logic             resource_low;
   logic             resource_due;
   logic             draw_double;
@@ -613,14 +615,14 @@ module dbc_window
 
   assign resource_alone = ~draw_closes
                         & ~oldest_joined
-                        & ((close_pending <= 5'd1) | (resource_low & (close_pending <= 5'd4)));
+                        & ((close_pending <= 5'd1) | (resource_low & (close_pending <= 5'd6)));
 
   assign resource_beside_draw = draw_closes
                               & ~draw_double
                               & ~join_close
                               & ~oldest_in_draw
                               & (((close_pending <= 5'd1) & ~current_state_order_independent)
-                                 | (resource_low & (close_pending <= 5'd4)));
+                                 | (resource_low & (close_pending <= 5'd6)));
 
   assign resource_close = resource_due & any_open & ~drain_now & (resource_alone | resource_beside_draw);
 
