@@ -30,7 +30,7 @@ interface.
 
    * - Interface
      - Clock
-     - Budget inside the block
+     - Delay outside the block (input or output delay)
    * - command input (``cmd_*``)
      - core_clk
      - 590 ps
@@ -99,6 +99,16 @@ Hand-off views
      - extracted parasitics, which serve both corners
    * - ``maracal_dbc_func.sdc``, ``maracal_dbc_shift.sdc``
      - constraints of each mode
+   * - ``maracal_dbc_slow_clock.rpt``, ``maracal_dbc_fast_clock.rpt``
+     - clock properties, latency and skew at SS and FF in functional mode, on
+       the extracted parasitics
+   * - ``maracal_dbc_slow_timing.rpt``, ``maracal_dbc_fast_timing.rpt``
+     - worst and total negative slack for setup and hold, and the 20 worst
+       setup and hold paths of each path group, at SS and FF in functional
+       mode, on the extracted parasitics
+   * - ``maracal_dbc_scan_chains.txt``
+     - each chain's clock, scan pins, length and inversions, and its flops
+       from ``scan_in`` to ``scan_out``
 
 Notes on the views:
 
@@ -113,3 +123,8 @@ Notes on the views:
 * In the SDC files each port budget refers to a named register clock pin,
   the one nearest the mean clock arrival, so they need none of the block's
   scripts.
+* The clock and timing reports are timed against the block's own functional
+  constraints, with the driving cell and load on every port, clock
+  uncertainty and 5% OCV. Macro clock pins count with their internal
+  latency. Figures on paths through the SRAM macros rest on their
+  typical-only abstract views and are estimates.
