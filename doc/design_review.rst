@@ -196,13 +196,22 @@ Second review
      - Steady order-dependent draws close one batch every cycle, so a
        resource close never runs and the input stalls for a round trip.
      - serious
-     - A resource close may join the close of a draw of an order-dependent
-       state while at most one record waits, which still leaves a backlog of
-       at most one, since a STATE packet lies between it and the next double
-       close (Murphi window model, finding 1). Two issues per cycle were not
-       adopted, because the state table and the payload store have one read
-       port each.
-     - ``test=resources`` (steady order-dependent draws with an old
-       order-independent entry; the Murphi finding-1 sequence with 46 batch
-       numbers free, whose second close meets the bound with no margin;
-       every credit at 0 with five closes waiting); Murphi window model
+     - A batch ages 64 draws after its first draw, takes no more draws and
+       closes as the oldest, so the unretired draws stay far below the
+       limits. A resource close may join the close of a draw of an
+       order-dependent state while at most one record waits, which still
+       leaves a backlog of at most one, since a STATE packet lies between it
+       and the next double close (Murphi window model, finding 1). With a
+       resource low it may join any single draw close with up to six records
+       waiting. Up to ``WINDOW_DEPTH`` batches left open ahead of a draw in
+       every cycle that closes a batch still stall the input, about one
+       cycle per old batch, because the old batches need issue cycles that
+       the input never leaves. Two issues per cycle were not adopted,
+       because the state table and the payload store have one read port
+       each.
+     - ``test=sustained`` (abutting draws and mixed traffic at the full
+       rate, no stall); ``test=sustained_open`` (the shape that stalls, a
+       listed miss in tb/pending: 13 stall cycles at depth 16, 45 at depth
+       48); ``test=resources`` (the Murphi finding-1 sequence, every credit
+       at 0 with closes waiting); Murphi window model (earlier rules, see
+       doc/protocol_model.rst)

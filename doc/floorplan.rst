@@ -94,10 +94,10 @@ A port missing from the file stops the stage.
 * North, west to east: command input, bat0, cpl0, bat1, cpl1, ``core_clk``,
   bat2, cpl2, bat3, cpl3, retire. That is 817 pins at 0.286 um on average,
   alternating M5 and M7, with two empty slots between groups, so each group's
-  span follows its width. ``core_clk`` lies 138.8 um from the west end.
+  span follows its width. ``core_clk`` lies 142.2 um from the west end.
 * West, north to south: register port, ``cfg_clk``, ``cfg_rst_n``,
   ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``. The
-  112 pins alternate M4 and M6 above the state table, from 160.4 um down to
+  112 pins alternate M4 and M6 above the state table, from 164.3 um down to
   92.8 um.
 
 Every pin sits on a track of its layer, 0.5 um deep from the die edge.
@@ -152,7 +152,9 @@ because pdngen's default arrays break the deck's via spacing there. The
 platform gives M8 and M9 no resistance, so every stage sets them to the
 extraction rules' 8.4e-3 and 8.9e-3 kohm/um. The IR budget is shared as
 1.5% in the rails and first vias, 1% in M5 and M6, and 0.5% in M8 and M9.
-The drop has not been analysed yet.
+The whole sign-off run of the seventh pass (runs/pass7.rst) reports a static
+drop of 2.71% on VDD and 2.51% on VSS. Both figures are estimates, because
+the SRAM macros have abstract views only.
 
 Scan
 ----

@@ -253,17 +253,36 @@ Other closes
 
 * FLUSH closes every open batch. After a FLUSH is accepted, ``cmd_ready`` stays
   0 until every closed batch has been issued and every batch port's queue is
-  empty (all beats transferred). Its cost is up to about ``WINDOW_DEPTH``
-  cycles with every port ready, more under back-pressure.
-* Idle timeout: when ``CONFIG.idle_timeout`` is not 0, at least one batch is
-  open, and no beat has been accepted for that many cycles, every open batch
-  closes as on FLUSH, with the same ``cmd_ready`` behaviour.
-* Resource closes: when fewer than 64 batch numbers, 64 sequence-table places,
-  16 payload slots or 16 state slots are free, the oldest open batch closes. At
-  most one such close happens per cycle, only while at most one earlier close
-  is waiting to be issued, and only in a cycle where no draw is accepted or
-  the accepted draw is of an order-dependent state and leaves the oldest
-  batch alone.
+  empty (all beats transferred). With every port ready, it takes at most
+  ``WINDOW_DEPTH`` + 16 cycles from the FLUSH until ``cmd_ready`` is 1 again,
+  and longer under back-pressure.
+* Idle timeout: the block counts the edges at which no beat is accepted at
+  the command port, stalled cycles included. Beats of an unknown code and
+  draws dropped for lack of a state do not restart the idle timer. When
+  ``CONFIG.idle_timeout`` is T (not 0), at least one batch is open or a
+  draw has been accepted into the block, and the count reaches T,
+  ``cmd_ready`` is 0 from that edge on. The beats accepted before that edge
+  are applied first, then every open batch closes as on FLUSH, and no beat is
+  accepted until the drain ends. With a beat accepted at edge e and none at
+  edges e+1 to e+T, ``cmd_ready`` is 0 after edge e+T. A beat held in the
+  block by a stall is applied once the close queue has room for its closes,
+  and the drain closes batches as fast as the close queue takes them. With
+  every port out of credit the close queue can stay full (eight records),
+  and the batches behind it then stay open, and in ``OPEN_COUNT``, until
+  credit returns.
+* Resource closes: a batch is *aged* once 64 more draws, dropped ones aside,
+  have been accepted after its first draw. An aged batch takes no more draws,
+  so a draw that would join it opens a new batch by rule 2 instead. The
+  oldest open batch closes when it is aged, or when fewer than 64 batch
+  numbers, 64 sequence-table places, 16 payload slots or 16 state slots are
+  free. At most one such close happens per cycle, and never in a cycle in
+  which the accepted draw joins the oldest batch, fills a batch to 4,096 or
+  closes two batches. With no draw close in the cycle, it needs at most one
+  earlier close waiting to be issued. Beside a draw close, it needs at most
+  one earlier close waiting and an order-dependent current state. While a
+  resource is below its threshold, up to six earlier closes may wait in
+  either case. A resource close is issued ahead of a (b) close of the same
+  cycle and behind any other close of the draw.
 
 Stalls
 ~~~~~~
@@ -277,9 +296,20 @@ of these holds:
 * the close queue is nearly full, which happens only when ports are
   back-pressured or out of credit.
 
-A stall never drops or reorders beats. With every port ready, credit available
-and completions returned within 40 cycles, ``cmd_ready`` stays 1 except for
-FLUSH and timeout drains, so one beat is accepted per cycle.
+A stall takes effect up to two cycles late. Beats accepted meanwhile wait in
+the block, and reports already read from the sequence table wait for
+``ret_ready``. A stall never drops or reorders beats.
+
+With every port ready, credit available and completions returned within 40
+cycles, ``cmd_ready`` stays 1 except for FLUSH and timeout drains, so one beat
+is accepted per cycle. Aged batches close 64 draws after their first draw,
+which keeps the draws and batch numbers in use far below the limits. One
+traffic shape still stalls: many batches left open (up to ``WINDOW_DEPTH``
+order-independent ones), followed by a draw in every cycle that closes a
+batch. Each old batch then needs an issue cycle that the input never leaves
+free, and once a resource runs low each costs one cycle of ``cmd_ready`` at
+0. The first such burst at ``WINDOW_DEPTH`` 16 stalls for about 13 cycles,
+and at 48 for about 45.
 
 Batch ports
 -----------
@@ -348,17 +378,23 @@ Tag
 
 A batch number is taken when a batch opens and freed when the last of its draws
 retires. The generation of a batch number counts up by one (modulo 64) each
-time the number is taken, starting from 0 after core reset.
+time the number is taken. The first take of each batch number after a core
+reset has generation 0.
 
 Latency bound
 ~~~~~~~~~~~~~
 
 Count rising edges of core_clk from the edge that accepts the draw that closes
-a batch (edge 0). With every ``batK_ready`` held at 1 and credit available on
-every port, the batch's last beat is valid on its port after an edge no later
-than edge 9. Batches closed by FLUSH, the idle timeout or a resource close have
-no bound, but the first draw accepted after a FLUSH or timeout drain is again
-held to it.
+a batch (edge 0). With every ``batK_ready`` and ``ret_ready`` held at 1,
+credit available on every port and completions returned within 40 cycles, the
+batch's last beat is valid on its port after an edge no later than edge 9. The
+bound applies once these conditions have held for 100 cycles. Batches closed
+by FLUSH, the idle timeout or a resource close have no bound, but the first
+draw accepted after a FLUSH or timeout drain is again held to it. While a
+resource is below its threshold, each resource close that joins a draw close
+delays the draw-closed batches behind it by one cycle until a cycle without a
+close, so the bound is not met then. With the conditions above that happens
+only in the traffic shape that stalls (see "Stalls").
 
 Completions
 -----------
@@ -432,7 +468,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - cfg, applied to core
      - RW
      - 0x00000040
-     - [15:0] ``idle_timeout`` in core_clk cycles, 0 disables
+     - [15:0] ``idle_timeout`` in core_clk cycles, 0 disables; bits [31:16]
+       read 0 and ignore writes
    * - 0x03
      - ``CREDIT``
      - cfg, applied to core
@@ -483,7 +520,8 @@ Addresses are word addresses. Unlisted addresses read 0 and ignore writes.
      - core
      - RO
      - 0
-     - [7:0] open batches
+     - [7:0] open batches; during a FLUSH or timeout drain it falls by up to
+       two per cycle
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -495,7 +533,8 @@ Where requests meet
 * A ``STATUS`` write and a new error in the same cycle: the new error wins and
   its bit stays set.
 * A counter read during traffic returns the value at one edge within the
-  access.
+  access. Counters and ``STATUS`` count a beat within four core_clk edges of
+  its acceptance, or of the end of a stall that holds it in the block.
 * A completion and a retire report of the same batch: the report always comes
   later (see "Retire reports").
 * FLUSH in the cycle after a closing draw: the draw's closes are issued first,
@@ -534,7 +573,7 @@ in progress when the core reset is asserted completes too. Its read data is
 write may or may not take effect. An access that starts after ``core_rst_n``
 rises is always served by the core. Accesses to cfg registers are unaffected. The
 ``CONFIG`` and ``CREDIT`` registers keep their values, but the core uses the
-reset values until the next write.
+reset value of each until that register is written.
 
 Minimum length: ``core_rst_n`` must stay low for at least 32 core_clk cycles,
 with both clocks running.
@@ -545,7 +584,8 @@ Register reset
 While ``cfg_rst_n`` is low, and for up to three cfg_clk edges after it rises,
 ``reg_ack`` is 0 and requests are ignored. ``CONFIG`` and ``CREDIT`` return to
 their reset values, and the core keeps running on the configuration that it
-last applied. A core-register access in progress is abandoned: a write may or
+last applied. Each of ``CONFIG`` and ``CREDIT`` is applied to the core only by
+a write of that register. A core-register access in progress is abandoned: a write may or
 may not take effect, and the core side returns to idle on its own. A request
 that is 1 when the register reset ends is served as a new access.
 

@@ -47,7 +47,7 @@ is always place 0.
      - 4, 64
    * - Window
      - 2
-     - 32
+     - 16
    * - Batch numbers, generations
      - 3, 2
      - 256, 64
@@ -107,13 +107,16 @@ contains:
 * the close queue of four records, which takes up to two records per cycle and
   issues one, with draws held while more than two records wait;
 * the state table write buffer of two blocks, which takes the port from a read
-  when both entries are full;
+  when both entries are full (the RTL refuses a read only when a third block
+  arrives as well, which the model does not have);
 * two port queues, port choice by shortest queue, and per-port credits;
 * batch numbers, the sequence table with its write one cycle after the window,
   payload slots and state slots, with the low and stall flags registered;
 * FLUSH and the idle timeout, which close two entries per cycle as the queue
   takes them and then hold the input until the pipeline has drained;
-* resource closes;
+* resource closes on a low resource, with at most one record waiting. The
+  model has no aged batches and no close that waits behind more records, so
+  its runs do not cover those two rules of the RTL;
 * front ends that complete their batches in order, in any cycle after issue.
 
 Counts are in units of a third of the cap (4,096), so a draw has a count of 1,
@@ -275,10 +278,12 @@ Where the specification leaves a choice, the models take the following, and
 the testbench and RTL should do the same.
 
 * A resource close takes the oldest open batch that the draw of the same cycle
-  does not close. This keeps the close independent of the draw's choices.
-* A beat accepted at the edge at which the idle timeout fires waits in the skid
-  buffer until the drain ends, and so does every beat behind a beat held in
-  I1. A FLUSH can therefore not overtake a held draw.
+  does not close or join. This keeps the close independent of the draw's
+  choices.
+* No beat is accepted from the edge at which the idle count reaches the
+  timeout until the drain ends, and the beats accepted before that edge are
+  applied ahead of the drain. Every beat behind a beat held in I1 waits in the
+  skid buffer, so a FLUSH can not overtake a held draw.
 * A FLUSH that finds the window empty still holds the input until the close
   queue and every port queue are empty.
 * No resource close is made during a FLUSH or timeout drain, or in the cycle
@@ -340,7 +345,7 @@ draws held above two):
 3. Edges 12 and 13: no beat, a resource is low, and D and then E close. The
    fifth record overflows the queue.
 
-At full size the window holds up to 32 batches against a queue of eight.
+At full size the window holds up to 16 batches against a queue of eight.
 Testbench case: every credit limit at 0, batches closed until five records
 wait, a resource below its threshold (for example ``ret_ready`` low until fewer
 than 64 sequence places are free), and open batches left in the window. No

@@ -92,12 +92,19 @@ Sizes
      - 21 three-beat batches, well above a round trip
 
 Batch numbers are held from opening to the retire of the batch's last draw, so
-with all 256 in use no batch can open. The resource-close thresholds (64 batch
-numbers, 64 sequence places, 16 payload slots, 16 state slots) are a round
-trip's worth: issue (9 cycles) plus a completion within 40 cycles plus retire
-(about 4 cycles) is 53 cycles, at most one open per cycle. A threshold reached
-closes the oldest open batch, so the open batch that holds back retire is
-pushed out long before the resource runs out.
+with all 256 in use no batch can open. Reports leave one per cycle, as fast
+as draws arrive, so a backlog of unretired draws never shrinks while a draw
+is accepted every cycle. The closes must therefore keep the backlog small
+from the start rather than react near the limits. A batch ages 64 draws
+after its first draw, takes no more draws and closes as the oldest. A draw
+then retires at most about 64 + 53 cycles after it is accepted: 64 for its
+batch to age, then a round trip of issue (9 cycles), a completion within 40
+cycles and the retire (about 4 cycles). That keeps fewer than about 120
+sequence places and batch numbers in use at full rate, far below 512 and
+256. The thresholds (64 batch numbers, 64 sequence places, 16 payload slots,
+16 state slots) remain as a second trigger for back-pressure and withheld
+completions. Only while a resource is below its threshold may a resource
+close leave more than one record waiting in the close queue.
 
 Outline and RTL freeze
 ----------------------
@@ -176,13 +183,32 @@ order-dependent youngest batch and a draw of another state, so a STATE packet
 (two beats with no draw) lies between any two double closes and the backlog of
 one record drains. A resource close joins a draw close only while the close
 queue holds nothing but the record issued at that edge, and only beside a draw
-of an order-dependent state, which closes at most one batch; a STATE packet
+of an order-dependent state, which closes at most one batch. A STATE packet
 therefore lies between it and the next double close, so it too leaves a
-backlog of at most one. The exception is a cycle in which that record cannot
-be issued (the state table taken by a write and no port holding the batch's
-state), which can leave a backlog of two and delay the next batch by one
-cycle; the bench does not reach it. The bound is
-therefore met, with no margin in those cases.
+backlog of at most one.
+
+The state table refuses a read only in the cycle in which a third block
+arrives while both write-buffer entries are full. The buffer writes in every
+cycle without a read, and blocks arrive at most every other cycle, so the
+buffer is full only after reads in every cycle across two STATE packets.
+Those packets bring no draws, and a backlog of at most one record cannot
+keep the distributor reading that long, so a record waiting behind a draw
+close is never refused. The bound is therefore met, with no margin for the
+second batch of a double close that sends state beats.
+
+While a resource is below its threshold, a resource close may join a draw
+close with up to six records waiting, and each such close delays the
+draw-closed batches behind it by one cycle until a cycle without a close.
+Draws are held above four records, so the input then stalls for about one
+cycle per close. With every port ready and completions within 40 cycles the
+aged closes keep the resources above their thresholds, except in one
+traffic shape: up to ``WINDOW_DEPTH`` batches left open, then a draw in every
+cycle that closes a batch. The old batches need issue cycles that the input
+never leaves free, so the bound and the full input rate cannot both hold.
+The design keeps the backlog bounded at the cost of about one stall cycle
+per old batch (13 cycles at depth 16, 45 at depth 48, bench case
+``sustained_open``). An issue of two batches per cycle would remove it, but
+needs a second read port on the payload store.
 
 Window
 ------

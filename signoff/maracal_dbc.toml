@@ -109,9 +109,9 @@ reason = "request, acknowledge and core-running levels of the four-phase registe
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.bundle_addr_q", "u_regs.bundle_we_q", "u_regs.bundle_wdata_q"]
-reason = "the request bundle is held from before the request rises until the acknowledge is seen, and core_clk loads it only on the synchronised request"
+reason = "the request bundle is launched with the request level and taken two core_clk edges later, on the synchronised request, and its paths are bounded to one core_clk period"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_rdata_q"]
-reason = "the read data is held from before the acknowledge rises until the request falls, and cfg_clk loads it only on the synchronised acknowledge"
+reason = "the read word is launched with the acknowledge level and taken two cfg_clk edges later, on the synchronised acknowledge, and its paths are bounded to one core_clk period"
