@@ -7,6 +7,7 @@ package dbc_ref_model_pkg;
 
   // LIMITS
   localparam int MAX_MERGED_COUNT = 4096;
+  localparam int AGE_LIMIT        = 64;     // draws after its first before a batch is aged
   localparam int PORT_COUNT       = 4;
   localparam int BATCH_NUMBERS    = 256;
   localparam int COUNTER_MAX      = 16'hFFFF;
@@ -131,6 +132,8 @@ package dbc_ref_model_pkg;
     int           close_serial = -1;
     dbc_draw      closer;
     bit           predicted;
+    bit           aged;
+    bit           seen_closed;    // taken from the window at its descriptor
 
     // issue, as seen at the port
     int           port = -1;
@@ -147,6 +150,7 @@ package dbc_ref_model_pkg;
                        state, order_independent ? " (oi)" : "", kind, first_index, index_count,
                        first_instance, instance_count);
       foreach (draws[i]) text = {text, $sformatf(" %06h", draws[i].draw_id)};
+      if (aged) text = {text, ", aged"};
       if (cause != CLOSE_OPEN) text = {text, $sformatf(", closed by %s", cause.name())};
       if (closer != null) text = {text, $sformatf(" at draw %06h", closer.draw_id)};
       return text;
@@ -159,11 +163,49 @@ package dbc_ref_model_pkg;
              first_instance == other.first_instance && instance_count == other.instance_count;
     endfunction
 
+    // the descriptor fields after the first `total` draws
+    function bit earlier_form(int total, dbc_batch other);
+      bit [1:0] form_kind;
+      int       form_index;
+      int       form_instance;
+      form_kind = total == 1 ? KIND_NONE : kind;
+      form_index = int'(draws[0].index_count);
+      form_instance = int'(draws[0].instance_count);
+      for (int i = 1; i < total; i++) begin
+        if (kind == KIND_INDEX) form_index += int'(draws[i].index_count);
+        else form_instance += int'(draws[i].instance_count);
+      end
+      return order_independent == other.order_independent && form_kind == other.kind &&
+             first_index == other.first_index && form_index == other.index_count &&
+             first_instance == other.first_instance && form_instance == other.instance_count;
+    endfunction
+
     function bit same_content(dbc_batch other);
       return state == other.state && kind == other.kind &&
              first_index == other.first_index && index_count == other.index_count &&
              first_instance == other.first_instance && instance_count == other.instance_count;
     endfunction
+  endclass
+
+  // SAVED POINT
+
+  // The window as it stood before one draw or one close of every open batch.
+  // Joins only append draws, so a draw count restores each list.
+  class dbc_point;
+    dbc_draw      draw;           // null for a FLUSH or timeout
+    close_cause_t cause;
+    dbc_batch     window[$];
+    dbc_batch     closed[$];
+    bit [1:0]     kind[$];
+    bit [31:0]    index_end[$];
+    int           index_count[$];
+    bit [31:0]    instance_end[$];
+    int           instance_count[$];
+    int           draw_total[$];
+    bit           aged[$];
+    int           open_serial;
+    int           close_serial;
+    int           close_total;
   endclass
 
   // REFERENCE MODEL
@@ -201,6 +243,7 @@ package dbc_ref_model_pkg;
     dbc_batch   closed[$];
     int         open_serial;
     int         close_serial;
+    int         close_total;    // every close, aged and resource closes included
 
     // ports and batch numbers
     int            port_state[PORT_COUNT];
@@ -208,6 +251,15 @@ package dbc_ref_model_pkg;
     bit            number_used[BATCH_NUMBERS];
     bit [5:0]      number_generation[BATCH_NUMBERS];
     dbc_batch      number_batch[BATCH_NUMBERS];
+
+    bit  aged_leave = 0;       // aged batches close at once, for a stimulus planner
+
+    // saved points for a resource close found late
+    bit        keep_points = 1;
+    int        point_limit = 64;
+    dbc_point  points[$];
+    int        replay_from = -1;
+    int        rewinds;
 
     function new(int depth = 32);
       window_depth = depth;
@@ -231,6 +283,9 @@ package dbc_ref_model_pkg;
       closed.delete();
       open_serial = 0;
       close_serial = 0;
+      close_total = 0;
+      points.delete();
+      replay_from = -1;
       foreach (port_state[p]) port_state[p] = -1;
       for (int n = 0; n < BATCH_NUMBERS; n++) begin
         number_state[n] = NUMBER_FREE;
@@ -302,8 +357,12 @@ package dbc_ref_model_pkg;
           draw.state = current_state;
           draws.push_back(draw);
           draw_count++;
-          if (exact) process_draw(draw);
-          else unassigned.push_back(draw);
+          if (exact) begin
+            save_point(draw, CLOSE_OPEN);
+            process_draw(draw);
+          end else begin
+            unassigned.push_back(draw);
+          end
           return BEAT_DRAW;
         end
 
@@ -364,6 +423,7 @@ package dbc_ref_model_pkg;
       // candidates, youngest first
       for (int i = youngest; i >= 0; i--) begin
         entry = window[i];
+        if (entry.aged) continue;
         if (entry.state != draw.state) continue;
         if (!order_independent && i != youngest) continue;
         axis = abuts(entry, draw);
@@ -393,6 +453,8 @@ package dbc_ref_model_pkg;
         draw.batch = entry;
         if ((join_axis == KIND_INDEX ? entry.index_count : entry.instance_count) == MAX_MERGED_COUNT)
           close(entry, CLOSE_FULL, draw);
+        mark_aged(draw.position);
+        if (aged_leave) leave_aged();
         return;
       end
 
@@ -420,6 +482,35 @@ package dbc_ref_model_pkg;
       entry.draws.push_back(draw);
       draw.batch = entry;
       window.push_back(entry);
+      mark_aged(draw.position);
+      if (aged_leave) leave_aged();
+    endfunction
+
+    // AGED BATCHES
+
+    // A batch is aged once AGE_LIMIT draws have followed its first, counted
+    // up to and including the draw at position `last`.
+    function void mark_aged(int last);
+      foreach (window[i]) begin
+        if (last - window[i].draws[0].position >= AGE_LIMIT) window[i].aged = 1;
+      end
+    endfunction
+
+    function int aged_count();
+      int count;
+      count = 0;
+      foreach (window[i]) if (window[i].aged) count++;
+      return count;
+    endfunction
+
+    function int young_count();
+      return window.size() - aged_count();
+    endfunction
+
+    // The planner takes aged batches out at once, as the design does with
+    // its close queue empty.
+    function void leave_aged();
+      while (window.size() > 0 && window[0].aged) close(window[0], CLOSE_RESOURCE, null);
     endfunction
 
     function void close(dbc_batch entry, close_cause_t cause, dbc_draw closer);
@@ -431,12 +522,18 @@ package dbc_ref_model_pkg;
       end
       entry.cause = cause;
       entry.closer = closer;
-      entry.close_serial = close_serial++;
+      // The design may already have closed an aged batch for resources, ahead
+      // of closes that the model put first, so its place in close order is
+      // not known and only its age order can be checked.
+      entry.close_serial = -1;
+      if (!entry.aged) entry.close_serial = close_serial++;
+      close_total++;
       closed.push_back(entry);
     endfunction
 
     // FLUSH and idle timeout, oldest first
     function void close_all(close_cause_t cause);
+      if (exact) save_point(null, cause);
       while (window.size() > 0) close(window[0], cause, null);
     endfunction
 
@@ -449,25 +546,174 @@ package dbc_ref_model_pkg;
     endfunction
 
     // A resource close comes at a cycle that the bench cannot predict, so it
-    // is taken from the descriptor beat, which leaves in close order on every
-    // port. Returns the age rank of the open batch that it closed, or -1.
-    function int take_resource_close(dbc_batch seen);
-      dbc_batch entry;
+    // is found from the descriptor beat. Returns the age rank of the open
+    // batch with these fields, or -1 when a closed batch has them or none.
+    function int find_resource_close(dbc_batch seen);
       foreach (closed[i]) begin
         if (closed[i].same_fields(seen)) return -1;
       end
       foreach (window[i]) begin
-        if (window[i].same_fields(seen)) begin
-          entry = window[i];
-          window.delete(i);
-          entry.cause = CLOSE_RESOURCE;
-          entry.closer = null;
-          entry.close_serial = -1;
-          closed.push_back(entry);
-          return i;
-        end
+        if (window[i].same_fields(seen)) return i;
       end
       return -1;
+    endfunction
+
+    function dbc_batch take_resource_close(int rank);
+      dbc_batch entry;
+      entry = window[rank];
+      window.delete(rank);
+      entry.cause = CLOSE_RESOURCE;
+      entry.closer = null;
+      entry.close_serial = -1;
+      entry.seen_closed = 1;
+      close_total++;
+      closed.push_back(entry);
+      if (replay_from >= 0) replay();
+      return entry;
+    endfunction
+
+    // SAVED POINTS AND REPLAY
+
+    function void save_point(dbc_draw draw, close_cause_t cause);
+      dbc_point point;
+      if (!keep_points) return;
+      point = new();
+      point.draw = draw;
+      point.cause = cause;
+      foreach (window[i]) begin
+        point.window.push_back(window[i]);
+        point.kind.push_back(window[i].kind);
+        point.index_end.push_back(window[i].index_end);
+        point.index_count.push_back(window[i].index_count);
+        point.instance_end.push_back(window[i].instance_end);
+        point.instance_count.push_back(window[i].instance_count);
+        point.draw_total.push_back(window[i].draws.size());
+        point.aged.push_back(window[i].aged);
+      end
+      point.closed = closed;
+      point.open_serial = open_serial;
+      point.close_serial = close_serial;
+      point.close_total = close_total;
+      points.push_back(point);
+      while (points.size() > point_limit) void'(points.pop_front());
+    endfunction
+
+    // A resource close of a young batch comes in a cycle that the documents
+    // leave free, and the model sees it only at the descriptor. When the
+    // descriptor shows an earlier form of a batch that later draws joined,
+    // the window goes back to the point before the first of those draws,
+    // where the batch then stands with that form. Returns its age rank, or -1.
+    // The draws from that point are applied again by take_resource_close.
+    function int rewind_to_close(dbc_batch seen);
+      dbc_batch candidates[$];
+      dbc_batch entry;
+      dbc_point point;
+      int       first_late;
+      int       found;
+      int       rank;
+
+      if (!exact || !keep_points) return -1;
+      foreach (closed[i]) if (closed[i].same_fields(seen)) return -1;
+      foreach (window[i]) candidates.push_back(window[i]);
+      foreach (closed[i]) if (closed[i].port < 0 && !closed[i].seen_closed) candidates.push_back(closed[i]);
+
+      first_late = -1;
+      foreach (candidates[i]) begin
+        for (int total = 1; total < candidates[i].draws.size(); total++) begin
+          if (candidates[i].earlier_form(total, seen)) begin
+            entry = candidates[i];
+            first_late = entry.draws[total].position;
+            break;
+          end
+        end
+        if (first_late >= 0) break;
+      end
+      if (first_late < 0) return -1;
+
+      found = -1;
+      foreach (points[i]) begin
+        if (points[i].draw != null && points[i].draw.position == first_late) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) return -1;
+      point = points[found];
+
+      // closes are issued in close order, so nothing closed from the point on can have been issued
+      for (int i = first_late; i < draws.size(); i++) begin
+        if (draws[i].batch != null) begin
+          if (draws[i].batch.port >= 0) return -1;
+        end
+      end
+      foreach (point.window[i]) begin
+        if (!point.window[i].seen_closed && point.window[i].port >= 0) return -1;
+      end
+
+      restore(point);
+      replay_from = found;
+      rewinds++;
+      rank = -1;
+      foreach (window[i]) if (window[i] == entry) rank = i;
+      return rank;
+    endfunction
+
+    function void restore(dbc_point point);
+      dbc_batch batch;
+      dbc_batch kept[$];
+      int       taken;
+
+      window.delete();
+      taken = 0;
+      foreach (point.window[i]) begin
+        batch = point.window[i];
+        if (batch.seen_closed) begin
+          taken++;
+          continue;
+        end
+        batch.kind = point.kind[i];
+        batch.index_end = point.index_end[i];
+        batch.index_count = point.index_count[i];
+        batch.instance_end = point.instance_end[i];
+        batch.instance_count = point.instance_count[i];
+        while (batch.draws.size() > point.draw_total[i]) void'(batch.draws.pop_back());
+        batch.aged = point.aged[i];
+        batch.cause = CLOSE_OPEN;
+        batch.closer = null;
+        batch.close_serial = -1;
+        window.push_back(batch);
+      end
+
+      // closes from before the point that are still waiting, then the
+      // resource closes seen since, which the block made before the point
+      foreach (point.closed[i]) if (point.closed[i].port < 0) kept.push_back(point.closed[i]);
+      foreach (closed[i]) begin
+        bit listed;
+        if (!closed[i].seen_closed || closed[i].port >= 0) continue;
+        listed = 0;
+        foreach (kept[j]) if (kept[j] == closed[i]) listed = 1;
+        if (!listed) kept.push_back(closed[i]);
+      end
+      closed = kept;
+
+      open_serial = point.open_serial;
+      close_serial = point.close_serial;
+      close_total = point.close_total + taken;
+    endfunction
+
+    function void replay();
+      dbc_point later[$];
+      while (points.size() > replay_from) later.push_front(points.pop_back());
+      replay_from = -1;
+      foreach (later[i]) begin
+        if (later[i].draw != null) begin
+          later[i].draw.batch = null;
+          save_point(later[i].draw, CLOSE_OPEN);
+          process_draw(later[i].draw);
+        end else begin
+          close_all(later[i].cause);
+        end
+      end
     endfunction
 
     // Give up beat-by-beat prediction: open entries go back to the pool of
@@ -475,6 +721,8 @@ package dbc_ref_model_pkg;
     function void drop_to_invariants();
       if (!exact) return;
       exact = 0;
+      points.delete();
+      replay_from = -1;
       foreach (window[i]) begin
         foreach (window[i].draws[j]) window[i].draws[j].batch = null;
       end

@@ -170,6 +170,75 @@ module dbc_ref_model_test;
     expect_closed(CLOSE_FLUSH, 24'h000080, 1, 0, "flush oldest first");
     expect_closed(CLOSE_FLUSH, 24'h000081, 2, 0, "flush second");
 
+    // aged batches: the 64th draw after the first still joins, the next opens
+    model.reset();
+    model.window_depth = 8;
+    state(block_b, 0);
+    void'(draw(24'h0000C0, 1000, 1, 0, 1));
+    for (int i = 1; i <= AGE_LIMIT; i++) void'(draw(24'h000100 + 24'(i), 1000 + i, 1, 0, 1));
+    expect_true(model.open_count() == 1 && model.window[0].draws.size() == AGE_LIMIT + 1 &&
+                model.window[0].aged, "aged after its 64th draw");
+    void'(draw(24'h0000C1, 1000 + AGE_LIMIT + 1, 1, 0, 1));
+    expect_true(model.closed.size() == 1 && model.closed[0].aged && model.closed[0].close_serial < 0,
+                "aged batch closed without a close serial");
+    expect_closed(CLOSE_ORDER, 24'h0000C0, AGE_LIMIT + 1, 24'h0000C1, "abutting an aged batch opens");
+
+    // an aged order-independent batch takes no draw and leaves by a resource close
+    model.reset();
+    state(block_a, 1);
+    void'(draw(24'h0000D0, 0, 10, 0, 1));
+    state(block_b, 1);
+    void'(draw(24'h0000E0, 5000, 1, 0, 1));
+    for (int i = 1; i <= AGE_LIMIT; i++) void'(draw(24'h000200 + 24'(i), 5000 + i, 1, 0, 1));
+    expect_true(model.open_count() == 2 && model.window[0].aged && model.window[1].aged &&
+                model.window[1].draws.size() == AGE_LIMIT + 1, "both batches aged");
+    state(block_a, 1);
+    void'(draw(24'h0000D1, 10, 5, 0, 1));
+    expect_nothing_closed("draw beside aged batches");
+    expect_true(model.open_count() == 3 && model.window[0].draws.size() == 1 && !model.window[2].aged,
+                "no join to an aged batch");
+    seen = new();
+    seen.order_independent = 1;
+    seen.kind = KIND_NONE;
+    seen.first_index = 0;
+    seen.index_count = 10;
+    seen.first_instance = 0;
+    seen.instance_count = 1;
+    expect_true(model.find_resource_close(seen) == 0, "aged batch is the oldest open");
+    void'(model.take_resource_close(0));
+    expect_closed(CLOSE_RESOURCE, 24'h0000D0, 1, 0, "resource close of the aged batch");
+    flush();
+    expect_true(model.closed.size() == 2 && model.closed[0].close_serial < 0 && model.closed[1].close_serial >= 0,
+                "flush gives close serials to young batches only");
+    expect_closed(CLOSE_FLUSH, 24'h0000E0, AGE_LIMIT + 1, 0, "flush of the aged batch");
+    expect_closed(CLOSE_FLUSH, 24'h0000D1, 1, 0, "flush of the young batch");
+    model.window_depth = 4;
+
+    // a resource close seen after a draw that the model let join the batch
+    model.reset();
+    state(block_a, 1);
+    void'(draw(24'h0000F0, 0, 4000, 0, 1));
+    void'(draw(24'h0000F1, 9000, 10, 0, 1));
+    void'(draw(24'h0000F2, 4000, 96, 0, 1));
+    expect_true(model.closed.size() == 1 && model.closed[0].cause == CLOSE_FULL, "join fills the oldest batch");
+    seen = new();
+    seen.order_independent = 1;
+    seen.kind = KIND_NONE;
+    seen.first_index = 0;
+    seen.index_count = 4000;
+    seen.first_instance = 0;
+    seen.instance_count = 1;
+    expect_true(model.find_resource_close(seen) < 0, "earlier form is not an open batch");
+    expect_true(model.rewind_to_close(seen) == 0 && model.window[0].draws.size() == 1 && model.closed.size() == 0,
+                "window back before the join");
+    void'(model.take_resource_close(0));
+    expect_closed(CLOSE_RESOURCE, 24'h0000F0, 1, 0, "resource close before the join");
+    expect_true(model.open_count() == 2 && model.window[1].draws[0].draw_id == 24'h0000F2 &&
+                model.draws[2].batch == model.window[1] && model.rewinds == 1,
+                "joining draw applied again opens a batch");
+    void'(draw(24'h0000F3, 9010, 5, 0, 1));
+    expect_true(model.window[0].draws.size() == 2, "later draws join as before");
+
     // decomposition after prediction is given up
     model.reset();
     state(block_a, 1);

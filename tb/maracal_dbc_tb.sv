@@ -19,11 +19,13 @@ module maracal_dbc_tb;
 
   // BENCH LIMITS
   localparam int LATENCY_BOUND    = 9;
-  localparam int TIMEOUT_EARLY    = 3;     // idle edges before the timeout where a close may start
-  localparam int TIMEOUT_LATE     = 6;     // idle edges past the timeout where the close is certain
+  localparam int LOW_WINDOW       = 24;    // edges from a low resource to the descriptor of its close
   localparam int CORE_RESET_EDGES = 32;
   localparam int CFG_RESET_EDGES  = 8;
   localparam int SEQUENCE_PLACES  = 512;
+  localparam int PAYLOAD_SLOTS    = 128;
+  localparam int STATE_SLOTS      = 128;
+  localparam int CLOSE_RECORDS    = 8;     // close queue
   localparam int RETIRE_SLACK     = 4;     // reports that may sit between the table and ret_data
   localparam int RETIRE_LIMIT     = 8;     // edges from the earliest retire to the report, twice the planned 4
   localparam int PROGRESS_LIMIT   = 4000;
@@ -202,8 +204,21 @@ module maracal_dbc_tb;
 
   // latency and figures
   bit            bound_check = 1;
-  bit            resource_closes = 0;     // an open batch may leave by a resource close
-  int            resource_closes_seen = 0;
+  int            resource_closes_seen = 0;   // closes of young batches with a resource low
+  int            aged_closes_seen = 0;
+  int            aged_rank_max = 0;
+  longint        resource_low_edge = -1000; // last edge at which the bench counts show a low resource
+  string         resource_low_text = "";
+  longint        low_close_edges[$];        // descriptor edges of closes of young batches
+  int            latency_exemptions = 0;
+  int            latency_exempt_max = 0;
+  int            last_aged_serial [4] = '{default: -1};
+  bit            timeout_maybe = 0;         // a timeout that the model cannot decide may be under way
+  int            timeouts_predicted = 0;
+  longint        timeout_edge = -1;         // edge of the last timeout that the model made
+  int            timeout_backlog = 0;       // closed batches not yet issued at that edge
+  int            timeout_open = 0;          // batches open at that edge
+  longint        last_draw_edge = -1000;
   int            latency_max = 0;
   longint        latency_batches = 0;
   bit            measuring = 0;
@@ -211,6 +226,20 @@ module maracal_dbc_tb;
   longint        measure_last_edge = 0;
   longint        measure_beats = 0;
   longint        last_progress_edge = 0;
+
+  // directed timing cases
+  bit            present_on_ready = 0;    // the source offers a beat only while cmd_ready is 1
+  bit            ready_log = 0;
+  bit            ready_after [longint];   // cmd_ready after each edge, by edge
+  bit            stream_on = 0;
+  int            stream_stall_cycles = 0;
+  int            stream_stalls = 0;
+  int            stream_run = 0;
+  int            stream_run_longest = 0;
+  int            stream_run_shortest = 0;
+  longint        stream_first_stall = -1;
+  longint        stream_first_edge = 0;
+  longint        stream_first_beats = 0;
 
   // configuration as written and as applied in the core
   bit [31:0]     config_value = CONFIG_RESET;
@@ -245,6 +274,7 @@ module maracal_dbc_tb;
   int            gen_age_limit = 0;
   bit [255:0]    pool_block[$];
   bit            pool_flag[$];
+  dbc_batch      aged_recent[$];
   longint        planner_beats = 0;
   bit [23:0]     next_draw_id = 0;
 
@@ -327,6 +357,10 @@ module maracal_dbc_tb;
     command.gap = gap;
     cmd_queue.push_back(command);
     void'(planner.beat(beat_type, data, planner_beats++));
+    foreach (planner.closed[i]) begin
+      if (planner.closed[i].aged && planner.closed[i].cause == CLOSE_RESOURCE) aged_recent.push_back(planner.closed[i]);
+    end
+    while (aged_recent.size() > 4) void'(aged_recent.pop_front());
     planner.closed.delete();
   endfunction
 
@@ -424,9 +458,22 @@ module maracal_dbc_tb;
     int       index_count;
     int       instance_count;
 
+    // a draw that abuts an aged batch opens a new one
+    if (aged_recent.size() > 0 && prng.chance(gen_nofit_percent, 100)) begin
+      entry = aged_recent[prng.range(0, aged_recent.size() - 1)];
+      if (entry.state == planner.current_state) begin
+        if (entry.kind == KIND_INSTANCE)
+          void'(queue_draw(entry.first_index, 16'(entry.index_count), entry.instance_end, 16'(pick_count(1, 20))));
+        else
+          void'(queue_draw(entry.index_end, 16'(pick_count(1, 20)), entry.first_instance, 16'(entry.instance_count)));
+        return;
+      end
+    end
+
     youngest = planner.window.size() - 1;
     for (int i = youngest; i >= 0; i--) begin
       entry = planner.window[i];
+      if (entry.aged) continue;
       if (entry.state != planner.current_state) continue;
       if (!planner.state_order_independent[entry.state] && i != youngest) continue;
       candidates.push_back(entry);
@@ -511,19 +558,7 @@ module maracal_dbc_tb;
 
   // COMMAND DRIVER
 
-  function automatic bit timeout_zone(longint idle);
-    if (applied_timeout == 0) return 0;
-    return idle >= applied_timeout - TIMEOUT_EARLY && idle < applied_timeout + TIMEOUT_LATE &&
-           idle >= 1;
-  endfunction
-
-  function automatic bit timeout_possible();
-    return applied_timeout != 0 && !config_uncertain && model.open_count() > 0 &&
-           core_edges - last_timer_edge >= applied_timeout - TIMEOUT_EARLY;
-  endfunction
-
   function automatic bit can_present(longint now);
-    longint idle;
     if (!core_rst_n) return 0;
     if (cmd_queue.size() == 0 && gen_mode == GEN_RUN && gen_remaining > 0) begin
       generate_packet();
@@ -531,9 +566,7 @@ module maracal_dbc_tb;
     end
     if (cmd_queue.size() == 0) return 0;
     if (now - last_accept_edge < cmd_queue[0].gap) return 0;
-    // stay clear of the edges where an idle timeout may or may not close
-    idle = now - last_timer_edge;
-    if (model.exact && (model.open_count() > 0 || config_uncertain) && timeout_zone(idle)) return 0;
+    if (present_on_ready && cmd_ready !== 1'b1) return 0;
     return 1;
   endfunction
 
@@ -562,13 +595,7 @@ module maracal_dbc_tb;
     end
     flush_drain = 0;
     timeout_drain = 0;
-
-    // an accepted beat in the timeout band leaves the close open to doubt
-    if (model.exact && model.open_count() > 0 && timeout_zone(at_edge - last_timer_edge - 1)) begin
-      note($sformatf("beat accepted %0d idle edges after the last, at the idle timeout; merge rules are checked as invariants from here",
-                     at_edge - last_timer_edge - 1));
-      model.drop_to_invariants();
-    end
+    timeout_maybe = 0;
 
     kind = model.beat(cmd_current.beat_type, cmd_current.data, at_edge);
     if (trace && !finished) $display("TRACE %0d accept %s type %02h data %032h open %0d", at_edge, kind.name(),
@@ -577,6 +604,7 @@ module maracal_dbc_tb;
     last_accept_edge = at_edge;
     // unknown beats and dropped draws have no effect beyond their counters
     if (kind != BEAT_UNKNOWN && kind != BEAT_DRAW_DROPPED) last_timer_edge = at_edge;
+    if (kind == BEAT_DRAW) last_draw_edge = at_edge;
     last_progress_edge = at_edge;
     last_beat_flush = kind == BEAT_FLUSH;
     flush_had_work = kind == BEAT_FLUSH && (model.exact && model.closed.size() > 0 || !ports_idle());
@@ -635,6 +663,7 @@ module maracal_dbc_tb;
     int         state;
     string      problem;
     int         latency;
+    int         joined;
 
     descriptor = parse_descriptor[port];
     tag = parse_tag[port];
@@ -668,13 +697,6 @@ module maracal_dbc_tb;
     seen.instance_end = descriptor[79:48] + 32'(descriptor[95:80]);
 
     batch = model.take_closed(seen);
-
-    // the idle timeout may show its batches before the model is sure it fired
-    if (batch == null && model.exact && timeout_possible()) begin
-      model.close_all(CLOSE_TIMEOUT);
-      timeout_drain = 1;
-      batch = model.take_closed(seen);
-    end
     if (batch == null && model.exact) begin
       fail($sformatf("port %0d issued a batch the model has not closed: %s; %s", port,
                      seen.describe(), pending_text()));
@@ -699,6 +721,16 @@ module maracal_dbc_tb;
       last_close_serial[port] = batch.close_serial;
     end
 
+    // Aged batches leave oldest first, and a port queue keeps close order. An
+    // aged youngest batch that rule 2b closes may pass older aged ones.
+    if (batch.aged && batch.serial >= 0 && batch.cause != CLOSE_ORDER) begin
+      if (batch.serial < last_aged_serial[port])
+        fail($sformatf("port %0d issued aged batch %0d after the younger aged batch %0d: %s", port,
+                       batch.serial, last_aged_serial[port], batch.describe()));
+      last_aged_serial[port] = batch.serial;
+      aged_closes_seen++;
+    end
+
     // an order-dependent batch closes before any batch opened after it
     if (!batch.order_independent && batch.draws[0].position < max_open_position[port])
       fail($sformatf("port %0d issued order-dependent %s after a batch opened later", port,
@@ -714,9 +746,18 @@ module maracal_dbc_tb;
       latency = int'(last_seen - batch.closer.accept_cycle);
       latency_batches++;
       if (latency > latency_max) latency_max = latency;
-      if (latency > LATENCY_BOUND)
-        fail($sformatf("port %0d: last beat valid %0d edges after the closing draw %06h (bound %0d): %s",
-                       port, latency, batch.closer.draw_id, LATENCY_BOUND, batch.describe()));
+      if (latency > LATENCY_BOUND) begin
+        joined = low_closes_between(batch.closer.accept_cycle - LOW_WINDOW, last_seen);
+        if (resource_low_edge >= batch.closer.accept_cycle - LOW_WINDOW && latency - LATENCY_BOUND <= joined) begin
+          latency_exemptions++;
+          if (latency > latency_exempt_max) latency_exempt_max = latency;
+          note($sformatf("port %0d: last beat valid %0d edges after the closing draw %06h, exempt behind %0d resource closes with %s: %s",
+                         port, latency, batch.closer.draw_id, joined, resource_low_text, batch.describe()));
+        end else begin
+          fail($sformatf("port %0d: last beat valid %0d edges after the closing draw %06h (bound %0d): %s",
+                         port, latency, batch.closer.draw_id, LATENCY_BOUND, batch.describe()));
+        end
+      end
     end
 
     batches_seen[port]++;
@@ -734,8 +775,50 @@ module maracal_dbc_tb;
     return text;
   endfunction
 
-  function automatic void resource_descriptor(int port, bit [127:0] data);
+  // RESOURCES
+
+  // The bench counts what the block may hold at most, because a resource
+  // close is legal whenever the block may see a resource low. The model takes
+  // a draw two edges ahead of the window, and it still counts what the block
+  // frees for reports read ahead of ret_data.
+  function automatic void watch_resources(longint now);
+    int numbers;
+    int places;
+    int payloads;
+    int states;
+    bit seen_state [int];
+
+    numbers = model.open_count() + model.closed.size();
+    for (int n = 0; n < BATCH_NUMBERS; n++)
+      if (model.number_used[n] && model.number_state[n] != NUMBER_FREE) numbers++;
+    places = model.unretired_count();
+    payloads = model.open_count() + model.closed.size();
+    foreach (model.window[i]) seen_state[model.window[i].state] = 1;
+    foreach (model.closed[i]) seen_state[model.closed[i].state] = 1;
+    if (model.current_state >= 0) seen_state[model.current_state] = 1;
+    states = seen_state.num();
+
+    if (BATCH_NUMBERS - numbers < 64) resource_low_text = $sformatf("%0d batch numbers free by the bench's count", BATCH_NUMBERS - numbers);
+    else if (SEQUENCE_PLACES - places < 64) resource_low_text = $sformatf("%0d sequence places free by the bench's count", SEQUENCE_PLACES - places);
+    else if (PAYLOAD_SLOTS - payloads < 16) resource_low_text = $sformatf("%0d payload slots free by the bench's count", PAYLOAD_SLOTS - payloads);
+    else if (STATE_SLOTS - states < 16) resource_low_text = $sformatf("%0d state slots free by the bench's count", STATE_SLOTS - states);
+    else return;
+    resource_low_edge = now;
+  endfunction
+
+  function automatic int low_closes_between(longint from_edge, longint to_edge);
+    int count;
+    count = 0;
+    foreach (low_close_edges[i])
+      if (low_close_edges[i] >= from_edge && low_close_edges[i] <= to_edge) count++;
+    return count;
+  endfunction
+
+  // A batch that the model holds open may leave by a resource close when it
+  // is aged, or when the bench has seen a resource below its threshold.
+  function automatic void resource_descriptor(int port, bit [127:0] data, longint at_edge);
     dbc_batch seen;
+    dbc_batch entry;
     int       rank;
     seen = new();
     seen.order_independent = data[113];
@@ -744,12 +827,25 @@ module maracal_dbc_tb;
     seen.index_count = int'(data[47:32]);
     seen.first_instance = data[79:48];
     seen.instance_count = int'(data[95:80]);
-    rank = model.take_resource_close(seen);
+    rank = model.find_resource_close(seen);
+    if (rank < 0) rank = model.rewind_to_close(seen);
     if (rank < 0) return;
-    resource_closes_seen++;
+    entry = model.window[rank];
+    if (!entry.aged && at_edge - resource_low_edge > LOW_WINDOW) begin
+      fail($sformatf("port %0d issued open batch %s, which is not aged, with no resource below its threshold in the last %0d edges",
+                     port, entry.describe(), LOW_WINDOW));
+      return;
+    end
     if (rank > 0)
-      fail($sformatf("port %0d: a resource close took %s with %0d older batches open", port,
-                     seen.describe(), rank));
+      fail($sformatf("port %0d: a resource close took %s with %0d older batches open, the oldest %s", port,
+                     entry.describe(), rank, model.window[0].describe()));
+    if (rank > aged_rank_max) aged_rank_max = rank;
+    if (!entry.aged) begin
+      resource_closes_seen++;
+      low_close_edges.push_back(at_edge);
+      while (low_close_edges.size() > 64) void'(low_close_edges.pop_front());
+    end
+    void'(model.take_resource_close(rank));
   endfunction
 
   function automatic void port_beat(int port, bit [127:0] data, bit [15:0] tag,
@@ -769,7 +865,7 @@ module maracal_dbc_tb;
           fail($sformatf("port %0d index merge of %0d above 4,096", port, data[47:32]));
         if (data[115:114] == KIND_INSTANCE && (data[95:80] > MAX_MERGED_COUNT))
           fail($sformatf("port %0d instance merge of %0d above 4,096", port, data[95:80]));
-        if (model.exact && resource_closes) resource_descriptor(port, data);
+        if (model.exact) resource_descriptor(port, data, at_edge);
         parse_descriptor[port] = data;
         parse_tag[port] = tag;
         outstanding[port]++;
@@ -955,6 +1051,7 @@ module maracal_dbc_tb;
     if (trace && !finished && cmd_ready !== cmd_ready_last)
       $display("TRACE %0d cmd_ready %b after edge %0d", now + 1, cmd_ready, now);
     cmd_ready_last = cmd_ready;
+    if (core_checks_on && core_rst_n) idle_timeout(now);
     drive_command(now);
     watch_ports(now, active);
     watch_retire(now, active);
@@ -966,12 +1063,23 @@ module maracal_dbc_tb;
       return;
     end
 
-    // predicted idle timeout
-    if (model.exact && applied_timeout != 0 && !config_uncertain && model.open_count() > 0 &&
-        now + 1 - last_timer_edge >= applied_timeout + TIMEOUT_LATE) begin
-      model.close_all(CLOSE_TIMEOUT);
-      timeout_drain = 1;
+    if (ready_log) ready_after[now] = cmd_ready === 1'b1;
+
+    // stall cycles of a measured stream, a beat offered and refused
+    if (stream_on && cmd_valid && cmd_ready !== 1'b1 && !flush_drain && !timeout_drain) begin
+      if (stream_run == 0) begin
+        stream_stalls++;
+        if (stream_first_stall < 0) stream_first_stall = now;
+      end
+      stream_run++;
+      stream_stall_cycles++;
+    end else if (stream_run > 0) begin
+      if (stream_run > stream_run_longest) stream_run_longest = stream_run;
+      if (stream_run_shortest == 0 || stream_run < stream_run_shortest) stream_run_shortest = stream_run;
+      stream_run = 0;
     end
+
+    watch_resources(now);
 
     // cmd_ready stays 0 from the edge that takes a FLUSH with work behind it
     if (last_beat_flush && flush_had_work && last_accept_edge == now && cmd_ready === 1'b1)
@@ -985,13 +1093,37 @@ module maracal_dbc_tb;
     end else if (cmd_ready_seen) begin
       stall_run++;
       if (stall_run > stall_run_max) stall_run_max = stall_run;
-      if (stall_check && !flush_drain && !timeout_drain &&
-          !(applied_timeout != 0 && now - last_timer_edge >= applied_timeout - TIMEOUT_EARLY))
+      if (stall_check && !flush_drain && !timeout_drain && !timeout_maybe &&
+          !(!model.exact && applied_timeout != 0 && now - last_timer_edge >= applied_timeout))
         fail("cmd_ready fell outside a FLUSH or timeout drain with every port ready");
     end
 
     if (now - last_progress_edge > PROGRESS_LIMIT && work_pending())
       fatal($sformatf("no progress for %0d edges; %s", PROGRESS_LIMIT, pending_text()));
+  endfunction
+
+  // IDLE TIMEOUT
+
+  // With the last beat that restarts the timer taken at edge e, the timeout
+  // is due at edge e+T. It is certain while a young batch is open. Aged
+  // batches may have left already, and a draw that closed its own batch may
+  // still be in the block, so with only those the timeout is left open.
+  function automatic void idle_timeout(longint now);
+    if (!model.exact || applied_timeout == 0 || config_uncertain) return;
+    if (flush_drain || timeout_drain || now - last_timer_edge != applied_timeout) return;
+    if (model.young_count() > 0) begin
+      if (cmd_ready !== 1'b0)
+        fail($sformatf("cmd_ready %b after edge %0d, %0d edges after the last beat with %0d batches open and CONFIG.idle_timeout %0d",
+                       cmd_ready, now, applied_timeout, model.open_count(), applied_timeout));
+      timeout_edge = now;
+      timeout_backlog = model.closed.size();
+      timeout_open = model.open_count();
+      model.close_all(CLOSE_TIMEOUT);
+      timeout_drain = 1;
+      timeouts_predicted++;
+    end else if (model.open_count() > 0 || now - last_draw_edge <= 2 || stall_run > 0) begin
+      timeout_maybe = 1;
+    end
   endfunction
 
   function automatic bit completions_pending();
@@ -1033,6 +1165,9 @@ module maracal_dbc_tb;
     applied_timeout = 64;
     flush_drain = 0;
     timeout_drain = 0;
+    timeout_maybe = 0;
+    last_aged_serial = '{default: -1};
+    aged_recent.delete();
     last_beat_flush = 0;
     flush_drained = 0;
     last_accept_edge = core_edges;
@@ -1213,7 +1348,7 @@ module maracal_dbc_tb;
     wait_sent();
     forever begin
       @(negedge core_clk);
-      if ((!model.exact || model.closed.size() == 0) && ports_idle() && !completions_pending() &&
+      if ((!model.exact || model.closed.size() == 0 && model.aged_count() == 0) && ports_idle() && !completions_pending() &&
           retire_caught_up() && ret_valid !== 1'b1 && (!last_beat_flush || flush_drained)) break;
       if (++waited > limit) fatal($sformatf("no quiet point within %0d edges; %s", limit, pending_text()));
     end
@@ -1303,6 +1438,8 @@ module maracal_dbc_tb;
                    batches_seen[2], batches_seen[3], reports, reg_accesses));
     note($sformatf("largest latency %0d over %0d batches closed by draws, longest stall %0d edges",
                    latency_max, latency_batches, stall_run_max));
+    note($sformatf("%0d aged batches issued, %0d resource closes of young batches with a resource low, %0d latency exemptions (largest %0d edges), %0d idle timeouts predicted",
+                   aged_closes_seen, resource_closes_seen, latency_exemptions, latency_exempt_max, timeouts_predicted));
     if (finished) return;
     finished = 1;
     if (error_count > 0)
@@ -2038,42 +2175,65 @@ module maracal_dbc_tb;
 
   // Window model, first finding: a resource close beside a filling draw
   // would leave two records ahead of the double close that follows, so Y
-  // would miss the bound.
+  // would miss the bound. Batch numbers run low before Y opens, and a
+  // resource close may then take the oldest batch in any cycle but those of
+  // the filling draw and the double close. Eight older batches stand ahead of
+  // X, A and E, so the closes that the block may make first cannot reach them.
   task automatic resource_double_close();
     bit [255:0] block_s;
+    bit [31:0]  older_index [8];
+    bit [31:0]  older_instance;
     bit [31:0]  a_index;
     bit [31:0]  e_index;
     bit [31:0]  first_instance;
     int         first_serial;
-    int         held;
+    int         rewinds_before;
+    int         free_numbers;
+    int         latency;
+    int         e_position;
     int         y_position;
     int         fill_position;
     int         abut_position;
+    int         position [3];
+    close_cause_t cause [3];
+    string      name [3];
+    string      closing [3];
+    string      latencies;
     dbc_batch   batch;
 
     all_ready();
     bound_check = 1;
     stall_check = 0;
     reg_write(REG_CONFIG, 0);
-    resource_closes = 1;
     resource_closes_seen = 0;
     first_serial = model.open_serial;
+    rewinds_before = model.rewinds;
+    if (model.unretired_count() != 0 || model.open_count() != 0)
+      fail("bench: batch numbers in use before the double-close case");
 
-    // batch numbers held by order-dependent batches that cannot retire
+    // Order-dependent batches that cannot retire. A opens as batch 196. The
+    // block, which frees the numbers of up to four reports read ahead of
+    // ret_data, counts 193 in use from between older_index[5] and E on, and
+    // the bench's count is never below the block's.
     ret_mode = READY_LOW;
     queue_state(new_block(), 0);
-    repeat (200) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
+    repeat (BATCH_NUMBERS - 60 - $size(older_index) - 2) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
 
-    // X, A and E of S behind six older batches that resource closes take first
+    // older batches, X, A and E, all of S
     block_s = new_block();
     queue_state(block_s, 1);
-    repeat (6) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 2));
+    older_instance = base();
+    foreach (older_index[i]) begin
+      older_index[i] = base();
+      void'(queue_draw(older_index[i], 10, older_instance, 2));
+    end
     void'(queue_draw(base(), 100, base(), 2));
     a_index = base();
     e_index = base();
     first_instance = base();
     void'(queue_draw(a_index, 1000, first_instance, 3));
     void'(queue_draw(e_index, 3000, first_instance, 3));
+    e_position = planner.draws.size() - 1;
 
     // Y of T, a state that no port has sent
     queue_state(new_block(), 0);
@@ -2086,31 +2246,51 @@ module maracal_dbc_tb;
     fill_position = planner.draws.size() - 1;
     void'(queue_draw(e_index + 3000, 2000, first_instance, 3));
     abut_position = planner.draws.size() - 1;
+
+    // Draws that abut the older batches. Each joins its batch or, where a
+    // resource close took the batch first, opens one of its own.
+    foreach (older_index[i]) void'(queue_draw(older_index[i] + 10, 5, older_instance, 2));
     wait_sent();
     edges(40);
 
-    held = model.open_serial - first_serial - 1;
-    if (BATCH_NUMBERS - held >= 64)
-      fail($sformatf("bench: %0d batch numbers free at the filling draw, not below 64", BATCH_NUMBERS - held));
-    if (resource_closes_seen == 0)
-      fail($sformatf("no resource close with %0d batch numbers free", BATCH_NUMBERS - held));
-    batch = model.draws[fill_position].batch;
-    if (batch == null || batch.port < 0 || batch.cause != CLOSE_FULL)
-      fail("batch A was not issued as filled by its fourth draw");
     batch = model.draws[y_position].batch;
-    if (batch == null || batch.port < 0)
-      fail("batch Y was not issued");
-    else if (batch.cause != CLOSE_ORDER || batch.closer == null || batch.closer.position != abut_position)
-      fail($sformatf("batch Y was not closed by the draw that abuts E: %s", batch.describe()));
-    else if (!batch.state_beats)
-      fail("batch Y left without state beats");
-    else
-      note($sformatf("Y of a double close after a filling draw, %0d batch numbers free, %0d resource closes: last beat %0d edges after its closing draw",
-                     BATCH_NUMBERS - held, resource_closes_seen, batch.last_beat_cycle - batch.closer.accept_cycle));
+    free_numbers = BATCH_NUMBERS;
+    if (batch != null) free_numbers = BATCH_NUMBERS - (batch.serial - first_serial + 1);
+    if (free_numbers >= 64)
+      fail($sformatf("bench: %0d batch numbers free at the filling draw, not below 64", free_numbers));
+    if (resource_closes_seen == 0)
+      fail($sformatf("no resource close with %0d batch numbers free", free_numbers));
 
-    ret_mode = READY_HIGH;
+    // A by its filling draw, then E and Y by the draw that abuts E
+    name = '{"A", "E", "Y"};
+    position = '{fill_position, e_position, y_position};
+    cause = '{CLOSE_FULL, CLOSE_NO_FIT, CLOSE_ORDER};
+    closing = '{"its filling draw", "the draw that abuts E", "the draw that abuts E"};
+    latencies = "";
+    for (int i = 0; i < 3; i++) begin
+      batch = model.draws[position[i]].batch;
+      if (batch == null || batch.port < 0) begin
+        fail($sformatf("batch %s was not issued", name[i]));
+        continue;
+      end
+      if (batch.cause != cause[i] || batch.closer == null ||
+          batch.closer.position != (i == 0 ? fill_position : abut_position)) begin
+        fail($sformatf("batch %s was not closed by %s: %s", name[i], closing[i], batch.describe()));
+        continue;
+      end
+      latency = int'(batch.last_beat_cycle - batch.closer.accept_cycle);
+      latencies = {latencies, $sformatf(" %s %0d", name[i], latency)};
+      if (latency > LATENCY_BOUND)
+        fail($sformatf("batch %s: last beat valid %0d edges after its closing draw (bound %0d) with %0d batch numbers free",
+                       name[i], latency, LATENCY_BOUND, free_numbers));
+    end
+    batch = model.draws[y_position].batch;
+    if (batch != null && !batch.state_beats) fail("batch Y left without state beats");
+    note($sformatf("double close after a filling draw with %0d batch numbers free, %0d resource closes, %0d late resource closes followed by the model; edges from the closing draw to the last beat:%s",
+                   free_numbers, resource_closes_seen, model.rewinds - rewinds_before, latencies));
+
+    all_ready();
     drain();
-    resource_closes = 0;
     reg_write(REG_CONFIG, 64);
   endtask
 
@@ -2476,7 +2656,8 @@ module maracal_dbc_tb;
         fail($sformatf("DRAW_COUNT %0d read during traffic outside %0d to %0d", value, low, high));
       low = model.batch_count;
       reg_read(REG_BATCHES, value);
-      high = model.close_serial;
+      // aged batches may have left the block before the model has seen them
+      high = model.close_total + model.aged_count();
       if (value - low > high - low)
         fail($sformatf("BATCH_COUNT %0d read during traffic outside %0d to %0d", value, low, high));
       low = model.unknown_count - 4;
@@ -2746,6 +2927,565 @@ module maracal_dbc_tb;
     wait_sent();
   endtask
 
+  // DIRECTED TIMING HELPERS
+
+  // The model follows the design beat by beat again once a drain has left
+  // nothing open, closed or unassigned.
+  function automatic void resume_exact();
+    if (model.exact) return;
+    if (model.unassigned.size() != 0 || model.closed.size() != 0 || model.window.size() != 0)
+      fail($sformatf("bench: %0d draws unassigned after a drain, exact checks cannot resume",
+                     model.unassigned.size()));
+    model.exact = 1;
+  endfunction
+
+  task automatic stream_begin();
+    stream_stall_cycles = 0;
+    stream_stalls = 0;
+    stream_run = 0;
+    stream_run_longest = 0;
+    stream_run_shortest = 0;
+    stream_first_stall = -1;
+    stream_first_edge = core_edges;
+    stream_first_beats = beats_accepted;
+    stream_on = 1;
+  endtask
+
+  task automatic stream_end();
+    wait_sent(400000);
+    stream_on = 0;
+    if (stream_run > 0) begin
+      if (stream_run > stream_run_longest) stream_run_longest = stream_run;
+      if (stream_run_shortest == 0 || stream_run < stream_run_shortest) stream_run_shortest = stream_run;
+      stream_run = 0;
+    end
+  endtask
+
+  function automatic string stream_text();
+    string text;
+    text = $sformatf("%0d beats in %0d cycles, cmd_ready 0 for %0d cycles", beats_accepted - stream_first_beats,
+                     last_accept_edge - stream_first_edge, stream_stall_cycles);
+    if (stream_stalls > 0)
+      text = {text, $sformatf(" in %0d stalls of %0d to %0d cycles, the first after edge %0d", stream_stalls,
+                              stream_run_shortest, stream_run_longest, stream_first_stall)};
+    return text;
+  endfunction
+
+  // Latency of every order-dependent batch from draw `first` up to draw
+  // `last`, counted from the draw after its last one, which closes it by rule
+  // 2b. A batch that left earlier by a resource close only lowers the figure.
+  function automatic void next_draw_latency(int first, int last, output int worst, output int over,
+                                            output int counted, output longint worst_edge);
+    dbc_draw  draw;
+    dbc_draw  next;
+    dbc_batch batch;
+    int       latency;
+    worst = 0;
+    over = 0;
+    counted = 0;
+    worst_edge = -1;
+    for (int i = first; i + 1 < last && i + 1 < model.draws.size(); i++) begin
+      draw = model.draws[i];
+      next = model.draws[i + 1];
+      batch = draw.batch;
+      if (batch == null) continue;
+      if (batch.port < 0 || batch.order_independent || next.batch == batch) continue;
+      if (batch.draws[batch.draws.size() - 1] != draw) continue;
+      latency = int'(batch.last_beat_cycle - next.accept_cycle);
+      counted++;
+      if (latency > LATENCY_BOUND) over++;
+      if (latency > worst || worst_edge < 0) begin
+        worst = latency;
+        worst_edge = next.accept_cycle;
+      end
+    end
+  endfunction
+
+  task automatic read_open(output int value, output longint from_edge);
+    bit [31:0] word;
+    from_edge = core_edges;
+    reg_read(REG_OPEN, word);
+    value = int'(word[7:0]);
+  endtask
+
+  task automatic wait_edge(longint target);
+    while (core_edges < target) @(negedge core_clk);
+  endtask
+
+  task automatic wait_issued(dbc_draw draw, int limit, string what);
+    int waited;
+    waited = 0;
+    while (draw.batch == null || draw.batch.port < 0) begin
+      @(negedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%s: draw %06h not issued within %0d edges", what, draw.draw_id, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string batch_size(dbc_batch batch);
+    if (batch == null) return "no batch";
+    return $sformatf("%0d draws, %0d indices", batch.draws.size(), batch.index_count);
+  endfunction
+
+  // IDLE TIMER
+
+  // Draw A at edge e and draw B offered at edge e+T+1. The count reaches T at
+  // edge e+T, so cmd_ready is 0 after that edge, A leaves alone and B waits
+  // for the drain.
+  task automatic timer_gap(int timeout);
+    bit [31:0] x;
+    int        first;
+    dbc_draw   draw_a;
+    dbc_draw   draw_b;
+    bit        ready;
+    longint    due;
+    string     seen;
+
+    quiesce();
+    reg_write(REG_CONFIG, timeout);
+    queue_state(new_block(), 0);
+    x = base();
+    first = model.draws.size();
+    void'(queue_draw(x, 3, 0, 1));
+    void'(queue_draw(x + 3, 3, 0, 1, timeout));
+    wait_sent();
+    quiesce();
+
+    draw_a = model.draws[first];
+    draw_b = model.draws[first + 1];
+    due = draw_a.accept_cycle + timeout;
+    ready = ready_after[due];
+    if (draw_a.batch == draw_b.batch)
+      seen = $sformatf("one batch of %0d indices", draw_a.batch.index_count);
+    else
+      seen = $sformatf("batches of %0d and %0d indices, the first with its last beat after edge %0d",
+                       draw_a.batch.index_count, draw_b.batch.index_count, draw_a.batch.last_beat_cycle);
+    if (ready || draw_a.batch == draw_b.batch || draw_a.batch.draws.size() != 1 ||
+        draw_a.batch.last_beat_cycle >= draw_b.accept_cycle)
+      fail($sformatf("idle timeout %0d: draw at edge %0d, cmd_ready %0d after edge %0d, next draw offered at edge %0d and taken at edge %0d, %s; expected cmd_ready 0 after edge %0d and two batches",
+                     timeout, draw_a.accept_cycle, ready, due, due + 1, draw_b.accept_cycle, seen, due));
+    else
+      note($sformatf("idle timeout %0d: draw at edge %0d, cmd_ready 0 after edge %0d, next draw taken at edge %0d after the drain, %s",
+                     timeout, draw_a.accept_cycle, due, draw_b.accept_cycle, seen));
+  endtask
+
+  // A draw, 18 idle edges on a timeout of 17, then D1 and D2 on consecutive
+  // edges. D1 and D2 are the first draws after the drain, and D2 closes D1's
+  // batch by rule 2b, so that batch is held to the bound.
+  task automatic timer_late_beats();
+    int      first;
+    dbc_draw draw;
+    dbc_draw draw_1;
+    dbc_draw draw_2;
+    bit      ready;
+    longint  due;
+    int      latency;
+
+    quiesce();
+    reg_write(REG_CONFIG, 17);
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    queue_state(new_block(), 0);
+    first = model.draws.size();
+    void'(queue_draw(32'h1F00_0000 + (base() & 32'h00FF_FFF0), 3, 0, 1));
+    void'(queue_draw(32'h0A04_9B3F, 3, 0, 1, 18));
+    void'(queue_draw(32'h0A04_9BA3, 3, 0, 1));
+    wait_sent();
+    quiesce();
+
+    draw = model.draws[first];
+    draw_1 = model.draws[first + 1];
+    draw_2 = model.draws[first + 2];
+    due = draw.accept_cycle + 17;
+    ready = ready_after[due];
+    latency = int'(draw_1.batch.last_beat_cycle - draw_2.accept_cycle);
+    if (ready || draw_1.accept_cycle <= draw.batch.last_beat_cycle || draw_1.batch.draws.size() != 1 ||
+        draw_1.batch == draw_2.batch || latency > LATENCY_BOUND)
+      fail($sformatf("idle timeout 17: draw at edge %0d, cmd_ready %0d after edge %0d, D1 and D2 offered from edge %0d and taken at edges %0d and %0d, first batch's last beat after edge %0d; D1's batch closed by D2 has its last beat %0d edges after D2 (bound %0d)",
+                     draw.accept_cycle, ready, due, draw.accept_cycle + 19, draw_1.accept_cycle,
+                     draw_2.accept_cycle, draw.batch.last_beat_cycle, latency, LATENCY_BOUND));
+    else
+      note($sformatf("idle timeout 17: cmd_ready 0 after edge %0d, D1 and D2 taken at edges %0d and %0d after the drain, D1's batch %0d edges after D2",
+                     due, draw_1.accept_cycle, draw_2.accept_cycle, latency));
+  endtask
+
+  // Wait for cmd_ready to stay 0 with the command stream under way.
+  task automatic wait_stall(string what);
+    int waited;
+    int low;
+    waited = 0;
+    low = 0;
+    while (low < 3) begin
+      @(negedge core_clk);
+      if (cmd_ready !== 1'b1) low++;
+      else low = 0;
+      if (++waited > 4000) fatal($sformatf("%s: the command input never stalled", what));
+    end
+  endtask
+
+  // With no credit the close queue fills, a draw is held in the block and the
+  // next waits at the port. The open batch takes the held draw and closes T
+  // edges after it, during the stall, and the waiting draw opens a new batch.
+  task automatic timer_stall_waiting();
+    int        timeout;
+    int        opening;
+    int        held;
+    int        open_value;
+    longint    open_edge;
+    longint    last_beat;
+    bit [31:0] x;
+    dbc_draw   draw_held;
+    dbc_draw   draw_waiting;
+    dbc_batch  batch;
+    string     waiting_text;
+    string     held_text;
+
+    timeout = prng.range(20, 60);
+    quiesce();
+    reg_write(REG_CONFIG, timeout);
+    reg_write(REG_CREDIT, 0);
+
+    // five closes fill the queue, then abutting draws
+    queue_state(new_block(), 0);
+    opening = model.draws.size() + 5;
+    repeat (5) void'(queue_draw(base(), 16'(prng.range(1, 100)), 0, 1));
+    x = base();
+    void'(queue_draw(x, 2, 0, 1));
+    for (int i = 1; i < 12; i++) void'(queue_draw(x + 2 * i, 2, 0, 1));
+    wait_stall("timeout in a credit stall");
+    cmd_queue.delete();
+    last_beat = last_accept_edge;
+    held = model.draws.size();
+
+    // OPEN_COUNT settles a few edges after the close, so the read starts 8 edges past it
+    wait_edge(last_beat + timeout + 8);
+    read_open(open_value, open_edge);
+    wait_edge(last_beat + 4 * timeout + 100);
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    queue_flush();
+    wait_sent();
+    quiesce();
+
+    draw_held = model.draws[held - 1];
+    draw_waiting = model.draws[held];
+    batch = model.draws[opening].batch;
+    if (held - 1 <= opening) fail("bench: the stall came before the abutting draws");
+    waiting_text = draw_waiting.batch == batch ? "joined the batch open before the stall" : "opened a new batch";
+    held_text = draw_held.batch == batch ? "in it" : "in another batch";
+    if (open_value != 0 || draw_waiting.batch == batch || draw_held.batch != batch ||
+        batch.last_beat_cycle >= draw_waiting.accept_cycle)
+      fail($sformatf("idle timeout %0d in a credit stall: last beat taken at edge %0d, OPEN_COUNT %0d read from edge %0d (expected 0); the waiting draw taken at edge %0d %s (%s), the held draw %s",
+                     timeout, last_beat, open_value, open_edge, draw_waiting.accept_cycle, waiting_text,
+                     batch_size(batch), held_text));
+    else
+      note($sformatf("idle timeout %0d in a credit stall: OPEN_COUNT 0 from edge %0d, the held draw in the closed batch (%s), the waiting draw taken at edge %0d into a new batch",
+                     timeout, open_edge, batch_size(batch), draw_waiting.accept_cycle));
+  endtask
+
+  // Single draws close one another until cmd_ready falls, and no beat
+  // follows. The last batch closes T edges after the last beat when the
+  // close queue has room then, and otherwise stays open until credit returns.
+  // A draw offered after the OPEN_COUNT read must wait for the drain.
+  task automatic timer_stall_idle(int restore_percent);
+    int        timeout;
+    int        early_value;
+    int        open_value;
+    int        expected_open;
+    int        latest;
+    bit        room;
+    longint    early_edge;
+    longint    open_edge;
+    longint    last_beat;
+    longint    restore;
+    longint    credit_edge;
+    longint    due;
+    longint    issued;
+    longint    first_issue;
+    longint    last_issue;
+    dbc_draw   draw;
+    dbc_draw   late;
+    string     what;
+    string     queue_text;
+
+    timeout = prng.range(100, 150);
+    what = $sformatf("idle timeout %0d in a credit stall, CREDIT back %0d edges after the last beat", timeout,
+                     timeout * restore_percent / 100);
+    quiesce();
+    reg_write(REG_CONFIG, timeout);
+    reg_write(REG_CREDIT, 0);
+
+    present_on_ready = 1;
+    queue_state(new_block(), 0);
+    repeat (16) void'(queue_draw(base(), 16'(prng.range(1, 100)), 0, 1));
+    wait_stall(what);
+    cmd_queue.delete();
+    present_on_ready = 0;
+    last_beat = last_accept_edge;
+    draw = model.draws[model.draws.size() - 1];
+    due = last_beat + timeout;
+    restore = last_beat + timeout * restore_percent / 100;
+    timeout_edge = -1;
+
+    // OPEN_COUNT settles a few edges after a close, so each read starts 8 edges past the edge it checks
+    early_value = 1;
+    early_edge = -1;
+    if (restore > due) begin
+      wait_edge(last_beat + 10);
+      read_open(early_value, early_edge);
+      wait_edge(due + 8);
+      read_open(open_value, open_edge);
+      void'(queue_draw(base(), 7, 0, 1));
+      wait_edge(restore);
+      reg_write(REG_CREDIT, CREDIT_RESET);
+      credit_edge = core_edges;
+    end else begin
+      wait_edge(restore);
+      reg_write(REG_CREDIT, CREDIT_RESET);
+      credit_edge = core_edges;
+      wait_edge(due + 8);
+      read_open(open_value, open_edge);
+      void'(queue_draw(base(), 7, 0, 1));
+    end
+    wait_issued(draw, 2000, what);
+    if (draw.batch == null || draw.batch.port < 0) return;
+    issued = draw.batch.last_beat_cycle;
+    wait_sent();
+    late = model.draws[model.draws.size() - 1];
+
+    // The close queue has room when fewer than eight closed batches wait.
+    // The timeout drains as a FLUSH does, within WINDOW_DEPTH + 16 cycles of
+    // the edge from which the queue can move.
+    room = timeout_edge == due && timeout_backlog < CLOSE_RECORDS;
+    expected_open = room ? 0 : timeout_open;
+    latest = window_depth + 16;
+    first_issue = restore > due ? restore : due;
+    last_issue = (credit_edge > due ? credit_edge : due) + latest;
+    if (room) queue_text = $sformatf("%0d closed batches waiting at the timeout, queue with room", timeout_backlog);
+    else queue_text = $sformatf("%0d closed batches waiting at the timeout, queue full", timeout_backlog);
+    if (timeout_edge != due || early_value == 0 || open_value != expected_open || issued <= first_issue ||
+        issued > last_issue || late.accept_cycle <= issued)
+      fail($sformatf("%s: last beat taken at edge %0d, the timeout due at edge %0d%s, %s, OPEN_COUNT %0d read from edge %0d (expected %0d)%s; the last batch's last beat after edge %0d (expected %0d to %0d), the next draw taken at edge %0d",
+                     what, last_beat, due, timeout_edge == due ? "" : " and not predicted there", queue_text,
+                     open_value, open_edge, expected_open,
+                     restore > due ? $sformatf(" and %0d from edge %0d (expected 1 or more)", early_value, early_edge) : "",
+                     issued, first_issue + 1, last_issue, late.accept_cycle));
+    else
+      note($sformatf("%s: %s, OPEN_COUNT %0d, the last batch's last beat %0d edges after the last beat taken, the next draw taken at edge %0d",
+                     what, queue_text, open_value, issued - last_beat, late.accept_cycle));
+    quiesce();
+  endtask
+
+  task automatic test_idle_timer();
+    int timeouts [4] = '{1, 4, 8, 20};
+    int errors_before;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    cpl_delay_min = 8;
+    cpl_delay_max = 40;
+    ready_log = 1;
+    errors_before = error_count;
+
+    foreach (timeouts[i]) timer_gap(timeouts[i]);
+    timer_late_beats();
+    timer_stall_waiting();
+    timer_stall_idle(50);
+    timer_stall_idle(200);
+    if (error_count == errors_before) note("idle timer: every case as the timeout rule states");
+
+    ready_log = 0;
+    ready_after.delete();
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    drain();
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
+  // SUSTAINED INPUT
+
+  task automatic test_sustained();
+    bit [31:0]  x;
+    bit         failed;
+    string      abutting;
+    string      mixed;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    failed = 0;
+
+    // abutting draws of one index
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    cpl_delay_min = 1;
+    cpl_delay_max = 20;
+    stream_begin();
+    queue_state(new_block(), prng.chance(1, 2));
+    x = base();
+    for (int i = 0; i < 3000; i++) void'(queue_draw(x + i, 1, 0, 1));
+    stream_end();
+    abutting = stream_text();
+    if (stream_stall_cycles > 0) failed = 1;
+    note({"sustained, abutting draws: ", abutting});
+    drain();
+
+    // mixed traffic, one STATE packet in eight beats
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+    set_generator(14, 50, 50);
+    gen_nofit_percent = 5;
+    gen_fill_percent = 5;
+    gen_zero_percent = 0;
+    gen_big_percent = 5;
+    gen_wrap_percent = 2;
+    gen_revisit_percent = 10;
+    gen_pool_size = 0;
+    gen_flush_permille = 0;
+    gen_unknown_percent = 0;
+    gen_gap_percent = 0;
+    gen_age_limit = 0;
+    stream_begin();
+    gen_remaining = 17500;
+    gen_mode = GEN_RUN;
+    stream_end();
+    gen_mode = GEN_OFF;
+    mixed = stream_text();
+    if (stream_stall_cycles > 0) failed = 1;
+    note({"sustained, mixed traffic: ", mixed});
+
+    if (failed)
+      fail($sformatf("sustained input with every port ready: abutting draws %s; mixed traffic %s",
+                     abutting, mixed));
+    drain();
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
+  // Order-independent batches left open, then order-dependent draws that
+  // each close a batch. The old batches need issue cycles that this input
+  // never leaves free.
+  task automatic test_sustained_open();
+    bit [255:0] block_x;
+    bit [255:0] block_y;
+    int         first;
+    int         worst;
+    int         over;
+    int         counted;
+    longint     worst_edge;
+    string      left_open;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CONFIG, 0);
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+    block_x = new_block();
+    block_y = new_block();
+    first = model.draws.size();
+    stream_begin();
+    repeat (4) begin
+      queue_state(block_x, 1);
+      repeat (2 * window_depth) void'(queue_draw(base(), 16'(prng.range(1, 500)), base(), 16'(prng.range(1, 8))));
+      queue_state(block_y, 0);
+      repeat (600) void'(queue_draw(base(), 16'(prng.range(1, 500)), base(), 16'(prng.range(1, 8))));
+    end
+    stream_end();
+    drain();
+    next_draw_latency(first, model.draws.size(), worst, over, counted, worst_edge);
+    left_open = $sformatf("%s; order-dependent batches %0d, largest latency %0d edges (closing draw at edge %0d), %0d above %0d",
+                          stream_text(), counted, worst, worst_edge, over, LATENCY_BOUND);
+    note({"sustained, batches left open: ", left_open});
+    if (stream_stall_cycles > 0 || over > 0)
+      fail({"sustained input with every port ready, batches left open: ", left_open});
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
+  // CLOSE LATENCY
+
+  // Old order-independent batches hold back retire until batch numbers run
+  // low, so resource closes fall between the closes by rule 2b of short
+  // batches, most of them in a new state that the state table must write.
+  task automatic test_close_latency();
+    int     rounds;
+    int     old_count;
+    int     batch_count;
+    int     first;
+    int     worst;
+    int     over;
+    int     counted;
+    int     missed_rounds;
+    int     worst_round;
+    int     worst_all;
+    int     batches_all;
+    int     resource_count;
+    longint worst_edge;
+    longint worst_edge_all;
+    longint flush_edge;
+    bit [31:0] x;
+    dbc_draw draw;
+
+    all_ready();
+    bound_check = 0;
+    stall_check = 0;
+    cpl_delay_min = 1;
+    cpl_delay_max = 6;
+    rounds = 16;
+    void'($value$plusargs("rounds=%d", rounds));
+    missed_rounds = 0;
+    worst_all = 0;
+    worst_round = -1;
+    worst_edge_all = -1;
+    batches_all = 0;
+    reg_write(REG_CONFIG, 0);
+
+    for (int round = 0; round < rounds; round++) begin
+      old_count = prng.range(6, 12);
+      batch_count = prng.range(200, 260);
+      first = model.draws.size();
+      repeat (old_count) begin
+        queue_state(new_block(), 1);
+        void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 16'(prng.range(1, 8))));
+      end
+      for (int k = 0; k < batch_count; k++) begin
+        x = base();
+        if (k == 0 || prng.chance(80, 100)) queue_state(new_block(), 0, prng.chance(3, 100));
+        void'(queue_draw(x, 1, 0, 1, k > 0 && prng.chance(3, 100)));
+        if (prng.chance(1, 2)) void'(queue_draw(x + 1, 1, 0, 1));
+      end
+      wait_sent();
+      flush_edge = core_edges;
+      drain();
+
+      resource_count = 0;
+      for (int i = first; i < first + old_count; i++) begin
+        draw = model.draws[i];
+        if (draw.batch != null && draw.batch.last_beat_cycle < flush_edge) resource_count++;
+      end
+      next_draw_latency(first + old_count, model.draws.size(), worst, over, counted, worst_edge);
+      batches_all += counted;
+      if (over > 0) missed_rounds++;
+      if (worst > worst_all || worst_round < 0) begin
+        worst_all = worst;
+        worst_round = round;
+        worst_edge_all = worst_edge;
+      end
+      note($sformatf("close latency round %0d: %0d old batches (%0d closed before the FLUSH), %0d draw-closed batches, largest latency %0d edges, %0d above %0d",
+                     round, old_count, resource_count, counted, worst, over, LATENCY_BOUND));
+    end
+
+    if (missed_rounds > 0)
+      fail($sformatf("latency bound: %0d of %0d rounds have a draw-closed batch above %0d edges, the largest %0d edges in round %0d (closing draw at edge %0d)",
+                     missed_rounds, rounds, LATENCY_BOUND, worst_all, worst_round, worst_edge_all));
+    else
+      note($sformatf("close latency: %0d rounds, %0d draw-closed batches, largest latency %0d edges", rounds,
+                     batches_all, worst_all));
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
   // RUN
 
   function automatic longint unsigned name_hash(string text);
@@ -2758,34 +3498,61 @@ module maracal_dbc_tb;
   initial begin
     bit [63:0] start;
     bit [63:0] mixed;
+    string     tests[$];
+    int        piece;
     void'($value$plusargs("test=%s", test_name));
+
+    // a comma-separated list runs its tests one after another, each from its own seed
+    piece = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == 8'h2C) begin
+        tests.push_back(test_name.substr(piece, i - 1));
+        piece = i + 1;
+      end
+    end
+
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("window_depth=%d", expected_depth));
     trace = $test$plusargs("trace");
     void'($value$plusargs("max_errors=%d", max_errors));
     // The simulator passed a constant when new() got this expression directly.
-    mixed = seed ^ name_hash(test_name);
+    mixed = seed ^ name_hash(tests[0]);
     prng = new(mixed);
     model = new(32);
     planner = new(32);
+    planner.aged_leave = 1;
+    planner.keep_points = 0;
     start = prng.next64();
     next_draw_id = start[23:0];
 
     start_run();
-    case (test_name)
-      "workload":     test_workload();
-      "merges":       test_merges();
-      "order":        test_order();
-      "flush":        test_flush();
-      "backpressure": test_backpressure();
-      "errors":       test_errors();
-      "resources":    test_resources();
-      "registers":    test_registers();
-      "resets_core":  test_resets_core();
-      "resets_cfg":   test_resets_cfg();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        all_ready();
+        drain();
+        mixed = seed ^ name_hash(tests[i]);
+        prng = new(mixed);
+        note($sformatf("test %s, seed %0d", tests[i], seed));
+      end
+      case (tests[i])
+        "workload":     test_workload();
+        "merges":       test_merges();
+        "order":        test_order();
+        "flush":        test_flush();
+        "backpressure": test_backpressure();
+        "errors":       test_errors();
+        "resources":    test_resources();
+        "registers":    test_registers();
+        "resets_core":  test_resets_core();
+        "resets_cfg":   test_resets_cfg();
+        "random":       test_random();
+        "idle_timer":   test_idle_timer();
+        "sustained":    test_sustained();
+        "sustained_open": test_sustained_open();
+        "close_latency": test_close_latency();
+        default:        fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     finish_run();
   end
 
