@@ -7,8 +7,12 @@ BENCH_MACROS  := $(wildcard rtl/macros/*.sv)
 BENCH_CELLS   := tb/cells/ICGx1_ASAP7_75t_L.sv
 BENCH_TOP_RTL := rtl/maracal_dbc.sv
 
+# The bench's C++ is compiled without optimisation: at -Os one translation
+# unit takes 10 to 30 minutes, at -O0 the build takes under two and the runs
+# about three times longer.
 VERILATOR_BENCH := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-                   --top-module maracal_dbc_tb --build-jobs $(BENCH_JOBS) --verilate-jobs $(BENCH_JOBS)
+                   --top-module maracal_dbc_tb --build-jobs $(BENCH_JOBS) --verilate-jobs $(BENCH_JOBS) \
+                   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 
 .PHONY: bench-quick bench-depths bench-build model-test
 
