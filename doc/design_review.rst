@@ -211,7 +211,7 @@ Second review
        each.
      - ``test=sustained`` (abutting draws and mixed traffic at the full
        rate, no stall); ``test=sustained_open`` (the shape that stalls, a
-       listed miss in tb/pending: 13 stall cycles at depth 16, 45 at depth
+       listed miss in signoff/pending: 13 stall cycles at depth 16, 45 at depth
        48); ``test=resources`` (the Murphi finding-1 sequence, every credit
        at 0 with closes waiting); Murphi window model (earlier rules, see
        doc/protocol_model.rst)

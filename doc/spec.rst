@@ -127,13 +127,16 @@ commit 82adca0 the measured areas are 16,674.7 um2 of standard cells,
    * - Utilisation at floorplan
      - 53.00%
 
-The RTL is frozen at commit 82adca0. Its netlist reached global routing
-with setup and hold met at SS and FF after repair (runs/pass3.rst), and no
-report of the full pass asks for an RTL change. From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, and its
-commit names that reason. The size is open against the plan (123,551 cells
-for about 48,000, item ``size_plan`` in signoff/pending); a change for size
-would be such a change and would move the outline.
+The RTL was frozen at commit 82adca0, whose netlist reached global routing
+with setup and hold met at SS and FF after repair (runs/pass3.rst). From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason. Commits 908f99c, 4d9d3ce and 9aa6b7d
+change the idle timer, the resource closes and the state-table read refusal
+for failing port-level tests (bench cases ``idle_timer``, ``sustained``,
+``close_latency``), and keep the outline. The size is open against the plan
+(124,061 cells at synthesis of 9aa6b7d for about 48,000, items
+``maracal_dbc:size`` and ``size_plan`` in signoff/pending), and a change for
+size would be such a change and would move the outline.
 
 Pipeline
 --------

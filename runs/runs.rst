@@ -478,3 +478,13 @@ stage named. Each row links its record.
      - pass (89 of 442 windows)
      - 17,411.3
      - rebuild.rst
+   * - Eighth pass, ``make route`` from an empty build folder
+     - 9aa6b7d
+     - synthesis to global route with repair, clean; detailed route running
+     - +0.3 (flow, global route)
+     - 0 (flow, global route)
+     - +0.2 (flow, global route)
+     - 0
+     - not reached
+     - 15,446.4 at synthesis
+     - pass8.rst
