@@ -21,7 +21,8 @@ Units
      - Job
      - Memories
    * - ``dbc_ingress``
-     - skid buffer, type decode, range ends, partial CRC, error events
+     - skid buffer, type decode, range ends, partial CRC, error events, idle
+       timer
      -
    * - ``dbc_state_unit``
      - CRC-48, state slots, state table and its write buffer, hash match
@@ -29,7 +30,7 @@ Units
      - 4 x ``fakeram7_128x64``, 128 slots of 256 bits
    * - ``dbc_window``
      - ``WINDOW_DEPTH`` open batches in flops, compare, merge, open and close,
-       FLUSH and timeout, resource closes
+       FLUSH and timeout drains, batch ages, resource closes
      -
    * - ``dbc_payload``
      - opening draw beat of each open or waiting batch, payload slots
