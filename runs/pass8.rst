@@ -90,3 +90,13 @@ Not run yet: the rest of detailed routing, the repair round, the hold ECO
 stage, the final views, our own checks and the whole sign-off run. Every
 layout and sign-off figure in the README stays that of the seventh pass
 until they have run.
+
+CI test
+-------
+
+``.ci/run`` with an empty HOME, from a fresh clone of commit 2cee574 into an
+empty build folder, on CPUs 0 to 6 beside this pass's detailed routing,
+ended with status 0 in 35 min 33 s. The bench, coverage and mutants groups
+ended OPEN on the listed ``sustained_open`` run alone, ``make bench-depths``
+gave 11 passes and that listed miss at each depth, and the flow through
+global placement, its checks and the early sign-off run passed.
