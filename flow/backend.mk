@@ -44,11 +44,11 @@ BACKEND_SETTINGS = $(FLOW_DIR) $(BACKEND_DIR) $(BACKEND_CORES) $(BACKEND_INPUT_D
 
 $(eval $(call backend_hash,scan,flow/load.tcl flow/scan_chains.tcl,$(STAMPS)/detail_place.sha,$(BACKEND_SETTINGS)))
 $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flow/cts_repair.tcl,$(BACKEND_STAMPS)/scan.sha,))
-$(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl,$(BACKEND_STAMPS)/cts.sha,))
+$(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl flow/clock_leaves.tcl,$(BACKEND_STAMPS)/cts.sha,))
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/apply_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/clock_leaves.tcl flow/apply_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/hold.sha,))
 
 # SCAN CHAINS
@@ -77,7 +77,8 @@ $(BACKEND_DIR)/5_route_clean.odb: $(BACKEND_STAMPS)/route_clean.sha $(BACKEND_DI
 
 # REPAIR ON THE ROUTED DATABASE
 # Extraction drops the router's patches from the database in memory, so it runs in a session of its own that writes
-# only the SPEF, and the repair stage reads that SPEF.
+# only the SPEF, and the repair stage reads that SPEF. The round and its full reroute run only where the route needs
+# cells added or moved; otherwise the stage copies the route (flow/eco.tcl).
 $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_extract
 	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco

@@ -15,8 +15,6 @@ set setup_iterations 50
 # within 4% of each other on the leaves (94.7 ps at SS by the flow's extraction, 91.6 ps at TT in the sign-off run).
 # The reroute took the worst leaf from 71.6 to 94.7 ps and seven more from under 64 to 60.2 to 65.1 ps at SS.
 set leaf_slew_target 55.0
-set leaf_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-    BUFx24_ASAP7_75t_SL}
 
 proc read_extraction {spef} {
     foreach corner $::env(CORNERS) {
@@ -54,6 +52,31 @@ if {!$full} {
     exit
 }
 
+# ROUTE WITHOUT A ROUND
+# The global route's repair sizes the leaves and keeps a hold margin ahead of detailed routing (flow/grt.tcl), so the
+# round, whose full reroute takes more than two hours, runs only where the route still needs cells added or moved.
+# Where hold and the leaves are met, a setup miss that threshold swaps repair is left to flow/eco_hold.tcl, which
+# applies the same swaps without a route. The swaps tried here are not written.
+source flow/clock_leaves.tcl
+source flow/route_layers.tcl
+set hold_trigger 1.0                              ;# ps, as flow/eco_hold.tcl
+set leaf_limit 60.0                               ;# ps at SS, as flow/eco_hold.tcl
+set worst_leaf [worst_leaf_slew]
+utl::info FLW 516 [format "routed: worst clock leaf %.1f ps at SS" $worst_leaf]
+global_route -start_incremental
+if {$hold >= $hold_trigger && $worst_leaf <= $leaf_limit} {
+    if {$setup < 0} {
+        repair_timing -setup -sequence vt_swap -setup_margin 2
+        lassign [timing_summary "after trial threshold swaps"] setup hold
+    }
+    if {$setup >= 0} {
+        utl::info FLW 517 "hold, clock leaves and setup are met on the route: the repair round is left out"
+        file copy -force $input_db $output_db
+        file copy -force $spef $eco_spef
+        exit
+    }
+}
+
 # NET SIGNATURES
 # A net is rerouted when any of its pins was added, removed, resized or moved by the repair.
 proc net_signatures {} {
@@ -73,14 +96,12 @@ proc net_signatures {} {
 
 # REPAIR
 # The routed wires stay as they are for every untouched net, and global routing gives the changed nets new guides.
-source flow/route_layers.tcl
 source flow/detailed_route.tcl
 set before [net_signatures]
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # PORT BUFFERS
 # Every input that switches drives a buffer of its own (signoff's electrical group); the stages before leave the
@@ -95,100 +116,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # CLOCK LEAVES
 # Leaf nets of about 30 registers behind the window's entry gates reached 87.7 ps of clock slew at TT in the bounded
-# route's sign-off run. Each leaf buffer whose register pins read more than the target at SS takes the next larger
-# size of the tree's own flavour, until the target is met or the largest size is reached. A leaf still over the
-# target then gets a twin buffer (see SPLIT below).
-proc leaf_slew {inst} {
-    set worst 0.0
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-        return $worst
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} continue
-        # slew_max_rise and slew_max_fall are in ps, the worst over the corners loaded
-        foreach property {slew_max_rise slew_max_fall} {
-            set slew [get_property $pin $property]
-            if {$slew > $worst} {
-                set worst $slew
-            }
-        }
-    }
-    return $worst
-}
-set upsized 0
-set leaves [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clkbuf_leaf_*]
-foreach name $leaves {
-    set inst [[ord::get_db_block] findInst $name]
-    set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
-    if {$size < 0} continue
-    while {[leaf_slew $inst] > $leaf_slew_target && $size < [llength $leaf_sizes] - 1} {
-        incr size
-        replace_cell $name [lindex $leaf_sizes $size]
-        incr upsized
-    }
-}
-set over 0
-set worst_leaf 0.0
-foreach name $leaves {
-    set slew [leaf_slew [[ord::get_db_block] findInst $name]]
-    if {$slew > $leaf_slew_target} {
-        incr over
-    }
-    set worst_leaf [expr {max($worst_leaf, $slew)}]
-}
-utl::info FLW 504 "[llength $leaves] clock leaves, $upsized size steps"
-utl::info FLW 505 [format "%d clock leaves over %.0f ps at SS after sizing, worst %.1f ps" $over \
-    $leaf_slew_target $worst_leaf]
-
-# SPLIT
-# In the sixth pass one leaf stayed at 71.6 ps at SS with the largest buffer, and read 91.6 ps at TT in the sign-off
-# run after the reroute (runs/pass6.rst). A leaf still over the target gets a twin buffer of the same cell, driven
-# from the same net and placed at the centroid of the leaf's farther half of sinks, which it then drives. Both
-# buffers keep one stage, so the sinks' arrival moves by the change in load and wire alone, and the hold and setup
-# repair below see the new arrivals.
-set block [ord::get_db_block]
-set splits 0
-foreach name $leaves {
-    set inst [$block findInst $name]
-    set slew [leaf_slew $inst]
-    if {$slew <= $leaf_slew_target} continue
-    set net [[$inst findITerm Y] getNet]
-    lassign [[$inst findITerm Y] getAvgXY] found x0 y0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
-    }
-    if {[llength $sinks] < 4} continue
-    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    set sx 0.0
-    set sy 0.0
-    foreach sink $far {
-        set sx [expr {$sx + [lindex $sink 1]}]
-        set sy [expr {$sy + [lindex $sink 2]}]
-    }
-    set twin [odb::dbInst_create $block [$inst getMaster] "clock_leaf_split_$splits"]
-    $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block "clock_leaf_split_${splits}_net"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm Y] connect $twin_net
-    foreach sink $far {
-        set iterm [lindex $sink 3]
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    utl::info FLW 509 [format "leaf %s: %.1f ps at SS, %d of %d sinks moved to clock_leaf_split_%d" $name $slew \
-        [llength $far] [llength $sinks] $splits]
-    incr splits
-}
-global_connect
-utl::info FLW 515 "$splits clock leaves split"
+# route's sign-off run. Leaves over the target at SS are sized up, and a leaf still over it with the largest buffer
+# is split. In the sixth pass one leaf stayed at 71.6 ps at SS with the largest buffer, and read 91.6 ps at TT in
+# the sign-off run after the reroute (runs/pass6.rst). The hold and setup repair below see the new arrivals.
+utl::info FLW 504 "[size_leaves $leaf_slew_target] clock leaf size steps"
+utl::info FLW 505 [format "worst clock leaf %.1f ps at SS after sizing" [worst_leaf_slew]]
+utl::info FLW 515 "[split_leaves $leaf_slew_target clock_leaf_split_] clock leaves split"
 
 # TIMING
 if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {

@@ -1,15 +1,11 @@
-# Hold ECO on the routed database, after the repair round (flow/eco.tcl).
+# Hold ECO on the routed database, after the repair round (flow/eco.tcl) or the route where the round was left out.
 #
-# The repair round routes the whole block again, and the new wires move hold slack by a few ps: in the sixth pass
-# the round's own extraction read hold -1.6 ps after its route, and the sign-off run read -2.0 ps at FF on 9
-# endpoints in both modes (runs/pass6.rst). The round now repairs with a margin of 8 ps and splits the clock leaves
-# itself, ahead of its route, so this stage acts only where the round's extraction still shows a miss. A setup miss
-# is repaired by threshold swaps alone, which need no route. Hold under hold_trigger or a clock leaf over
-# leaf_split_target at SS then starts the routed ECO: it repairs hold with a margin on the extracted
-# parasitics of the round's route, legalises only the new and resized cells, and routes only the nets that the
-# repair changed, keeping every other wire. If the router stops with DRT-1231 on a net that kept its wires,
-# route_detailed removes that net's wires and runs again (flow/detailed_route.tcl). In the sixth pass that route
-# walked the whole die in each iteration, about 30 minutes apiece at 45 GB (runs/pass6.rst).
+# A setup miss is repaired by threshold swaps alone, which need no route. Hold under hold_trigger or a clock leaf
+# over leaf_split_target at SS starts the routed ECO: it repairs hold with a margin on the extracted parasitics,
+# legalises only the new and resized cells, and routes only the nets that the repair changed, keeping every other
+# wire. If the router stops with DRT-1231 on a net that kept its wires, route_detailed removes that net's wires and
+# runs again (flow/detailed_route.tcl). In the sixth pass that route walked the whole die in each iteration, about
+# 30 minutes apiece at 45 GB (runs/pass6.rst).
 set ::clock_tree_built 1
 set input_db $::env(BACKEND_DIR)/5_eco.odb
 source flow/load.tcl
@@ -109,27 +105,8 @@ if {$setup < 0} {
     lassign [timing_summary "after $swapped threshold swaps"] setup hold
 }
 
-proc leaf_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq ""} continue
-        # slew_max_rise and slew_max_fall are in ps, the worst over the corners loaded
-        foreach property {slew_max_rise slew_max_fall} {
-            set worst [expr {max($worst, [get_property $pin $property])}]
-        }
-    }
-    return $worst
-}
-set worst_leaf 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clock_leaf_split_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL"} {
-        set worst_leaf [expr {max($worst_leaf, [leaf_slew $net])}]
-    }
-}
+source flow/clock_leaves.tcl
+set worst_leaf [worst_leaf_slew]
 utl::info FLW 537 [format "worst clock leaf %.1f ps at SS" $worst_leaf]
 # HOLD_ECO_ROUTE = 0 (backend.mk) leaves the routed ECO out: its incremental route walks the whole die in each
 # iteration, and a session that must end before it does keeps the misses open instead. They are then reported here.
@@ -173,53 +150,10 @@ if {!$global_route_open} {
 }
 
 # CLOCK LEAVES
-# The sign-off run of the sixth pass read 91.6 ps of clock slew at TT on 5 register pins of one leaf behind the
-# window's entry gate 11, against 60 ps, where the repair round, on its own extraction at SS, had read 71.6 ps after
-# sizing the leaf buffer up as far as it goes (runs/pass6.rst). A leaf whose register pins read more than
-# leaf_split_target at SS gets a twin buffer of the same cell, driven from the same net and placed at the centroid
-# of the leaf's farther half of sinks, which it then drives. Both buffers keep one stage, so the sinks' arrival moves
-# by the change in load and wire alone.
-set block [ord::get_db_block]
-set splits 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clock_leaf_split_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} continue
-    set slew [leaf_slew $net]
-    if {$slew <= $leaf_split_target} continue
-    lassign [[$inst findITerm Y] getAvgXY] found x0 y0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
-    }
-    if {[llength $sinks] < 4} continue
-    set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
-    set sx 0.0
-    set sy 0.0
-    foreach sink $far {
-        set sx [expr {$sx + [lindex $sink 1]}]
-        set sy [expr {$sy + [lindex $sink 2]}]
-    }
-    set twin [odb::dbInst_create $block [$inst getMaster] "clock_leaf_hold_split_$splits"]
-    $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
-    $twin setPlacementStatus PLACED
-    [$twin findITerm A] connect [[$inst findITerm A] getNet]
-    set twin_net [odb::dbNet_create $block "clock_leaf_hold_split_${splits}_net"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm Y] connect $twin_net
-    foreach sink $far {
-        set iterm [lindex $sink 3]
-        $iterm disconnect
-        $iterm connect $twin_net
-    }
-    utl::info FLW 535 [format "leaf %s: %.1f ps at SS, %d of %d sinks moved to clock_leaf_hold_split_%d" \
-        [$inst getName] $slew [llength $far] [llength $sinks] $splits]
-    incr splits
-}
-utl::info FLW 536 "$splits clock leaves split"
-global_connect
+# The sign-off run of the sixth pass read 91.6 ps of clock slew at TT on 5 register pins of one leaf, where the
+# repair round had read 71.6 ps at SS with the largest buffer (runs/pass6.rst), so a leaf still over
+# leaf_split_target here is split.
+utl::info FLW 536 "[split_leaves $leaf_split_target clock_leaf_hold_split_] clock leaves split"
 
 repair_timing -hold -hold_margin $hold_margin
 utl::info FLW 532 "[expr {[llength [[ord::get_db_block] getInsts]] - $before_count}] cells added by the hold repair"

@@ -2,7 +2,6 @@ set ::clock_tree_built 1
 set input_db $::env(BACKEND_DIR)/4_2_cts.odb
 source flow/load.tcl
 
-set hold_margin 5                                 ;# ps, as after the tree
 set route_wns_floor [expr {-0.05 * 1176}]         ;# ps, 5% of the core_clk period
 set setup_iterations 50                           ;# each move takes seconds with both corners loaded
 
@@ -15,26 +14,49 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR AT GLOBAL ROUTE
-# Setup is repaired here only when it would stop detailed routing, since the setup repair after the tree
-# spent 25 minutes before its first move on this design, and setup usually improves after detailed routing.
+# This repair is the last one ahead of the only detailed route. The routed repair round (flow/eco.tcl) runs where the
+# route still needs cells added or moved, and its full reroute takes more than two hours, so the port buffers, the
+# leaf sizing and a hold margin that the route's own moves would eat are placed here.
 global_route -start_incremental
+
+# PORT BUFFERS
+# Every input that switches drives a buffer of its own (signoff's electrical group).
+set before_count [llength [[ord::get_db_block] getInsts]]
+buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
+utl::info FLW 403 "[expr {[llength [[ord::get_db_block] getInsts]] - $before_count}] input port buffers"
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $route_wns_floor} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
-}
+
+# CLOCK LEAVES
+# The leaves grew from 55 ps to up to 62.9 ps at SS between the round's repair and its extraction after the reroute
+# (runs/pass7.rst), against signoff's 60 ps at TT, so they are sized here to 50 ps on the global route's parasitics.
+source flow/clock_leaves.tcl
+set leaf_slew_target 50.0
+utl::info FLW 404 "[size_leaves $leaf_slew_target] clock leaf size steps"
+utl::info FLW 405 "[split_leaves $leaf_slew_target clock_leaf_grt_split_] clock leaves split"
+utl::info FLW 406 [format "worst clock leaf %.1f ps at SS" [worst_leaf_slew]]
+
+# TIMING
+# Detailed routing moved setup from +1.4 ps to -51.5 ps and hold from +0.2 ps to -5.3 ps in the sixth pass, and the
+# round's reroute moved hold from +8.0 ps to +0.1 ps at FF in the seventh pass's sign-off run (runs/pass6.rst,
+# runs/pass7.rst). Setup is repaired with a margin here, and what the route takes beyond it is left to threshold
+# swaps after the route. Hold keeps 12 ps.
+set setup_margin 10
+set hold_margin 12
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_iterations
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # The hold buffers and the incremental route cost 40 ps of setup on the first pass (-23.7 to -63.4 ps), so setup
-# is repaired once more on the new routes, with hold repaired after it at no margin so as to move little.
+# is repaired once more on the new routes, with the same margins.
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 402 [format "after the incremental route: setup WNS %.1f ps" $wns]
 if {$wns < 0} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $setup_iterations
-    repair_timing -hold -hold_margin 0
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_iterations
+    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair2.rpt
     estimate_parasitics -global_routing

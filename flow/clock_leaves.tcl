@@ -1,0 +1,105 @@
+# Worst slew in ps at the register clock pins of a leaf net, over the corners loaded
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} continue
+        foreach property {slew_max_rise slew_max_fall} {
+            set worst [expr {max($worst, [get_property $pin $property])}]
+        }
+    }
+    return $worst
+}
+
+# The tree's leaf buffers and every twin that a split made
+proc leaf_buffers {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clkbuf_leaf_* $name] || [string match clock_leaf_*split_* $name]} {
+            lappend leaves $inst
+        }
+    }
+    return $leaves
+}
+
+proc worst_leaf_slew {} {
+    set worst 0.0
+    foreach inst [leaf_buffers] {
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL"} {
+            set worst [expr {max($worst, [leaf_slew $net])}]
+        }
+    }
+    return $worst
+}
+
+# SIZING
+# Each tree leaf over the target takes the next larger size of the tree's own flavour until it meets the target or
+# reaches the largest size. Returns the number of size steps.
+proc size_leaves {target} {
+    set sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+        BUFx24_ASAP7_75t_SL}
+    set steps 0
+    foreach inst [leaf_buffers] {
+        set name [$inst getName]
+        set size [lsearch $sizes [[$inst getMaster] getName]]
+        set net [[$inst findITerm Y] getNet]
+        if {$size < 0 || $net eq "NULL"} continue
+        while {[leaf_slew $net] > $target && $size < [llength $sizes] - 1} {
+            incr size
+            replace_cell $name [lindex $sizes $size]
+            incr steps
+        }
+    }
+    return $steps
+}
+
+# SPLIT
+# A leaf still over the target gets a twin buffer of the same cell, driven from the same net and placed at the
+# centroid of the farther half of its sinks, which the twin then drives. Both keep one stage, so the sinks' arrival
+# moves by the change in load and wire alone. Returns the number of splits.
+proc split_leaves {target prefix} {
+    set block [ord::get_db_block]
+    set splits 0
+    foreach inst [leaf_buffers] {
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        set slew [leaf_slew $net]
+        if {$slew <= $target} continue
+        lassign [[$inst findITerm Y] getAvgXY] found x0 y0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list [expr {abs($x - $x0) + abs($y - $y0)}] $x $y $iterm]
+        }
+        if {[llength $sinks] < 4} continue
+        set far [lrange [lsort -real -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+        set sx 0.0
+        set sy 0.0
+        foreach sink $far {
+            set sx [expr {$sx + [lindex $sink 1]}]
+            set sy [expr {$sy + [lindex $sink 2]}]
+        }
+        set twin_name "${prefix}$splits"
+        set twin [odb::dbInst_create $block [$inst getMaster] $twin_name]
+        $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect [[$inst findITerm A] getNet]
+        set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm Y] connect $twin_net
+        foreach sink $far {
+            set iterm [lindex $sink 3]
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        utl::info FLW 560 [format "leaf %s: %.1f ps, %d of %d sinks moved to %s" [$inst getName] $slew \
+            [llength $far] [llength $sinks] $twin_name]
+        incr splits
+    }
+    global_connect
+    return $splits
+}
