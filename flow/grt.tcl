@@ -20,7 +20,10 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 
 # PORT BUFFERS
-# Every input that switches drives a buffer of its own (signoff's electrical group).
+# Every input that switches drives a buffer of its own (signoff's electrical group). buffer_ports legalises each
+# buffer through the detailed placer, which stopped the session with a floating-point exception
+# (dpl::Opendp::pointOffMacro) until a detailed placement had set up its grid, so one runs first.
+detailed_placement
 set before_count [llength [[ord::get_db_block] getInsts]]
 buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_R
 utl::info FLW 403 "[expr {[llength [[ord::get_db_block] getInsts]] - $before_count}] input port buffers"
