@@ -22,6 +22,10 @@ ROUTE_CLEAN_ITERATIONS ?= none
 # route the nets that it changed; that incremental route walks the whole die in each iteration (about 30 minutes
 # each at this size) and has not yet run to its end (runs/pass7.rst), so it is not the default.
 HOLD_ECO_ROUTE ?= 0
+# The routed repair round (flow/eco.tcl) runs only where the route needs cells added or moved, and then routes the
+# whole block again in about two and a half hours. 0 leaves it out in that case too, and the stage reports what it
+# leaves open for sign-off to judge.
+ECO_ROUND ?= 1
 ROUTE_CPUS ?= $(shell python3 -c 'import os; cpus = sorted(os.sched_getaffinity(0)); print(",".join(map(str, cpus[-$(ROUTE_CORES):])))')
 
 backend_orfs = taskset -c $(1) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -47,7 +51,7 @@ $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flo
 $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl flow/clock_leaves.tcl,$(BACKEND_STAMPS)/cts.sha,))
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(ECO_ROUND)))
 $(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/clock_leaves.tcl flow/apply_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/hold.sha,))
 
@@ -81,7 +85,7 @@ $(BACKEND_DIR)/5_route_clean.odb: $(BACKEND_STAMPS)/route_clean.sha $(BACKEND_DI
 # cells added or moved; otherwise the stage copies the route (flow/eco.tcl).
 $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean.odb
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/extract.tcl RUN_LOG_NAME_STEM=5_extract
-	$(ROUTE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	ECO_ROUND=$(ECO_ROUND) $(ROUTE_ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	touch $@
 
 # HOLD ECO

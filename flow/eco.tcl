@@ -76,6 +76,14 @@ if {$hold >= $hold_trigger && $worst_leaf <= $leaf_limit} {
         exit
     }
 }
+# ECO_ROUND = 0 (backend.mk) leaves the round out even here, for a session that must end before its reroute would.
+if {!$::env(ECO_ROUND)} {
+    utl::warn FLW 518 [format "ECO_ROUND=0: the repair round is left out with setup %.1f ps, hold %.1f ps and the\
+        worst clock leaf at %.1f ps at SS" $setup $hold $worst_leaf]
+    file copy -force $input_db $output_db
+    file copy -force $spef $eco_spef
+    exit
+}
 
 # NET SIGNATURES
 # A net is rerouted when any of its pins was added, removed, resized or moved by the repair.
