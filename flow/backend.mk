@@ -4,9 +4,9 @@ BACKEND_CPUS ?= $(FLOW_CPUS)
 BACKEND_INPUT_DB ?= $(FLOW_RESULTS)/3_2_detail_place.odb
 BACKEND_STAMPS = $(BACKEND_DIR)/stamps
 
-# Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst),
-# so routing runs at 6.
-ROUTE_CORES ?= 6
+# Detailed routing at 12 threads reached 46.9 GB on 120,000 cells and was killed for memory (runs/pass2.rst), and
+# at 6 it peaked at 39.9 to 42.3 GB and took about 2 h 20 min (runs/pass5.rst, runs/pass6.rst), so routing runs at 8.
+ROUTE_CORES ?= 8
 # Detailed routing runs in one or two stages, each saving its database.
 # ROUTE_ITERATIONS is the first stage's last iteration (-droute_end_iter, flow/route.tcl): it runs iterations 0 to
 # ROUTE_ITERATIONS, so 1 gives two, and 64 routes to the end. The second stage (flow/route_clean.tcl) is for a first

@@ -126,7 +126,8 @@ counts as signed off.
 | `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (64, to the end); for a quick look, a smaller value bounds it, and a second stage then removes every signal wire and routes the block again to `ROUTE_CLEAN_ITERATIONS` (`none` by default, which leaves it out). A route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass. `ECO_ROUND=0` leaves the repair round out even where the route needs it, and the stage reports what it leaves open. The hold ECO stage keeps to its threshold swaps and leaves any hold or clock-leaf miss that it finds open for sign-off to judge (`HOLD_ECO_ROUTE=0`, the default); `HOLD_ECO_ROUTE=1` adds its routed repair, whose incremental route walks the whole die in each iteration (about 30 minutes each at this size) and has not yet run to its end |
 
 The stages are keyed by the content of their inputs and by their thread
-count (8, and 6 for routing), so a run with another count starts again from
-synthesis.
+count (8 threads, routing included), so a run with another `NUM_CORES`
+starts again from synthesis and one with another `ROUTE_CORES` from
+detailed routing.
 
 `.ci/run` installs what it needs and calls `make test`.
