@@ -55,8 +55,9 @@ if {!$full} {
 # ROUTE WITHOUT A ROUND
 # The global route's repair sizes the leaves and keeps a hold margin ahead of detailed routing (flow/grt.tcl), so the
 # round, whose full reroute takes more than two hours, runs only where the route still needs cells added or moved.
-# Where hold and the leaves are met, a setup miss that threshold swaps repair is left to flow/eco_hold.tcl, which
-# applies the same swaps without a route. The swaps tried here are not written.
+# Where the leaves are met and threshold swaps meet setup and hold (flow/hold_swaps.tcl), the swaps are left to
+# flow/eco_hold.tcl, which finds the same ones and applies them without a route. The swaps tried here are not
+# written.
 source flow/clock_leaves.tcl
 source flow/route_layers.tcl
 set hold_trigger 1.0                              ;# ps, as flow/eco_hold.tcl
@@ -64,12 +65,17 @@ set leaf_limit 60.0                               ;# ps at SS, as flow/eco_hold.
 set worst_leaf [worst_leaf_slew]
 utl::info FLW 516 [format "routed: worst clock leaf %.1f ps at SS" $worst_leaf]
 global_route -start_incremental
-if {$hold >= $hold_trigger && $worst_leaf <= $leaf_limit} {
+if {$worst_leaf <= $leaf_limit} {
     if {$setup < 0} {
         repair_timing -setup -sequence vt_swap -setup_margin 2
-        lassign [timing_summary "after trial threshold swaps"] setup hold
+        lassign [timing_summary "after trial threshold swaps for setup"] setup hold
     }
-    if {$setup >= 0} {
+    if {$hold < $hold_trigger} {
+        source flow/hold_swaps.tcl
+        hold_swaps [expr {$hold_trigger + 1.0}] 20.0 6
+        lassign [timing_summary "after trial threshold swaps for hold"] setup hold
+    }
+    if {$setup >= 0 && $hold >= $hold_trigger} {
         utl::info FLW 517 "hold, clock leaves and setup are met on the route: the repair round is left out"
         file copy -force $input_db $output_db
         file copy -force $spef $eco_spef
