@@ -64,6 +64,15 @@ set hold_trigger 1.0                              ;# ps, as flow/eco_hold.tcl
 set leaf_limit 60.0                               ;# ps at SS, as flow/eco_hold.tcl
 set worst_leaf [worst_leaf_slew]
 utl::info FLW 516 [format "routed: worst clock leaf %.1f ps at SS" $worst_leaf]
+# ECO_ROUND = 0 (backend.mk) leaves the round out without a trial, for a session that must end before its reroute
+# would; the hold ECO stage then finds and applies whatever swaps it can.
+if {!$::env(ECO_ROUND)} {
+    utl::warn FLW 518 [format "ECO_ROUND=0: the repair round is left out with setup %.1f ps, hold %.1f ps and the\
+        worst clock leaf at %.1f ps at SS" $setup $hold $worst_leaf]
+    file copy -force $input_db $output_db
+    file copy -force $spef $eco_spef
+    exit
+}
 global_route -start_incremental
 if {$worst_leaf <= $leaf_limit} {
     if {$setup < 0} {
@@ -72,7 +81,7 @@ if {$worst_leaf <= $leaf_limit} {
     }
     if {$hold < $hold_trigger} {
         source flow/hold_swaps.tcl
-        hold_swaps [expr {$hold_trigger + 1.0}] 20.0 6
+        hold_swaps [expr {$hold_trigger + 1.0}] 20.0 4 400
         lassign [timing_summary "after trial threshold swaps for hold"] setup hold
     }
     if {$setup >= 0 && $hold >= $hold_trigger} {
@@ -81,14 +90,6 @@ if {$worst_leaf <= $leaf_limit} {
         file copy -force $spef $eco_spef
         exit
     }
-}
-# ECO_ROUND = 0 (backend.mk) leaves the round out even here, for a session that must end before its reroute would.
-if {!$::env(ECO_ROUND)} {
-    utl::warn FLW 518 [format "ECO_ROUND=0: the repair round is left out with setup %.1f ps, hold %.1f ps and the\
-        worst clock leaf at %.1f ps at SS" $setup $hold $worst_leaf]
-    file copy -force $input_db $output_db
-    file copy -force $spef $eco_spef
-    exit
 }
 
 # NET SIGNATURES

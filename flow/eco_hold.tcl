@@ -103,7 +103,7 @@ if {$setup < 0} {
 if {$hold < $hold_trigger} {
     source flow/hold_swaps.tcl
     set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_swapped [hold_swaps [expr {$hold_trigger + 1.0}] 20.0 6]
+    set hold_swapped [hold_swaps [expr {$hold_trigger + 1.0}] 20.0 4 400]
     set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
     if {$setup_after < min(0.0, $setup_before)} {
         dict for {name masters_of} $hold_swapped {

@@ -20,7 +20,7 @@ proc cell_slacks {cell} {
         [pin_slack $cell input slack_max] [pin_slack $cell input slack_min]]
 }
 
-proc hold_swaps {target setup_guard rounds} {
+proc hold_swaps {target setup_guard rounds cells_per_round} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set swapped {}
@@ -40,7 +40,8 @@ proc hold_swaps {target setup_guard rounds} {
         }
         set ends {}
         set round_swaps 0
-        foreach name [dict keys $candidates] {
+        # Each trial swap costs a timing update, so a round takes the cells of the worst paths first, up to a count.
+        foreach name [lrange [dict keys $candidates] 0 [expr {$cells_per_round - 1}]] {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} continue
             set clock_cell 0
