@@ -11,10 +11,12 @@ close $list
 set applied 0
 foreach line $swaps {
     if {$line eq ""} continue
-    if {[llength $line] != 2} {
+    # Instance names can hold backslashes before brackets, which reading the line as a list would drop.
+    set fields [split $line " "]
+    if {[llength $fields] != 2} {
         utl::error FLW 542 "unparsed line in 5_hold_swaps.txt: $line"
     }
-    lassign $line name master_name
+    lassign $fields name master_name
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {

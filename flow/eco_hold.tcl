@@ -1,8 +1,7 @@
 # Hold ECO on the routed database, after the repair round (flow/eco.tcl) or the route where the round was left out.
 #
-# A setup miss is repaired by threshold swaps alone, which need no route, and a hold miss first by threshold swaps
-# too (flow/hold_swaps.tcl). Hold still under hold_trigger or a clock leaf over leaf_split_target at SS starts
-# the routed ECO: it repairs hold with a margin on the extracted parasitics,
+# A setup miss is repaired by threshold swaps alone, which need no route. Hold under hold_trigger or a clock leaf
+# over leaf_split_target at SS starts the routed ECO: it repairs hold with a margin on the extracted parasitics,
 # legalises only the new and resized cells, and routes only the nets that the repair changed, keeping every other
 # wire. If the router stops with DRT-1231 on a net that kept its wires, route_detailed removes that net's wires and
 # runs again (flow/detailed_route.tcl). In the sixth pass that route walked the whole die in each iteration, about
@@ -86,32 +85,11 @@ set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-if {$setup < 0 || $hold < $hold_trigger} {
+if {$setup < 0} {
     source flow/route_layers.tcl
     global_route -start_incremental
     set global_route_open 1
-}
-if {$setup < 0} {
     repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
-}
-
-# HOLD BY THRESHOLD SWAPS
-# Hold under the trigger is repaired first by other flavours of the cells on the failing paths, which need no route
-# either. The swaps aim 1 ps above the trigger, since the sign-off run read hold 1.4 ps under the flow's extraction in
-# the seventh pass (runs/pass7.rst), and the swapped cells keep 20 ps of setup slack.
-# Should setup fall below zero all the same, every hold swap is taken back.
-if {$hold < $hold_trigger} {
-    source flow/hold_swaps.tcl
-    set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold_swapped [hold_swaps [expr {$hold_trigger + 1.0}] 20.0 4 400]
-    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    if {$setup_after < min(0.0, $setup_before)} {
-        dict for {name masters_of} $hold_swapped {
-            replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] [lindex $masters_of 0]
-        }
-        utl::warn FLW 548 [format "%d hold swaps taken back: setup fell from %.1f to %.1f ps" \
-            [dict size $hold_swapped] $setup_before $setup_after]
-    }
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -120,11 +98,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $masters $name]} {
         utl::error FLW 539 "$name was added by the threshold swaps, which may only swap cells"
     }
-    if {[dict get $masters $name] ne $master} {
-        utl::info FLW 540 "threshold swap: $name [dict get $masters $name] -> $master"
-        lappend swaps [list $name $master]
-        incr swapped
+    set old [dict get $masters $name]
+    if {$old eq $master} continue
+    # A size change moves pins and needs a route, so it is left out of the list.
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $old ""] ne [regsub {_ASAP7_75t_[A-Z]+$} $master ""]} {
+        utl::warn FLW 549 "$name: $old -> $master is not a threshold swap and is left out"
+        continue
     }
+    utl::info FLW 540 "threshold swap: $name $old -> $master"
+    lappend swaps [list $name $master]
+    incr swapped
 }
 if {$swapped > 0} {
     lassign [timing_summary "after $swapped threshold swaps"] setup hold
