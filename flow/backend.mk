@@ -51,7 +51,7 @@ $(eval $(call backend_hash,cts,flow/load.tcl flow/cts.tcl flow/cts_setup.tcl flo
 $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl flow/clock_leaves.tcl,$(BACKEND_STAMPS)/cts.sha,))
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
-$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/hold_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(ECO_ROUND)))
+$(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(ECO_ROUND)))
 $(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/clock_leaves.tcl flow/apply_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/hold.sha,))
 

@@ -55,9 +55,8 @@ if {!$full} {
 # ROUTE WITHOUT A ROUND
 # The global route's repair sizes the leaves and keeps a hold margin ahead of detailed routing (flow/grt.tcl), so the
 # round, whose full reroute takes more than two hours, runs only where the route still needs cells added or moved.
-# Where the leaves are met and threshold swaps meet setup and hold (flow/hold_swaps.tcl), the swaps are left to
-# flow/eco_hold.tcl, which finds the same ones and applies them without a route. The swaps tried here are not
-# written.
+# Where hold and the leaves are met and threshold swaps meet setup, the swaps are left to flow/eco_hold.tcl, which
+# finds the same ones and applies them without a route. The swaps tried here are not written.
 source flow/clock_leaves.tcl
 source flow/route_layers.tcl
 set hold_trigger 1.0                              ;# ps, as flow/eco_hold.tcl
@@ -74,17 +73,12 @@ if {!$::env(ECO_ROUND)} {
     exit
 }
 global_route -start_incremental
-if {$worst_leaf <= $leaf_limit} {
+if {$hold >= $hold_trigger && $worst_leaf <= $leaf_limit} {
     if {$setup < 0} {
         repair_timing -setup -sequence vt_swap -setup_margin 2
-        lassign [timing_summary "after trial threshold swaps for setup"] setup hold
+        lassign [timing_summary "after trial threshold swaps"] setup hold
     }
-    if {$hold < $hold_trigger} {
-        source flow/hold_swaps.tcl
-        hold_swaps [expr {$hold_trigger + 1.0}] 20.0 4 400
-        lassign [timing_summary "after trial threshold swaps for hold"] setup hold
-    }
-    if {$setup >= 0 && $hold >= $hold_trigger} {
+    if {$setup >= 0} {
         utl::info FLW 517 "hold, clock leaves and setup are met on the route: the repair round is left out"
         file copy -force $input_db $output_db
         file copy -force $spef $eco_spef
