@@ -52,11 +52,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# The hold buffers and the incremental route cost 40 ps of setup on the first pass (-23.7 to -63.4 ps), so setup
-# is repaired once more on the new routes, with the same margins.
+# The hold buffers and the incremental route cost 40 ps of setup on the first pass (-23.7 to -63.4 ps), and the
+# incremental route of 4,063 hold buffers took hold from +12.0 to -6.6 ps in the ninth (runs/pass9.rst), so setup
+# and hold are repaired once more on the new routes, with the same margins, where either misses.
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-utl::info FLW 402 [format "after the incremental route: setup WNS %.1f ps" $wns]
-if {$wns < 0} {
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::info FLW 402 [format "after the incremental route: setup WNS %.1f ps, hold WNS %.1f ps" $wns $hold_wns]
+if {$wns < 0 || $hold_wns < 0} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations $setup_iterations
     repair_timing -hold -hold_margin $hold_margin
