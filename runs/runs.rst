@@ -488,3 +488,23 @@ stage named. Each row links its record.
      - not reached
      - 15,446.4 at synthesis
      - pass8.rst
+   * - Ninth pass, ``make cts`` then ``make route`` from an empty build folder
+     - 87064b7 to the tree, 0165bb2 for the route
+     - synthesis to detailed route; global route's repair with port buffers, leaf sizing and 10 / 12 ps margins; route on 8 threads, clean after six iterations in 1 h 37 min
+     - +4.7 (flow, global route)
+     - 0 (flow, global route)
+     - -6.6 (flow, global route)
+     - 0
+     - 0 after six iterations (router)
+     - not read
+     - pass9.rst
+   * - Ninth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
+     - 8eb9e3f
+     - routed repair round left out, 21 threshold swaps, final views, views, own checks and the whole sign-off run: SIGNOFF FAIL on slack, clocks, electrical and gatesim (open items)
+     - -0.3 (sign-off, SS)
+     - -0.3 (sign-off)
+     - -9.1 (sign-off, FF)
+     - 0
+     - pass (89 of 442 windows)
+     - 17,665.8
+     - pass9.rst

@@ -7,41 +7,57 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Seventh pass, routed](runs/pass7_routed.png)
+![Ninth pass, routed](runs/pass9_routed.png)
 
-The picture is the final GDS of the seventh back-end pass (runs/pass7.rst),
+The picture is the final GDS of the ninth back-end pass (runs/pass9.rst),
 drawn on M2 to M5. The SRAM macros are the empty boxes along the west, south
 and east edges, since their views have no layout.
 
 **The block is not signed off.** The RTL is that of commit 9aa6b7d. Its
-layout, the eighth back-end pass (runs/pass8.rst), runs from an empty build
-folder. It has reached detailed routing, with global route clean and met
-(setup +0.3 ps at SS, hold +0.2 ps at FF, flow figures), but not the final
-views, so every layout and sign-off figure below is of the seventh pass
-(runs/pass7.rst), whose RTL is that of commit 82adca0. The eighth pass changes only the idle timer, the
-resource closes and the state-table read refusal, and keeps the outline.
+layout, the ninth back-end pass, was built from an empty build folder by
+`make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record` with the flow of commit
+8eb9e3f, whose stage inputs are those that ran (runs/pass9.rst). The route
+is clean, but the routed repair round was left out (`ECO_ROUND=0`) because
+its full reroute would not have ended within the session, so the misses that
+it repairs stay open. The flow at the head of the tree already differs in
+two places that this layout predates: the global route's second repair now
+also runs on a hold miss (e64e413), and the round's trial keeps to setup
+swaps (d66798f).
 
-Open items, each a row in `signoff/pending`:
+The whole sign-off run on these views gave SIGNOFF FAIL: 19 groups passed,
+and gatesim, slack, clocks and electrical failed on the items below, which
+were listed after the run. Open items, each a row in `signoff/pending`:
 
 | Open item | Figure | Target | Run | Key |
 | --- | --- | --- | --- | --- |
-| Size | 123,905 synthesised cells | 72,000 (1.5 x 48,000) | sign-off size group, seventh pass | `maracal_dbc:size`, `size_plan` |
-| Skew at SS | 90.9 ps (estimate) | 80 ps | `scripts/clock_skew.tcl`, seventh pass | `clock_insertion` |
-| Insertion delay at SS and TT | 463.6 and 355.1 ps (estimate) | 350 ps | same | `clock_insertion` |
-| Full input rate with batches left open | 13 stall cycles at `WINDOW_DEPTH` 16, 45 at 48; draw-closed batches up to 21 and 53 edges | no stall, 9 edges | bench `test=sustained_open`, RTL 9aa6b7d | `maracal_dbc:bench:run/...`, and the coverage and mutants rows that it stops |
+| Hold at FF | -9.1 ps on 65 endpoints (196.7 ps in all), in both modes; -0.2 ps on 1 endpoint at TT | 0 | sign-off slack group, ninth pass | `maracal_dbc:slack:hold/*` |
+| Setup at SS | -0.3 ps on 1 endpoint in func | 0 | same | `maracal_dbc:slack:setup/func/SS` |
+| Signal slew at SS | 4 pins at 0.3236 ns in both modes | 0.32 ns | sign-off electrical group, ninth pass | `maracal_dbc:electrical:slew/*` |
+| Clock slew at the registers | 69.2 ps at TT on 6 pins of one leaf, in both modes | 60 ps | sign-off clocks group, ninth pass | `maracal_dbc:clocks:slew/*` |
+| Size | 104,980 cells, buffers and ties aside | 72,000 (1.5 x 48,000) | sign-off size group, ninth pass | `maracal_dbc:size`, `size_plan` |
+| Skew at SS | 91.8 ps (estimate) | 80 ps | `scripts/clock_skew.tcl`, ninth pass | `clock_insertion` |
+| Insertion delay at SS and TT | 472.1 and 364.6 ps (estimate) | 350 ps | same | `clock_insertion` |
+| Full input rate with batches left open | 13 stall cycles at `WINDOW_DEPTH` 16, 45 at 48; draw-closed batches up to 21 and 53 edges | no stall, 9 edges | bench `test=sustained_open`, RTL 9aa6b7d | `maracal_dbc:bench:run/...`, the coverage and mutants rows that it stops, and the two gatesim rows of the same run |
 
-The whole sign-off run on the seventh pass's views (`make signoff
-SIGNOFF_ARGS=--record` at commit 270990d, from a clean checkout,
-runs/rebuild.rst) passed every other group. Setup is met at SS in both modes
-(+3.5 ps) and hold at FF (+0.1 ps, a thin margin), with extracted parasitics
-and 5% OCV. Routing, DRC (on the 89 of 442 windows that the deck drew), LVS
-(metal traced to the cells' pins, since the kit has no LVS deck), clock
-slew, electrical, IR drop (2.71% / 2.51%, static, an estimate) and the rtl
-group pass. In rtl, 49 of 52,217 compare points rest on 20,000 random cycles
-rather than a proof. Figures that touch the SRAM macros rest on their
-typical-only abstract views and are estimates. Hold-buffer area (3.79%),
-SLVT share (20.6%), scan shift and the four-state reset run pass. `make
-signoff` ends with status 2 while `scripts/clock_skew.tcl` misses its
+The timing and slew misses come from two places. The route took setup
+56 ps and the worst clock leaf 24 ps beyond the global route's figures,
+further than the margins placed at global route. Hold already missed by
+6.6 ps at global route, because the second repair there ran only on a setup
+miss (since fixed), and the route took it 2.5 ps further. Each needs cells
+added or moved, which only the routed repair round with its full reroute
+provides. The seventh pass, of the RTL of 82adca0, ran that round and gave
+SIGNOFF PASS (runs/pass7.rst).
+
+The size group and the bench, coverage and mutants groups end OPEN on their
+listed rows. Placement, structure, design, grid, crossings, equiv, LVS
+(metal traced to the cells' pins, since the kit has no LVS deck),
+parasitics, corners, macros, DRC (on the 89 of 442 windows that the deck
+drew), power, exceptions, constrained, sdc, IR drop (2.71% / 2.51%, static,
+an estimate) and routing pass, and so does the rtl group, in which 49 of 52,553 compare
+points rest on 20,000 random cycles rather than a proof. Figures that touch the SRAM macros rest
+on their typical-only abstract views and are estimates. Hold-buffer area
+(4.87%), SLVT share (16.7%), scan shift and the four-state reset run pass.
+`make signoff` ends with status 2 while `scripts/clock_skew.tcl` misses its
 targets.
 
 ## Targets and results
@@ -50,45 +66,36 @@ targets.
 | --- | --- | --- | --- |
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles in the workload; 3,002 abutting draws and about 20,000 beats of mixed traffic with no stall at depths 16 and 48; 13 and 45 stall cycles with batches left open (open item) | bench `test=workload`, `test=sustained`, `test=sustained_open`, RTL 9aa6b7d, bench 8fa91b7 |
 | Issue latency | at most 9 cycles | 9 in the workload, on the Murphi finding-1 sequence and over 3,792 draw-closed batches among resource closes; up to 21 and 53 edges with batches left open (open item) | bench `test=workload`, `test=resources`, `test=close_latency`, `test=sustained_open`, RTL 9aa6b7d, bench 8fa91b7 |
-| Size | about 48,000 cells, at most 72,000 synthesised | 123,905 synthesised cells at `WINDOW_DEPTH` 16 (open) | sign-off size group, RTL 82adca0, runs/rebuild.rst |
-| Standard-cell area | (7,000 um2 planned) | 15,437 um2 at synthesis, 17,411.3 um2 in the final views | synthesis of RTL 82adca0 (runs/pass3.rst), final views of the seventh pass (runs/pass7.rst) |
-| Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.00% at floorplan | RTL 82adca0, flow/stages.mk, doc/floorplan.rst |
-| Setup at SS, placed | within 5% of 1176 ps | WNS +1.4 ps, TNS 0 (ideal clocks, macro leads modelled) | commit 0131f62, runs/pass1.rst |
-| Setup at SS, after the tree | met with OCV | WNS -0.1 ps, TNS -0.1 ps (placement parasitics) | runs/pass1.rst (outline of 0680344) |
-| Setup at SS, placed, latest RTL | within 5% of 1176 ps | WNS +23.6 ps, TNS 0 | commit 82adca0, runs/pass2.rst |
-| Setup at SS, global route | met with OCV | WNS +0.4 ps, TNS 0 after repair, -58.2 ps before | RTL 82adca0, flow a64b004, runs/pass4.rst |
-| Hold at FF, global route | met with OCV | WNS 0.0 ps after repair | RTL 82adca0, flow a64b004, runs/pass4.rst |
-| Setup and hold, global route, fifth pass | met with OCV | setup +3.0 ps, hold 0.0 ps after repair, no overflow | RTL 82adca0, flow b1189ce, runs/pass5.rst |
-| Detailed route, fifth pass | clean | 4 violations after iteration 64 (M4 spacing at abutted macro stacks; gap added in 02ff06d) | flow b1189ce, runs/pass5.rst |
-| Setup and hold, global route, sixth pass | met with OCV | setup +1.4 ps, hold +0.2 ps after repair, no overflow | RTL 82adca0, flow a901651, runs/pass6.rst |
-| Detailed route, sixth pass | clean | 0 violations after six iterations (2 h 10 min) | flow a901651, runs/pass6.rst |
-| Setup and hold, routed, sixth pass | met with OCV | flow extraction: setup -51.5 ps (54 endpoints), hold -5.3 ps before the repair round; +1.1 / -1.6 ps after it and its full reroute | flow 273b13d, runs/pass6.rst |
-| Repair round's full reroute, sixth pass | clean | 0 violations after six iterations (2 h 21 min) | same |
-| Setup and hold, routed, seventh pass | met with OCV | flow extraction after the repair round's full reroute: setup -0.3 ps, hold +1.5 ps; +3.5 / +1.5 ps after one threshold swap in the hold ECO stage | flow c9324ad, runs/pass7.rst |
-| Repair round's full reroute, seventh pass | clean | 0 violations after seven iterations (2 h 16 min), with 4 leaf splits and 1,518 hold buffers (8 ps margin) ahead of it | flow e27d14a, runs/pass7.rst |
-| Skew and insertion, routed, fifth pass | 80 ps, 350 ps | skew 57.9 / 87.6 ps, insertion 356.3 / 463.2 ps at TT / SS, before the repair round (estimate) | `scripts/clock_skew.tcl` on the fifth pass's 5_route.odb, runs/pass6.rst |
-| Setup, routed and extracted | met in both modes | +3.5 ps at SS, met in func and shift | whole sign-off run on the seventh pass, commit e7b3c60, runs/pass7.rst |
-| Hold, routed and extracted | met in both modes | +0.1 ps at FF, met in both modes | same |
-| Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass on the final netlist | same |
-| Clock slew at the registers | 60 ps at TT | pass (every register clock pin within 60 ps at TT) | same |
-| Signal slew and port buffers | Liberty's limits, a buffer at each input | pass | same |
+| Size | about 48,000 cells, at most 72,000 synthesised | 104,980 cells, buffers and ties aside, at `WINDOW_DEPTH` 16 (open); 124,061 cells at synthesis | sign-off size group, RTL 9aa6b7d, ninth pass |
+| Standard-cell area | (7,000 um2 planned) | 15,446.4 um2 at synthesis, 17,665.8 um2 in the final views | synthesis of RTL 9aa6b7d, final views of the ninth pass (runs/pass9.rst) |
+| Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), 53.04% at floorplan | RTL 9aa6b7d, flow/stages.mk, CI floorplan check at 8273b70 |
+| Setup at SS, placed | within 5% of 1176 ps | WNS +14.4 ps, TNS 0 | ninth pass, runs/pass9.rst |
+| Setup and hold, global route | met with OCV | setup +4.7 ps, hold -6.6 ps after repair (flow figures), no overflow | ninth pass, flow 9b91944 |
+| Detailed route | clean | 0 violations after six iterations (1 h 37 min on 8 threads) | ninth pass, flow 0165bb2 |
+| Setup and hold, routed (flow extraction) | met with OCV | setup -51.3 ps, hold -9.1 ps; setup +2.0 ps after 21 threshold swaps, -0.3 ps in the final views | ninth pass, flow 8eb9e3f |
+| Setup, routed and extracted | met in both modes | -0.3 ps at SS on 1 endpoint in func (open) | whole sign-off run on the ninth pass |
+| Hold, routed and extracted | met in both modes | -9.1 ps at FF on 65 endpoints, -0.2 ps at TT on 1 (open) | same |
+| Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | equiv and structure pass; gatesim passes every run but the listed `sustained_open` on both netlists | same |
+| Clock slew at the registers | 60 ps at TT | 69.2 ps at TT on 6 pins of one leaf (open) | same |
+| Signal slew and port buffers | Liberty's limits, a buffer at each input | 4 pins at 0.3236 ns against 0.32 ns at SS (open); port buffers pass | same |
 | Routing | no violation | pass | same |
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same |
-| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | final DEF and netlist byte for byte the seventh pass's, same runs/signoff.csv | `make route` at 7fc8c5d, then `make signoff SIGNOFF_ARGS=--record` at 270990d, runs/rebuild.rst |
-| Skew with macro latency | 80 ps | 90.9 / 63.4 / 49.8 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the seventh pass, runs/pass7.rst |
-| Insertion delay | 350 ps | 463.6 / 355.1 / 297.4 ps at SS / TT / FF (estimate) | same |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | every stage of the ninth pass ran from an empty build folder within one session, but the flow changed between its stages, so no unbroken `make signoff` chain at one commit has run on this RTL; the stage inputs at 8eb9e3f are those that ran | runs/pass9.rst |
+| Skew with macro latency | 80 ps | 91.8 / 56.8 / 43.6 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the ninth pass |
+| Insertion delay | 350 ps | 472.1 / 364.6 / 309.1 ps at SS / TT / FF (estimate) | same |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
 | Insertion delay, gate clones on flat taps under the H-tree | 350 ps | 401.5 / 312.8 ps at SS / TT, 4,038 pad buffers (placement estimate; not in the flow) | probe on the same database, runs/tree_probe.rst |
-| Hold buffers | under 10% of cell area | 3.79% (9,053 buffers, 660.0 of 17,411.3 um2) | `scripts/hold_buffer_area.tcl`, final views of the seventh pass |
-| SLVT share | at most 32% of cells | 20.6% (26,033 of 126,283) | `scripts/vt_share.tcl`, same views |
+| Hold buffers | under 10% of cell area | 4.87% (11,808 buffers, 860.8 of 17,665.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the ninth pass |
+| SLVT share | at most 32% of cells | 16.7% (21,701 of 129,818) | `scripts/vt_share.tcl`, same views |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (4 more proved equivalent), 19 of 20 in control | `signoff --only mutants` on a copy of commit 1237db5 whose run list leaves out the listed `test=sustained_open`; in the committed list the check stops at that run (open item `maracal_dbc:mutants:run`) |
 | Coverage | 90% of lines and branches | 99.8% of lines (1,184 of 1,186), 99.3% of branches (420 of 423) | `signoff --only coverage` on the same copy; in the committed list it stops at that run too (`maracal_dbc:coverage:run`) |
 
 Figures after the tree rest on the macros' abstract views and on the planned
-internal latencies, so they are estimates.
+internal latencies, so they are estimates. The earlier passes' figures are in
+runs/runs.rst and their records.
 
 ## Layout of the repository
 
