@@ -218,7 +218,8 @@ Joining a batch
 ~~~~~~~~~~~~~~~
 
 For a draw D in the current state S, a batch E is a *candidate* when E's state
-is S and, if S is order-dependent, E is the youngest open batch.
+is S, E is not aged (see "Resource closes"), and, if S is order-dependent, E is
+the youngest open batch.
 
 D *abuts* candidate E by index when E's kind is none or index, D's
 ``first_index`` equals E's index end, and D's instance range equals E's. D
@@ -276,13 +277,13 @@ Other closes
   oldest open batch closes when it is aged, or when fewer than 64 batch
   numbers, 64 sequence-table places, 16 payload slots or 16 state slots are
   free. At most one such close happens per cycle, and never in a cycle in
-  which the accepted draw joins the oldest batch, fills a batch to 4,096 or
-  closes two batches. With no draw close in the cycle, it needs at most one
-  earlier close waiting to be issued. Beside a draw close, it needs at most
-  one earlier close waiting and an order-dependent current state. While a
-  resource is below its threshold, up to six earlier closes may wait in
-  either case. A resource close is issued ahead of a (b) close of the same
-  cycle and behind any other close of the draw.
+  which the accepted draw joins or closes the oldest batch. An
+  order-independent batch closed this way goes to the resource lane (see
+  "Issue"), which holds up to four closed batches, and no such close happens
+  while it is full. An order-dependent batch is the oldest only when it is
+  the one open batch. It closes this way only in a cycle with no other close
+  and no closed batch waiting for the draw lane, and is issued by the draw
+  lane.
 
 Stalls
 ~~~~~~
@@ -302,14 +303,10 @@ the block, and reports already read from the sequence table wait for
 
 With every port ready, credit available and completions returned within 40
 cycles, ``cmd_ready`` stays 1 except for FLUSH and timeout drains, so one beat
-is accepted per cycle. Aged batches close 64 draws after their first draw,
-which keeps the draws and batch numbers in use far below the limits. One
-traffic shape still stalls: many batches left open (up to ``WINDOW_DEPTH``
-order-independent ones), followed by a draw in every cycle that closes a
-batch. Each old batch then needs an issue cycle that the input never leaves
-free, and once a resource runs low each costs one cycle of ``cmd_ready`` at
-0. The first such burst at ``WINDOW_DEPTH`` 16 stalls for about 13 cycles,
-and at 48 for about 45.
+is accepted per cycle at every ``WINDOW_DEPTH`` from 16 to 48. Aged batches
+close 64 draws after their first draw and leave by the resource lane beside
+the draw closes, which keeps the draws and batch numbers in use far below the
+limits.
 
 Batch ports
 -----------
@@ -317,12 +314,20 @@ Batch ports
 Issue
 ~~~~~
 
-Closed batches are issued in close order, one per cycle. When one draw closes
-two batches, (a) is issued before (b) and (c). A batch goes to a port whose
-outstanding batch count is below its credit limit and whose queue has room. The
-choice among such ports is free for the testbench: the block prefers a port
-whose last state equals the batch's state, then the port with the shortest
-queue, then the lowest port number.
+Closed batches are issued by two lanes, each at most one batch per cycle.
+The draw lane issues, in close order, the batches closed by draws, by FLUSH,
+by the idle timeout and by the resource close of an order-dependent batch.
+When one draw closes two batches, (a) is issued before (b) and (c). The
+resource lane issues the other resource closes, oldest first, in cycles in
+which a port and the state table are left free by the draw lane. A
+resource-closed batch can therefore leave after batches closed later, also on
+the same port.
+
+A batch goes to a port whose outstanding batch count is below its credit
+limit and whose queue has room, and the two lanes never issue to one port in
+the same cycle. The choice among such ports is free for the testbench: the
+block prefers a port whose last state equals the batch's state, then the port
+with the shortest queue, then the lowest port number.
 
 Beats
 ~~~~~
@@ -390,11 +395,7 @@ credit available on every port and completions returned within 40 cycles, the
 batch's last beat is valid on its port after an edge no later than edge 9. The
 bound applies once these conditions have held for 100 cycles. Batches closed
 by FLUSH, the idle timeout or a resource close have no bound, but the first
-draw accepted after a FLUSH or timeout drain is again held to it. While a
-resource is below its threshold, each resource close that joins a draw close
-delays the draw-closed batches behind it by one cycle until a cycle without a
-close, so the bound is not met then. With the conditions above that happens
-only in the traffic shape that stalls (see "Stalls").
+draw accepted after a FLUSH or timeout drain is again held to it.
 
 Completions
 -----------
@@ -539,8 +540,8 @@ Where requests meet
   later (see "Retire reports").
 * FLUSH in the cycle after a closing draw: the draw's closes are issued first,
   then the flushed batches in age order, oldest first.
-* Two closes aimed at one port: they are issued in close order, and the port
-  queue keeps that order.
+* Two closes aimed at one port: the port queue keeps their issue order, which
+  is close order within one lane.
 * Completions on several ports in one cycle: all are taken.
 
 Resets

@@ -33,11 +33,13 @@ Units
        FLUSH and timeout drains, batch ages, resource closes
      -
    * - ``dbc_payload``
-     - opening draw beat of each open or waiting batch, payload slots
-     - 2 x ``fakeregfile_128x64``, 128 slots of 128 bits
+     - first index and first instance of each open or waiting batch,
+       payload slots
+     - 2 x ``fakeregfile_128x64``, 128 slots of 64 bits, one copy per issue
+       lane
    * - ``dbc_distributor``
-     - close queue, port choice by credit and state affinity, tags, beat
-       assembly, credits
+     - close queue and resource queue, two issue lanes, port choice by
+       credit and state affinity, tags, beat assembly, credits
      -
    * - ``dbc_port_queue`` (x4)
      - 64-beat queue, empty-queue bypass, output register, tag hold
@@ -88,6 +90,9 @@ Sizes
    * - Close queue
      - 8 records, two written per cycle
      - draws stall above 4
+   * - Resource queue
+     - 4 records, one written per cycle
+     - resource closes wait while it is full
    * - Port queue
      - 64 beats per port
      - 21 three-beat batches, well above a round trip
@@ -104,8 +109,15 @@ cycles and the retire (about 4 cycles). That keeps fewer than about 120
 sequence places and batch numbers in use at full rate, far below 512 and
 256. The thresholds (64 batch numbers, 64 sequence places, 16 payload slots,
 16 state slots) remain as a second trigger for back-pressure and withheld
-completions. Only while a resource is below its threshold may a resource
-close leave more than one record waiting in the close queue.
+completions.
+
+Every batch needs one issue, and a stream of draws that each close a batch
+needs one issue per cycle for itself. Old batches left open then find no free
+issue cycle, yet they must leave within about 150 cycles, or the batch
+numbers held behind their unretired draws run out. The distributor therefore
+issues on two lanes. The draw lane takes the closes of draws, FLUSH and the
+idle timeout in close order, and the resource lane takes the resource closes
+beside it.
 
 Outline and RTL freeze
 ----------------------
@@ -131,10 +143,8 @@ commit 82adca0 the measured areas are 16,674.7 um2 of standard cells,
 The RTL was frozen at commit 82adca0, whose netlist reached global routing
 with setup and hold met at SS and FF after repair (runs/pass3.rst). From the
 freeze on, an RTL change needs a reason from a report, a review or a failing
-test, and its commit names that reason. Commits 908f99c, 4d9d3ce and 9aa6b7d
-change the idle timer, the resource closes and the state-table read refusal
-for failing port-level tests (bench cases ``idle_timer``, ``sustained``,
-``close_latency``), and keep the outline. The size is open against the plan
+test, and its commit names that reason. RTL changes since the freeze keep the
+outline. The size is open against the plan
 (124,061 cells at synthesis of 9aa6b7d for about 48,000, items
 ``maracal_dbc:size`` and ``size_plan`` in signoff/pending), and a change for
 size would be such a change and would move the outline.
@@ -185,34 +195,33 @@ The second batch of a double close is issued one cycle later, so its last beat
 is valid after edge 9. A double close (rule 2a with 2b) needs an
 order-dependent youngest batch and a draw of another state, so a STATE packet
 (two beats with no draw) lies between any two double closes and the backlog of
-one record drains. A resource close joins a draw close only while the close
-queue holds nothing but the record issued at that edge, and only beside a draw
-of an order-dependent state, which closes at most one batch. A STATE packet
-therefore lies between it and the next double close, so it too leaves a
-backlog of at most one.
+one record drains. Resource closes of order-independent batches go to the
+resource queue and never enter the close queue. The resource close of an
+order-dependent batch enters the close queue only in a cycle with no other
+close and with the queue empty, so it is issued at the next edge, ahead of any
+later record. A draw's record therefore never finds more than one record
+waiting ahead of it.
+
+The draw lane has priority on every shared resource. The resource lane takes
+only ports that the draw lane cannot choose in the same cycle, so it waits
+whenever a draw-lane batch needs the state table, and it reads the state
+table only while no block waits in the write buffer.
 
 The state table refuses a read only in the cycle in which a third block
 arrives while both write-buffer entries are full. The buffer writes in every
 cycle without a read, and blocks arrive at most every other cycle, so the
 buffer is full only after reads in every cycle across two STATE packets.
-Those packets bring no draws, and a backlog of at most one record cannot
-keep the distributor reading that long, so a record waiting behind a draw
-close is never refused. The bound is therefore met, with no margin for the
-second batch of a double close that sends state beats.
+Resource-lane reads never take a cycle from a waiting block, and a backlog of
+at most one draw-lane record leaves at least one of the two no-draw cycles of
+each STATE packet without a read, so a draw-lane record is never refused. The
+bound is therefore met, with no margin for the second batch of a double close
+that sends state beats.
 
-While a resource is below its threshold, a resource close may join a draw
-close with up to six records waiting, and each such close delays the
-draw-closed batches behind it by one cycle until a cycle without a close.
-Draws are held above four records, so the input then stalls for about one
-cycle per close. With every port ready and completions within 40 cycles the
-aged closes keep the resources above their thresholds, except in one
-traffic shape: up to ``WINDOW_DEPTH`` batches left open, then a draw in every
-cycle that closes a batch. The old batches need issue cycles that the input
-never leaves free, so the bound and the full input rate cannot both hold.
-The design keeps the backlog bounded at the cost of about one stall cycle
-per old batch (13 cycles at depth 16, 45 at depth 48, bench case
-``sustained_open``). An issue of two batches per cycle would remove it, but
-needs a second read port on the payload store.
+The heaviest case for the input rate is a draw in every cycle that closes a
+batch while up to ``WINDOW_DEPTH`` old order-independent batches age. The draw
+lane then issues one batch per cycle, and the resource lane issues the old
+batches on the other ports beside it, so neither the input nor the draw-closed
+batches wait (bench case ``sustained_open`` at depths 16 and 48).
 
 Window
 ------
@@ -260,23 +269,28 @@ it.
 
 Each STATE packet takes a free state slot. A slot is free when its reference
 count is zero and it is not the current state's. Every window entry that opens
-adds a reference to the current slot, and the distributor drops one when it has
-read the slot for an issued batch. The 256-bit block is written into the state
-table after its second beat. Reads by the distributor have priority, so blocks
-wait in a write buffer of two blocks, which also answers a read of its own
-slot. A write takes the port when both buffer entries are full, and the
-distributor then waits one cycle.
+adds a reference to the current slot, and each issue lane drops one when it
+has issued a batch, so a count can fall by two in one cycle. The 256-bit block
+is written into the state table after its second beat. Reads of the draw lane
+have priority, so blocks wait in a write buffer of two blocks, which also
+answers a read of its own slot. A write takes the port when both buffer
+entries are full, and the distributor then waits one cycle. The resource lane
+reads only while the buffer is empty.
 
 Distributor and port queues
 ---------------------------
 
-The close queue takes up to two records per cycle and issues one. A record
-carries the batch number and generation, the state slot, the hash and flag,
-the payload slot, both counts and the merge kind. The distributor picks a port
-with credit, queue room for three beats and no batch being written into it,
-preferring a port whose last state equals the batch's, then the shortest
-queue, then the lowest number. It reads the payload slot always and the state
-slot when state beats are needed, and frees both after the read.
+The close queue takes up to two records per cycle and the draw lane issues
+one. The resource queue takes one record per cycle from the window's resource
+closes and the resource lane issues one. A record carries the batch number and
+generation, the state slot, the hash and flag, the payload slot, both counts
+and the merge kind. Each lane picks a port with credit, queue room for three
+beats and no batch being written into it, preferring a port whose last state
+equals the batch's, then the shortest queue, then the lowest number. The
+resource lane leaves out every port that the draw lane could choose in that
+cycle. A lane reads its own copy of the payload slot always and the state slot
+when state beats are needed, and the slot is freed after the read. At most one
+lane reads the state table per cycle, so one state-beat pipeline serves both.
 
 Each port holds the state block of the batch being written for the two cycles
 of its state beats. A port queue is 64 beats in two ``fakeregfile_64x64``. The
@@ -400,14 +414,23 @@ Window side to distributor and retire unit:
      - distributor
      - up to two close records per cycle; record 0 is older in close order
        and is valid whenever record 1 is
+   * - ``resource_valid``, ``resource_record``
+     - window (*reg*)
+     - distributor
+     - one resource close of an order-independent batch for the resource
+       queue
    * - ``close_queue_level[3:0]``
      - distributor (*reg*)
      - window
      - records waiting in the close queue at the start of the cycle
+   * - ``resource_queue_level[2:0]``
+     - distributor (*reg*)
+     - window
+     - records waiting in the resource queue at the start of the cycle
    * - ``pipeline_drained``
      - distributor (*reg*)
      - window
-     - close queue empty, no batch in the distributor, every port queue and
+     - both queues empty, no batch in the distributor, every port queue and
        output register empty
    * - ``batch_offer[7:0]``, ``batch_offer_generation[5:0]``,
        ``batch_offer_valid``
@@ -433,10 +456,11 @@ Window side to distributor and retire unit:
      - window
      - fewer than ``SEQUENCE_LOW`` places free; fewer than 4 places free
        (draws stall)
-   * - ``issue_valid``, ``issue_batch[7:0]``, ``issue_port[1:0]``
+   * - ``issue_valid[1:0]``, ``issue_batch[2]``, ``issue_port[2]``
      - distributor
      - retire
-     - a batch issued to a port (the scoreboard marks it issued)
+     - a batch issued to a port by each lane (the scoreboard marks it
+       issued)
    * - ``credit_return[3:0]``
      - retire (*reg*)
      - distributor
@@ -464,18 +488,24 @@ Memories behind the window side:
      - distributor
      - the state table port is taken by a write in the next edge, so no read
        may be issued now
-   * - ``state_release``, ``state_release_slot[6:0]``
+   * - ``state_write_waiting``
+     - state unit (*reg*)
+     - distributor
+     - a block waits in the write buffer, so the resource lane does not read
+   * - ``state_release[1:0]``, ``state_release_slot[2]``
      - distributor
      - state unit
-     - one reference to the slot dropped (one per issued batch)
-   * - ``payload_read``, ``payload_read_slot[6:0]``
+     - one reference to the slot dropped by each lane (one per issued batch)
+   * - ``payload_read[1:0]``, ``payload_read_slot[2]``
      - distributor
      - payload
-     - read and free the slot; sampled by the macros at the next edge
-   * - ``payload_read_data[127:0]``
+     - each lane reads its copy and frees the slot; sampled by the macros at
+       the next edge
+   * - ``payload_read_data[2]``
      - payload
      - distributor
-     - valid in the cycle after the read edge
+     - first index and first instance (64 bits) of each lane's read, valid in
+       the cycle after the read edge
    * - ``payload_low``, ``payload_empty``
      - payload (*reg*)
      - window
@@ -518,10 +548,10 @@ Register side (core half of ``dbc_regs``):
      - ingress
      - regs
      - one-cycle pulses
-   * - ``event_batch``
+   * - ``event_batch[1:0]``
      - distributor
      - regs
-     - a batch issued
+     - a batch issued by each lane
    * - ``event_stray[3:0]``
      - retire
      - regs
@@ -605,5 +635,5 @@ Ingress and state unit to window:
    * - ``payload_take``
      - window
      - payload
-     - a batch opens at this edge, and ``in_data`` is written into the
-       offered slot
+     - a batch opens at this edge, and the first index and first instance
+       of ``in_data`` are written into the offered slot

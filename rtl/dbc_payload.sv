@@ -1,4 +1,4 @@
-// Payload store holding the opening draw beat of each batch, with its free-slot list.
+// Payload store holding the first index and instance of each batch, with its free-slot list.
 module dbc_payload
   import dbc_pkg::*;
 (
@@ -10,17 +10,19 @@ module dbc_payload
   input  logic         scan_en,
 
   // OPEN SIDE
-  input  logic [127:0] in_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] in_data,     // counts and draw_id travel in the close record
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [6:0]   payload_offer,
   output logic         payload_offer_valid,
   input  logic         payload_take,
   output logic         payload_low,
   output logic         payload_empty,
 
-  // ISSUE SIDE
-  input  logic         payload_read,
-  input  logic [6:0]   payload_read_slot,
-  output logic [127:0] payload_read_data
+  // ISSUE SIDE, ONE READ PER LANE
+  input  logic [1:0]   payload_read,
+  input  logic [6:0]   payload_read_slot [2],
+  output logic [63:0]  payload_read_data [2]
 );
 
   // Lowest set bit by a balanced tree, so the depth stays at seven muxes.
@@ -57,7 +59,10 @@ module dbc_payload
     written_mask = '0;
     written_mask[write_slot_q] = write_valid_q;
     read_mask = '0;
-    read_mask[payload_read_slot] = payload_read;
+    read_mask[payload_read_slot[0]] = payload_read[0];
+    if (payload_read[1]) begin
+      read_mask[payload_read_slot[1]] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -94,11 +99,13 @@ module dbc_payload
   // FREE COUNT
   // Both outcomes of a take are prepared, so the take only selects one.
   logic [7:0] free_count_q;
+  logic [7:0] freed;
   logic [7:0] count_if_kept;
   logic [7:0] count_if_taken;
 
-  assign count_if_kept  = free_count_q + {7'd0, payload_read};
-  assign count_if_taken = free_count_q - {7'd0, !payload_read};
+  assign freed          = {7'd0, payload_read[0]} + {7'd0, payload_read[1]};
+  assign count_if_kept  = free_count_q + freed;
+  assign count_if_taken = free_count_q + freed - 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -117,7 +124,7 @@ module dbc_payload
   // The beat is written one edge after the take, so the take arrives at a
   // flop near the window instead of at the macro pins across the block.
   // The earliest read of a new slot comes one edge after that write.
-  logic [127:0] write_data_q;
+  logic [63:0]  write_data_q;
   logic         write_clk;
 
   dbc_clock_gate u_write_gate (
@@ -141,35 +148,44 @@ module dbc_payload
       write_data_q <= '0;
     end else begin
       write_slot_q <= payload_offer;
-      write_data_q <= in_data;
+      write_data_q <= {in_data[79:48], in_data[31:0]};
     end
   end
 
   // PAYLOAD STORE
-  dbc_sram_1r1w_128x64 u_payload_ram_lo (
+  // Both macros hold the same 64 bits, so each issue lane has its own read
+  // port. The descriptor takes only the first index and first instance from
+  // here.
+  dbc_sram_1r1w_128x64 u_payload_ram_draw (
     .clk   (clk),
-    .read  (payload_read),
-    .raddr (payload_read_slot),
-    .rdata (payload_read_data[63:0]),
+    .read  (payload_read[0]),
+    .raddr (payload_read_slot[0]),
+    .rdata (payload_read_data[0]),
     .write (write_valid_q),
     .waddr (write_slot_q),
-    .wdata (write_data_q[63:0])
+    .wdata (write_data_q)
   );
 
-  dbc_sram_1r1w_128x64 u_payload_ram_hi (
+  dbc_sram_1r1w_128x64 u_payload_ram_resource (
     .clk   (clk),
-    .read  (payload_read),
-    .raddr (payload_read_slot),
-    .rdata (payload_read_data[127:64]),
+    .read  (payload_read[1]),
+    .raddr (payload_read_slot[1]),
+    .rdata (payload_read_data[1]),
     .write (write_valid_q),
     .waddr (write_slot_q),
-    .wdata (write_data_q[127:64])
+    .wdata (write_data_q)
   );
 
   // CHECKS
+  for (genvar lane = 0; lane < 2; lane++) begin : g_read_check
+    read_of_used_slot: assert property (@(posedge clk) disable iff (rst)
+      !payload_read[lane] || !slot_free_q[payload_read_slot[lane]]);
+    read_after_write: assert property (@(posedge clk) disable iff (rst)
+      !(payload_read[lane] & write_valid_q) || payload_read_slot[lane] != write_slot_q);
+  end
+
   take_needs_offer: assert property (@(posedge clk) disable iff (rst) !payload_take || payload_offer_valid);
-  read_of_used_slot: assert property (@(posedge clk) disable iff (rst) !payload_read || !slot_free_q[payload_read_slot]);
-  read_after_write: assert property (@(posedge clk) disable iff (rst)
-    !(payload_read & write_valid_q) || payload_read_slot != write_slot_q);
+  two_reads_differ: assert property (@(posedge clk) disable iff (rst)
+    !(payload_read[0] & payload_read[1]) || payload_read_slot[0] != payload_read_slot[1]);
 
 endmodule

@@ -25,7 +25,7 @@ module dbc_regs
   input  logic        event_state_split,
   input  logic        event_no_state,
   input  logic        event_draw,
-  input  logic        event_batch,
+  input  logic [1:0]  event_batch,       // one per issue lane
   input  logic [3:0]  event_stray,
   input  logic [7:0]  open_count,
   output logic [15:0] idle_timeout,
@@ -370,7 +370,7 @@ module dbc_regs
   logic       state_split_q;
   logic       no_state_q;
   logic       draw_q;
-  logic       batch_q;
+  logic [1:0] batch_q;
   logic [3:0] stray_q;
 
   always_ff @(posedge core_clk) begin
@@ -379,7 +379,7 @@ module dbc_regs
       state_split_q <= 1'b0;
       no_state_q    <= 1'b0;
       draw_q        <= 1'b0;
-      batch_q       <= 1'b0;
+      batch_q       <= '0;
       stray_q       <= '0;
     end else begin
       unknown_q     <= event_unknown;
@@ -492,7 +492,7 @@ module dbc_regs
 
   dbc_clock_gate u_batch_gate (
     .clk         (core_clk),
-    .enable      (batch_q | core_rst),
+    .enable      ((|batch_q) | core_rst),
     .test_enable (scan_en),
     .gated_clk   (batch_clk)
   );
@@ -501,7 +501,7 @@ module dbc_regs
     if (core_rst) begin
       batch_count_q <= '0;
     end else begin
-      batch_count_q <= batch_count_q + 32'd1;
+      batch_count_q <= batch_count_q + 32'(batch_q[0]) + 32'(batch_q[1]);
     end
   end
 

@@ -22,9 +22,9 @@ module dbc_retire
   output logic        sequence_full,
 
   // ISSUE AND COMPLETIONS
-  input  logic        issue_valid,
-  input  logic [7:0]  issue_batch,
-  input  logic [1:0]  issue_port,
+  input  logic [1:0]  issue_valid,        // one per issue lane
+  input  logic [7:0]  issue_batch [2],
+  input  logic [1:0]  issue_port [2],
   input  logic [3:0]  cpl_valid,
   input  logic [15:0] cpl_tag [PORT_COUNT],
   output logic [3:0]  credit_return,
@@ -79,6 +79,8 @@ module dbc_retire
   logic [BATCH_NUMBERS-1:0] free_map;                        // free and not held by the offer
 
   logic [BATCH_NUMBERS-1:0] open_select;
+  logic [BATCH_NUMBERS-1:0] draw_issue_select;
+  logic [BATCH_NUMBERS-1:0] resource_issue_select;
   logic [BATCH_NUMBERS-1:0] issue_select;
   logic [BATCH_NUMBERS-1:0] complete_select;
   logic [BATCH_NUMBERS-1:0] free_select;
@@ -142,7 +144,9 @@ module dbc_retire
     end
   end
 
-  assign issue_select = issue_valid ? decode(issue_batch) : '0;
+  assign draw_issue_select     = issue_valid[0] ? decode(issue_batch[0]) : '0;
+  assign resource_issue_select = issue_valid[1] ? decode(issue_batch[1]) : '0;
+  assign issue_select          = draw_issue_select | resource_issue_select;
 
   // FREE NUMBER SEARCH
   // Lowest free number, found as the lowest group with a free number and the
@@ -532,7 +536,8 @@ module dbc_retire
       always_ff @(posedge clk) begin
         if (rst) begin
           awaiting[n][k] <= 1'b0;
-        end else if (issue_select[n] && issue_port == 2'(k)) begin
+        end else if ((draw_issue_select[n] && issue_port[0] == 2'(k))
+                     || (resource_issue_select[n] && issue_port[1] == 2'(k))) begin
           awaiting[n][k] <= 1'b1;
         end else if (port_complete_select[k][n]) begin
           awaiting[n][k] <= 1'b0;

@@ -28,8 +28,8 @@ module dbc_state_unit
 
   // SLOT REFERENCES
   input  logic         state_reference,
-  input  logic         state_release,
-  input  logic [6:0]   state_release_slot,
+  input  logic [1:0]   state_release,        // one per issue lane
+  input  logic [6:0]   state_release_slot [2],
   output logic         state_slot_low,
   output logic         state_slot_empty,
 
@@ -37,7 +37,8 @@ module dbc_state_unit
   input  logic         state_read,
   input  logic [6:0]   state_read_slot,
   output logic [255:0] state_read_data,
-  output logic         state_read_block
+  output logic         state_read_block,
+  output logic         state_write_waiting
 );
 
   localparam int GROUP_COUNT = STATE_SLOTS / 8;
@@ -187,15 +188,15 @@ module dbc_state_unit
   // new state needs two more beats in I1 after the opening draw.
   logic                   reference_q;
   logic [6:0]             reference_slot_q;
-  logic                   release_q;
-  logic [6:0]             release_slot_q;
+  logic [1:0]             release_q;
+  logic [6:0]             release_slot_q [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reference_q      <= 1'b0;
       reference_slot_q <= '0;
-      release_q        <= 1'b0;
-      release_slot_q   <= '0;
+      release_q        <= '0;
+      release_slot_q   <= '{default: '0};
     end else begin
       reference_q      <= state_reference;
       reference_slot_q <= current_state_slot;
@@ -205,47 +206,38 @@ module dbc_state_unit
   end
 
   logic [STATE_SLOTS-1:0] up_lines;
-  logic [STATE_SLOTS-1:0] down_lines;
+  logic [STATE_SLOTS-1:0] draw_down_lines;
+  logic [STATE_SLOTS-1:0] resource_down_lines;
   logic [STATE_SLOTS-1:0] current_lines;
 
-  assign up_lines      = slot_decode(reference_q, reference_slot_q);
-  assign down_lines    = slot_decode(release_q, release_slot_q);
-  assign current_lines = slot_decode(current_valid_q, current_state_slot);
+  assign up_lines            = slot_decode(reference_q, reference_slot_q);
+  assign draw_down_lines     = slot_decode(release_q[0], release_slot_q[0]);
+  assign resource_down_lines = slot_decode(release_q[1], release_slot_q[1]);
+  assign current_lines       = slot_decode(current_valid_q, current_state_slot);
 
+  // Both lanes may release one slot in the same cycle
   for (genvar slot = 0; slot < STATE_SLOTS; slot++) begin : g_slot
     logic       up;
-    logic       down;
+    logic       draw_down;
+    logic       resource_down;
     logic [6:0] count_q;
-    logic [6:0] toggle;
-    logic       lower_ones;
-    logic       lower_zeros;
 
-    // Up/down counter in toggle form: a bit flips when every lower bit is
-    // one on the way up, or zero on the way down.
-    always_comb begin
-      lower_ones  = 1'b1;
-      lower_zeros = 1'b1;
-      for (int bit_index = 0; bit_index < 7; bit_index++) begin
-        toggle[bit_index] = (up & !down & lower_ones) | (down & !up & lower_zeros);
-        lower_ones        = lower_ones & count_q[bit_index];
-        lower_zeros       = lower_zeros & !count_q[bit_index];
-      end
-    end
+    assign up            = up_lines[slot];
+    assign draw_down     = draw_down_lines[slot];
+    assign resource_down = resource_down_lines[slot];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         count_q <= '0;
       end else begin
-        count_q <= count_q ^ toggle;
+        count_q <= count_q + 7'(up) - 7'(draw_down) - 7'(resource_down);
       end
     end
 
-    assign up   = up_lines[slot];
-    assign down = down_lines[slot];
-
     assign slot_free[slot] = (count_q == '0) & !current_lines[slot];
 
-    no_release_below_zero: assert property (@(posedge clk) disable iff (rst) !(down & !up) || count_q != '0);
+    no_release_below_zero: assert property (@(posedge clk) disable iff (rst)
+      8'(count_q) + 8'(up) >= 8'(draw_down) + 8'(resource_down));
   end
 
   // FREE SLOT COUNT
@@ -306,7 +298,8 @@ module dbc_state_unit
     end
   end
 
-  assign state_read_block = buffer_valid[0] & buffer_valid[1] & in_valid & in_state_high;
+  assign state_read_block    = buffer_valid[0] & buffer_valid[1] & in_valid & in_state_high;
+  assign state_write_waiting = buffer_valid[0] | buffer_valid[1];
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
     logic push_here;

@@ -62,9 +62,12 @@ module dbc_window
 
   // DISTRIBUTOR
   input  logic [3:0]    close_queue_level,
+  input  logic [2:0]    resource_queue_level,
   input  logic          pipeline_drained,
   output logic [1:0]    close_valid,
   output close_record_t close_record [2],
+  output logic          resource_valid,
+  output close_record_t resource_record,
 
   // INGRESS AND REGISTERS
   input  logic          timeout_pending,
@@ -78,6 +81,7 @@ module dbc_window
   localparam int AGE_BITS = DEPTH * (DEPTH - 1) / 2;
   localparam logic [4:0] CLOSE_QUEUE_PLACES = 5'd8;
   localparam logic [3:0] CLOSE_QUEUE_HOLD = 4'd4;
+  localparam logic [3:0] RESOURCE_QUEUE_PLACES = 4'd4;
   localparam logic [15:0] FULL_COUNT = 16'(MAX_MERGED_COUNT);
   localparam logic [12:0] FULL_ROOM = 13'(MAX_MERGED_COUNT);
   localparam int SPAN_LIMIT = 64;                       // draws after its first before a batch is aged
@@ -562,7 +566,7 @@ module dbc_window
   logic        quiet_last;
 
   assign drain_now     = draining | flush_taken | timeout_start;
-  assign quiet         = ~any_open & (close_valid == 2'b00);
+  assign quiet         = ~any_open & (close_valid == 2'b00) & ~resource_valid;
 
   // The drained flag is registered in the distributor and may not yet show the
   // last records, so the window and its own records must stay empty for two
@@ -584,53 +588,39 @@ module dbc_window
 
   // RESOURCE CLOSES
   // The oldest batch closes for resources once it is aged or a resource runs
-  // low, but not in a cycle in which the draw joins it. Aged batches take no
-  // draws, so only a low resource's close can wait for that.
-  //
-  // A close with no draw close beside it keeps the close queue backlog where
-  // it is. Beside a draw close it adds one record, so it runs only with at
-  // most one record pending and an order-dependent current state, and a
-  // double close then needs a STATE packet first, which drains the backlog
-  // (Murphi window model, finding 1). With a resource low the close runs
-  // beside any single draw close while the queue has room for both records,
-  // because a stall is near and the backlog of unretired draws shrinks only
-  // in cycles without a draw. Draws are held above four records, so each
-  // such close then costs the input one cycle rather than waiting for one.
+  // low, but not in a cycle in which the draw joins or closes it. An
+  // order-independent one goes to the resource lane, which issues beside the
+  // draw lane, so draw closes never wait behind it. An order-dependent batch
+  // is the oldest only when it is the one open batch, and it must stay in
+  // close order, so it takes the draw lane, but only in a cycle with no other
+  // close and an empty close queue, where its issue delays no later record.
   logic             resource_low;
   logic             resource_due;
   logic             draw_double;
+  logic             oldest_dependent;
   logic             oldest_in_draw;
   logic             oldest_joined;
-  logic             pick_dependent;
-  logic             resource_alone;
-  logic             resource_beside_draw;
-  logic             resource_close;
+  logic             resource_ready;
+  logic             resource_room;
+  logic             dependent_resource_close;
+  logic             lane_resource_close;
 
-  assign resource_low   = batch_low | sequence_low | payload_low | state_slot_low;
-  assign resource_due   = resource_low | (|entry_aged);
-  assign draw_double    = opening & misfit_found & dependent_found & ~|(misfit & dependent_close);
-  assign oldest_in_draw = |(oldest & (draw_first_close | draw_second_close));
-  assign oldest_joined  = draw_taken & |(oldest & join_select);
-  assign pick_dependent = dependent_found & ~|(dependent_close & oldest);
+  assign resource_low     = batch_low | sequence_low | payload_low | state_slot_low;
+  assign resource_due     = resource_low | (|entry_aged);
+  assign draw_double      = opening & misfit_found & dependent_found & ~|(misfit & dependent_close);
+  assign oldest_dependent = |(oldest & ~entry_order_independent);
+  assign oldest_in_draw   = |(oldest & (draw_first_close | draw_second_close));
+  assign oldest_joined    = draw_taken & |(oldest & join_select);
+  assign resource_ready   = resource_due & any_open & ~drain_now & ~oldest_joined & ~oldest_in_draw;
+  assign resource_room    = ({1'b0, resource_queue_level} + {3'd0, resource_valid}) < RESOURCE_QUEUE_PLACES;
 
-  assign resource_alone = ~draw_closes
-                        & ~oldest_joined
-                        & ((close_pending <= 5'd1) | (resource_low & (close_pending <= 5'd6)));
-
-  assign resource_beside_draw = draw_closes
-                              & ~draw_double
-                              & ~join_close
-                              & ~oldest_in_draw
-                              & (((close_pending <= 5'd1) & ~current_state_order_independent)
-                                 | (resource_low & (close_pending <= 5'd6)));
-
-  assign resource_close = resource_due & any_open & ~drain_now & (resource_alone | resource_beside_draw);
+  assign dependent_resource_close = resource_ready & oldest_dependent & ~draw_closes & (close_pending == 5'd0);
+  assign lane_resource_close      = resource_ready & ~oldest_dependent & resource_room;
 
   // CLOSE SELECTION
-  // Record 1 carries either the (b) close or the oldest. Beside a (b) close
-  // the resource close takes record 0, so record 1 keeps the (b) batch.
   logic [DEPTH-1:0] first_close;
   logic [DEPTH-1:0] second_close;
+  logic [DEPTH-1:0] resource_close;
 
   always_comb begin
     first_close  = draw_first_close;
@@ -642,54 +632,44 @@ module dbc_window
       if (close_room >= 5'd2) begin
         second_close = second_oldest;
       end
-    end else if (resource_close) begin
-      if (!draw_closes) begin
-        first_close = oldest;
-      end else if (pick_dependent) begin
-        first_close  = oldest;
-        second_close = dependent_close;
-      end else begin
-        second_close = oldest;
-      end
+    end else if (dependent_resource_close) begin
+      first_close = oldest;
     end
   end
+
+  assign resource_close = {DEPTH{lane_resource_close}} & oldest;
 
   logic first_valid;
   logic second_valid;
 
-  assign first_valid  = draw_closes | resource_close | (drain_now & any_open & (close_room >= 5'd1));
-  assign second_valid = draw_double
-                      | (resource_close & draw_closes)
-                      | (drain_now & |second_oldest & (close_room >= 5'd2));
+  assign first_valid  = draw_closes | dependent_resource_close | (drain_now & any_open & (close_room >= 5'd1));
+  assign second_valid = draw_double | (drain_now & |second_oldest & (close_room >= 5'd2));
 
-  // Record 1 can only be the (b) close, the oldest or the second oldest, all
-  // known from registered state, so its data select leaves the late draw
-  // decision out and second_valid alone says whether it is used.
+  // Record 1 can only be the (b) close or the second oldest, both known from
+  // registered state, so its data select leaves the late draw decision out
+  // and second_valid alone says whether it is used.
   logic [DEPTH-1:0] second_pick;
 
-  always_comb begin
-    if (drain_now) begin
-      second_pick = second_oldest;
-    end else if (dependent_found) begin
-      second_pick = dependent_close;
-    end else begin
-      second_pick = oldest;
-    end
-  end
+  assign second_pick = drain_now ? second_oldest : dependent_close;
 
   // Records read the entries before this edge's update
   close_record_t first_record;
   close_record_t second_record;
+  close_record_t oldest_record;
 
   always_comb begin
     first_record  = '0;
     second_record = '0;
+    oldest_record = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (first_close[e]) begin
         first_record = first_record | entry_record[e];
       end
       if (second_pick[e]) begin
         second_record = second_record | entry_record[e];
+      end
+      if (oldest[e]) begin
+        oldest_record = oldest_record | entry_record[e];
       end
     end
 
@@ -711,7 +691,7 @@ module dbc_window
       entry_valid <= '0;
       entry_match <= '0;
     end else begin
-      entry_valid <= entry_open | (entry_valid & ~first_close & ~second_close);
+      entry_valid <= entry_open | (entry_valid & ~first_close & ~second_close & ~resource_close);
       if (new_state_valid) begin
         entry_match <= state_match;
       end else begin
@@ -750,7 +730,7 @@ module dbc_window
   logic record_clk;
   logic record_load;
 
-  assign record_load = in_valid | drain_now | resource_due;
+  assign record_load = in_valid | drain_now | dependent_resource_close;
 
   dbc_clock_gate u_record_gate (
     .clk         (clk),
@@ -774,6 +754,31 @@ module dbc_window
       close_valid <= 2'b00;
     end else begin
       close_valid <= {second_valid, first_valid};
+    end
+  end
+
+  logic resource_record_clk;
+
+  dbc_clock_gate u_resource_record_gate (
+    .clk         (clk),
+    .enable      (lane_resource_close | rst),
+    .test_enable (scan_en),
+    .gated_clk   (resource_record_clk)
+  );
+
+  always_ff @(posedge resource_record_clk) begin
+    if (rst) begin
+      resource_record <= '0;
+    end else begin
+      resource_record <= oldest_record;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resource_valid <= 1'b0;
+    end else begin
+      resource_valid <= lane_resource_close;
     end
   end
 
@@ -880,6 +885,7 @@ module dbc_window
   assert property (@(posedge clk) disable iff (rst) !close_valid[1] || close_valid[0]);
   assert property (@(posedge clk) disable iff (rst) (join_select & (join_select - DEPTH'(1))) == '0);
   assert property (@(posedge clk) disable iff (rst) (first_close & second_close) == '0);
+  assert property (@(posedge clk) disable iff (rst) ((first_close | second_close) & resource_close) == '0);
   assert property (@(posedge clk) disable iff (rst) first_valid == |first_close);
   assert property (@(posedge clk) disable iff (rst) (entry_write & ~join_ok) == entry_open);
   assert property (@(posedge clk) disable iff (rst) second_valid == |second_close);

@@ -121,8 +121,9 @@ module maracal_dbc
   logic [6:0]   state_read_slot;
   logic [255:0] state_read_data;
   logic         state_read_block;
-  logic         state_release;
-  logic [6:0]   state_release_slot;
+  logic         state_write_waiting;
+  logic [1:0]   state_release;
+  logic [6:0]   state_release_slot [2];
 
   // PAYLOAD STORE
   logic [6:0]   payload_offer;
@@ -130,14 +131,17 @@ module maracal_dbc
   logic         payload_take;
   logic         payload_low;
   logic         payload_empty;
-  logic         payload_read;
-  logic [6:0]   payload_read_slot;
-  logic [127:0] payload_read_data;
+  logic [1:0]   payload_read;
+  logic [6:0]   payload_read_slot [2];
+  logic [63:0]  payload_read_data [2];
 
   // WINDOW, DISTRIBUTOR AND RETIRE UNIT
   logic [1:0]    close_valid;
   close_record_t close_record [2];
   logic [3:0]    close_queue_level;
+  logic          resource_valid;
+  close_record_t resource_record;
+  logic [2:0]    resource_queue_level;
   logic          pipeline_drained;
   logic [7:0]    batch_offer;
   logic [5:0]    batch_offer_generation;
@@ -149,9 +153,9 @@ module maracal_dbc
   logic [7:0]    draw_write_batch;
   logic          sequence_low;
   logic          sequence_full;
-  logic          issue_valid;
-  logic [7:0]    issue_batch;
-  logic [1:0]    issue_port;
+  logic [1:0]    issue_valid;
+  logic [7:0]    issue_batch [2];
+  logic [1:0]    issue_port [2];
   logic [3:0]    credit_return;
 
   // PORT QUEUES
@@ -165,7 +169,7 @@ module maracal_dbc
   logic         event_state_split;
   logic         event_no_state;
   logic         event_draw;
-  logic         event_batch;
+  logic [1:0]   event_batch;
   logic [3:0]   event_stray;
   logic [7:0]   open_count;
   logic [15:0]  idle_timeout;
@@ -243,7 +247,8 @@ module maracal_dbc
     .state_read                      (state_read),
     .state_read_slot                 (state_read_slot),
     .state_read_data                 (state_read_data),
-    .state_read_block                (state_read_block)
+    .state_read_block                (state_read_block),
+    .state_write_waiting             (state_write_waiting)
   );
 
   dbc_window #(
@@ -291,9 +296,12 @@ module maracal_dbc
     .draw_write_id                   (draw_write_id),
     .draw_write_batch                (draw_write_batch),
     .close_queue_level               (close_queue_level),
+    .resource_queue_level            (resource_queue_level),
     .pipeline_drained                (pipeline_drained),
     .close_valid                     (close_valid),
     .close_record                    (close_record),
+    .resource_valid                  (resource_valid),
+    .resource_record                 (resource_record),
     .timeout_pending                 (timeout_pending),
     .timeout_start                   (timeout_start),
     .window_open                     (window_open),
@@ -318,33 +326,37 @@ module maracal_dbc
   );
 
   dbc_distributor u_distributor (
-    .clk                (core_clk),
-    .rst_early          (core_rst_early),
-    .rst                (core_rst),
-    .scan_en            (scan_en),
-    .close_valid        (close_valid),
-    .close_record       (close_record),
-    .close_queue_level  (close_queue_level),
-    .pipeline_drained   (pipeline_drained),
-    .state_read         (state_read),
-    .state_read_slot    (state_read_slot),
-    .state_read_data    (state_read_data),
-    .state_read_block   (state_read_block),
-    .state_release      (state_release),
-    .state_release_slot (state_release_slot),
-    .payload_read       (payload_read),
-    .payload_read_slot  (payload_read_slot),
-    .payload_read_data  (payload_read_data),
-    .beat_write         (beat_write),
-    .beat_data          (beat_data),
-    .queue_free         (queue_free),
-    .queue_empty        (queue_empty),
-    .credit_limit       (credit_limit),
-    .issue_valid        (issue_valid),
-    .issue_batch        (issue_batch),
-    .issue_port         (issue_port),
-    .credit_return      (credit_return),
-    .event_batch        (event_batch)
+    .clk                  (core_clk),
+    .rst_early            (core_rst_early),
+    .rst                  (core_rst),
+    .scan_en              (scan_en),
+    .close_valid          (close_valid),
+    .close_record         (close_record),
+    .resource_valid       (resource_valid),
+    .resource_record      (resource_record),
+    .close_queue_level    (close_queue_level),
+    .resource_queue_level (resource_queue_level),
+    .pipeline_drained     (pipeline_drained),
+    .state_read           (state_read),
+    .state_read_slot      (state_read_slot),
+    .state_read_data      (state_read_data),
+    .state_read_block     (state_read_block),
+    .state_write_waiting  (state_write_waiting),
+    .state_release        (state_release),
+    .state_release_slot   (state_release_slot),
+    .payload_read         (payload_read),
+    .payload_read_slot    (payload_read_slot),
+    .payload_read_data    (payload_read_data),
+    .beat_write           (beat_write),
+    .beat_data            (beat_data),
+    .queue_free           (queue_free),
+    .queue_empty          (queue_empty),
+    .credit_limit         (credit_limit),
+    .issue_valid          (issue_valid),
+    .issue_batch          (issue_batch),
+    .issue_port           (issue_port),
+    .credit_return        (credit_return),
+    .event_batch          (event_batch)
   );
 
   // BATCH PORTS
