@@ -31,10 +31,11 @@ utl::info FLW 403 "[expr {[llength [[ord::get_db_block] getInsts]] - $before_cou
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # CLOCK LEAVES
-# The leaves grew from 55 ps to up to 62.9 ps at SS between the round's repair and its extraction after the reroute
-# (runs/pass7.rst), against signoff's 60 ps at TT, so they are sized here to 50 ps on the global route's parasitics.
+# Sized here on the global route's parasitics, against signoff's 60 ps at TT. Leaves sized to 50 ps read up to
+# 73.7 ps at SS and 69.2 ps at TT after the detailed route of the ninth pass (runs/pass9.rst), so the target
+# leaves room for that growth.
 source flow/clock_leaves.tcl
-set leaf_slew_target 50.0
+set leaf_slew_target 40.0
 utl::info FLW 404 "[size_leaves $leaf_slew_target] clock leaf size steps"
 utl::info FLW 405 "[split_leaves $leaf_slew_target clock_leaf_grt_split_] clock leaves split"
 utl::info FLW 406 [format "worst clock leaf %.1f ps at SS" [worst_leaf_slew]]
