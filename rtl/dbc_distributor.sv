@@ -50,6 +50,7 @@ module dbc_distributor
 
   localparam int QUEUE_DEPTH = 8;
   localparam int RESOURCE_DEPTH = 4;
+  localparam int SHORT_QUEUE_BEATS = 2;       // beats ahead of a draw-lane batch that still meet the bound
 
   // CLOSE QUEUE
   // Every record is written at the write pointer, also one that is issued
@@ -223,6 +224,7 @@ module dbc_distributor
   logic [3:0]  room_ok;
   logic [3:0]  port_busy;
   logic [3:0]  eligible;
+  logic [3:0]  short_queue;
 
   // The counters take a batch at the end of its issue stage, so the issue
   // decision never feeds an adder. The checks add the batch in that stage.
@@ -250,6 +252,7 @@ module dbc_distributor
     assign resource_match[k] = last_state_valid[k] && {last_hash[k], last_order_independent[k]} == state_of(resource_head);
     assign credit_ok[k]      = outstanding_seen < credit_limit[k];
     assign room_ok[k]        = queue_free[k] >= 7'd3 + in_flight_seen;
+    assign short_queue[k]    = queue_free[k] >= 7'(PORT_QUEUE_BEATS - SHORT_QUEUE_BEATS) + in_flight_seen;
 
     // Two state beats still to be written would collide with the next
     // batch's descriptor.
@@ -275,29 +278,48 @@ module dbc_distributor
 
   // PORT CHOICE OF THE DRAW LANE
   // Same last state first, then the most free queue space, then the lowest
-  // port number. Without a matching port the batch needs the state table,
-  // which may be blocked by a write for this cycle.
+  // port number. A matching port whose queue is no longer short loses to a
+  // short one with state beats, because after back-pressure a stream that
+  // keeps one port busy would otherwise keep its backlog, and the bound
+  // with it, for good. Without a matching port the batch needs the state
+  // table, which may be blocked by a write for this cycle.
   logic [3:0] match_eligible;
+  logic [3:0] match_short;
+  logic [3:0] other_short;
   logic       any_match;
+  logic       any_match_short;
+  logic       use_other;
   logic [3:0] candidate;
   logic [3:0] chosen;
   logic [1:0] chosen_port;
   logic       state_follows;
 
-  assign match_eligible = eligible & state_match;
-  assign any_match      = match_eligible != '0;
-  assign candidate      = head_valid ? (any_match ? match_eligible : (state_read_block ? 4'd0 : eligible)) : 4'd0;
-  assign chosen         = most_room(candidate, queue_free);
-  assign chosen_port    = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
-  assign issue          = candidate != '0;
-  assign state_follows  = !any_match;
+  assign match_eligible  = eligible & state_match;
+  assign match_short     = match_eligible & short_queue;
+  assign other_short     = eligible & ~state_match & short_queue;
+  assign any_match       = match_eligible != '0;
+  assign any_match_short = match_short != '0;
+  assign use_other       = !any_match_short && other_short != '0 && !state_read_block;
+  assign candidate       = !head_valid      ? 4'd0
+                         : any_match_short  ? match_short
+                         : use_other        ? other_short
+                         : any_match        ? match_eligible
+                         : state_read_block ? 4'd0
+                         :                    eligible;
+  assign chosen          = most_room(candidate, queue_free);
+  assign chosen_port     = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
+  assign issue           = candidate != '0;
+  assign state_follows   = !any_match_short && (use_other || !any_match);
+
+  logic draw_reads_state;
+
+  assign draw_reads_state = issue && state_follows;
 
   // PORT CHOICE OF THE RESOURCE LANE
   // The resource lane takes only ports that the draw lane cannot choose in
-  // this cycle. A draw-lane batch that reads the state table may choose any
-  // eligible port, so the resource lane then waits, and it never reads the
-  // table while a block waits to be written, because new states must not
-  // back up behind resource closes.
+  // this cycle. It reads the state table only when the draw lane does not,
+  // and never while a block waits to be written, because new states must
+  // not back up behind resource closes.
   logic [3:0] resource_allowed;
   logic [3:0] resource_match_allowed;
   logic       resource_any_match;
@@ -311,7 +333,7 @@ module dbc_distributor
   assign resource_any_match     = resource_match_allowed != '0;
   assign resource_candidate     = !resource_head_valid        ? 4'd0
                                 : resource_any_match          ? resource_match_allowed
-                                : (state_read_block || state_write_waiting) ? 4'd0
+                                : (state_read_block || state_write_waiting || draw_reads_state) ? 4'd0
                                 :                               resource_allowed;
   assign resource_chosen        = most_room(resource_candidate, queue_free);
   assign resource_port          = {resource_chosen[3] || resource_chosen[2], resource_chosen[3] || resource_chosen[1]};
@@ -319,9 +341,6 @@ module dbc_distributor
   assign resource_state_follows = !resource_any_match;
 
   // READ REQUESTS
-  logic draw_reads_state;
-
-  assign draw_reads_state     = issue && state_follows;
   assign payload_read[0]      = issue;
   assign payload_read_slot[0] = head.payload_slot;
   assign payload_read[1]      = resource_issue;

@@ -845,8 +845,23 @@ module dbc_window
   // as the close queue has room for both of its records.
   logic draw_stall;
   logic close_queue_hold;
+  logic close_queue_backlog;
 
-  assign close_queue_hold = (close_queue_level > CLOSE_QUEUE_HOLD) & ~(timeout_pending & (close_room >= 5'd2));
+  // Once the close queue has filled past the hold level, draws wait until it
+  // is empty. Otherwise, after back-pressure, each new record would keep
+  // finding the old backlog ahead of it and miss the bound for good.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_queue_backlog <= 1'b0;
+    end else if (close_queue_level > CLOSE_QUEUE_HOLD) begin
+      close_queue_backlog <= 1'b1;
+    end else if (close_queue_level == '0) begin
+      close_queue_backlog <= 1'b0;
+    end
+  end
+
+  assign close_queue_hold = ((close_queue_level > CLOSE_QUEUE_HOLD) | close_queue_backlog)
+                          & ~(timeout_pending & (close_room >= 5'd2));
 
   assign draw_stall = ~batch_offer_valid
                     | ~payload_offer_valid
