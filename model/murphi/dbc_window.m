@@ -1,8 +1,9 @@
 -- SIZES
 const
   WINDOW_DEPTH: 2;
-  CLOSE_QUEUE: 4;
+  CLOSE_QUEUE: 4;             -- draw lane
   CLOSE_STALL: 2;             -- draws held while more records wait
+  RESOURCE_QUEUE: 4;          -- resource lane
   PORTS: 2;
   PORT_BEATS: 4;              -- port queue, bypass and output register
   CREDIT_LIMIT: 1;
@@ -25,8 +26,10 @@ const
   -- BACK_PRESSURE lets them refuse a batch in any cycle
   RESOURCES_MODELLED: true;
   BACK_PRESSURE: true;        -- false: the nine-cycle checks apply
+  STATE_BEATS: false;         -- true: any issue may send state beats
 
-  -- resource-close rule: 1 as written in the interface, 2 as proposed, 0 none
+  -- resource closes: 2 by two lanes, 1 into the close queue with up to two
+  -- records waiting (the rule before the resource lane), 0 none
   RESOURCE_RULE: 2;
 
   -- The liveness pass takes minutes on the full tables, so only the latency
@@ -37,16 +40,29 @@ const
   NEW_BATCH_STAYS_OPEN: true;
   DOUBLE_CLOSE_QUEUE: true;
   DISPLACE_ORDER_DEPENDENT: true;
+  SEPARATE_PORTS: true;       -- false: the resource lane may take the draw lane's port
+  DRAW_LANE_FIRST: true;      -- false: the resource lane wins the state table
+  STALL_ON_DRAW_LANE: true;   -- false: draws held on both lanes' records
+  RESOURCE_ISSUE_IN_DRAIN: true;
+
+  -- Every rule instance costs a guard evaluation, so inputs that a run never
+  -- varies get one value. Issue kinds count DESCRIPTOR_ONLY, then WITH_STATE
+  -- and PORTS_BLOCKED where the run uses them.
+  ISSUE_KINDS: 1 + (STATE_BEATS ? 1 : 0) + (BACK_PRESSURE & !RESOURCES_MODELLED ? 1 : 0);
+  LOW_KINDS: RESOURCES_MODELLED ? 1 : 2;
 
 -- TYPES
 type
   BatchNumber: scalarset(BATCHES);
   Port: 0..PORTS - 1;
+  PortChoice: 0..PORTS;       -- PORTS: no port
   WindowIndex: 0..WINDOW_DEPTH - 1;
   WindowCount: 0..WINDOW_DEPTH;
   TargetChoice: 0..WINDOW_DEPTH;  -- WINDOW_DEPTH: the draw abuts no candidate
   QueueIndex: 0..CLOSE_QUEUE - 1;
   QueueCount: 0..CLOSE_QUEUE;
+  LaneIndex: 0..RESOURCE_QUEUE - 1;
+  LaneCount: 0..RESOURCE_QUEUE;
   Place: 0..PLACES - 1;
   PlaceCount: 0..PLACES;
   StateSlot: 0..STATE_SLOTS - 1;
@@ -63,6 +79,9 @@ type
   Beat: enum { NO_BEAT, STATE_LOW, STATE_HIGH_OI, STATE_HIGH_OD, DRAW, FLUSH };
   BatchStatus: enum { FREE, OPEN, WAITING, ISSUED, COMPLETE };
   Issue: enum { DESCRIPTOR_ONLY, WITH_STATE, PORTS_BLOCKED };
+  IssueChoice: 0..ISSUE_KINDS - 1;
+  LowChoice: 0..LOW_KINDS - 1;            -- 1: a resource is low
+  TimeoutChoice: 0..TIMEOUT_SETTINGS - 1; -- 1: the idle timeout fires
 
   Entry: record
     batch: BatchNumber;
@@ -76,6 +95,11 @@ type
     slot: StateSlot;
     bounded: boolean;         -- closed by a draw, so the nine-cycle bound applies
     waited: 0..2;             -- latency run
+  end;
+
+  LaneRecord: record
+    batch: BatchNumber;
+    slot: StateSlot;
   end;
 
 -- STATE
@@ -105,6 +129,8 @@ var
   -- distributor and ports
   close_queue: array [QueueIndex] of CloseRecord;
   close_count: QueueCount;
+  lane: array [LaneIndex] of LaneRecord;
+  lane_count: LaneCount;
   port_beats: array [Port] of BeatCount;
   in_flight: array [Port] of array [CreditIndex] of BatchNumber;
   outstanding: array [Port] of CreditCount;
@@ -134,7 +160,7 @@ end;
 
 function payload_free(): 0..PAYLOAD_SLOTS;
 begin
-  return PAYLOAD_SLOTS - open_count - close_count;
+  return PAYLOAD_SLOTS - open_count - close_count - lane_count;
 end;
 
 function slot_used(s: StateSlot): boolean;
@@ -145,6 +171,9 @@ begin
   endfor;
   for i: QueueIndex do
     if i < close_count & close_queue[i].slot = s then return true; endif;
+  endfor;
+  for i: LaneIndex do
+    if i < lane_count & lane[i].slot = s then return true; endif;
   endfor;
   return false;
 end;
@@ -176,7 +205,24 @@ begin
   return exists p: Port do port_eligible(p) endexists;
 end;
 
--- CLOSE QUEUE
+-- shortest queue first, then the lowest number
+function choose_port(excluded: PortChoice): PortChoice;
+var best: PortChoice;
+begin
+  best := PORTS;
+  for p: Port do
+    if p != excluded & port_eligible(p) then
+      if best = PORTS then
+        best := p;
+      elsif port_beats[p] < port_beats[best] then
+        best := p;
+      endif;
+    endif;
+  endfor;
+  return best;
+end;
+
+-- CLOSE QUEUE AND RESOURCE LANE
 procedure append_record(e: Entry; bounded: boolean);
 begin
   assert close_count < CLOSE_QUEUE "close queue overflow";
@@ -189,6 +235,36 @@ begin
     close_queue[close_count].waited := 0;
   endif;
   close_count := close_count + 1;
+end;
+
+procedure append_lane_record(e: Entry);
+begin
+  assert lane_count < RESOURCE_QUEUE "resource lane overflow";
+  if RESOURCES_MODELLED then
+    lane[lane_count].batch := e.batch;
+    lane[lane_count].slot := e.slot;
+    status[e.batch] := WAITING;
+  endif;
+  lane_count := lane_count + 1;
+end;
+
+procedure send_batch(b: BatchNumber; p: Port);
+begin
+  assert outstanding[p] < CREDIT_LIMIT "batch issued beyond its port's credit";
+  status[b] := ISSUED;
+  in_flight[p][outstanding[p]] := b;
+  outstanding[p] := outstanding[p] + 1;
+end;
+
+procedure write_port(p: Port; state_beats: boolean);
+begin
+  if state_beats then
+    assert port_beats[p] + 3 <= PORT_BEATS "port queue overflow";
+    port_beats[p] := port_beats[p] + 3;
+  else
+    assert port_beats[p] < PORT_BEATS "port queue overflow";
+    port_beats[p] := port_beats[p] + 1;
+  endif;
 end;
 
 procedure compact_window(var closing: array [WindowIndex] of boolean);
@@ -230,6 +306,8 @@ ruleset timeout_setting: 0..TIMEOUT_SETTINGS - 1 do
     timeout_enabled := timeout_setting = 1;
     undefine close_queue;
     close_count := 0;
+    undefine lane;
+    lane_count := 0;
     undefine in_flight;
     for p: Port do
       port_beats[p] := 0;
@@ -250,11 +328,18 @@ end;
 -- One firing is one rising edge of core_clk. Registers take their next values
 -- from the values before the edge and from the inputs given here.
 procedure clock_edge(offer: Beat; target: TargetChoice; merge_count: Count;
-                     issue: Issue; timeout_fires: boolean; low_input: boolean);
+                     issue: Issue; lane_issue: Issue; timeout_fires: boolean;
+                     low_input: boolean);
 var level: QueueCount;
+var lane_level: LaneCount;
 var low_before: boolean;
+var state_beats: boolean;
+var lane_state_beats: boolean;
+var lane_wants_state: boolean;
 var issued: boolean;
-var issue_port: Port;
+var issue_port: PortChoice;
+var lane_issued: boolean;
+var lane_port: PortChoice;
 var head: BatchNumber;
 var chosen: BatchNumber;
 var picked: boolean;
@@ -262,21 +347,24 @@ var payload_offered: boolean;
 var closing: array [WindowIndex] of boolean;
 var order: array [0..1] of TargetChoice;
 var draw_closes: 0..3;
+var joined: TargetChoice;
 var youngest: WindowIndex;
 var consumed: boolean;
+var held: boolean;
 var opens: boolean;
 var fits: boolean;
 var flush_closes: 0..2;
-var resource_target: TargetChoice;
 var slot: StateSlot;
 var slot_found: boolean;
 var last: boolean;
 var new_entry: Entry;
 var waiting_before: QueueCount;
-var state_beats: boolean;
+var slots_free: 0..STATE_SLOTS;
 begin
   state_beats := issue = WITH_STATE;
+  lane_state_beats := lane_issue = WITH_STATE;
   level := close_count;
+  lane_level := lane_count;
   if RESOURCES_MODELLED then
     low_before := resource_low;
   else
@@ -296,28 +384,36 @@ begin
   endif;
 
   -- ISSUE
-  -- The distributor takes the oldest record that was waiting before this edge.
-  issued := false;
-  if level > 0 & any_port_eligible() & issue != PORTS_BLOCKED & !(state_beats & state_read_block) then
-    issue_port := PORTS - 1;
-    for p: Port do
-      if port_eligible(p) & (!port_eligible(issue_port) | port_beats[p] < port_beats[issue_port]
-                             | (port_beats[p] = port_beats[issue_port] & p < issue_port)) then
-        issue_port := p;
-      endif;
-    endfor;
+  -- Each lane takes its oldest record that was waiting before this edge, and
+  -- both choose their ports from the credits and queues before it. The
+  -- resource lane takes a port and a state-table cycle that the draw lane
+  -- leaves.
+  lane_wants_state := lane_level > 0 & lane_state_beats & !state_read_block
+                    & (RESOURCE_ISSUE_IN_DRAIN | !(flushing | draining));
+  issue_port := choose_port(PORTS);
+  issued := level > 0 & issue_port < PORTS & issue != PORTS_BLOCKED
+          & !(state_beats & state_read_block)
+          & !(state_beats & lane_wants_state & !DRAW_LANE_FIRST);
+  if issued & SEPARATE_PORTS then
+    lane_port := choose_port(issue_port);
+  else
+    lane_port := choose_port(PORTS);
+  endif;
+  lane_issued := lane_level > 0 & lane_port < PORTS & lane_issue != PORTS_BLOCKED
+               & !(issued & state_beats)
+               & !(lane_state_beats & state_read_block)
+               & (RESOURCE_ISSUE_IN_DRAIN | !(flushing | draining));
+
+  -- draw lane
+  if issued then
     if RESOURCES_MODELLED then
-      head := close_queue[0].batch;
-      status[head] := ISSUED;
-      in_flight[issue_port][outstanding[issue_port]] := head;
-      outstanding[issue_port] := outstanding[issue_port] + 1;
+      send_batch(close_queue[0].batch, issue_port);
     endif;
     for i: QueueIndex do
       if i + 1 < close_count then close_queue[i] := close_queue[i + 1]; endif;
     endfor;
     close_count := close_count - 1;
     undefine close_queue[close_count];
-    issued := true;
   endif;
   if !RESOURCES_MODELLED then
     for i: QueueIndex do
@@ -328,21 +424,31 @@ begin
   endif;
   waiting_before := close_count;
 
+  -- resource lane
+  if lane_issued then
+    if RESOURCES_MODELLED then
+      send_batch(lane[0].batch, lane_port);
+    endif;
+    for i: LaneIndex do
+      if i + 1 < lane_count then lane[i] := lane[i + 1]; endif;
+    endfor;
+    lane_count := lane_count - 1;
+    undefine lane[lane_count];
+  endif;
+
   -- PORT OUTPUTS
   -- batK_ready is held at 1, and a beat written at this edge leaves at the next
-  for p: Port do
-    if port_beats[p] > 0 then port_beats[p] := port_beats[p] - 1; endif;
-  endfor;
-  if issued & RESOURCES_MODELLED then
-    if state_beats then
-      port_beats[issue_port] := port_beats[issue_port] + 3;
-    else
-      port_beats[issue_port] := port_beats[issue_port] + 1;
-    endif;
+  if RESOURCES_MODELLED then
+    for p: Port do
+      if port_beats[p] > 0 then port_beats[p] := port_beats[p] - 1; endif;
+    endfor;
+    if issued then write_port(issue_port, state_beats); endif;
+    if lane_issued then write_port(lane_port, lane_state_beats); endif;
   endif;
 
   -- STATE TABLE WRITES
-  if write_buffer = 2 | (write_buffer > 0 & !(issued & state_beats)) then
+  if write_buffer = 2
+     | (write_buffer > 0 & !(issued & state_beats) & !(lane_issued & lane_state_beats)) then
     write_buffer := write_buffer - 1;
   endif;
 
@@ -369,15 +475,19 @@ begin
       sequence_count := sequence_count + 1;
     endif;
   endif;
-  draw_write_valid := false;
-  undefine draw_write_batch;
+  if draw_write_valid then
+    draw_write_valid := false;
+    undefine draw_write_batch;
+  endif;
 
   -- WINDOW
   for i: WindowIndex do closing[i] := false; endfor;
   order[0] := WINDOW_DEPTH;
   order[1] := WINDOW_DEPTH;
   draw_closes := 0;
+  joined := WINDOW_DEPTH;
   consumed := false;
+  held := false;
   opens := false;
 
   if flushing then
@@ -430,12 +540,15 @@ begin
       fits := merge_count <= window[target].room;
     endif;
 
-    if place_full | level > CLOSE_STALL | (!fits & (!picked | !payload_offered)) then
-      -- held in I1
+    if place_full | level > CLOSE_STALL
+       | (!STALL_ON_DRAW_LANE & level + lane_level > CLOSE_STALL)
+       | (!fits & (!picked | !payload_offered)) then
+      held := true;
 
     elsif fits then
       -- rule 1
       window[target].room := window[target].room - merge_count;
+      joined := target;
       if RESOURCES_MODELLED then
         draw_write_valid := true;
         draw_write_batch := window[target].batch;
@@ -484,23 +597,31 @@ begin
   endif;
 
   -- RESOURCE CLOSE
-  resource_target := WINDOW_DEPTH;
-  if !flushing & !draining & ingress != FLUSH & low_before then
-    if (RESOURCE_RULE = 1 & (draw_closes = 0 | (draw_closes = 1 & level = 0)))
-       | (RESOURCE_RULE = 2 & level <= 1
-          & (draw_closes = 0 | (draw_closes = 1 & current_valid & current_state = 1))) then
-      for i: WindowIndex do
-        if resource_target = WINDOW_DEPTH & i < open_count & !closing[i] then resource_target := i; endif;
-      endfor;
+  -- Only the oldest batch closes, and not when the draw joins or closes it.
+  if RESOURCE_RULE > 0 & !flushing & !draining & ingress != FLUSH & low_before
+     & open_count > 0 & !closing[0] & joined != 0 then
+    if RESOURCE_RULE = 1 then
+      if waiting_before <= CLOSE_QUEUE - 2
+         & (draw_closes = 0 | (draw_closes = 1 & opens & current_state = 1)) then
+        append_record(window[0], false);
+        closing[0] := true;
+      endif;
+    elsif window[0].state = 0 then
+      if lane_level < RESOURCE_QUEUE then
+        append_lane_record(window[0]);
+        closing[0] := true;
+      endif;
+    elsif draw_closes = 0 & level = 0 then
+      -- an order-dependent oldest batch is the one open batch
+      append_record(window[0], false);
+      closing[0] := true;
     endif;
-  endif;
-  if resource_target < WINDOW_DEPTH then
-    append_record(window[resource_target], false);
-    closing[resource_target] := true;
   endif;
 
   assert draw_closes <= 2 "one draw closed more than two batches";
-  compact_window(closing);
+  if exists i: WindowIndex do closing[i] endexists then
+    compact_window(closing);
+  endif;
 
   -- the new batch goes in after the closes, so it never closes in its opening cycle
   if opens then
@@ -559,18 +680,20 @@ begin
                  & !(exists i: 0..1 do i < skid_count & skid[i] = FLUSH endexists);
 
   -- DRAIN END
-  if draining & close_count = 0 & forall p: Port do port_beats[p] = 0 endforall then
+  if draining & close_count = 0 & lane_count = 0
+     & forall p: Port do port_beats[p] = 0 endforall then
     draining := false;
   endif;
 
   -- RESOURCE FLAGS
   if RESOURCES_MODELLED then
+    slots_free := state_slots_free();
     resource_low := free_batches() < BATCH_LOW
                   | PLACES - sequence_count < PLACE_LOW
                   | payload_free() < PAYLOAD_LOW
-                  | state_slots_free() < STATE_SLOT_LOW;
+                  | slots_free < STATE_SLOT_LOW;
     place_full := PLACES - sequence_count < PLACE_MARGIN;
-    state_empty := state_slots_free() = 0;
+    state_empty := slots_free = 0;
   endif;
   state_read_block := write_buffer = 2;
 
@@ -584,6 +707,7 @@ begin
     if !flushing & !draining then
       assert waiting_before <= 1 "close queue backlog above one";
     endif;
+    assert !held "draw held with no back-pressure";
   endif;
 end;
 
@@ -597,17 +721,44 @@ begin
   return offer != DRAW | state_sent;
 end;
 
+-- Without ports to fill, state beats matter only to the write buffer and to
+-- the resource lane, so an issue of either kind is offered only then.
+function state_beats_matter(): boolean;
+begin
+  return STATE_BEATS & (RESOURCES_MODELLED | !DRAW_LANE_FIRST | write_buffer > 0);
+end;
+
 function issue_allowed(issue: Issue): boolean;
 begin
   if issue = PORTS_BLOCKED then
-    return !RESOURCES_MODELLED & BACK_PRESSURE & close_count > 0;
+    return !RESOURCES_MODELLED & BACK_PRESSURE & close_count > 0 & !state_read_block;
   endif;
-  return issue = DESCRIPTOR_ONLY | (close_count > 0 & any_port_eligible());
+  if issue = WITH_STATE then
+    return STATE_BEATS & close_count > 0 & any_port_eligible()
+         & (state_beats_matter() | lane_count > 0);
+  endif;
+  return true;
+end;
+
+-- The lane has no choice left while the draw lane reads the state table.
+function lane_issue_allowed(issue: Issue; lane_issue: Issue): boolean;
+begin
+  if lane_issue = DESCRIPTOR_ONLY then return true; endif;
+  if lane_count = 0 | !(RESOURCE_ISSUE_IN_DRAIN | !(flushing | draining)) then return false; endif;
+  if DRAW_LANE_FIRST & issue = WITH_STATE & close_count > 0 & !state_read_block then
+    return false;
+  endif;
+  if lane_issue = PORTS_BLOCKED then
+    return !RESOURCES_MODELLED & BACK_PRESSURE & !state_read_block;
+  endif;
+  return any_port_eligible() & state_beats_matter();
 end;
 
 function low_allowed(low_input: boolean): boolean;
 begin
-  return !low_input | (!RESOURCES_MODELLED & open_count > 0);
+  return !low_input
+       | (!RESOURCES_MODELLED & RESOURCE_RULE > 0 & open_count > 0
+          & !flushing & !draining & ingress != FLUSH);
 end;
 
 function draw_in_window(): boolean;
@@ -622,24 +773,36 @@ begin
           & skid_count = 0 & ingress = NO_BEAT);
 end;
 
-ruleset offer: Beat; issue: Issue; timeout_fires: boolean; low_input: boolean do
+function issue_kind(choice: IssueChoice): Issue;
+begin
+  if choice = 0 then return DESCRIPTOR_ONLY; endif;
+  if choice = 1 & STATE_BEATS then return WITH_STATE; endif;
+  return PORTS_BLOCKED;
+end;
+
+ruleset offer: Beat; issue: IssueChoice; lane_issue: IssueChoice;
+        timeout: TimeoutChoice; low: LowChoice do
   rule "clock edge"
-    !draw_in_window() & offer_allowed(offer) & issue_allowed(issue)
-    & timeout_allowed(timeout_fires) & low_allowed(low_input)
+    !draw_in_window() & offer_allowed(offer) & issue_allowed(issue_kind(issue))
+    & lane_issue_allowed(issue_kind(issue), issue_kind(lane_issue))
+    & timeout_allowed(timeout = 1) & low_allowed(low = 1)
   ==>
   begin
-    clock_edge(offer, WINDOW_DEPTH, 1, issue, timeout_fires, low_input);
+    clock_edge(offer, WINDOW_DEPTH, 1, issue_kind(issue), issue_kind(lane_issue),
+               timeout = 1, low = 1);
   end;
 end;
 
-ruleset target: TargetChoice; merge_count: Count; offer: Beat; issue: Issue;
-        low_input: boolean do
+ruleset target: TargetChoice; merge_count: Count; offer: Beat; issue: IssueChoice;
+        lane_issue: IssueChoice; low: LowChoice do
   rule "clock edge, draw in I1"
     draw_in_window() & (target = WINDOW_DEPTH | candidate(target))
-    & offer_allowed(offer) & issue_allowed(issue) & low_allowed(low_input)
+    & offer_allowed(offer) & issue_allowed(issue_kind(issue))
+    & lane_issue_allowed(issue_kind(issue), issue_kind(lane_issue)) & low_allowed(low = 1)
   ==>
   begin
-    clock_edge(offer, target, merge_count, issue, false, low_input);
+    clock_edge(offer, target, merge_count, issue_kind(issue), issue_kind(lane_issue),
+               false, low = 1);
   end;
 end;
 
@@ -667,7 +830,8 @@ invariant "batch number in two places"
       (status[b] = OPEN)
         = (exists i: WindowIndex do i < open_count & window[i].batch = b endexists)
       & (status[b] = WAITING)
-        = (exists i: QueueIndex do i < close_count & close_queue[i].batch = b endexists)
+        = ((exists i: QueueIndex do i < close_count & close_queue[i].batch = b endexists)
+           != (exists i: LaneIndex do i < lane_count & lane[i].batch = b endexists))
     endforall;
 
 invariant "draw names a free batch number"
@@ -676,8 +840,11 @@ invariant "draw names a free batch number"
   endforall;
 
 invariant "payload slots over-used"
-  !RESOURCES_MODELLED | open_count + close_count <= PAYLOAD_SLOTS;
+  !RESOURCES_MODELLED | open_count + close_count + lane_count <= PAYLOAD_SLOTS;
 
 liveness "every accepted draw retires"
   !LIVENESS_CHECK
   | (sequence_count = 0 & !draw_write_valid & open_count = 0 & close_count = 0);
+
+liveness "resource lane drains"
+  !LIVENESS_CHECK | lane_count = 0;
