@@ -106,6 +106,7 @@ package dbc_ref_model_pkg;
     bit [31:0]   instance_end;
     int          state;
     dbc_batch    batch;
+    dbc_batch    opened;        // the batch it opened, kept through a replay
     bit          retired;
 
     function string describe();
@@ -134,6 +135,7 @@ package dbc_ref_model_pkg;
     bit           predicted;
     bit           aged;
     bit           seen_closed;    // taken from the window at its descriptor
+    bit           exposed;        // oldest open batch while a resource was low
 
     // issue, as seen at the port
     int           port = -1;
@@ -151,6 +153,7 @@ package dbc_ref_model_pkg;
                        first_instance, instance_count);
       foreach (draws[i]) text = {text, $sformatf(" %06h", draws[i].draw_id)};
       if (aged) text = {text, ", aged"};
+      if (exposed) text = {text, ", oldest with a resource low"};
       if (cause != CLOSE_OPEN) text = {text, $sformatf(", closed by %s", cause.name())};
       if (closer != null) text = {text, $sformatf(" at draw %06h", closer.draw_id)};
       return text;
@@ -180,6 +183,15 @@ package dbc_ref_model_pkg;
              first_instance == other.first_instance && form_instance == other.instance_count;
     endfunction
 
+    // what a port sees of the batch, and which draws it holds
+    function string content();
+      string text;
+      text = $sformatf("%0d %0d %08h %0d %08h %0d", state, kind, first_index, index_count, first_instance,
+                       instance_count);
+      foreach (draws[i]) text = {text, $sformatf(" %0d", draws[i].position)};
+      return text;
+    endfunction
+
     function bit same_content(dbc_batch other);
       return state == other.state && kind == other.kind &&
              first_index == other.first_index && index_count == other.index_count &&
@@ -203,8 +215,6 @@ package dbc_ref_model_pkg;
     int           instance_count[$];
     int           draw_total[$];
     bit           aged[$];
-    int           open_serial;
-    int           close_serial;
     int           close_total;
   endclass
 
@@ -254,12 +264,16 @@ package dbc_ref_model_pkg;
 
     bit  aged_leave = 0;       // aged batches close at once, for a stimulus planner
 
-    // saved points for a resource close found late
+    // Saved points for a resource close found late. The resource lane can
+    // hold a batch for many cycles, so the points reach well back.
     bit        keep_points = 1;
-    int        point_limit = 64;
+    int        point_limit = 256;
     dbc_point  points[$];
     int        replay_from = -1;
     int        rewinds;
+    dbc_batch  replay_issued[$];   // batches already issued that a replay must rebuild unchanged
+    string     replay_content[$];
+    string     replay_problem;
 
     function new(int depth = 32);
       window_depth = depth;
@@ -286,6 +300,9 @@ package dbc_ref_model_pkg;
       close_total = 0;
       points.delete();
       replay_from = -1;
+      replay_issued.delete();
+      replay_content.delete();
+      replay_problem = "";
       foreach (port_state[p]) port_state[p] = -1;
       for (int n = 0; n < BATCH_NUMBERS; n++) begin
         number_state[n] = NUMBER_FREE;
@@ -467,8 +484,19 @@ package dbc_ref_model_pkg;
       if (order_entry != null && order_entry != no_fit_entry) close(order_entry, CLOSE_ORDER, draw);
       if (window.size() >= window_depth) close(window[0], CLOSE_WINDOW, draw);
 
-      entry = new();
-      entry.serial = open_serial++;
+      // a replayed draw opens the same batch object again, so issued batches keep their identity
+      if (draw.opened != null) begin
+        entry = draw.opened;
+        entry.draws.delete();
+        entry.cause = CLOSE_OPEN;
+        entry.closer = null;
+        entry.aged = 0;
+        if (entry.port < 0) entry.close_serial = -1;
+      end else begin
+        entry = new();
+        entry.serial = open_serial++;
+        draw.opened = entry;
+      end
       entry.state = draw.state;
       entry.order_independent = order_independent;
       entry.kind = KIND_NONE;
@@ -522,12 +550,17 @@ package dbc_ref_model_pkg;
       end
       entry.cause = cause;
       entry.closer = closer;
-      // The design may already have closed an aged batch for resources, ahead
-      // of closes that the model put first, so its place in close order is
-      // not known and only its age order can be checked.
-      entry.close_serial = -1;
-      if (!entry.aged) entry.close_serial = close_serial++;
       close_total++;
+
+      // a batch issued before a replay keeps its place and is not issued again
+      if (entry.port >= 0) return;
+
+      // The block may already have put an aged order-independent batch in
+      // its resource lane, so its place in close order is not known. An
+      // order-dependent batch is closed for resources only as the one open
+      // batch with the draw lane empty, which leaves its place unchanged.
+      entry.close_serial = -1;
+      if (!entry.aged || !entry.order_independent) entry.close_serial = close_serial++;
       closed.push_back(entry);
     endfunction
 
@@ -558,16 +591,20 @@ package dbc_ref_model_pkg;
       return -1;
     endfunction
 
+    // Resource closes take the oldest open batch, so the batches older than
+    // the one seen were closed before it, and their descriptors are still to
+    // come on other ports. Every batch up to `rank` is taken.
     function dbc_batch take_resource_close(int rank);
       dbc_batch entry;
-      entry = window[rank];
-      window.delete(rank);
-      entry.cause = CLOSE_RESOURCE;
-      entry.closer = null;
-      entry.close_serial = -1;
-      entry.seen_closed = 1;
-      close_total++;
-      closed.push_back(entry);
+      for (int i = 0; i <= rank; i++) begin
+        entry = window.pop_front();
+        entry.cause = CLOSE_RESOURCE;
+        entry.closer = null;
+        entry.close_serial = -1;
+        entry.seen_closed = 1;
+        close_total++;
+        closed.push_back(entry);
+      end
       if (replay_from >= 0) replay();
       return entry;
     endfunction
@@ -591,8 +628,6 @@ package dbc_ref_model_pkg;
         point.aged.push_back(window[i].aged);
       end
       point.closed = closed;
-      point.open_serial = open_serial;
-      point.close_serial = close_serial;
       point.close_total = close_total;
       points.push_back(point);
       while (points.size() > point_limit) void'(points.pop_front());
@@ -607,6 +642,7 @@ package dbc_ref_model_pkg;
     function int rewind_to_close(dbc_batch seen);
       dbc_batch candidates[$];
       dbc_batch entry;
+      dbc_batch batch;
       dbc_point point;
       int       first_late;
       int       found;
@@ -640,14 +676,31 @@ package dbc_ref_model_pkg;
       if (found < 0) return -1;
       point = points[found];
 
-      // closes are issued in close order, so nothing closed from the point on can have been issued
+      // A batch opened after the point and already seen as a resource close
+      // has no place in the replay.
       for (int i = first_late; i < draws.size(); i++) begin
-        if (draws[i].batch != null) begin
-          if (draws[i].batch.port >= 0) return -1;
+        if (draws[i].opened != null) begin
+          if (draws[i].opened.seen_closed) return -1;
         end
       end
+
+      // Batches issued since the point, by either lane, must come out of the
+      // replay as they were issued.
+      replay_issued.delete();
+      replay_content.delete();
       foreach (point.window[i]) begin
-        if (!point.window[i].seen_closed && point.window[i].port >= 0) return -1;
+        batch = point.window[i];
+        if (!batch.seen_closed && batch.port >= 0) begin
+          replay_issued.push_back(batch);
+          replay_content.push_back(batch.content());
+        end
+      end
+      for (int i = first_late; i < draws.size(); i++) begin
+        batch = draws[i].opened;
+        if (batch == null) continue;
+        if (batch.port < 0) continue;
+        replay_issued.push_back(batch);
+        replay_content.push_back(batch.content());
       end
 
       restore(point);
@@ -658,6 +711,8 @@ package dbc_ref_model_pkg;
       return rank;
     endfunction
 
+    // Close serials are not wound back, so batches closed again in the
+    // replay stay behind every close already checked on a port.
     function void restore(dbc_point point);
       dbc_batch batch;
       dbc_batch kept[$];
@@ -680,7 +735,7 @@ package dbc_ref_model_pkg;
         batch.aged = point.aged[i];
         batch.cause = CLOSE_OPEN;
         batch.closer = null;
-        batch.close_serial = -1;
+        if (batch.port < 0) batch.close_serial = -1;
         window.push_back(batch);
       end
 
@@ -695,14 +750,12 @@ package dbc_ref_model_pkg;
         if (!listed) kept.push_back(closed[i]);
       end
       closed = kept;
-
-      open_serial = point.open_serial;
-      close_serial = point.close_serial;
       close_total = point.close_total + taken;
     endfunction
 
     function void replay();
       dbc_point later[$];
+      dbc_batch batch;
       while (points.size() > replay_from) later.push_front(points.pop_back());
       replay_from = -1;
       foreach (later[i]) begin
@@ -714,6 +767,24 @@ package dbc_ref_model_pkg;
           close_all(later[i].cause);
         end
       end
+
+      replay_problem = "";
+      foreach (replay_issued[i]) begin
+        batch = replay_issued[i];
+        foreach (window[j]) begin
+          if (window[j] == batch) replay_problem = {"the replay leaves issued batch ", batch.describe(), " open"};
+        end
+        foreach (batch.draws[j]) begin
+          if (batch.draws[j].batch != batch)
+            replay_problem = {"the replay moves a draw out of issued batch ", batch.describe()};
+        end
+        if (batch.content() != replay_content[i])
+          replay_problem = $sformatf("the replay rebuilds issued batch %s from draws %s", batch.describe(),
+                                     replay_content[i]);
+        if (replay_problem != "") break;
+      end
+      replay_issued.delete();
+      replay_content.delete();
     endfunction
 
     // Give up beat-by-beat prediction: open entries go back to the pool of

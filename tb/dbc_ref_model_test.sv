@@ -179,8 +179,8 @@ module dbc_ref_model_test;
     expect_true(model.open_count() == 1 && model.window[0].draws.size() == AGE_LIMIT + 1 &&
                 model.window[0].aged, "aged after its 64th draw");
     void'(draw(24'h0000C1, 1000 + AGE_LIMIT + 1, 1, 0, 1));
-    expect_true(model.closed.size() == 1 && model.closed[0].aged && model.closed[0].close_serial < 0,
-                "aged batch closed without a close serial");
+    expect_true(model.closed.size() == 1 && model.closed[0].aged && model.closed[0].close_serial >= 0,
+                "aged order-dependent batch keeps its place in close order");
     expect_closed(CLOSE_ORDER, 24'h0000C0, AGE_LIMIT + 1, 24'h0000C1, "abutting an aged batch opens");
 
     // an aged order-independent batch takes no draw and leaves by a resource close
@@ -238,6 +238,65 @@ module dbc_ref_model_test;
                 "joining draw applied again opens a batch");
     void'(draw(24'h0000F3, 9010, 5, 0, 1));
     expect_true(model.window[0].draws.size() == 2, "later draws join as before");
+
+    // a resource close found late, after a batch closed since was issued
+    model.reset();
+    state(block_a, 1);
+    void'(draw(24'h000110, 0, 4000, 0, 1));
+    state(block_b, 0);
+    void'(draw(24'h000120, 32'h1000_0000, 10, 0, 1));
+    state(block_a, 1);
+    void'(draw(24'h000111, 4000, 96, 0, 1));
+    state(block_b, 0);
+    void'(draw(24'h000121, 32'h2000_0000, 10, 0, 1));
+    expect_closed(CLOSE_FULL, 24'h000110, 2, 24'h000111, "the late draw fills the oldest batch");
+    found = model.closed.pop_front();
+    expect_true(found.cause == CLOSE_ORDER && model.issue(found, {6'd0, 2'd0, 8'd0}, 0) == "",
+                "order-dependent batch issued before the resource close is seen");
+    model.closed.push_front(model.draws[0].batch);
+    seen = new();
+    seen.order_independent = 1;
+    seen.kind = KIND_NONE;
+    seen.first_index = 0;
+    seen.index_count = 4000;
+    seen.first_instance = 0;
+    seen.instance_count = 1;
+    expect_true(model.rewind_to_close(seen) == 0, "rewind past an issued batch");
+    void'(model.take_resource_close(0));
+    expect_true(model.replay_problem == "" && found.port == 0 && found.cause == CLOSE_ORDER &&
+                found.closer.draw_id == 24'h000111, "the issued batch closes again, by the late draw");
+    expect_true(model.open_count() == 2 && model.window[0].draws[0].draw_id == 24'h000111 &&
+                model.window[1] == model.draws[3].opened && model.draws[3].batch == model.window[1],
+                "later batches keep their objects");
+    expect_closed(CLOSE_RESOURCE, 24'h000110, 1, 0, "resource close before the late draw");
+    expect_nothing_closed("the issued batch is not closed twice");
+
+    // a replay that would rebuild an issued batch differently
+    model.reset();
+    state(block_a, 1);
+    void'(draw(24'h000130, 0, 4000, 0, 1));
+    void'(draw(24'h000131, 4000, 50, 0, 1));
+    void'(draw(24'h000132, 4050, 46, 0, 1));
+    void'(draw(24'h000133, 4096, 10, 0, 1));
+    expect_closed(CLOSE_FULL, 24'h000130, 3, 24'h000132, "three draws fill the batch");
+    found = model.window[0];
+    expect_true(model.issue(found, {6'd0, 2'd1, 8'd1}, 1) == "", "the next batch issued");
+    model.window.delete();
+    model.closed.push_back(model.draws[0].batch);
+    expect_true(model.rewind_to_close(seen) == 0, "rewind to the first draw");
+    void'(model.take_resource_close(0));
+    expect_true(model.replay_problem != "", "replay that moves a draw of an issued batch is refused");
+
+    // a resource close seen behind an older one still to come
+    model.reset();
+    state(block_a, 1);
+    void'(draw(24'h000140, 0, 10, 0, 1));
+    void'(draw(24'h000141, 100, 10, 0, 1));
+    void'(draw(24'h000142, 200, 10, 0, 1));
+    found = model.take_resource_close(1);
+    expect_true(found.draws[0].draw_id == 24'h000141 && model.open_count() == 1, "both older batches taken");
+    expect_closed(CLOSE_RESOURCE, 24'h000140, 1, 0, "the oldest first");
+    expect_closed(CLOSE_RESOURCE, 24'h000141, 1, 0, "then the one seen");
 
     // decomposition after prediction is given up
     model.reset();

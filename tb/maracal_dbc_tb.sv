@@ -19,7 +19,7 @@ module maracal_dbc_tb;
 
   // BENCH LIMITS
   localparam int LATENCY_BOUND    = 9;
-  localparam int LOW_WINDOW       = 24;    // edges from a low resource to the descriptor of its close
+  localparam int LOW_MARGIN       = 8;     // edges around a low count in which the block may act on it
   localparam int CORE_RESET_EDGES = 32;
   localparam int CFG_RESET_EDGES  = 8;
   localparam int SEQUENCE_PLACES  = 512;
@@ -206,13 +206,20 @@ module maracal_dbc_tb;
   bit            bound_check = 1;
   int            resource_closes_seen = 0;   // closes of young batches with a resource low
   int            aged_closes_seen = 0;
-  int            aged_rank_max = 0;
-  longint        resource_low_edge = -1000; // last edge at which the bench counts show a low resource
-  string         resource_low_text = "";
-  longint        low_close_edges[$];        // descriptor edges of closes of young batches
-  int            latency_exemptions = 0;
-  int            latency_exempt_max = 0;
-  int            last_aged_serial [4] = '{default: -1};
+  int            aged_rank_max = 0;         // older batches still open in the model at a resource close
+  longint        low_until = -1000;         // last edge at which the block may act on a low resource
+  dbc_batch      oldest_recent[$];          // the model's oldest open batch at the last few edges
+  int            exposed_count = 0;
+  int            last_lane_position [4] = '{default: -1};
+  int            unknown_lane = 0;          // batches that either lane may have issued
+
+  // Misses of the bound and of the input rate are counted rather than
+  // failed at once where a test reports them together.
+  bit            count_misses = 0;
+  int            bound_misses = 0;
+  string         first_bound_miss = "";
+  int            stall_misses = 0;
+  string         first_stall_miss = "";
   bit            timeout_maybe = 0;         // a timeout that the model cannot decide may be under way
   int            timeouts_predicted = 0;
   longint        timeout_edge = -1;         // edge of the last timeout that the model made
@@ -271,6 +278,7 @@ module maracal_dbc_tb;
   int            gen_unknown_percent = 0;
   int            gen_gap_percent = 0;
   int            gen_gap_max = 0;
+  int            gen_split_percent = 0;    // STATE packets with idle cycles between their beats
   int            gen_age_limit = 0;
   bit [255:0]    pool_block[$];
   bit            pool_flag[$];
@@ -550,6 +558,8 @@ module maracal_dbc_tb;
     if (planner.current_state < 0 || prng.chance(gen_state_percent, 100)) begin
       generate_state();
       if (gap > 0) cmd_queue[cmd_queue.size() - 2].gap = gap;
+      if (gen_split_percent > 0 && prng.chance(gen_split_percent, 100))
+        cmd_queue[cmd_queue.size() - 1].gap = prng.range(1, 3);
       return;
     end
     generate_draw();
@@ -663,7 +673,8 @@ module maracal_dbc_tb;
     int         state;
     string      problem;
     int         latency;
-    int         joined;
+    bit         resource_lane;
+    bit         draw_lane;
 
     descriptor = parse_descriptor[port];
     tag = parse_tag[port];
@@ -712,56 +723,76 @@ module maracal_dbc_tb;
     end
     batch.last_beat_cycle = last_seen;
     batch.state_beats = follows;
+    if (batch.aged) aged_closes_seen++;
 
-    // close order on one port
-    if (batch.close_serial >= 0) begin
+    // The resource lane takes the order-independent batches closed for
+    // resources, and the draw lane everything else. An aged or exposed
+    // order-independent batch that the model closed by another rule may
+    // have gone by either lane, and so may every order-independent batch
+    // once the model has given up exact prediction.
+    resource_lane = batch.seen_closed && batch.order_independent;
+    draw_lane = !batch.order_independent ||
+                model.exact && !(batch.seen_closed || batch.aged || batch.exposed);
+    if (!resource_lane && !draw_lane) unknown_lane++;
+
+    // close order on one port, within the draw lane
+    if (draw_lane && batch.close_serial >= 0) begin
       if (batch.close_serial < last_close_serial[port])
-        fail($sformatf("port %0d issued close %0d after close %0d: %s", port, batch.close_serial,
+        fail($sformatf("port %0d issued close %0d after close %0d of the draw lane: %s", port, batch.close_serial,
                        last_close_serial[port], batch.describe()));
       last_close_serial[port] = batch.close_serial;
     end
 
-    // Aged batches leave oldest first, and a port queue keeps close order. An
-    // aged youngest batch that rule 2b closes may pass older aged ones.
-    if (batch.aged && batch.serial >= 0 && batch.cause != CLOSE_ORDER) begin
-      if (batch.serial < last_aged_serial[port])
-        fail($sformatf("port %0d issued aged batch %0d after the younger aged batch %0d: %s", port,
-                       batch.serial, last_aged_serial[port], batch.describe()));
-      last_aged_serial[port] = batch.serial;
-      aged_closes_seen++;
+    // the resource lane issues oldest first
+    if (resource_lane) begin
+      if (batch.draws[0].position < last_lane_position[port])
+        fail($sformatf("port %0d issued a resource close opened by draw #%0d after one opened by draw #%0d: %s", port,
+                       batch.draws[0].position, last_lane_position[port], batch.describe()));
+      last_lane_position[port] = batch.draws[0].position;
     end
 
-    // an order-dependent batch closes before any batch opened after it
+    // An order-dependent batch closes before any batch opened after it. A
+    // batch of the resource lane may pass it.
     if (!batch.order_independent && batch.draws[0].position < max_open_position[port])
       fail($sformatf("port %0d issued order-dependent %s after a batch opened later", port,
                      batch.describe()));
-    if (batch.draws[0].position > max_open_position[port])
+    if (draw_lane && batch.draws[0].position > max_open_position[port])
       max_open_position[port] = batch.draws[0].position;
 
     problem = model.issue(batch, tag, port);
     if (problem != "") fail($sformatf("port %0d: %s", port, problem));
 
     // latency bound of batches closed by a draw
-    if (batch.closer != null && bound_check && model.exact) begin
+    if (draw_lane && batch.closer != null && bound_check && model.exact) begin
       latency = int'(last_seen - batch.closer.accept_cycle);
       latency_batches++;
       if (latency > latency_max) latency_max = latency;
-      if (latency > LATENCY_BOUND) begin
-        joined = low_closes_between(batch.closer.accept_cycle - LOW_WINDOW, last_seen);
-        if (resource_low_edge >= batch.closer.accept_cycle - LOW_WINDOW && latency - LATENCY_BOUND <= joined) begin
-          latency_exemptions++;
-          if (latency > latency_exempt_max) latency_exempt_max = latency;
-          note($sformatf("port %0d: last beat valid %0d edges after the closing draw %06h, exempt behind %0d resource closes with %s: %s",
-                         port, latency, batch.closer.draw_id, joined, resource_low_text, batch.describe()));
-        end else begin
-          fail($sformatf("port %0d: last beat valid %0d edges after the closing draw %06h (bound %0d): %s",
-                         port, latency, batch.closer.draw_id, LATENCY_BOUND, batch.describe()));
-        end
-      end
+      if (latency > LATENCY_BOUND)
+        miss_bound($sformatf("port %0d: last beat valid after edge %0d, %0d edges after the closing draw %06h at edge %0d (bound %0d): %s",
+                             port, last_seen, latency, batch.closer.draw_id, batch.closer.accept_cycle,
+                             LATENCY_BOUND, batch.describe()));
     end
 
     batches_seen[port]++;
     cpl_queue[port].push_back('{at_edge + longint'(prng.range(cpl_delay_min, cpl_delay_max)), tag, 0, 1});
+  endfunction
+
+  function automatic void miss_bound(string message);
+    if (!count_misses) begin
+      fail(message);
+      return;
+    end
+    if (bound_misses == 0) first_bound_miss = message;
+    bound_misses++;
+  endfunction
+
+  function automatic void miss_stall(string message);
+    if (!count_misses) begin
+      fail(message);
+      return;
+    end
+    if (stall_misses == 0) first_stall_miss = message;
+    stall_misses++;
   endfunction
 
   function automatic string pending_text();
@@ -780,13 +811,19 @@ module maracal_dbc_tb;
   // The bench counts what the block may hold at most, because a resource
   // close is legal whenever the block may see a resource low. The model takes
   // a draw two edges ahead of the window, and it still counts what the block
-  // frees for reports read ahead of ret_data.
+  // frees for reports read ahead of ret_data. The block reads its counts
+  // registered, so a batch is exposed when it was the model's oldest open
+  // batch within LOW_MARGIN edges of a low count.
   function automatic void watch_resources(longint now);
     int numbers;
     int places;
     int payloads;
     int states;
+    bit low;
     bit seen_state [int];
+
+    if (model.window.size() > 0) oldest_recent.push_back(model.window[0]);
+    while (oldest_recent.size() > LOW_MARGIN) void'(oldest_recent.pop_front());
 
     numbers = model.open_count() + model.closed.size();
     for (int n = 0; n < BATCH_NUMBERS; n++)
@@ -798,27 +835,30 @@ module maracal_dbc_tb;
     if (model.current_state >= 0) seen_state[model.current_state] = 1;
     states = seen_state.num();
 
-    if (BATCH_NUMBERS - numbers < 64) resource_low_text = $sformatf("%0d batch numbers free by the bench's count", BATCH_NUMBERS - numbers);
-    else if (SEQUENCE_PLACES - places < 64) resource_low_text = $sformatf("%0d sequence places free by the bench's count", SEQUENCE_PLACES - places);
-    else if (PAYLOAD_SLOTS - payloads < 16) resource_low_text = $sformatf("%0d payload slots free by the bench's count", PAYLOAD_SLOTS - payloads);
-    else if (STATE_SLOTS - states < 16) resource_low_text = $sformatf("%0d state slots free by the bench's count", STATE_SLOTS - states);
-    else return;
-    resource_low_edge = now;
+    low = BATCH_NUMBERS - numbers < 64 || SEQUENCE_PLACES - places < 64 || PAYLOAD_SLOTS - payloads < 16 ||
+          STATE_SLOTS - states < 16;
+
+    if (low) begin
+      if (now > low_until) foreach (oldest_recent[i]) expose(oldest_recent[i]);
+      low_until = now + LOW_MARGIN;
+    end
+    if (now <= low_until && model.window.size() > 0) expose(model.window[0]);
   endfunction
 
-  function automatic int low_closes_between(longint from_edge, longint to_edge);
-    int count;
-    count = 0;
-    foreach (low_close_edges[i])
-      if (low_close_edges[i] >= from_edge && low_close_edges[i] <= to_edge) count++;
-    return count;
+  function automatic void expose(dbc_batch batch);
+    if (batch.exposed) return;
+    batch.exposed = 1;
+    exposed_count++;
   endfunction
 
   // A batch that the model holds open may leave by a resource close when it
-  // is aged, or when the bench has seen a resource below its threshold.
-  function automatic void resource_descriptor(int port, bit [127:0] data, longint at_edge);
+  // is aged, or when it was exposed to a low resource. Resource closes take
+  // the oldest open batch, so any older batch still open in the model was
+  // closed ahead of it and waits in the resource lane or a port queue.
+  function automatic void resource_descriptor(int port, bit [127:0] data);
     dbc_batch seen;
     dbc_batch entry;
+    dbc_batch older;
     int       rank;
     seen = new();
     seen.order_independent = data[113];
@@ -831,21 +871,24 @@ module maracal_dbc_tb;
     if (rank < 0) rank = model.rewind_to_close(seen);
     if (rank < 0) return;
     entry = model.window[rank];
-    if (!entry.aged && at_edge - resource_low_edge > LOW_WINDOW) begin
-      fail($sformatf("port %0d issued open batch %s, which is not aged, with no resource below its threshold in the last %0d edges",
-                     port, entry.describe(), LOW_WINDOW));
+    if (!entry.aged && !entry.exposed) begin
+      fail($sformatf("port %0d issued open batch %s, which is not aged and was not the oldest open batch while a resource was below its threshold",
+                     port, entry.describe()));
       return;
     end
-    if (rank > 0)
-      fail($sformatf("port %0d: a resource close took %s with %0d older batches open, the oldest %s", port,
-                     entry.describe(), rank, model.window[0].describe()));
-    if (rank > aged_rank_max) aged_rank_max = rank;
-    if (!entry.aged) begin
-      resource_closes_seen++;
-      low_close_edges.push_back(at_edge);
-      while (low_close_edges.size() > 64) void'(low_close_edges.pop_front());
+    for (int i = 0; i < rank; i++) begin
+      older = model.window[i];
+      if (!older.order_independent || !(older.aged || older.exposed)) begin
+        fail($sformatf("port %0d: a resource close took %s with %0d older batches open, among them %s", port,
+                       entry.describe(), rank, older.describe()));
+        return;
+      end
     end
+    if (rank > aged_rank_max) aged_rank_max = rank;
+    for (int i = 0; i <= rank; i++) if (!model.window[i].aged) resource_closes_seen++;
     void'(model.take_resource_close(rank));
+    if (model.replay_problem != "")
+      fail($sformatf("port %0d: resource close of %s found late, but %s", port, entry.describe(), model.replay_problem));
   endfunction
 
   function automatic void port_beat(int port, bit [127:0] data, bit [15:0] tag,
@@ -865,7 +908,7 @@ module maracal_dbc_tb;
           fail($sformatf("port %0d index merge of %0d above 4,096", port, data[47:32]));
         if (data[115:114] == KIND_INSTANCE && (data[95:80] > MAX_MERGED_COUNT))
           fail($sformatf("port %0d instance merge of %0d above 4,096", port, data[95:80]));
-        if (model.exact) resource_descriptor(port, data, at_edge);
+        if (model.exact) resource_descriptor(port, data);
         parse_descriptor[port] = data;
         parse_tag[port] = tag;
         outstanding[port]++;
@@ -1095,7 +1138,8 @@ module maracal_dbc_tb;
       if (stall_run > stall_run_max) stall_run_max = stall_run;
       if (stall_check && !flush_drain && !timeout_drain && !timeout_maybe &&
           !(!model.exact && applied_timeout != 0 && now - last_timer_edge >= applied_timeout))
-        fail("cmd_ready fell outside a FLUSH or timeout drain with every port ready");
+        miss_stall($sformatf("cmd_ready 0 after edge %0d, outside a FLUSH or timeout drain with every port ready (%0d open, %0d closed and waiting in the model)",
+                             now, model.open_count(), model.closed.size()));
     end
 
     if (now - last_progress_edge > PROGRESS_LIMIT && work_pending())
@@ -1166,7 +1210,8 @@ module maracal_dbc_tb;
     flush_drain = 0;
     timeout_drain = 0;
     timeout_maybe = 0;
-    last_aged_serial = '{default: -1};
+    last_lane_position = '{default: -1};
+    oldest_recent.delete();
     aged_recent.delete();
     last_beat_flush = 0;
     flush_drained = 0;
@@ -1438,8 +1483,8 @@ module maracal_dbc_tb;
                    batches_seen[2], batches_seen[3], reports, reg_accesses));
     note($sformatf("largest latency %0d over %0d batches closed by draws, longest stall %0d edges",
                    latency_max, latency_batches, stall_run_max));
-    note($sformatf("%0d aged batches issued, %0d resource closes of young batches with a resource low, %0d latency exemptions (largest %0d edges), %0d idle timeouts predicted",
-                   aged_closes_seen, resource_closes_seen, latency_exemptions, latency_exempt_max, timeouts_predicted));
+    note($sformatf("%0d aged batches issued, %0d resource closes of young batches with a resource low, %0d batches exposed to a low resource, %0d issued by a lane the bench cannot tell, at most %0d older batches taken with a resource close, %0d idle timeouts predicted",
+                   aged_closes_seen, resource_closes_seen, exposed_count, unknown_lane, aged_rank_max, timeouts_predicted));
     if (finished) return;
     finished = 1;
     if (error_count > 0)
@@ -2804,6 +2849,7 @@ module maracal_dbc_tb;
   task automatic test_resets_cfg();
     bit [31:0] value;
     bit        done;
+    longint    port_3_before;
 
     all_ready();
     bound_check = 1;
@@ -2813,6 +2859,7 @@ module maracal_dbc_tb;
     quiesce();
     bound_check = 0;
     stall_check = 0;
+    port_3_before = batches_seen[3];
     reg_write(REG_CREDIT, 32'h0040_4040);
     reg_write(REG_CONFIG, 0);
     workload_mix();
@@ -2831,7 +2878,7 @@ module maracal_dbc_tb;
     if (model.exact && model.open_count() > 0)
       note($sformatf("%0d batches stay open on the applied timeout of 0", model.open_count()));
     quiesce();
-    if (batches_seen[3] != 0) fail("port 3 took a batch on an applied credit of 0");
+    if (batches_seen[3] != port_3_before) fail("port 3 took a batch on an applied credit of 0");
     reg_write(REG_CREDIT, CREDIT_RESET);
     reg_write(REG_CONFIG, 64);
     bound_check = 1;
@@ -3363,8 +3410,9 @@ module maracal_dbc_tb;
   endtask
 
   // Order-independent batches left open, then order-dependent draws that
-  // each close a batch. The old batches need issue cycles that this input
-  // never leaves free.
+  // each close a batch. The old batches age while the input leaves no free
+  // cycle, and must leave by the resource lane beside the draw closes, with
+  // no stall and every draw-closed batch within the bound.
   task automatic test_sustained_open();
     bit [255:0] block_x;
     bit [255:0] block_y;
@@ -3376,11 +3424,11 @@ module maracal_dbc_tb;
     string      left_open;
 
     all_ready();
-    bound_check = 0;
-    stall_check = 0;
     reg_write(REG_CONFIG, 0);
     cpl_delay_min = 1;
     cpl_delay_max = 40;
+    edges(100);
+    start_counting();
     block_x = new_block();
     block_y = new_block();
     first = model.draws.size();
@@ -3394,13 +3442,190 @@ module maracal_dbc_tb;
     stream_end();
     drain();
     next_draw_latency(first, model.draws.size(), worst, over, counted, worst_edge);
-    left_open = $sformatf("%s; order-dependent batches %0d, largest latency %0d edges (closing draw at edge %0d), %0d above %0d",
-                          stream_text(), counted, worst, worst_edge, over, LATENCY_BOUND);
+    left_open = $sformatf("%s; %s; order-dependent batches closed by the next draw %0d, largest latency %0d edges (closing draw at edge %0d)",
+                          stream_text(), miss_text(), counted, worst, worst_edge);
     note({"sustained, batches left open: ", left_open});
-    if (stream_stall_cycles > 0 || over > 0)
-      fail({"sustained input with every port ready, batches left open: ", left_open});
+    stop_counting({"sustained input with every port ready, batches left open: ", left_open});
     reg_write(REG_CONFIG, CONFIG_RESET);
     resume_exact();
+  endtask
+
+  // AGED STATES
+
+  // Old order-independent batches, each in a state of its own, beside a
+  // stream of short order-dependent batches in new states, each closed by
+  // rule 2b of the draw that opens the next. The old batches age 64 draws
+  // after their first and leave by the resource lane, in the cycles of the
+  // STATE packets or beside a draw close, while the state table takes a new
+  // block every few cycles and the ports read it for nearly every batch.
+  task automatic test_aged_states();
+    int        rounds;
+    int        old_count;
+    int        batch_count;
+    int        first;
+    int        left_early;
+    int        missed_rounds;
+    int        misses_before;
+    int        old_total;
+    int        early_total;
+    bit        idle;
+    bit [31:0] x;
+    longint    flush_edge;
+    dbc_draw   draw;
+
+    all_ready();
+    reg_write(REG_CONFIG, 0);
+    cpl_delay_min = 1;
+    cpl_delay_max = 6;
+    rounds = 64;
+    void'($value$plusargs("rounds=%d", rounds));
+    missed_rounds = 0;
+    old_total = 0;
+    early_total = 0;
+    edges(100);
+    start_counting();
+
+    for (int round = 0; round < rounds; round++) begin
+      old_count = prng.range(6, 12);
+      batch_count = prng.range(200, 260);
+      first = model.draws.size();
+      misses_before = bound_misses + stall_misses;
+      repeat (old_count) begin
+        queue_state(new_block(), 1);
+        void'(queue_draw(base(), 3, base(), 1));
+      end
+
+      // Most batches are one draw, so a new block comes every three or four
+      // cycles. One idle cycle follows about one batch in ten.
+      idle = 0;
+      for (int k = 0; k < batch_count; k++) begin
+        x = base();
+        if (k == 0 || prng.chance(80, 100)) begin
+          queue_state(new_block(), 0, idle);
+          void'(queue_draw(x, 1, 0, 1));
+        end else begin
+          void'(queue_draw(x, 1, 0, 1, idle));
+        end
+        if (prng.chance(1, 5)) void'(queue_draw(x + 1, 1, 0, 1));
+        idle = prng.chance(1, 10);
+      end
+      wait_sent();
+      flush_edge = core_edges;
+      drain();
+
+      left_early = 0;
+      for (int i = first; i < first + old_count; i++) begin
+        draw = model.draws[i];
+        if (draw.batch != null) begin
+          if (draw.batch.last_beat_cycle < flush_edge) left_early++;
+        end
+      end
+      if (bound_misses + stall_misses > misses_before) begin
+        missed_rounds++;
+        note($sformatf("aged states round %0d missed: %0d old batches, %0d of them issued before the FLUSH, %0d short batches",
+                       round, old_count, left_early, batch_count));
+      end
+      old_total += old_count;
+      early_total += left_early;
+    end
+
+    note($sformatf("aged states: %0d of %0d rounds missed, %0d of %0d old batches issued before the FLUSH of their round; %s",
+                   missed_rounds, rounds, early_total, old_total, miss_text()));
+    stop_counting($sformatf("aged batches beside new states: %0d of %0d rounds missed; %s", missed_rounds, rounds,
+                            miss_text()));
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
+  // MIXED TRAFFIC
+
+  // Long random traffic at the full input rate from twelve states, half of
+  // them order-independent. A STATE packet comes before about one draw in
+  // eight, and half the draws abut a candidate, two in five of those filling
+  // it to exactly 4,096, and one beat in fifty has an unknown code. There is
+  // no FLUSH and no idle cycle but the odd one between the two beats of a
+  // STATE packet, so aged batches, closes by rules 1, 2a, 2b and 2c and the
+  // state table's writes meet in every combination.
+  task automatic test_mixed();
+    int beats;
+
+    all_ready();
+    reg_write(REG_CONFIG, 0);
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+    set_generator(11, 50, 50);
+    gen_nofit_percent = 5;
+    gen_fill_percent = 40;
+    gen_zero_percent = 0;
+    gen_big_percent = 5;
+    gen_wrap_percent = 2;
+    gen_revisit_percent = 0;
+    gen_flush_permille = 0;
+    gen_unknown_percent = 2;
+    gen_gap_percent = 0;
+    gen_split_percent = 12;
+    gen_age_limit = 0;
+    gen_pool_size = 12;
+    pool_block.delete();
+    pool_flag.delete();
+    for (int i = 0; i < gen_pool_size; i++) begin
+      pool_block.push_back(new_block());
+      pool_flag.push_back(i % 2);
+    end
+    beats = 40000;
+    void'($value$plusargs("beats=%d", beats));
+    edges(100);
+    start_counting();
+
+    // about 1.1 beats per packet
+    stream_begin();
+    gen_remaining = beats * 9 / 10;
+    gen_mode = GEN_RUN;
+    stream_end();
+    gen_mode = GEN_OFF;
+    drain();
+
+    note($sformatf("mixed traffic: %s; %s", stream_text(), miss_text()));
+    stop_counting($sformatf("mixed traffic with every port ready: %s; %s", stream_text(), miss_text()));
+    gen_pool_size = 0;
+    gen_split_percent = 0;
+    pool_block.delete();
+    pool_flag.delete();
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
+  // MISS COUNTS
+
+  // The bound and the input rate are checked on every batch and cycle, and
+  // reported together at the end of the test.
+  task automatic start_counting();
+    bound_check = 1;
+    stall_check = 1;
+    count_misses = 1;
+    bound_misses = 0;
+    stall_misses = 0;
+    first_bound_miss = "";
+    first_stall_miss = "";
+    latency_max = 0;
+    latency_batches = 0;
+  endtask
+
+  function automatic string miss_text();
+    string text;
+    text = $sformatf("%0d draw-closed batches, largest latency %0d edges, %0d above %0d; cmd_ready 0 for %0d cycles outside drains",
+                     latency_batches, latency_max, bound_misses, LATENCY_BOUND, stall_misses);
+    if (bound_misses > 0) text = {text, "; first late batch: ", first_bound_miss};
+    if (stall_misses > 0) text = {text, "; first stall: ", first_stall_miss};
+    return text;
+  endfunction
+
+  task automatic stop_counting(string summary);
+    count_misses = 0;
+    if (!finished) $display("FIGURE issue_latency_max %0d", latency_max);
+    if (bound_misses > 0 || stall_misses > 0) fail(summary);
+    bound_check = 0;
+    stall_check = 0;
   endtask
 
   // CLOSE LATENCY
@@ -3550,6 +3775,8 @@ module maracal_dbc_tb;
         "sustained":    test_sustained();
         "sustained_open": test_sustained_open();
         "close_latency": test_close_latency();
+        "aged_states":  test_aged_states();
+        "mixed":        test_mixed();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
