@@ -272,18 +272,22 @@ Other closes
   and the batches behind it then stay open, and in ``OPEN_COUNT``, until
   credit returns.
 * Resource closes: a batch is *aged* once 64 more draws, dropped ones aside,
-  have been accepted after its first draw. An aged batch takes no more draws,
-  so a draw that would join it opens a new batch by rule 2 instead. The
-  oldest open batch closes when it is aged, or when fewer than 64 batch
+  have been accepted after its first draw, counted in acceptance order. The
+  64th draw after the first can still join it. An aged batch takes no more
+  draws, so a draw that would join it opens a new batch by rule 2 instead.
+  The oldest open batch closes when it is aged, or when fewer than 64 batch
   numbers, 64 sequence-table places, 16 payload slots or 16 state slots are
-  free. At most one such close happens per cycle, and never in a cycle in
-  which the accepted draw joins or closes the oldest batch. An
-  order-independent batch closed this way goes to the resource lane (see
-  "Issue"), which holds up to four closed batches, and no such close happens
-  while it is full. An order-dependent batch is the oldest only when it is
-  the one open batch. It closes this way only in a cycle with no other close
-  and no closed batch waiting for the draw lane, and is issued by the draw
-  lane.
+  free. At most one such close happens per cycle, never during a FLUSH or
+  timeout drain, and never in a cycle in which the accepted draw joins or
+  closes the oldest batch. An order-independent batch closed this way goes to
+  the resource lane (see "Issue"), which holds up to four closed batches, and
+  no such close happens while it is full. An order-dependent batch is the
+  oldest only when it is the one open batch. It closes this way only in a
+  cycle with no other close and no closed batch waiting for the draw lane,
+  and is issued by the draw lane. Whether an aged oldest batch, or the oldest
+  batch while a resource is below its threshold, left by a resource close or
+  by rule 2c is not visible at the ports, so such a batch is taken as
+  resource-closed for the latency bound and for order.
 
 Stalls
 ~~~~~~
@@ -294,16 +298,17 @@ of these holds:
 * no sequence-table place is free (512 places, one per draw from acceptance to
   retire);
 * no batch number (256), payload slot (128) or state slot (128) is free;
-* the close queue is nearly full, which happens only when ports are
-  back-pressured or out of credit.
+* the close queue has passed four waiting records, and after that until it is
+  empty, which happens only when ports are back-pressured or out of credit.
 
 A stall takes effect up to two cycles late. Beats accepted meanwhile wait in
 the block, and reports already read from the sequence table wait for
 ``ret_ready``. A stall never drops or reorders beats.
 
-With every port ready, credit available and completions returned within 40
-cycles, ``cmd_ready`` stays 1 except for FLUSH and timeout drains, so one beat
-is accepted per cycle at every ``WINDOW_DEPTH`` from 16 to 48. Aged batches
+Once every port has been ready, with credit available and completions
+returned within 40 cycles, for 100 cycles, ``cmd_ready`` stays 1 except for
+FLUSH and timeout drains, so one beat is accepted per cycle at every
+``WINDOW_DEPTH`` from 16 to 48. Aged batches
 close 64 draws after their first draw and leave by the resource lane beside
 the draw closes, which keeps the draws and batch numbers in use far below the
 limits.
@@ -325,9 +330,12 @@ the same port.
 
 A batch goes to a port whose outstanding batch count is below its credit
 limit and whose queue has room, and the two lanes never issue to one port in
-the same cycle. The choice among such ports is free for the testbench: the
-block prefers a port whose last state equals the batch's state, then the port
-with the shortest queue, then the lowest port number.
+the same cycle. The choice among such ports is free for the testbench. For a
+draw-lane batch the block prefers a port whose last state equals the batch's
+state and whose queue holds at most two beats, then any port whose queue
+holds at most two beats, then a port with the batch's state. Among equals it
+takes the port with the shortest queue, then the lowest port number. The
+resource lane prefers a port with the batch's state, then the shortest queue.
 
 Beats
 ~~~~~
@@ -556,7 +564,7 @@ Core reset
 
 While ``core_rst_n`` is low, and for up to three core_clk edges after it
 rises, ``cmd_ready``, every ``batK_valid`` and ``ret_valid`` are 0. The window,
-close queue, port queues, credits, scoreboard, sequence table pointers,
+close queue, resource queue, port queues, credits, scoreboard, sequence table pointers,
 counters and ``STATUS`` are cleared, every port forgets its last state, and the
 applied configuration returns to its reset values. ``cmd_ready`` first rises
 one edge after the rest of the core leaves reset.

@@ -103,21 +103,27 @@ as draws arrive, so a backlog of unretired draws never shrinks while a draw
 is accepted every cycle. The closes must therefore keep the backlog small
 from the start rather than react near the limits. A batch ages 64 draws
 after its first draw, takes no more draws and closes as the oldest. A draw
-then retires at most about 64 + 53 cycles after it is accepted: 64 for its
-batch to age, then a round trip of issue (9 cycles), a completion within 40
-cycles and the retire (about 4 cycles). That keeps fewer than about 120
-sequence places and batch numbers in use at full rate, far below 512 and
-256. The thresholds (64 batch numbers, 64 sequence places, 16 payload slots,
-16 state slots) remain as a second trigger for back-pressure and withheld
-completions.
+then retires about 64 + 53 cycles after it is accepted, plus its batch's wait
+in the resource queue: 64 for its batch to age, then a round trip of issue
+(9 cycles), a completion within 40 cycles and the retire (about 4 cycles).
+That keeps fewer than about 130 sequence places and batch numbers in use at
+full rate, far below 512 and 256. The thresholds (64 batch numbers, 64
+sequence places) remain as a second trigger for back-pressure and withheld
+completions. Payload and state slots are held only by open and waiting
+batches (and the current state), at most 48 + 8 + 4 + 3 + 1 = 64 of 128, so
+their thresholds of 16 and their stalls are a guard that the block never
+reaches.
 
 Every batch needs one issue, and a stream of draws that each close a batch
 needs one issue per cycle for itself. Old batches left open then find no free
-issue cycle, yet they must leave within about 150 cycles, or the batch
-numbers held behind their unretired draws run out. The distributor therefore
-issues on two lanes. The draw lane takes the closes of draws, FLUSH and the
-idle timeout in close order, and the resource lane takes the resource closes
-beside it.
+issue cycle. With one batch opening per cycle, an aged batch must be issued
+within about 256 - 64 - 53 = 139 cycles of ageing, or the batch numbers held
+behind its unretired draws run out. The distributor therefore issues on two
+lanes. The draw lane takes the closes of draws, FLUSH and the idle timeout in
+close order, and the resource lane takes the resource closes beside it. The
+window closes into the resource queue only while the records in it and the
+one arriving in the cycle number fewer than four, because the queue level
+that it reads is registered.
 
 Outline and RTL freeze
 ----------------------
@@ -202,10 +208,11 @@ close and with the queue empty, so it is issued at the next edge, ahead of any
 later record. A draw's record therefore never finds more than one record
 waiting ahead of it.
 
-The draw lane has priority on every shared resource. The resource lane takes
-only ports that the draw lane cannot choose in the same cycle, so it waits
-whenever a draw-lane batch needs the state table, and it reads the state
-table only while no block waits in the write buffer.
+The draw lane has priority on every shared resource. The resource lane leaves
+out the ports among which the draw lane chooses in that cycle. It reads the
+state table only in a cycle in which the draw lane does not and no block
+waits in the write buffer. A resource-lane batch whose state is on a port
+that it may take needs no read.
 
 The state table refuses a read only in the cycle in which a third block
 arrives while both write-buffer entries are full. The buffer writes in every
@@ -216,6 +223,14 @@ at most one draw-lane record leaves at least one of the two no-draw cycles of
 each STATE packet without a read, so a draw-lane record is never refused. The
 bound is therefore met, with no margin for the second batch of a double close
 that sends state beats.
+
+After back-pressure the bound returns within the 100 cycles that it allows.
+A draw-lane batch goes to a matching port only while at most two beats wait
+ahead of it there, and otherwise to a short port with state beats, so a long
+port queue receives no draw-lane batch while a short port is free and drains
+at one beat per cycle (64 beats and the two registers). Once the close queue
+has passed four records, draws wait until it is empty, so no backlog of
+records outlives the stall either.
 
 The heaviest case for the input rate is a draw in every cycle that closes a
 batch while up to ``WINDOW_DEPTH`` old order-independent batches age. The draw
@@ -285,10 +300,12 @@ one. The resource queue takes one record per cycle from the window's resource
 closes and the resource lane issues one. A record carries the batch number and
 generation, the state slot, the hash and flag, the payload slot, both counts
 and the merge kind. Each lane picks a port with credit, queue room for three
-beats and no batch being written into it, preferring a port whose last state
-equals the batch's, then the shortest queue, then the lowest number. The
-resource lane leaves out every port that the draw lane could choose in that
-cycle. A lane reads its own copy of the payload slot always and the state slot
+beats beyond the beats already issued to it and not yet written, and no
+batch with state beats issued to it at either of the two previous edges. The
+draw lane prefers a matching port with at most two beats ahead, then any such
+short port, then a matching port, then the shortest queue, then the lowest
+number. The resource lane leaves out the ports among which the draw lane
+chooses in that cycle and prefers a matching port, then the shortest queue. A lane reads its own copy of the payload slot always and the state slot
 when state beats are needed, and the slot is freed after the read. At most one
 lane reads the state table per cycle, so one state-beat pipeline serves both.
 
