@@ -198,20 +198,115 @@ Second review
      - serious
      - A batch ages 64 draws after its first draw, takes no more draws and
        closes as the oldest, so the unretired draws stay far below the
-       limits. A resource close may join the close of a draw of an
-       order-dependent state while at most one record waits, which still
-       leaves a backlog of at most one, since a STATE packet lies between it
-       and the next double close (Murphi window model, finding 1). With a
-       resource low it may join any single draw close with up to six records
-       waiting. Up to ``WINDOW_DEPTH`` batches left open ahead of a draw in
-       every cycle that closes a batch still stall the input, about one
-       cycle per old batch, because the old batches need issue cycles that
-       the input never leaves. Two issues per cycle were not adopted,
-       because the state table and the payload store have one read port
-       each.
+       limits. Resource closes are issued by a second lane beside the draw
+       closes (see the review of the two-lane issue below), because a stream
+       that closes a batch in every cycle leaves the draw lane no free issue
+       cycle for the old batches.
      - ``test=sustained`` (abutting draws and mixed traffic at the full
-       rate, no stall); ``test=sustained_open`` (the shape that stalls, a
-       listed miss in signoff/pending: 13 stall cycles at depth 16, 45 at depth
-       48); ``test=resources`` (the Murphi finding-1 sequence, every credit
-       at 0 with closes waiting); Murphi window model (earlier rules, see
-       doc/protocol_model.rst)
+       rate, no stall); ``test=sustained_open`` (``WINDOW_DEPTH`` batches
+       left open ahead of a draw in every cycle that closes a batch, no
+       stall and the bound at depths 16 and 48); ``test=resources``;
+       Murphi window model (doc/protocol_model.rst)
+
+Review of the two-lane issue
+----------------------------
+
+The change to two issue lanes (a resource queue, a second payload copy and
+two state releases per cycle) was reviewed in the same way, against the
+requirements and the changed specification only. The rows below are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After back-pressure ends, order-dependent draws that each close a
+       batch keep a 56-beat backlog on the one port with their state, one
+       beat in and one out per cycle, so every batch is about 61 edges
+       late for as long as the stream lasts. After a credit stall, three
+       records stay ahead of every new one in the close queue in the same
+       way.
+     - serious
+     - A draw-lane batch goes to a matching port only while at most two
+       beats wait there, and otherwise to a short port with state beats.
+       Once the close queue has passed four records, draws wait until it is
+       empty.
+     - ``test=ready_recovery`` (a port held for 24 and 56 cycles under a
+       one-port stream); ``test=credit_recovery`` (every credit at 0 until
+       draws stall, then restored); both fail on the RTL before the fix
+   * - T2
+     - Read as written, "the resource lane leaves out every port that the
+       draw lane could choose" lets it issue only in cycles without a
+       draw-lane record. Old batches then wait until the batch numbers run
+       out and ``cmd_ready`` falls.
+     - serious
+     - The resource lane leaves out only the ports among which the draw
+       lane chooses in that cycle (the text now says so), and reads the
+       state table only in cycles in which the draw lane does not.
+     - ``test=sustained_open`` at depths 16 and 48; ``test=aged_states``;
+       Murphi window model
+   * - T3
+     - The resource queue level is registered, so a room check on it alone
+       lets a fifth record into the four-record queue while the resource
+       lane is blocked.
+     - serious
+     - The window counts the record arriving in the cycle with the level
+       (fewer than four together), as the specification now states.
+     - overflow assertion in ``dbc_distributor`` in every bench run;
+       ``test=resource_blocked`` (every credit at 0 while batches age one per
+       draw, then credit returns)
+   * - T4
+     - The interface did not say whether the 64th draw after a batch's
+       first draw can still join it, nor how a testbench tells a resource
+       close of the aged oldest batch from a rule-2c close of it.
+     - minor
+     - Stated: the 64th draw can still join, and such a batch counts as
+       resource-closed for the bound and for order.
+     - ``test=age_boundary`` (65 abutting draws, draws of another state in
+       between, and a full window)
+   * - T5
+     - Whether resource closes go on during a FLUSH or timeout drain was not
+       stated.
+     - minor
+     - Stated that none happens then.
+     - ``test=flush``; ``test=idle_timer``
+   * - T6
+     - The promise of one beat per cycle had no settling time, and is not
+       met right after a credit stall.
+     - minor
+     - It now holds once the conditions have held for 100 cycles, as the
+       bound does.
+     - ``test=sustained_open``; ``test=mixed``
+   * - T7
+     - The core reset list left out the resource queue.
+     - minor
+     - Added to interface.rst, "Core reset".
+     - ``test=resets_core``
+   * - T8
+     - The plan's queue-room check ignored beats issued but not yet
+       written, and "no batch being written into it" was not defined across
+       the lanes.
+     - serious as written
+     - The specification now states the rule that the RTL applies: room for
+       three beats beyond those in flight, and no batch with state beats
+       issued to the port at either of the two previous edges by either
+       lane.
+     - one-beat-per-port assertion in ``dbc_distributor`` in every bench
+       run; ``test=backpressure``
+   * - T9
+     - The retire budget left out the resource-queue wait, the limit on it
+       was not derived, and the payload and state-slot thresholds can never
+       be reached.
+     - minor
+     - Derived in spec.rst, "Sizes": an aged batch must be issued within
+       about 139 cycles of ageing, and the payload and state-slot
+       thresholds are a guard that is never reached.
+     - ``test=sustained_open``, ``test=aged_states`` and ``test=mixed`` fail
+       if any resource falls below its threshold, and report the peak batch
+       numbers and sequence places in use

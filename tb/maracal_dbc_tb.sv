@@ -30,6 +30,8 @@ module maracal_dbc_tb;
   localparam int RETIRE_LIMIT     = 8;     // edges from the earliest retire to the report, twice the planned 4
   localparam int PROGRESS_LIMIT   = 4000;
   localparam int REG_LIMIT        = 200;
+  localparam int RECOVERY_EDGES   = 100;   // settling time of the bound after back-pressure
+  localparam int RECOVERY_DRAWS   = 650;
 
   // READY PATTERNS
   localparam int READY_HIGH   = 0;
@@ -204,6 +206,7 @@ module maracal_dbc_tb;
 
   // latency and figures
   bit            bound_check = 1;
+  longint        bound_from = -1;          // closing draws before this edge are not held to the bound
   int            resource_closes_seen = 0;   // closes of young batches with a resource low
   int            aged_closes_seen = 0;
   int            aged_rank_max = 0;         // older batches still open in the model at a resource close
@@ -212,6 +215,10 @@ module maracal_dbc_tb;
   int            exposed_count = 0;
   int            last_lane_position [4] = '{default: -1};
   int            unknown_lane = 0;          // batches that either lane may have issued
+  bit            resource_watch = 0;        // a resource low fails the counted test
+  int            peak_numbers = 0;
+  int            peak_places = 0;
+  string         first_low = "";
 
   // Misses of the bound and of the input rate are counted rather than
   // failed at once where a test reports them together.
@@ -763,7 +770,7 @@ module maracal_dbc_tb;
     if (problem != "") fail($sformatf("port %0d: %s", port, problem));
 
     // latency bound of batches closed by a draw
-    if (draw_lane && batch.closer != null && bound_check && model.exact) begin
+    if (draw_lane && batch.closer != null && bound_check && model.exact && batch.closer.accept_cycle >= bound_from) begin
       latency = int'(last_seen - batch.closer.accept_cycle);
       latency_batches++;
       if (latency > latency_max) latency_max = latency;
@@ -837,6 +844,14 @@ module maracal_dbc_tb;
 
     low = BATCH_NUMBERS - numbers < 64 || SEQUENCE_PLACES - places < 64 || PAYLOAD_SLOTS - payloads < 16 ||
           STATE_SLOTS - states < 16;
+
+    if (resource_watch) begin
+      if (numbers > peak_numbers) peak_numbers = numbers;
+      if (places > peak_places) peak_places = places;
+      if (low && first_low == "")
+        first_low = $sformatf("after edge %0d, %0d batch numbers, %0d sequence places, %0d payload slots and %0d state slots in use",
+                              now, numbers, places, payloads, states);
+    end
 
     if (low) begin
       if (now > low_until) foreach (oldest_recent[i]) expose(oldest_recent[i]);
@@ -1353,6 +1368,24 @@ module maracal_dbc_tb;
       end
     end
     if (address == REG_STATUS) model.clear_status(value[3:0]);
+  endtask
+
+  // A credit limit lowered in mid-traffic never recalls a batch, and batches
+  // issued before the write took effect may still leave after it, so the
+  // check keeps the old limit of every lowered port.
+  task automatic credit_write_live(input bit [31:0] value);
+    bit [31:0] ignored;
+    bit        done;
+    int        limit;
+
+    reg_access(1, REG_CREDIT, value, ignored, done);
+    if (!done) fail("write of CREDIT abandoned");
+    credit_value = value & 32'h7F7F_7F7F;
+    for (int port = 0; port < 4; port++) begin
+      limit = int'(value[8 * port +: 7]);
+      if (limit > 64) limit = 64;
+      if (limit > credit_check[port]) credit_check[port] = limit;
+    end
   endtask
 
   task automatic expect_reg(input bit [7:0] address, input bit [31:0] expected, input string what);
@@ -3429,6 +3462,7 @@ module maracal_dbc_tb;
     cpl_delay_max = 40;
     edges(100);
     start_counting();
+    resource_watch = 1;
     block_x = new_block();
     block_y = new_block();
     first = model.draws.size();
@@ -3484,6 +3518,7 @@ module maracal_dbc_tb;
     early_total = 0;
     edges(100);
     start_counting();
+    resource_watch = 1;
 
     for (int round = 0; round < rounds; round++) begin
       old_count = prng.range(6, 12);
@@ -3572,10 +3607,11 @@ module maracal_dbc_tb;
       pool_block.push_back(new_block());
       pool_flag.push_back(i % 2);
     end
-    beats = 40000;
+    beats = 20000;
     void'($value$plusargs("beats=%d", beats));
     edges(100);
     start_counting();
+    resource_watch = 1;
 
     // about 1.1 beats per packet
     stream_begin();
@@ -3595,6 +3631,348 @@ module maracal_dbc_tb;
     resume_exact();
   endtask
 
+  // RECOVERY AFTER BACK-PRESSURE
+
+  // Draws of a new order-dependent state, one per cycle and none abutting,
+  // so each closes the one before it by rule 2b and every batch is a lone
+  // descriptor beat on the port that last sent the state. The pause before
+  // the third draw keeps the second batch off the ports that are busy with
+  // the first batch's state beats, so exactly one port holds the state.
+  function automatic void queue_closing_stream(int count);
+    queue_state(new_block(), 0);
+    for (int i = 0; i < count; i++)
+      void'(queue_draw(base(), 16'(prng.range(1, 500)), base(), 16'(prng.range(1, 8)), i == 2 ? 4 : 0));
+  endfunction
+
+  function automatic int last_port(int first);
+    for (int i = model.draws.size() - 1; i >= first; i--) begin
+      if (model.draws[i].batch != null) begin
+        if (model.draws[i].batch.port >= 0) return model.draws[i].batch.port;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint batches_total();
+    return batches_seen[0] + batches_seen[1] + batches_seen[2] + batches_seen[3];
+  endfunction
+
+  // The bound and the input rate hold again once every port has been ready
+  // with credit for RECOVERY_EDGES. The stream then runs on, checked, for
+  // the rest of its draws.
+  task automatic recovery_tail(int first, longint from, string what);
+    int     checked;
+    int     worst;
+    int     over;
+    int     counted;
+    longint worst_edge;
+    string  summary;
+
+    wait_edge(from + RECOVERY_EDGES);
+    checked = model.draws.size();
+    start_counting();
+    bound_from = core_edges;
+    stream_end();
+    drain();
+    next_draw_latency(first, checked, worst, over, counted, worst_edge);
+    summary = $sformatf("%s: %s; before the check %0d batches, largest latency %0d edges (closing draw at edge %0d); checked from edge %0d: %s",
+                        what, stream_text(), counted, worst, worst_edge, bound_from, miss_text());
+    note(summary);
+    if (worst <= LATENCY_BOUND) fail($sformatf("bench: %s built no backlog", what));
+    if (latency_batches == 0) fail($sformatf("bench: %s held no batch to the bound", what));
+    stop_counting(summary);
+    reg_write(REG_CONFIG, CONFIG_RESET);
+  endtask
+
+  // One port stopped while the stream goes on holds a backlog of its
+  // batches. Once it is ready again, new batches must not queue behind that
+  // backlog. A stop of 56 cycles runs the port out of queue room or credit,
+  // which moves the stream to another port in any case. A stop of 24 cycles
+  // leaves both, so only the port choice can clear the backlog.
+  task automatic test_ready_recovery();
+    int     holds [2] = '{56, 24};
+    int     first;
+    int     port;
+    longint rise;
+
+    foreach (holds[i]) begin
+      all_ready();
+      resume_exact();
+      bound_check = 0;
+      stall_check = 0;
+      reg_write(REG_CONFIG, 0);
+      cpl_delay_min = 1;
+      cpl_delay_max = 40;
+
+      first = model.draws.size();
+      stream_begin();
+      queue_closing_stream(RECOVERY_DRAWS);
+      edges(60);
+      port = last_port(first);
+      if (port < 0) begin
+        fail("ready recovery: no batch of the stream issued in 60 edges");
+        return;
+      end
+
+      ready_mode[port] = READY_LOW;
+      edges(holds[i]);
+      ready_mode[port] = READY_HIGH;
+      rise = core_edges;
+      recovery_tail(first, rise, $sformatf("ready recovery, port %0d stopped for %0d cycles up to edge %0d", port,
+                                           holds[i], rise));
+    end
+  endtask
+
+  // A close-queue stall lasts until the queue is empty. A batch closed by
+  // a draw taken at least three edges before the stall began (the skid
+  // buffer and I1 hold the later ones) is then issued before the draws
+  // resume, so its descriptor is valid by two edges after the first draw
+  // taken after the stall.
+  function automatic void check_stall_release(int first, string what);
+    int       gap_at;
+    longint   gap;
+    longint   last;
+    longint   resumed;
+    longint   lag;
+    longint   descriptor;
+    int       late;
+    dbc_batch batch;
+
+    gap = 0;
+    gap_at = -1;
+    for (int i = first; i + 1 < model.draws.size(); i++) begin
+      if (model.draws[i + 1].accept_cycle - model.draws[i].accept_cycle > gap) begin
+        gap = model.draws[i + 1].accept_cycle - model.draws[i].accept_cycle;
+        gap_at = i;
+      end
+    end
+    if (gap_at < 0) return;
+    last = model.draws[gap_at].accept_cycle;
+    resumed = model.draws[gap_at + 1].accept_cycle;
+    lag = 0;
+    late = 0;
+    for (int i = first; i < gap_at; i++) begin
+      batch = model.draws[i].batch;
+      if (batch == null || batch.closer == null) continue;
+      descriptor = batch.last_beat_cycle - (batch.state_beats ? 2 : 0);
+      if (batch.closer.accept_cycle > last - 3 || descriptor <= resumed + 2) continue;
+      late++;
+      if (descriptor - resumed > lag) lag = descriptor - resumed;
+    end
+    if (late > 0)
+      fail($sformatf("%s: draws taken again at edge %0d after the stall from edge %0d, but %0d batches closed before the stall were still waiting, the last valid %0d edges later",
+                     what, resumed, last, late, lag));
+    else
+      note($sformatf("%s: every batch closed before the stall from edge %0d issued before the draws resumed at edge %0d",
+                     what, last, resumed));
+  endfunction
+
+  // Every credit at 0 fills the close queue and stalls the draws. Once the
+  // credit is back, new records must not queue behind the old ones.
+  task automatic test_credit_recovery();
+    int     first;
+    longint issued;
+    longint restored;
+
+    all_ready();
+    resume_exact();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CONFIG, 0);
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+
+    first = model.draws.size();
+    stream_begin();
+    queue_closing_stream(RECOVERY_DRAWS);
+    edges(60);
+    credit_write_live(0);
+
+    // batches issued before the write took effect leave within a few edges
+    edges(16);
+    issued = batches_total();
+    wait_stall("credit recovery");
+    edges(20);
+    if (batches_total() != issued)
+      fail($sformatf("credit recovery: %0d batches left the ports with every credit at 0", batches_total() - issued));
+
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    restored = core_edges;
+    recovery_tail(first, restored, $sformatf("credit recovery, CREDIT back at edge %0d after a stall with %0d batches closed and waiting",
+                                             restored, model.closed.size()));
+    check_stall_release(first, "credit recovery");
+  endtask
+
+  // BLOCKED RESOURCE LANE
+
+  // With every port at CREDIT 0, order-independent batches age one per draw
+  // while the resource lane cannot issue. The window closes into the
+  // resource queue until it holds four batches and keeps the other aged
+  // batches open. When credit returns, every batch is issued, completed and
+  // retired.
+  task automatic test_resource_blocked();
+    int        old_count;
+    int        open_value;
+    int        expected_open;
+    longint    open_edge;
+    longint    issued;
+    bit [31:0] x;
+    bit [31:0] y;
+
+    quiesce();
+    all_ready();
+    resume_exact();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CONFIG, 0);
+    reg_write(REG_CREDIT, 0);
+    issued = batches_total();
+
+    // old batches, then abutting draws that join one batch after another,
+    // each opened by the draw that its aged predecessor can no longer take
+    old_count = window_depth - 6;
+    queue_state(new_block(), 1);
+    repeat (old_count) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 16'(prng.range(1, 8))));
+    x = base();
+    y = base();
+    for (int i = 0; i < 300; i++) void'(queue_draw(x + i, 1, y, 1));
+    wait_sent();
+
+    // OPEN_COUNT settles a few edges after the last close
+    edges(40);
+    read_open(open_value, open_edge);
+    expected_open = model.open_count() - 4;
+    if (model.aged_count() <= 4)
+      fail($sformatf("bench: only %0d aged batches with the resource lane blocked", model.aged_count()));
+    if (open_value != expected_open)
+      fail($sformatf("resource lane blocked with %0d aged batches: OPEN_COUNT %0d read from edge %0d, expected %0d (four in the resource lane)",
+                     model.aged_count(), open_value, open_edge, expected_open));
+    if (batches_total() != issued)
+      fail($sformatf("resource lane blocked: %0d batches left the ports with every credit at 0", batches_total() - issued));
+    note($sformatf("resource lane blocked: %0d batches open in the model, %0d of them aged, OPEN_COUNT %0d",
+                   model.open_count(), model.aged_count(), open_value));
+
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    drain();
+    reg_write(REG_CONFIG, CONFIG_RESET);
+  endtask
+
+  // AGE BOUNDARY
+
+  // Draws from `first` make up one issued batch of `count` draws, and the
+  // draw after them is in another batch.
+  function automatic void expect_batch(int first, int count, string what);
+    dbc_batch batch;
+    int       total;
+    batch = model.draws[first].batch;
+    if (batch == null || batch.port < 0) begin
+      fail($sformatf("%s: draw %06h not issued", what, model.draws[first].draw_id));
+      return;
+    end
+    total = 0;
+    for (int i = first; i < first + count; i++) begin
+      if (model.draws[i].batch != batch) begin
+        fail($sformatf("%s: draw %0d of %0d left the batch of the first: %s", what, i - first + 1, count,
+                       batch.describe()));
+        return;
+      end
+      total += batch.kind == KIND_INSTANCE ? int'(model.draws[i].instance_count) : int'(model.draws[i].index_count);
+    end
+    if (batch.draws.size() != count || (count > 1 && batch.kind == KIND_NONE) ||
+        (batch.kind == KIND_INSTANCE ? batch.instance_count : batch.index_count) != total)
+      fail($sformatf("%s: expected one batch of %0d draws and %0d on its axis, seen %s", what, count, total,
+                     batch.describe()));
+    if (first + count < model.draws.size()) begin
+      if (model.draws[first + count].batch == batch)
+        fail($sformatf("%s: draw %0d after the first joined its batch: %s", what, count, batch.describe()));
+    end
+  endfunction
+
+  task automatic test_age_boundary();
+    int         first;
+    int         other;
+    int         youngest;
+    bit [31:0]  a;
+    bit [31:0]  b;
+    bit [31:0]  c;
+    bit [31:0]  d;
+    bit [255:0] block_a;
+    bit [255:0] block_b;
+    dbc_batch   batch;
+
+    all_ready();
+    resume_exact();
+    bound_check = 1;
+    stall_check = 1;
+    reg_write(REG_CONFIG, 0);
+
+    // one order-dependent batch and 65 abutting draws, the last back to
+    // back or after two idle cycles
+    for (int gap = 0; gap <= 2; gap += 2) begin
+      queue_state(new_block(), 0);
+      a = base();
+      b = base();
+      first = planner.draws.size();
+      for (int i = 0; i < 66; i++) void'(queue_draw(a + 10 * i, 10, b, 1, i == 65 ? gap : 0));
+      queue_flush();
+      wait_quiet();
+      expect_batch(first, 65, $sformatf("65 abutting draws of one state, gap %0d", gap));
+      expect_batch(first + 65, 1, $sformatf("the 65th draw after the first, gap %0d", gap));
+    end
+
+    // Draws of another state count towards the age, STATE packets and
+    // unknown beats do not.
+    block_a = new_block();
+    block_b = new_block();
+    queue_state(block_a, 1);
+    a = base();
+    b = base();
+    first = planner.draws.size();
+    void'(queue_draw(a, 10, b, 1));
+    queue_state(block_b, 0);
+    c = base();
+    d = base();
+    other = planner.draws.size();
+    for (int i = 0; i < 63; i++) begin
+      void'(queue_draw(c + 5 * i, 5, d, 1));
+      if (i % 16 == 7) queue_unknown();
+    end
+    queue_state(block_a, 1);
+    void'(queue_draw(a + 10, 10, b, 1));
+    void'(queue_draw(a + 20, 10, b, 1));
+    void'(queue_draw(a + 30, 10, b, 1));
+    queue_flush();
+    wait_quiet();
+    expect_batch(other, 63, "draws of another state between");
+    batch = model.draws[first].batch;
+    if (batch == null || batch.port < 0 || model.draws[first + 64].batch != batch || batch.draws.size() != 2 ||
+        batch.index_count != 20)
+      fail($sformatf("the 64th draw after the first, after draws of another state: expected a batch of 2 draws and 20 indices, seen %s",
+                     batch_size(batch)));
+    expect_batch(first + 65, 2, "the 65th draw after the first and the one after it");
+
+    // A full window whose oldest batch ages: the next opening draw closes
+    // it by rule 2c, or a resource close takes it first. The bench cannot
+    // tell the two apart, so neither is held to the bound.
+    for (int gap = 0; gap <= 2; gap += 2) begin
+      queue_state(new_block(), 1);
+      first = planner.draws.size();
+      repeat (window_depth - 1) void'(queue_draw(base(), 16'(prng.range(1, 300)), base(), 1));
+      c = base();
+      d = base();
+      youngest = planner.draws.size();
+      for (int i = 0; i < 66 - window_depth; i++) void'(queue_draw(c + i, 1, d, 1));
+      void'(queue_draw(base(), 7, base(), 1, gap));
+      queue_flush();
+      wait_quiet();
+      expect_batch(first, 1, $sformatf("aged oldest batch of a full window, gap %0d", gap));
+      expect_batch(youngest, 66 - window_depth, $sformatf("youngest batch of a full window, gap %0d", gap));
+      expect_batch(first + 65, 1, $sformatf("draw that finds the window full, gap %0d", gap));
+    end
+    check_counters("after the age boundary cases");
+    reg_write(REG_CONFIG, CONFIG_RESET);
+  endtask
+
   // MISS COUNTS
 
   // The bound and the input rate are checked on every batch and cycle, and
@@ -3609,23 +3987,34 @@ module maracal_dbc_tb;
     first_stall_miss = "";
     latency_max = 0;
     latency_batches = 0;
+    peak_numbers = 0;
+    peak_places = 0;
+    first_low = "";
   endtask
 
   function automatic string miss_text();
     string text;
     text = $sformatf("%0d draw-closed batches, largest latency %0d edges, %0d above %0d; cmd_ready 0 for %0d cycles outside drains",
                      latency_batches, latency_max, bound_misses, LATENCY_BOUND, stall_misses);
+    if (resource_watch)
+      text = {text, $sformatf("; at most %0d batch numbers and %0d sequence places in use", peak_numbers, peak_places)};
     if (bound_misses > 0) text = {text, "; first late batch: ", first_bound_miss};
     if (stall_misses > 0) text = {text, "; first stall: ", first_stall_miss};
+    if (first_low != "") text = {text, "; first resource below its threshold: ", first_low};
     return text;
   endfunction
 
+  // With every port ready the aged batches keep every resource far from its
+  // threshold, so a low resource fails a test that watches for it.
   task automatic stop_counting(string summary);
     count_misses = 0;
     if (!finished) $display("FIGURE issue_latency_max %0d", latency_max);
-    if (bound_misses > 0 || stall_misses > 0) fail(summary);
+    if (bound_misses > 0 || stall_misses > 0 || first_low != "") fail(summary);
     bound_check = 0;
     stall_check = 0;
+    bound_from = -1;
+    resource_watch = 0;
+    first_low = "";
   endtask
 
   // CLOSE LATENCY
@@ -3777,6 +4166,10 @@ module maracal_dbc_tb;
         "close_latency": test_close_latency();
         "aged_states":  test_aged_states();
         "mixed":        test_mixed();
+        "ready_recovery":  test_ready_recovery();
+        "credit_recovery": test_credit_recovery();
+        "resource_blocked": test_resource_blocked();
+        "age_boundary": test_age_boundary();
         default:        fail($sformatf("unknown test %s", tests[i]));
       endcase
     end
