@@ -316,10 +316,14 @@ module dbc_distributor
   assign draw_reads_state = issue && state_follows;
 
   // PORT CHOICE OF THE RESOURCE LANE
-  // The resource lane takes only ports that the draw lane cannot choose in
-  // this cycle. It reads the state table only when the draw lane does not,
-  // and never while a block waits to be written, because new states must
-  // not back up behind resource closes.
+  // The resource lane goes only where the draw lane cannot: with no
+  // draw-lane batch, or beside one that has a short matching port, in which
+  // case the draw lane never reads the state table. Deciding this from the
+  // early match terms keeps the draw lane's late port choice out of the
+  // state-table address, which crosses the block. The resource lane never
+  // reads while a block waits to be written, because new states must not
+  // back up behind resource closes.
+  logic       resource_reads_allowed;
   logic [3:0] resource_allowed;
   logic [3:0] resource_match_allowed;
   logic       resource_any_match;
@@ -328,12 +332,15 @@ module dbc_distributor
   logic [1:0] resource_port;
   logic       resource_state_follows;
 
-  assign resource_allowed       = eligible & ~candidate;
+  assign resource_reads_allowed = !head_valid || any_match_short;
+  assign resource_allowed       = !head_valid     ? eligible
+                                : any_match_short ? eligible & ~match_short
+                                :                   4'd0;
   assign resource_match_allowed = resource_allowed & resource_match;
   assign resource_any_match     = resource_match_allowed != '0;
   assign resource_candidate     = !resource_head_valid        ? 4'd0
                                 : resource_any_match          ? resource_match_allowed
-                                : (state_read_block || state_write_waiting || draw_reads_state) ? 4'd0
+                                : (!resource_reads_allowed || state_read_block || state_write_waiting) ? 4'd0
                                 :                               resource_allowed;
   assign resource_chosen        = most_room(resource_candidate, queue_free);
   assign resource_port          = {resource_chosen[3] || resource_chosen[2], resource_chosen[3] || resource_chosen[1]};
@@ -346,7 +353,7 @@ module dbc_distributor
   assign payload_read[1]      = resource_issue;
   assign payload_read_slot[1] = resource_head.payload_slot;
   assign state_read           = draw_reads_state || (resource_issue && resource_state_follows);
-  assign state_read_slot      = draw_reads_state ? head.state_slot : resource_head.state_slot;
+  assign state_read_slot      = resource_reads_allowed ? resource_head.state_slot : head.state_slot;
 
   // PORT LAST STATE AND CREDITS
   for (genvar k = 0; k < PORT_COUNT; k++) begin : g_port_update
@@ -663,6 +670,7 @@ module dbc_distributor
       assert ((chosen & (chosen - 4'd1)) == '0);
       assert ((resource_chosen & (resource_chosen - 4'd1)) == '0);
       assert ((chosen & resource_chosen) == '0);
+      assert (!(draw_reads_state && resource_reads_allowed));
       assert (!(draw_reads_state && resource_issue && resource_state_follows));
       assert (!(queue_waiting && head_state_held != state_of(head)));
     end
