@@ -246,9 +246,10 @@ findings.
        draw-lane record. Old batches then wait until the batch numbers run
        out and ``cmd_ready`` falls.
      - serious
-     - The resource lane leaves out only the ports among which the draw
-       lane chooses in that cycle (the text now says so), and reads the
-       state table only in cycles in which the draw lane does not.
+     - The resource lane issues in every cycle in which the draw lane has no
+       batch or has one with a short matching port, and then leaves out only
+       those matching ports (the text now says so). In such a cycle the draw
+       lane never reads the state table.
      - ``test=sustained_open`` at depths 16 and 48; ``test=aged_states``;
        Murphi window model
    * - T3

@@ -324,9 +324,9 @@ The draw lane issues, in close order, the batches closed by draws, by FLUSH,
 by the idle timeout and by the resource close of an order-dependent batch.
 When one draw closes two batches, (a) is issued before (b) and (c). The
 resource lane issues the other resource closes, oldest first, in cycles in
-which a port and the state table are left free by the draw lane. A
-resource-closed batch can therefore leave after batches closed later, also on
-the same port.
+which the draw lane has no batch, or has one that goes to a matching port
+with a short queue, and then takes another port. A resource-closed batch can
+therefore leave after batches closed later, also on the same port.
 
 A batch goes to a port whose outstanding batch count is below its credit
 limit and whose queue has room, and the two lanes never issue to one port in

@@ -331,12 +331,15 @@ What the models leave out
   1,678,015 states in 215 s, and the pressure run at a window of 3 reached
   360,780 states in 117 s (both measured beside other runs), which together
   with the latency run would pass the limit.
-* The resource lane's port rule as the specification states it. The model
-  leaves out only the port that the draw lane takes, where the specification
-  leaves out every port among which the draw lane chooses, and the model lets
-  the resource lane read the state table while a block waits in the write
-  buffer. The model therefore allows the resource lane more issues than the
-  RTL.
+* The resource lane's permission as the specification states it. The model
+  lets the resource lane issue beside any draw-lane batch, to any port but
+  the one that the draw lane takes, and read the state table in any cycle in
+  which the draw lane does not, even while a block waits in the write
+  buffer. The RTL issues on the resource lane only with no draw-lane batch or
+  beside one with a short matching port, and reads only with the write
+  buffer empty. The model therefore allows the resource lane more issues than
+  the RTL, so its draw-lane checks hold for the RTL, but its liveness
+  property ``resource lane drains`` does not carry over.
 * The payload store. Both lanes are assumed to read their payload slots in
   the same cycle.
 * The hold of draws until the close queue is empty once it has passed four

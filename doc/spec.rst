@@ -208,11 +208,13 @@ close and with the queue empty, so it is issued at the next edge, ahead of any
 later record. A draw's record therefore never finds more than one record
 waiting ahead of it.
 
-The draw lane has priority on every shared resource. The resource lane leaves
-out the ports among which the draw lane chooses in that cycle. It reads the
-state table only in a cycle in which the draw lane does not and no block
-waits in the write buffer. A resource-lane batch whose state is on a port
-that it may take needs no read.
+The draw lane has priority on every shared resource. The resource lane issues
+only in a cycle in which the draw lane has no batch, or has one with a short
+matching port, which never reads the state table, and it then leaves out
+those matching ports. It reads the state table only in such a cycle and
+while no block waits in the write buffer. Because this permission comes from
+the early match terms of the port choice, the state-table address and the
+resource lane's read never wait for the draw lane's full port choice.
 
 The state table refuses a read only in the cycle in which a third block
 arrives while both write-buffer entries are full. The buffer writes in every
@@ -304,8 +306,8 @@ beats beyond the beats already issued to it and not yet written, and no
 batch with state beats issued to it at either of the two previous edges. The
 draw lane prefers a matching port with at most two beats ahead, then any such
 short port, then a matching port, then the shortest queue, then the lowest
-number. The resource lane leaves out the ports among which the draw lane
-chooses in that cycle and prefers a matching port, then the shortest queue. A lane reads its own copy of the payload slot always and the state slot
+number. The resource lane issues only where it cannot meet the draw lane (see
+"Pipeline") and prefers a matching port, then the shortest queue. A lane reads its own copy of the payload slot always and the state slot
 when state beats are needed, and the slot is freed after the read. At most one
 lane reads the state table per cycle, so one state-beat pipeline serves both.
 
