@@ -218,11 +218,12 @@ resource lane's read never wait for the draw lane's full port choice.
 
 The state table refuses a read only in the cycle in which a third block
 arrives while both write-buffer entries are full. The buffer writes in every
-cycle without a read, and blocks arrive at most every other cycle, so the
-buffer is full only after reads in every cycle across two STATE packets.
-Resource-lane reads never take a cycle from a waiting block, and a backlog of
-at most one draw-lane record leaves at least one of the two no-draw cycles of
-each STATE packet without a read, so a draw-lane record is never refused. The
+cycle in which the draw lane has no batch or has one with a short matching
+port, and blocks arrive at most every other cycle, so the buffer is full only
+after draw-lane batches in every cycle across two STATE packets. The resource
+lane never reads while a block waits, and a backlog of at most one draw-lane
+record leaves at least one of the two no-draw cycles of each STATE packet
+without a draw-lane batch, so a draw-lane record is never refused. The
 bound is therefore met, with no margin for the second batch of a double close
 that sends state beats.
 
@@ -290,9 +291,12 @@ adds a reference to the current slot, and each issue lane drops one when it
 has issued a batch, so a count can fall by two in one cycle. The 256-bit block
 is written into the state table after its second beat. Reads of the draw lane
 have priority, so blocks wait in a write buffer of two blocks, which also
-answers a read of its own slot. A write takes the port when both buffer
-entries are full, and the distributor then waits one cycle. The resource lane
-reads only while the buffer is empty.
+answers a read of its own slot. A block is written in a cycle that the
+distributor marks as free of reads (no draw-lane batch, or one with a short
+matching port), so the macros' address and write select never wait for the
+late read decision. A write takes the port when both buffer entries are full,
+and the distributor then waits one cycle. The resource lane reads only while
+the buffer is empty.
 
 Distributor and port queues
 ---------------------------
@@ -511,6 +515,10 @@ Memories behind the window side:
      - state unit (*reg*)
      - distributor
      - a block waits in the write buffer, so the resource lane does not read
+   * - ``state_write_allowed``
+     - distributor
+     - state unit
+     - neither lane can read in this cycle, so a waiting block is written
    * - ``state_release[1:0]``, ``state_release_slot[2]``
      - distributor
      - state unit

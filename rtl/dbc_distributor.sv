@@ -24,6 +24,7 @@ module dbc_distributor
   input  logic [255:0]  state_read_data,
   input  logic          state_read_block,
   input  logic          state_write_waiting,
+  output logic          state_write_allowed,
   output logic [1:0]    state_release,
   output logic [6:0]    state_release_slot [2],
 
@@ -354,6 +355,7 @@ module dbc_distributor
   assign payload_read_slot[1] = resource_head.payload_slot;
   assign state_read           = draw_reads_state || (resource_issue && resource_state_follows);
   assign state_read_slot      = resource_reads_allowed ? resource_head.state_slot : head.state_slot;
+  assign state_write_allowed  = resource_reads_allowed;
 
   // PORT LAST STATE AND CREDITS
   for (genvar k = 0; k < PORT_COUNT; k++) begin : g_port_update

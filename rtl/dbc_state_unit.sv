@@ -37,6 +37,7 @@ module dbc_state_unit
   input  logic         state_read,
   input  logic [6:0]   state_read_slot,
   output logic [255:0] state_read_data,
+  input  logic         state_write_allowed,  // neither lane can read in this cycle
   output logic         state_read_block,
   output logic         state_write_waiting
 );
@@ -284,7 +285,11 @@ module dbc_state_unit
   logic [1:0]   buffer_used;
   logic [1:0]   buffer_used_next;
 
-  assign buffer_pop       = !state_read & (buffer_valid[0] | buffer_valid[1]);
+  // A block is written in a cycle that the distributor marks free from its
+  // early port-choice terms, or when a third block forces it. The macros'
+  // address and write select then never wait for the late read decision,
+  // whose path crosses the block.
+  assign buffer_pop       = (state_write_allowed | state_read_block) & (buffer_valid[0] | buffer_valid[1]);
   assign buffer_used      = {1'b0, buffer_valid[0]} + {1'b0, buffer_valid[1]};
   assign buffer_used_next = buffer_used + {1'b0, high_taken} - {1'b0, buffer_pop};
 
@@ -351,8 +356,8 @@ module dbc_state_unit
   logic [255:0] ram_read_data;
 
   assign ram_enable     = state_read | buffer_pop;
-  assign ram_write      = !state_read;
-  assign ram_address    = state_read ? state_read_slot : buffer_slot[pop_pointer];
+  assign ram_write      = buffer_pop;
+  assign ram_address    = buffer_pop ? buffer_slot[pop_pointer] : state_read_slot;
   assign ram_write_data = buffer_block[pop_pointer];
 
   dbc_sram_1rw_128x64 u_state_ram_0 (
@@ -422,6 +427,7 @@ module dbc_state_unit
   // CHECKS
   take_needs_offer: assert property (@(posedge clk) disable iff (rst) !high_taken || offer_valid_q);
   no_read_when_blocked: assert property (@(posedge clk) disable iff (rst) !state_read_block || !state_read);
+  no_read_beside_write: assert property (@(posedge clk) disable iff (rst) !(buffer_pop && state_read));
   no_buffer_overflow: assert property (@(posedge clk) disable iff (rst) !high_taken || buffer_used_next != 2'd3);
   reference_on_current: assert property (@(posedge clk) disable iff (rst)
     !reference_q || reference_slot_q == current_state_slot);

@@ -122,6 +122,7 @@ module maracal_dbc
   logic [255:0] state_read_data;
   logic         state_read_block;
   logic         state_write_waiting;
+  logic         state_write_allowed;
   logic [1:0]   state_release;
   logic [6:0]   state_release_slot [2];
 
@@ -247,6 +248,7 @@ module maracal_dbc
     .state_read                      (state_read),
     .state_read_slot                 (state_read_slot),
     .state_read_data                 (state_read_data),
+    .state_write_allowed             (state_write_allowed),
     .state_read_block                (state_read_block),
     .state_write_waiting             (state_write_waiting)
   );
@@ -342,6 +344,7 @@ module maracal_dbc
     .state_read_data      (state_read_data),
     .state_read_block     (state_read_block),
     .state_write_waiting  (state_write_waiting),
+    .state_write_allowed  (state_write_allowed),
     .state_release        (state_release),
     .state_release_slot   (state_release_slot),
     .payload_read         (payload_read),
