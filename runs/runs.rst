@@ -508,3 +508,13 @@ stage named. Each row links its record.
      - pass (89 of 442 windows)
      - 17,665.8
      - pass9.rst
+   * - Tenth pass, ``make signoff ECO_ROUND=0``, stopped at the global route
+     - 6b97d29 (RTL 511dcdb, two issue lanes)
+     - synthesis to the global route's repair; setup repair ended at -61.7 ps on the state table's pins, below the 58.8 ps floor for detailed routing, and the run was stopped for the RTL fix (0ad12f7, 2e5f412)
+     - -61.7 (flow, global route, after setup repair)
+     - -8,986.9 (flow, global route)
+     - -2.3 (flow, clock tree)
+     - 0
+     - not reached
+     - 16,218.2 at synthesis
+     - pass10.rst
