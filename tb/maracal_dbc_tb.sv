@@ -26,6 +26,7 @@ module maracal_dbc_tb;
   localparam int PAYLOAD_SLOTS    = 128;
   localparam int STATE_SLOTS      = 128;
   localparam int CLOSE_RECORDS    = 8;     // close queue
+  localparam int QUEUE_BEATS      = 64;    // port queue, with its bypass and output registers
   localparam int RETIRE_SLACK     = 4;     // reports that may sit between the table and ret_data
   localparam int RETIRE_LIMIT     = 8;     // edges from the earliest retire to the report, twice the planned 4
   localparam int PROGRESS_LIMIT   = 4000;
@@ -3803,6 +3804,103 @@ module maracal_dbc_tb;
     check_stall_release(first, "credit recovery");
   endtask
 
+  // QUEUE ROOM
+
+  // One port has all the credit and its front end stops, so its queue fills
+  // while batches are still on their way in. The two state beats of a batch
+  // reach the queue more than two edges after its issue, and the next batch
+  // of a new state can be issued three cycles later, when it needs room for
+  // five beats. The fill is left at 0 or 2 beats modulo 3, so that such a
+  // batch comes when the queue has only 3 or 4 beats of room, and must wait.
+  // Every port takes a turn, because each keeps its own count of beats in
+  // flight.
+  task automatic test_queue_room();
+    int        stream_batches = 24;
+    int        flip;
+    int        residue;
+    int        batch_beats [$];
+    int        filled;
+    int        issued;
+    int        queued;
+    int        waited;
+    int        low;
+    longint    seen;
+    bit [31:0] batches_before;
+    bit [31:0] batches_after;
+
+    all_ready();
+    resume_exact();
+    bound_check = 0;
+    stall_check = 0;
+    reg_write(REG_CONFIG, 0);
+    flip = prng.range(0, 1);
+
+    for (int port = 0; port < 4; port++) begin
+      residue = (port + flip) % 2 == 0 ? 0 : 2;
+      reg_write(REG_CREDIT, 32'h40 << (8 * port));
+      reg_read(REG_BATCHES, batches_before);
+      seen = batches_total();
+      ready_mode[port] = READY_LOW;
+
+      // fill of new states and repeated ones
+      batch_beats.delete();
+      filled = 0;
+      while (filled < 30 || filled % 3 != residue) begin
+        if (filled == 0 || (filled < 30 && prng.chance(1, 2))) begin
+          queue_state(new_block(), 0);
+          batch_beats.push_back(3);
+        end else begin
+          batch_beats.push_back(1);
+        end
+        filled += batch_beats[batch_beats.size() - 1];
+        void'(queue_draw(base(), 16'(prng.range(1, 500)), base(), 16'(prng.range(1, 8))));
+      end
+
+      // new states only, well past the queue
+      repeat (stream_batches) begin
+        queue_state(new_block(), 0);
+        batch_beats.push_back(3);
+        void'(queue_draw(base(), 16'(prng.range(1, 500)), base(), 16'(prng.range(1, 8))));
+      end
+
+      // The draws stall once the close queue backs up, and every batch issued
+      // by then is counted a few edges later. A block that takes the whole
+      // stream never stalls, so the wait also ends when the stream is sent.
+      waited = 0;
+      low = 0;
+      while (low < 3 && (cmd_queue.size() > 0 || cmd_presented)) begin
+        @(negedge core_clk);
+        if (cmd_ready !== 1'b1) low++;
+        else low = 0;
+        if (++waited > 2000) fatal("queue room: the stream neither stalled nor was sent in 2000 edges");
+      end
+      edges(20);
+      reg_read(REG_BATCHES, batches_after);
+      issued = int'(batches_after - batches_before);
+      queued = 0;
+      for (int i = 0; i < issued && i < batch_beats.size(); i++) queued += batch_beats[i];
+      if (batches_total() != seen)
+        fail($sformatf("queue room: %0d batches left the ports with bat%0d_ready at 0 and no credit elsewhere",
+                       batches_total() - seen, port));
+      if (bat_valid[port] !== 1'b1)
+        fail($sformatf("queue room: port %0d offers no beat with %0d batches issued to it", port, issued));
+      if (issued > batch_beats.size() || queued > QUEUE_BEATS)
+        fail($sformatf("queue room: port %0d took %0d batches, %0d beats, with bat%0d_ready at 0 (queue of %0d)",
+                       port, issued, queued, port, QUEUE_BEATS));
+      else if (queued < QUEUE_BEATS - 6)
+        fail($sformatf("bench: queue room filled port %0d with only %0d beats", port, queued));
+      note($sformatf("queue room: port %0d stopped, fill of %0d beats in %0d batches, %0d batches (%0d beats) issued to it, %0d beats of the stream held at the input",
+                     port, filled, batch_beats.size() - stream_batches, issued, queued, cmd_queue.size() + cmd_presented));
+
+      // release, then every batch whole and in close order
+      ready_mode[port] = READY_HIGH;
+      drain();
+    end
+
+    reg_write(REG_CREDIT, CREDIT_RESET);
+    reg_write(REG_CONFIG, CONFIG_RESET);
+  endtask
+
   // BLOCKED RESOURCE LANE
 
   // With every port at CREDIT 0, order-independent batches age one per draw
@@ -4168,6 +4266,7 @@ module maracal_dbc_tb;
         "mixed":        test_mixed();
         "ready_recovery":  test_ready_recovery();
         "credit_recovery": test_credit_recovery();
+        "queue_room":   test_queue_room();
         "resource_blocked": test_resource_blocked();
         "age_boundary": test_age_boundary();
         default:        fail($sformatf("unknown test %s", tests[i]));
