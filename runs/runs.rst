@@ -518,3 +518,13 @@ stage named. Each row links its record.
      - not reached
      - 16,218.2 at synthesis
      - pass10.rst
+   * - Eleventh pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
+     - 2e5f412 (flow as 6b97d29)
+     - synthesis, floorplan, placement and the balanced tree; in the tree's hold repair when recorded
+     - +4.0 (flow, placed)
+     - 0 (flow, placed)
+     - not reached
+     - not reached
+     - not reached
+     - 16,315.8 at synthesis
+     - pass11.rst
