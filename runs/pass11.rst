@@ -45,9 +45,10 @@ The utilisation is listed in signoff/pending (``check_floorplan_utilisation``).
 Not reached in this tree
 ------------------------
 
-The pass was in the clock tree's hold repair when this record was written.
-The tree's setup repair had started from -61.6 ps at SS on placement
-parasitics. The global route, the detailed route, the extraction, the final
+The tree's repair ended with 7,946 hold buffers, setup +3.3 ps and hold
+-4.4 ps on placement parasitics (7,838 buffers, +1.5 and -2.3 ps in the tenth
+pass), and the pass was in the global route when this record was written.
+The global route's figures, the detailed route, the extraction, the final
 views, our own checks and the sign-off run are not in this record. From the
 ninth and tenth passes, a whole pass at 8 threads takes about six and a half
 hours: synthesis to the repaired tree about 1 h 55 min, the global route with

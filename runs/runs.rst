@@ -520,10 +520,10 @@ stage named. Each row links its record.
      - pass10.rst
    * - Eleventh pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
      - 2e5f412 (flow as 6b97d29)
-     - synthesis, floorplan, placement and the balanced tree; in the tree's hold repair when recorded
-     - +4.0 (flow, placed)
+     - synthesis to the repaired clock tree (7,946 hold buffers); in the global route when recorded
+     - +3.3 (flow, clock tree)
      - 0 (flow, placed)
-     - not reached
+     - -4.4 (flow, clock tree)
      - not reached
      - not reached
      - 16,315.8 at synthesis

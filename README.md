@@ -19,8 +19,9 @@ the input or delay the batches that draws close (doc/spec.rst, "Sizes" and
 "Pipeline"). Its bench, coverage and mutants groups pass on the RTL, but its
 layout has not been through the route and the sign-off run: the eleventh pass
 (runs/pass11.rst), started from an empty build folder with
-`make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record` at 2e5f412, was in the clock tree's hold repair when this tree was
-written, so its route, final views and sign-off run are not in it.
+`make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record` at 2e5f412, had repaired its clock tree (setup +3.3 ps, hold -4.4 ps on
+placement parasitics) and was in the global route when this tree was written,
+so its route, final views and sign-off run are not in it.
 The tenth pass (runs/pass10.rst), of the two-lane RTL before two timing fixes,
 stopped at the global route with setup at -61.7 ps on the state table's pins,
 which led to those fixes. The last layout through the whole sign-off run is
@@ -77,7 +78,7 @@ typical-only abstract views and are estimates.
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same (RTL 9aa6b7d) |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same (RTL 9aa6b7d) |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same (RTL 9aa6b7d) |
-| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | the eleventh pass runs one such chain at 2e5f412 from an empty build folder and had reached the clock tree's repair when this tree was written; the ninth pass (RTL 9aa6b7d) ran every stage within one session, but with flow changes between its stages | runs/pass11.rst, runs/pass9.rst |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | the eleventh pass runs one such chain at 2e5f412 from an empty build folder and was in the global route when this tree was written; the ninth pass (RTL 9aa6b7d) ran every stage within one session, but with flow changes between its stages | runs/pass11.rst, runs/pass9.rst |
 | Skew with macro latency | 80 ps | 91.8 / 56.8 / 43.6 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the ninth pass (RTL 9aa6b7d) |
 | Insertion delay | 350 ps | 472.1 / 364.6 / 309.1 ps at SS / TT / FF (estimate) | same (RTL 9aa6b7d) |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
