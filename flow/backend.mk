@@ -52,7 +52,7 @@ $(eval $(call backend_hash,grt,flow/load.tcl flow/grt.tcl flow/route_layers.tcl 
 $(eval $(call backend_hash,route,flow/load.tcl flow/route.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/grt.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS)))
 $(eval $(call backend_hash,route_clean,flow/load.tcl flow/route_clean.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route.sha,$(ROUTE_CORES) $(ROUTE_CLEAN_ITERATIONS)))
 $(eval $(call backend_hash,eco,flow/load.tcl flow/extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/route_clean.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(ECO_ROUND)))
-$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/clock_leaves.tcl flow/apply_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
+$(eval $(call backend_hash,hold,flow/load.tcl flow/eco_hold.tcl flow/hold_swaps.tcl flow/clock_leaves.tcl flow/apply_swaps.tcl flow/route_layers.tcl flow/detailed_route.tcl,$(BACKEND_STAMPS)/eco.sha,$(ROUTE_CORES) $(ROUTE_ITERATIONS) $(ROUTE_CLEAN_ITERATIONS) $(HOLD_ECO_ROUTE)))
 $(eval $(call backend_hash,finish,flow/load.tcl flow/finish.tcl flow/net_names.tcl,$(BACKEND_STAMPS)/hold.sha,))
 
 # SCAN CHAINS
@@ -91,10 +91,15 @@ $(BACKEND_DIR)/5_eco.odb: $(BACKEND_STAMPS)/eco.sha $(BACKEND_DIR)/5_route_clean
 # HOLD ECO
 # The repair round's full reroute moves hold by a few ps. Where the round's extraction still shows a hold miss or a
 # clock leaf over its slew target, this stage repairs again and routes only the changed nets; otherwise it copies the
-# round's database (flow/eco_hold.tcl). A setup miss is repaired by threshold swaps, which flow/apply_swaps.tcl
-# applies in a session of its own where no route follows.
+# round's database (flow/eco_hold.tcl). A setup miss is repaired by threshold swaps. Then flow/hold_swaps.tcl, in
+# OpenSTA alone on the stage's extraction, swaps cells on the paths that still miss hold to slower flavours and the
+# drivers of pins over their slew limit to faster ones. flow/apply_swaps.tcl applies every listed swap in a session
+# of its own where no route follows.
 $(BACKEND_DIR)/5_hold.odb: $(BACKEND_STAMPS)/hold.sha $(BACKEND_DIR)/5_eco.odb
 	HOLD_ECO_ROUTE=$(HOLD_ECO_ROUTE) $(ROUTE_ORFS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_hold
+	BACKEND_DIR=$(BACKEND_DIR) taskset -c $(BACKEND_CPUS) sta -no_splash -threads $(BACKEND_CORES) -exit \
+		flow/hold_swaps.tcl > $(BACKEND_DIR)/5_hold_sta.log 2>&1 || { tail -20 $(BACKEND_DIR)/5_hold_sta.log; exit 1; }
+	grep '^hold_swaps' $(BACKEND_DIR)/5_hold_sta.log
 	$(BACKEND_ORFS) run RUN_SCRIPT=flow/apply_swaps.tcl RUN_LOG_NAME_STEM=5_hold_swaps
 	touch $@
 

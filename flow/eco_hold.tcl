@@ -6,6 +6,8 @@
 # wire. If the router stops with DRT-1231 on a net that kept its wires, route_detailed removes that net's wires and
 # runs again (flow/detailed_route.tcl). In the sixth pass that route walked the whole die in each iteration, about
 # 30 minutes apiece at 45 GB (runs/pass6.rst).
+# Either way the stage ends by writing the netlist and settings for flow/hold_swaps.tcl, which then repairs what hold
+# and slew misses remain by threshold swaps, in OpenSTA alone.
 set ::clock_tree_built 1
 set input_db $::env(BACKEND_DIR)/5_eco.odb
 source flow/load.tcl
@@ -17,6 +19,27 @@ set hold_spef $::env(BACKEND_DIR)/5_hold.spef
 set swap_list $::env(BACKEND_DIR)/5_hold_swaps.txt
 file delete -force $swap_list
 close [open $swap_list w]
+# Settings and netlist for flow/hold_swaps.tcl, which repairs hold and slew by threshold swaps in OpenSTA alone once
+# this stage has ended; skip, where not empty, gives the reason why it is left out.
+set swap_settings $::env(BACKEND_DIR)/5_hold_sta.tcl
+file delete -force $swap_settings
+proc write_swap_settings {spef_file {skip ""}} {
+    set netlist $::env(BACKEND_DIR)/5_hold_sta.v
+    if {$skip eq ""} {
+        write_verilog $netlist
+    }
+    set file [open $::env(BACKEND_DIR)/5_hold_sta.tcl w]
+    puts $file [list set skip $skip]
+    puts $file [list set design $::env(DESIGN_NAME)]
+    puts $file [list set corners $::env(CORNERS)]
+    foreach corner $::env(CORNERS) {
+        puts $file [list set libs($corner) $::env([string toupper $corner]_LIB_FILES)]
+        puts $file [list set spef($corner) $spef_file]
+    }
+    puts $file [list set netlist $netlist]
+    puts $file [list set sdc_file $::env(SDC_FILE)]
+    close $file
+}
 
 # ps: the sign-off run read hold 0.4 ps worse than the round's extraction in the sixth pass
 set hold_margin 5
@@ -61,6 +84,7 @@ if {$last_iterations < 64} {
     utl::warn FLW 534 "route bounded (ROUTE_ITERATIONS=$::env(ROUTE_ITERATIONS),\
         ROUTE_CLEAN_ITERATIONS=$clean_iterations): the hold ECO is left out"
     file copy -force $input_db $output_db
+    write_swap_settings "" "route bounded, the hold ECO is left out"
     exit
 }
 if {![file exists $spef]} {
@@ -139,6 +163,7 @@ if {($hold >= $hold_trigger && $worst_leaf <= $leaf_split_target) || !$routed_ec
     }
     close $list
     file copy -force $spef $hold_spef
+    write_swap_settings $hold_spef
     exit
 }
 
@@ -210,3 +235,4 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $hold_spef
 read_extraction $hold_spef
 timing_summary "after the hold ECO"
+write_swap_settings $hold_spef
