@@ -42,15 +42,61 @@ Synthesis to the clock tree
 
 The utilisation is listed in signoff/pending (``check_floorplan_utilisation``).
 
-Not reached in this tree
-------------------------
+Clock tree
+----------
 
 The tree's repair ended with 7,946 hold buffers, setup +3.3 ps and hold
 -4.4 ps on placement parasitics (7,838 buffers, +1.5 and -2.3 ps in the tenth
-pass), and the pass was in the global route when this record was written.
-The global route's figures, the detailed route, the extraction, the final
-views, our own checks and the sign-off run are not in this record. From the
-ninth and tenth passes, a whole pass at 8 threads takes about six and a half
-hours: synthesis to the repaired tree about 1 h 55 min, the global route with
-its repairs about 1 h 15 min, the detailed route about 1 h 40 min, the last
-stages and the sign-off run about 1 h 30 min.
+pass).
+
+Global route, resumed
+---------------------
+
+The first run of the pass ended with its session in the global route. The
+pass went on in the same build folder with ``make finish ECO_ROUND=0`` at
+2e5f412 on CPUs 7 to 14; the stages are keyed by the content of their inputs,
+so every stage to the repaired clock tree was found up to date and the run
+started at the global route, from ``4_2_cts.odb``. It ran from 06:31 to 09:55
+(3 h 24 min), most of it in the two hold repairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures (flow, global-route parasitics)
+   * - Global route
+     - no overflow, 1,371,603 um of wire, M2 55% and M3 53% used
+   * - Before repair
+     - setup WNS -95.8 ps, hold WNS -19.1 ps
+   * - Input port buffers, slew repair, clock leaves
+     - 27 port buffers; 44 buffers in 26 nets; 301 leaf size steps and 35
+       splits, worst leaf 40.0 ps at SS
+   * - First setup repair (10 ps margin)
+     - 1,811 endpoints; 485 resized (458 threshold swaps), 20 buffers; ended
+       at -41.2 ps with the margin (RSZ-0062)
+   * - First hold repair (12 ps margin)
+     - 4,733 endpoints, worst -29.1 ps on a scan input; about 80 minutes;
+       RSZ-0032 reports 46 hold buffers while the cell count grew from
+       131,253 to 136,305 (not traced further); RSZ-0064
+   * - After the incremental route
+     - setup WNS -41.1 ps, hold WNS -24.9 ps
+   * - Second setup repair
+     - 126 endpoints; 54 resized, 10 buffers; none left under the margin
+   * - Second hold repair
+     - 1,642 endpoints, worst -24.9 ps on a scan input; 1,735 hold buffers;
+       about 35 minutes
+   * - End of the stage
+     - setup WNS +11.5 ps, TNS 0, hold WNS +8.0 ps; 138,050 cells
+
+Detailed routing started at about 10:08 with both figures met at the global
+route.
+
+Not reached in this tree
+------------------------
+
+The detailed route, the extraction, the final views, our own checks and the
+sign-off run are not in this record. The global route's hold repairs took
+about 2 h of the stage's 3 h 24 min, against about 40 minutes in the ninth
+pass, so a whole pass at 8 threads takes about eight and a half hours, more
+than a session; the stages are resumed from their saved databases across
+sessions.

@@ -17,17 +17,18 @@ along the west, south and east edges, since their views have no layout.
 issues closed batches on two lanes, so that batches left open no longer stall
 the input or delay the batches that draws close (doc/spec.rst, "Sizes" and
 "Pipeline"). Its bench, coverage and mutants groups pass on the RTL, but its
-layout has not been through the route and the sign-off run: the eleventh pass
-(runs/pass11.rst), started from an empty build folder with
-`make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record` at 2e5f412, had repaired its clock tree (setup +3.3 ps, hold -4.4 ps on
-placement parasitics) and was in the global route when this tree was written,
-so its route, final views and sign-off run are not in it.
-The tenth pass (runs/pass10.rst), of the two-lane RTL before two timing fixes,
-stopped at the global route with setup at -61.7 ps on the state table's pins,
-which led to those fixes. The last layout through the whole sign-off run is
-the ninth pass, of the single-lane RTL of 9aa6b7d, which gave SIGNOFF FAIL.
-Its figures below are marked with that RTL and stand until a layout of
-2e5f412 replaces them.
+layout has not been through the route and the sign-off run. The eleventh
+pass (runs/pass11.rst), `make signoff ECO_ROUND=0` at 2e5f412 from an empty
+build folder, resumed from its saved clock-tree database with
+`make finish ECO_ROUND=0`, ended its global route with setup +11.5 ps and hold
++8.0 ps and no overflow (flow figures), and was in the detailed route when
+this tree was written, so its route, final views and sign-off run are not in
+it. The tenth pass (runs/pass10.rst), of the two-lane RTL before two timing
+fixes, stopped at the global route with setup at -61.7 ps on the state
+table's pins, which led to those fixes. The last layout through the whole
+sign-off run is the ninth pass, of the single-lane RTL of 9aa6b7d, which gave
+SIGNOFF FAIL. Its figures below are marked with that RTL and stand until a
+layout of 2e5f412 replaces them.
 
 Open items, each a row in `signoff/pending`:
 
@@ -46,8 +47,12 @@ The ninth pass's timing and slew misses came from the route, which took
 setup 56 ps and the worst clock leaf 24 ps beyond the global route's figures,
 and from a hold miss of 6.6 ps that the global route left because its second
 repair then ran only on a setup miss. The flow now runs that repair on a hold
-miss too and sizes the leaves to 40 ps at the global route; neither has been
-through a route yet. The seventh pass, of the RTL of 82adca0, ran the routed
+miss too, sizes the leaves to 40 ps at the global route, and after the route
+repairs hold and slew by threshold swaps in OpenSTA (`flow/hold_swaps.tcl`).
+The swaps were tried on the eleventh pass's repaired clock tree with
+placement parasitics only (hold -4.4 to +3.0 ps with 60 swaps, setup +3.3 ps
+before and after); none of these changes has been through a detailed
+route and a sign-off run yet. The seventh pass, of the RTL of 82adca0, ran the routed
 repair round and gave SIGNOFF PASS (runs/pass7.rst). In the ninth pass's
 sign-off run, placement, structure, design, grid, crossings, equiv, LVS
 (metal traced to the cells' pins, since the kit has no LVS deck), parasitics,
@@ -55,6 +60,16 @@ corners, macros, DRC (on the 89 of 442 windows that the deck drew), power,
 exceptions, constrained, sdc, IR drop (2.71% / 2.51%, static, an estimate),
 routing and rtl passed. Figures that touch the SRAM macros rest on their
 typical-only abstract views and are estimates.
+
+Known weaknesses of the tests:
+
+- `test=mixed` (ordinary mixed traffic at depth 48, 20,000 beats) passes on
+  the RTL of 2e5f412, but it also passes on the single-lane RTL of d9361cd,
+  which misses the bound on such traffic: seeds 15 to 20 and several traffic
+  variants within its description gave no batch over 9 edges there. So that
+  failure of the old RTL has no test that fails before the fix. The traffic
+  shapes of `test=sustained_open` and `test=aged_states` do fail on d9361cd
+  and pass now.
 
 ## Targets and results
 
@@ -66,7 +81,7 @@ typical-only abstract views and are estimates.
 | Standard-cell area | (7,000 um2 planned) | 16,315.8 um2 at synthesis of 2e5f412; 17,665.8 um2 in the ninth pass's final views | eleventh pass (runs/pass11.rst); ninth pass (RTL 9aa6b7d) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 55.29% at floorplan for 2e5f412 (open) | flow/stages.mk, `scripts/check_floorplan.py` in the eleventh pass |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +14.4 ps, TNS 0 | ninth pass (RTL 9aa6b7d), runs/pass9.rst; +2.1 ps for the two-lane RTL of 511dcdb, runs/pass10.rst |
-| Setup and hold, global route | met with OCV | setup +4.7 ps, hold -6.6 ps after repair (flow figures), no overflow | ninth pass (RTL 9aa6b7d); -61.7 ps after the setup repair for the RTL of 511dcdb (tenth pass, stopped) |
+| Setup and hold, global route | met with OCV | setup +11.5 ps, hold +8.0 ps after repair (flow figures), no overflow | eleventh pass (RTL 2e5f412), runs/pass11.rst; setup +4.7 ps, hold -6.6 ps in the ninth pass (RTL 9aa6b7d) |
 | Detailed route | clean | 0 violations after six iterations (1 h 37 min on 8 threads) | ninth pass, flow 0165bb2 (RTL 9aa6b7d) |
 | Setup and hold, routed (flow extraction) | met with OCV | setup -51.3 ps, hold -9.1 ps; setup +2.0 ps after 21 threshold swaps, -0.3 ps in the final views | ninth pass, flow 8eb9e3f (RTL 9aa6b7d) |
 | Setup, routed and extracted | met in both modes | -0.3 ps at SS on 1 endpoint in func (open) | whole sign-off run on the ninth pass (RTL 9aa6b7d) |
@@ -78,7 +93,7 @@ typical-only abstract views and are estimates.
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same (RTL 9aa6b7d) |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same (RTL 9aa6b7d) |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same (RTL 9aa6b7d) |
-| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | the eleventh pass runs one such chain at 2e5f412 from an empty build folder and was in the global route when this tree was written; the ninth pass (RTL 9aa6b7d) ran every stage within one session, but with flow changes between its stages | runs/pass11.rst, runs/pass9.rst |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | the eleventh pass ran the chain at 2e5f412 from an empty build folder to the clock tree in one session and went on from its saved databases in the next, through the global route into the detailed route; the ninth pass (RTL 9aa6b7d) ran every stage within one session, but with flow changes between its stages | runs/pass11.rst, runs/pass9.rst |
 | Skew with macro latency | 80 ps | 91.8 / 56.8 / 43.6 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the ninth pass (RTL 9aa6b7d) |
 | Insertion delay | 350 ps | 472.1 / 364.6 / 309.1 ps at SS / TT / FF (estimate) | same (RTL 9aa6b7d) |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
@@ -86,7 +101,7 @@ typical-only abstract views and are estimates.
 | Hold buffers | under 10% of cell area | 4.87% (11,808 buffers, 860.8 of 17,665.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the ninth pass (RTL 9aa6b7d) |
 | SLVT share | at most 32% of cells | 16.7% (21,701 of 129,818) | `scripts/vt_share.tcl`, same views (RTL 9aa6b7d) |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views (RTL 9aa6b7d) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: three need more than 96 payload or 114 state slots in use (at most 64 can be), one in control is a reset that every draw overwrites before it is read, and the in-flight count of port 1, which `test=queue_room` (65095a5, after this run) now catches on a hand-made copy | `signoff run --only lock,design,bench,coverage,mutants` in CI at 13fddcd (RTL 2e5f412, bench 34adbc0) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: three need more than 96 payload or 114 state slots in use (at most 64 can be), and one in control is a reset that every draw overwrites before it is read | `signoff run --only mutants` at 58bac5d (RTL 2e5f412, bench 65095a5) |
 | Coverage | 90% of lines and branches | 100% of lines (1,261 of 1,261), 99.6% of branches (462 of 464) | same |
 
 Figures after the tree rest on the macros' abstract views and on the planned
@@ -105,13 +120,13 @@ runs/runs.rst and their records.
 | `scripts/` | macro views with internal clock latency, floorplan sizing and checks, own sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review, integration notes, protocol models |
-| `runs/` | table of runs and a record of each run that decided something; `runs/tree_probe_cts.tcl` and `runs/tree_probe_leafgate.tcl` are clock-tree probes outside the flow and CI, run on the sixth pass's scan database at commit a901651 (runs/tree_probe.rst) |
+| `runs/` | table of runs and a record of each run that decided something; `runs/pass9_hold_swaps.tcl` is the ninth pass's hold-swap ECO, removed from the flow, outside the flow and CI, which runs at commit 21948b8 (runs/pass9.rst); `runs/tree_probe_cts.tcl` and `runs/tree_probe_leafgate.tcl` are clock-tree probes outside the flow and CI, run on the sixth pass's scan database at commit a901651 (runs/tree_probe.rst) |
 | `tests/` | inputs that our own checks must fail on |
 
 ## Tools
 
 The project needs the machine's installed tools: Yosys with read_slang,
-OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus
+OpenROAD, OpenSTA (`sta`, for the hold ECO stage) and OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus
 Verilog, KLayout, rumur (for `make model` only), and the `signoff` command,
 which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS
 counts as signed off.
@@ -122,7 +137,7 @@ counts as signed off.
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with its repair (input port buffers, clock leaves sized to 40 ps at SS, setup with a 10 ps margin, hold with 12 ps), the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO (threshold swaps for setup, applied by `flow/apply_swaps.tcl`; with `HOLD_ECO_ROUTE=1`, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS. The repair round (leaf sizing and splits, setup and hold repair, full reroute) runs only where the route reads hold under 1 ps, a clock leaf over 60 ps at SS, or a setup miss that threshold swaps do not repair; otherwise it copies the route |
+| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with its repair (input port buffers, clock leaves sized to 40 ps at SS, setup with a 10 ps margin, hold with 12 ps), the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO (threshold swaps for setup; then `flow/hold_swaps.tcl`, in OpenSTA alone on the extraction, swaps cells on paths under 3 ps of hold to slower flavours where they keep 5 ps of setup, and the drivers of pins over their slew limit to faster ones; `flow/apply_swaps.tcl` applies every swap, so no route follows; with `HOLD_ECO_ROUTE=1`, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS. The repair round (leaf sizing and splits, setup and hold repair, full reroute) runs only where the route reads hold under 1 ps, a clock leaf over 60 ps at SS, or a setup miss that threshold swaps do not repair; otherwise it copies the route |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF, clock and timing reports at SS and FF (each corner in a session of its own), netlist, SPEF, the SDC of each mode and the scan chain list (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48; a run listed in `signoff/pending` is reported as a listed miss, and fails the target if it passes |
 | `make model` | the Murphi models (outside CI) |
