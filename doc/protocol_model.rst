@@ -391,10 +391,9 @@ the testbench and RTL should do the same.
   by one cycle. The fault run shows that holding draws only at zero free places
   overflows the table.
 * Draws accepted before a core reset and not yet reported get no report after
-  it. The interface note does not say so yet.
+  it.
 * A duplicate completion is dropped only if its batch number has been taken
   fewer than 64 times since the original, because the generation has six bits.
-  The interface note does not say so yet.
 
 Findings
 --------

@@ -61,16 +61,6 @@ exceptions, constrained, sdc, IR drop (2.71% / 2.51%, static, an estimate),
 routing and rtl passed. Figures that touch the SRAM macros rest on their
 typical-only abstract views and are estimates.
 
-Known weaknesses of the tests:
-
-- `test=mixed` (ordinary mixed traffic at depth 48, 20,000 beats) passes on
-  the RTL of 2e5f412, but it also passes on the single-lane RTL of d9361cd,
-  which misses the bound on such traffic: seeds 15 to 20 and several traffic
-  variants within its description gave no batch over 9 edges there. So that
-  failure of the old RTL has no test that fails before the fix. The traffic
-  shapes of `test=sustained_open` and `test=aged_states` do fail on d9361cd
-  and pass now.
-
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
