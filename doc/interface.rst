@@ -274,19 +274,21 @@ Other closes
 * Resource closes: a batch is *aged* once 64 more draws, dropped ones aside,
   have been accepted after its first draw, counted in acceptance order. The
   64th draw after the first can still join it. An aged batch takes no more
-  draws, so a draw that would join it opens a new batch by rule 2 instead.
-  The oldest open batch closes when it is aged, or when fewer than 64 batch
+  draws, so a draw that would join it opens a new batch by rule 2 instead. The
+  oldest open batch closes when it is aged, or when fewer than 64 batch
   numbers, 64 sequence-table places, 16 payload slots or 16 state slots are
   free. At most one such close happens per cycle, never during a FLUSH or
   timeout drain, and never in a cycle in which the accepted draw joins or
   closes the oldest batch. An order-independent batch closed this way goes to
-  the resource lane (see "Issue"), which holds up to four closed batches, and
-  no such close happens while it is full. An order-dependent batch is the
-  oldest only when it is the one open batch. It closes this way only in a
-  cycle with no other close and no closed batch waiting for the draw lane,
-  and is issued by the draw lane. Whether an aged oldest batch, or the oldest
-  batch while a resource is below its threshold, left by a resource close or
-  by rule 2c is not visible at the ports, so such a batch is taken as
+  the resource lane (see "Issue"), which holds up to two closed batches, and
+  no such close happens while it is full, nor in a cycle in which the accepted
+  draw abuts a batch of its own state, other than the youngest, that it does
+  not fit while the youngest batch is order-dependent. An order-dependent
+  batch is the oldest only when it is the one open batch. It closes this way
+  only in a cycle with no other close and no closed batch waiting for the draw
+  lane, and is issued by the draw lane. Whether an aged oldest batch, or the
+  oldest batch while a resource is below its threshold, left by a resource
+  close or by rule 2c is not visible at the ports, so such a batch is taken as
   resource-closed for the latency bound and for order.
 
 Stalls

@@ -15,7 +15,7 @@ module dbc_distributor
   input  logic          resource_valid,
   input  close_record_t resource_record,
   output logic [3:0]    close_queue_level,
-  output logic [2:0]    resource_queue_level,
+  output logic [1:0]    resource_queue_level,
   output logic          pipeline_drained,
 
   // STATE TABLE
@@ -50,20 +50,26 @@ module dbc_distributor
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int RESOURCE_DEPTH = 4;
+  localparam int RESOURCE_DEPTH = 2;
   localparam int SHORT_QUEUE_BEATS = 2;       // beats ahead of a draw-lane batch that still meet the bound
 
   // CLOSE QUEUE
   // Every record is written at the write pointer, also one that is issued
   // straight from the window in the cycle it arrives. Issue then moves the
   // read pointer past it, so the entry write enables never wait for the
-  // port choice.
+  // port choice. Record 0 goes to an entry of the write pointer's parity and
+  // record 1 to one of the other, so each half of the queue takes its data
+  // through one shared multiplexer.
   close_record_t queue_entry [QUEUE_DEPTH];
+  close_record_t parity_record [2];
   logic [2:0]    write_pointer;
   logic [2:0]    read_pointer;
   logic [3:0]    queue_count;
   logic          queue_waiting;        // queue_count is not zero
   logic          issue;
+
+  assign parity_record[0] = write_pointer[0] ? close_record[1] : close_record[0];
+  assign parity_record[1] = write_pointer[0] ? close_record[0] : close_record[1];
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_entry
     close_record_t entry;
@@ -84,10 +90,8 @@ module dbc_distributor
     always_ff @(posedge entry_clk) begin
       if (rst) begin
         entry <= '0;
-      end else if (write_first) begin
-        entry <= close_record[0];
       end else begin
-        entry <= close_record[1];
+        entry <= parity_record[i % 2];
       end
     end
 
@@ -152,9 +156,9 @@ module dbc_distributor
   // draw lane leaves free. They have no latency bound, so the head is read
   // from the queue only.
   close_record_t resource_entry [RESOURCE_DEPTH];
-  logic [1:0]    resource_write_pointer;
-  logic [1:0]    resource_read_pointer;
-  logic [2:0]    resource_count;
+  logic          resource_write_pointer;
+  logic          resource_read_pointer;
+  logic [1:0]    resource_count;
   logic          resource_issue;
 
   for (genvar i = 0; i < RESOURCE_DEPTH; i++) begin : g_resource_entry
@@ -162,7 +166,7 @@ module dbc_distributor
     logic          entry_clk;
     logic          write_here;
 
-    assign write_here = resource_valid && resource_write_pointer == 2'(i);
+    assign write_here = resource_valid && resource_write_pointer == 1'(i);
 
     dbc_clock_gate u_gate (
       .clk         (clk),
@@ -188,9 +192,9 @@ module dbc_distributor
       resource_read_pointer  <= '0;
       resource_count         <= '0;
     end else begin
-      resource_write_pointer <= resource_write_pointer + 2'(resource_valid);
-      resource_read_pointer  <= resource_read_pointer + 2'(resource_issue);
-      resource_count         <= resource_count + 3'(resource_valid) - 3'(resource_issue);
+      resource_write_pointer <= resource_write_pointer ^ resource_valid;
+      resource_read_pointer  <= resource_read_pointer ^ resource_issue;
+      resource_count         <= resource_count + 2'(resource_valid) - 2'(resource_issue);
     end
   end
 
@@ -668,7 +672,7 @@ module dbc_distributor
     if (!rst) begin
       assert (!(close_valid[1] && !close_valid[0]));
       assert (queue_count + 4'(close_valid[0]) + 4'(close_valid[1]) - 4'(issue) <= 4'(QUEUE_DEPTH));
-      assert (resource_count + 3'(resource_valid) - 3'(resource_issue) <= 3'(RESOURCE_DEPTH));
+      assert (resource_count + 2'(resource_valid) - 2'(resource_issue) <= 2'(RESOURCE_DEPTH));
       assert ((chosen & (chosen - 4'd1)) == '0);
       assert ((resource_chosen & (resource_chosen - 4'd1)) == '0);
       assert ((chosen & resource_chosen) == '0);

@@ -16,6 +16,7 @@ package dbc_pkg;
   localparam int MAX_MERGED_COUNT = 4096;
 
   // RESOURCE-CLOSE THRESHOLDS
+  localparam int AGE_DRAWS    = 64;             // draws after its first before a batch is aged
   localparam int BATCH_LOW    = 64;
   localparam int SEQUENCE_LOW = 64;
   localparam int PAYLOAD_LOW  = 16;

@@ -41,6 +41,11 @@ module dbc_retire
   localparam int         HEAD_DEPTH     = 4;
   localparam int         REPORT_DEPTH   = 2;
 
+  // A batch takes no draw more than AGE_DRAWS after its first, so all its
+  // draws lie within AGE_DRAWS + 1 sequence numbers of the head, and these
+  // low bits tell its last draw from any other.
+  localparam int         LAST_BITS      = $clog2(AGE_DRAWS) + 1;
+
   function automatic logic [15:0] lowest_one(input logic [15:0] bits);
     for (int i = 0; i < 16; i++) begin
       lowest_one[i] = bits[i] && (bits & ((16'd1 << i) - 16'd1)) == '0;
@@ -75,7 +80,7 @@ module dbc_retire
   logic [3:0]               awaiting [BATCH_NUMBERS];        // issued on port K, not complete
   logic [BATCH_NUMBERS-1:0] complete;
   logic [5:0]               next_generation [BATCH_NUMBERS];
-  logic [8:0]               batch_last [BATCH_NUMBERS];      // sequence number of the last draw
+  logic [LAST_BITS-1:0]     batch_last [BATCH_NUMBERS];      // sequence number of the last draw, low bits
   logic [BATCH_NUMBERS-1:0] free_map;                        // free and not held by the offer
 
   logic [BATCH_NUMBERS-1:0] open_select;
@@ -476,7 +481,7 @@ module dbc_retire
   logic [1:0]  report_count;
 
   logic [BATCH_NUMBERS-1:0] head_select;
-  logic [8:0]               head_batch_last;
+  logic [LAST_BITS-1:0]     head_batch_last;
 
   assign head_word   = head_entry[head_first];
   assign head_batch  = head_word[31:24];
@@ -493,7 +498,7 @@ module dbc_retire
     end
   end
 
-  assign head_last   = head_batch_last == retire_sequence[8:0];
+  assign head_last   = head_batch_last == retire_sequence[LAST_BITS-1:0];
   assign retire      = head_count != '0 && head_complete && report_count < 2'(REPORT_DEPTH);
   assign retire_free = retire && head_last;
 
@@ -559,7 +564,7 @@ module dbc_retire
           complete[n] <= 1'b1;
         end
         if (draw_select[n]) begin
-          batch_last[n] <= write_sequence[8:0];
+          batch_last[n] <= write_sequence[LAST_BITS-1:0];
         end
         free_map[n] <= (free_map[n] && !(search_reserve && candidate_select[n])) || free_select[n];
       end

@@ -221,17 +221,19 @@ module dbc_state_unit
     logic       up;
     logic       draw_down;
     logic       resource_down;
+    logic [1:0] step;                  // -2 to +1
     logic [6:0] count_q;
 
     assign up            = up_lines[slot];
     assign draw_down     = draw_down_lines[slot];
     assign resource_down = resource_down_lines[slot];
+    assign step          = 2'(up) - 2'(draw_down) - 2'(resource_down);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         count_q <= '0;
       end else begin
-        count_q <= count_q + 7'(up) - 7'(draw_down) - 7'(resource_down);
+        count_q <= count_q + {{5{step[1]}}, step};
       end
     end
 

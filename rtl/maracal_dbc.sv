@@ -141,8 +141,7 @@ module maracal_dbc
   close_record_t close_record [2];
   logic [3:0]    close_queue_level;
   logic          resource_valid;
-  close_record_t resource_record;
-  logic [2:0]    resource_queue_level;
+  logic [1:0]    resource_queue_level;
   logic          pipeline_drained;
   logic [7:0]    batch_offer;
   logic [5:0]    batch_offer_generation;
@@ -303,7 +302,6 @@ module maracal_dbc
     .close_valid                     (close_valid),
     .close_record                    (close_record),
     .resource_valid                  (resource_valid),
-    .resource_record                 (resource_record),
     .timeout_pending                 (timeout_pending),
     .timeout_start                   (timeout_start),
     .window_open                     (window_open),
@@ -335,7 +333,7 @@ module maracal_dbc
     .close_valid          (close_valid),
     .close_record         (close_record),
     .resource_valid       (resource_valid),
-    .resource_record      (resource_record),
+    .resource_record      (close_record[1]),
     .close_queue_level    (close_queue_level),
     .resource_queue_level (resource_queue_level),
     .pipeline_drained     (pipeline_drained),

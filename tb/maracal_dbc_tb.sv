@@ -26,6 +26,7 @@ module maracal_dbc_tb;
   localparam int PAYLOAD_SLOTS    = 128;
   localparam int STATE_SLOTS      = 128;
   localparam int CLOSE_RECORDS    = 8;     // close queue
+  localparam int RESOURCE_RECORDS = 2;     // resource queue
   localparam int QUEUE_BEATS      = 64;    // port queue, with its bypass and output registers
   localparam int RETIRE_SLACK     = 4;     // reports that may sit between the table and ret_data
   localparam int RETIRE_LIMIT     = 8;     // edges from the earliest retire to the report, twice the planned 4
@@ -3905,7 +3906,7 @@ module maracal_dbc_tb;
 
   // With every port at CREDIT 0, order-independent batches age one per draw
   // while the resource lane cannot issue. The window closes into the
-  // resource queue until it holds four batches and keeps the other aged
+  // resource queue until it holds two batches and keeps the other aged
   // batches open. When credit returns, every batch is issued, completed and
   // retired.
   task automatic test_resource_blocked();
@@ -3939,12 +3940,12 @@ module maracal_dbc_tb;
     // OPEN_COUNT settles a few edges after the last close
     edges(40);
     read_open(open_value, open_edge);
-    expected_open = model.open_count() - 4;
-    if (model.aged_count() <= 4)
+    expected_open = model.open_count() - RESOURCE_RECORDS;
+    if (model.aged_count() <= RESOURCE_RECORDS)
       fail($sformatf("bench: only %0d aged batches with the resource lane blocked", model.aged_count()));
     if (open_value != expected_open)
-      fail($sformatf("resource lane blocked with %0d aged batches: OPEN_COUNT %0d read from edge %0d, expected %0d (four in the resource lane)",
-                     model.aged_count(), open_value, open_edge, expected_open));
+      fail($sformatf("resource lane blocked with %0d aged batches: OPEN_COUNT %0d read from edge %0d, expected %0d (%0d in the resource lane)",
+                     model.aged_count(), open_value, open_edge, expected_open, RESOURCE_RECORDS));
     if (batches_total() != issued)
       fail($sformatf("resource lane blocked: %0d batches left the ports with every credit at 0", batches_total() - issued));
     note($sformatf("resource lane blocked: %0d batches open in the model, %0d of them aged, OPEN_COUNT %0d",
