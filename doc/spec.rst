@@ -249,7 +249,8 @@ Window
 ------
 
 Each entry holds: valid, order-independent flag, merge kind, the 48-bit hash,
-the index end and count, the instance end and count, the state slot, the payload slot, the batch number and its
+the index end and count, the instance end and count, the remaining room on the
+entry's axis, the state slot, the payload slot, the batch number and its
 generation, the age, and the stored hash match bit. The first values of the
 ranges are not kept in flops. They come from the payload store at issue, since
 the descriptor is the opening draw beat with the merged counts.
@@ -262,8 +263,7 @@ edge. The loop is kept short as follows:
   kept. An entry opened later matches by construction.
 * Range ends (``first + count``) are computed in the ingress stage.
 * Range equality compares ends and counts, which are stored, not first values.
-* The 4,096 check adds the next draw's count to each entry's count while
-  that draw is in I0, and registers whether the sum fits or is exact.
+* The 4,096 check compares the draw's count with the stored room of the entry.
 * Age is a one-hot ordering matrix, so youngest and oldest are found without
   comparators.
 * The draw's fields are registered in I1 and buffered to every comparator by a

@@ -91,12 +91,16 @@ started at the global route, from ``4_2_cts.odb``. It ran from 06:31 to 09:55
 Detailed routing started at about 10:08 with both figures met at the global
 route.
 
-Not reached in this tree
-------------------------
+Not reached
+-----------
 
-The detailed route, the extraction, the final views, our own checks and the
-sign-off run are not in this record. The global route's hold repairs took
-about 2 h of the stage's 3 h 24 min, against about 40 minutes in the ninth
-pass, so a whole pass at 8 threads takes about eight and a half hours, more
-than a session; the stages are resumed from their saved databases across
-sessions.
+The detailed route was in its first iteration (70% of it, 20,926 violations,
+34.8 GB) when the session that ran it ended, which stopped it. The build
+folder did not survive to the next session, and the RTL was then changed for
+size (runs/pass12.rst), so the pass was not resumed. The extraction, the
+final views, our own checks and the sign-off run were never reached.
+
+The global route's hold repairs took about 2 h of the stage's 3 h 24 min,
+against about 40 minutes in the ninth pass, so a whole pass at 8 threads
+takes about eight and a half hours, more than a session. The stages can be
+resumed from their saved databases only while the build folder survives.
