@@ -518,13 +518,33 @@ stage named. Each row links its record.
      - not reached
      - 16,218.2 at synthesis
      - pass10.rst
-   * - Eleventh pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
+   * - Eleventh pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``, resumed with ``make finish ECO_ROUND=0``
      - 2e5f412 (flow as 6b97d29)
-     - synthesis to the repaired clock tree (7,946 hold buffers); in the global route when recorded
-     - +3.3 (flow, clock tree)
-     - 0 (flow, placed)
-     - -4.4 (flow, clock tree)
-     - not reached
+     - synthesis to the global route's repair; stopped in the first iteration of the detailed route when its session ended, not resumed
+     - +11.5 (flow, global route)
+     - 0 (flow, global route)
+     - +8.0 (flow, global route)
+     - 0
      - not reached
      - 16,315.8 at synthesis
      - pass11.rst
+   * - Size repair, first version, ``make synth`` and the floorplan
+     - 22696ef
+     - floorplan, 52.17%, below 53.0% +- 0.5; stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 15,146.0 at synthesis
+     - pass12.rst
+   * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
+     - c6a2657
+     - floorplan, 52.76%; running when recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 15,353.9 at synthesis
+     - pass12.rst
