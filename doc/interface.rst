@@ -280,10 +280,10 @@ Other closes
   free. At most one such close happens per cycle, never during a FLUSH or
   timeout drain, and never in a cycle in which the accepted draw joins or
   closes the oldest batch. An order-independent batch closed this way goes to
-  the resource lane (see "Issue"), which holds up to two closed batches, and
-  no such close happens while it is full, nor in a cycle in which the accepted
-  draw abuts a batch of its own state, other than the youngest, that it does
-  not fit while the youngest batch is order-dependent. An order-dependent
+  the resource lane (see "Issue"), which holds up to four closed batches. No
+  such close happens while the lane holds four, counting a batch closed this
+  way in the cycle before, nor in a cycle in which the accepted draw closes
+  two batches. An order-dependent
   batch is the oldest only when it is the one open batch. It closes this way
   only in a cycle with no other close and no closed batch waiting for the draw
   lane, and is issued by the draw lane. Whether an aged oldest batch, or the

@@ -107,7 +107,7 @@ contains:
 * the draw lane: the close queue of four records, which takes up to two
   records per cycle and issues one, with draws held while more than two
   records wait;
-* the resource lane: a queue of two records, which takes at most one
+* the resource lane: a queue of four records, which takes at most one
   resource close per cycle and issues one record per cycle, oldest first, to
   a port that the draw lane does not take in that cycle and only in a cycle
   in which the draw lane does not read the state table;
@@ -126,7 +126,7 @@ contains:
 A resource close takes the oldest open batch, on a low resource, and never
 in a cycle in which the accepted draw joins or closes that batch, nor during
 a drain or in the cycle in which a FLUSH reaches the window. An
-order-independent batch goes to the resource lane when fewer than two
+order-independent batch goes to the resource lane when fewer than four
 records were in it at the start of the cycle. An order-dependent batch is
 the oldest only when it is the one open batch. It goes to the draw lane, and
 only in a cycle in which the draw closes nothing and the close queue was
@@ -339,11 +339,11 @@ What the models leave out
   buffer empty. The model therefore allows the resource lane more issues than
   the RTL, so its draw-lane checks hold for the RTL, but its liveness
   property ``resource lane drains`` does not carry over.
-* The resource close's wait in a cycle in which the accepted draw could close
-  two batches. The model closes for resources in such cycles as well, which
-  only adds resource closes, so its checks of the draw lane hold for the RTL.
-  That the wait delays a resource close by a bounded number of cycles rests
-  on the argument in the specification ("Sizes").
+* The resource close's wait in a cycle in which the accepted draw closes two
+  batches. The model closes for resources in such cycles as well, which only
+  adds resource closes, so its checks of the draw lane hold for the RTL. That
+  the wait is at most one cycle in six rests on the argument in the
+  specification ("Sizes").
 * The payload store. Both lanes are assumed to read their payload slots in
   the same cycle.
 * The hold of draws until the close queue is empty once it has passed four
@@ -376,7 +376,7 @@ the testbench and RTL should do the same.
 
 * A resource close takes only the oldest open batch. When the draw of the same
   cycle joins or closes that batch, no resource close is made in that cycle.
-* The resource lane has room when fewer than two records were in it at the
+* The resource lane has room when fewer than four records were in it at the
   start of the cycle. A record issued at the same edge does not make room.
 * Both lanes choose their ports from the credits and queue levels before the
   edge, so the resource lane must leave out the draw lane's port even when

@@ -91,7 +91,7 @@ Sizes
      - 8 records, two written per cycle
      - draws stall above 4
    * - Resource queue
-     - 2 records, one written per cycle
+     - 4 records, one written per cycle
      - resource closes wait while it is full
    * - Port queue
      - 64 beats per port
@@ -110,7 +110,7 @@ That keeps fewer than about 130 sequence places and batch numbers in use at
 full rate, far below 512 and 256. The thresholds (64 batch numbers, 64
 sequence places) remain as a second trigger for back-pressure and withheld
 completions. Payload and state slots are held only by open and waiting
-batches (and the current state), at most 48 + 8 + 2 + 3 + 1 = 62 of 128, so
+batches (and the current state), at most 48 + 8 + 4 + 3 + 1 = 64 of 128, so
 their thresholds of 16 and their stalls are a guard that the block never
 reaches.
 
@@ -122,12 +122,13 @@ behind its unretired draws run out. The distributor therefore issues on two
 lanes. The draw lane takes the closes of draws, FLUSH and the idle timeout in
 close order, and the resource lane takes the resource closes beside it. The
 window closes into the resource queue only while the records in it and the
-one arriving in the cycle number fewer than two, because the queue level
-that it reads is registered. The resource record travels in the window's
-second close record, so a resource close waits in a cycle in which the draw
-accepted from I1 abuts a batch that it does not fit while the youngest batch
-is order-dependent, the one case that can close two batches. Such a cycle
-cannot follow another without a join, a stall or a STATE packet between.
+one arriving in the cycle number fewer than four, because the queue level
+that it reads is registered. The resource record travels in the window's second
+close record, so a resource close waits in a cycle whose draw closes two
+batches (one that it does not fit and the order-dependent youngest). The
+youngest batch is then order-independent, so the next such cycle needs two
+STATE packets and an order-dependent draw first (five beats), and a
+resource close waits in at most one cycle in six.
 
 Outline and RTL freeze
 ----------------------
@@ -251,8 +252,7 @@ Window
 ------
 
 Each entry holds: valid, order-independent flag, merge kind, the 48-bit hash,
-the index end and count, the instance end and count, the remaining room on the
-entry's axis, the state slot, the payload slot, the batch number and its
+the index end and count, the instance end and count, the state slot, the payload slot, the batch number and its
 generation, the age, and the stored hash match bit. The first values of the
 ranges are not kept in flops. They come from the payload store at issue, since
 the descriptor is the opening draw beat with the merged counts.
@@ -265,7 +265,8 @@ edge. The loop is kept short as follows:
   kept. An entry opened later matches by construction.
 * Range ends (``first + count``) are computed in the ingress stage.
 * Range equality compares ends and counts, which are stored, not first values.
-* The 4,096 check compares the draw's count with the stored room of the entry.
+* The 4,096 check adds the next draw's count to each entry's count while
+  that draw is in I0, and registers whether the sum fits or is exact.
 * Age is a one-hot ordering matrix, so youngest and oldest are found without
   comparators.
 * The draw's fields are registered in I1 and buffered to every comparator by a
@@ -453,7 +454,7 @@ Window side to distributor and retire unit:
      - distributor (*reg*)
      - window
      - records waiting in the close queue at the start of the cycle
-   * - ``resource_queue_level[1:0]``
+   * - ``resource_queue_level[2:0]``
      - distributor (*reg*)
      - window
      - records waiting in the resource queue at the start of the cycle

@@ -15,7 +15,7 @@ module dbc_distributor
   input  logic          resource_valid,
   input  close_record_t resource_record,
   output logic [3:0]    close_queue_level,
-  output logic [1:0]    resource_queue_level,
+  output logic [2:0]    resource_queue_level,
   output logic          pipeline_drained,
 
   // STATE TABLE
@@ -50,7 +50,7 @@ module dbc_distributor
 );
 
   localparam int QUEUE_DEPTH = 8;
-  localparam int RESOURCE_DEPTH = 2;
+  localparam int RESOURCE_DEPTH = 4;
   localparam int SHORT_QUEUE_BEATS = 2;       // beats ahead of a draw-lane batch that still meet the bound
 
   // CLOSE QUEUE
@@ -156,9 +156,9 @@ module dbc_distributor
   // draw lane leaves free. They have no latency bound, so the head is read
   // from the queue only.
   close_record_t resource_entry [RESOURCE_DEPTH];
-  logic          resource_write_pointer;
-  logic          resource_read_pointer;
-  logic [1:0]    resource_count;
+  logic [1:0]    resource_write_pointer;
+  logic [1:0]    resource_read_pointer;
+  logic [2:0]    resource_count;
   logic          resource_issue;
 
   for (genvar i = 0; i < RESOURCE_DEPTH; i++) begin : g_resource_entry
@@ -166,7 +166,7 @@ module dbc_distributor
     logic          entry_clk;
     logic          write_here;
 
-    assign write_here = resource_valid && resource_write_pointer == 1'(i);
+    assign write_here = resource_valid && resource_write_pointer == 2'(i);
 
     dbc_clock_gate u_gate (
       .clk         (clk),
@@ -192,9 +192,9 @@ module dbc_distributor
       resource_read_pointer  <= '0;
       resource_count         <= '0;
     end else begin
-      resource_write_pointer <= resource_write_pointer ^ resource_valid;
-      resource_read_pointer  <= resource_read_pointer ^ resource_issue;
-      resource_count         <= resource_count + 2'(resource_valid) - 2'(resource_issue);
+      resource_write_pointer <= resource_write_pointer + 2'(resource_valid);
+      resource_read_pointer  <= resource_read_pointer + 2'(resource_issue);
+      resource_count         <= resource_count + 3'(resource_valid) - 3'(resource_issue);
     end
   end
 
@@ -672,7 +672,7 @@ module dbc_distributor
     if (!rst) begin
       assert (!(close_valid[1] && !close_valid[0]));
       assert (queue_count + 4'(close_valid[0]) + 4'(close_valid[1]) - 4'(issue) <= 4'(QUEUE_DEPTH));
-      assert (resource_count + 2'(resource_valid) - 2'(resource_issue) <= 2'(RESOURCE_DEPTH));
+      assert (resource_count + 3'(resource_valid) - 3'(resource_issue) <= 3'(RESOURCE_DEPTH));
       assert ((chosen & (chosen - 4'd1)) == '0);
       assert ((resource_chosen & (resource_chosen - 4'd1)) == '0);
       assert ((chosen & resource_chosen) == '0);

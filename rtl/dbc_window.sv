@@ -62,7 +62,7 @@ module dbc_window
 
   // DISTRIBUTOR
   input  logic [3:0]    close_queue_level,
-  input  logic [1:0]    resource_queue_level,
+  input  logic [2:0]    resource_queue_level,
   input  logic          pipeline_drained,
   output logic [1:0]    close_valid,
   output close_record_t close_record [2],
@@ -80,9 +80,9 @@ module dbc_window
   localparam int AGE_BITS = DEPTH * (DEPTH - 1) / 2;
   localparam logic [4:0] CLOSE_QUEUE_PLACES = 5'd8;
   localparam logic [3:0] CLOSE_QUEUE_HOLD = 4'd4;
-  localparam logic [2:0] RESOURCE_QUEUE_PLACES = 3'd2;
+  localparam logic [3:0] RESOURCE_QUEUE_PLACES = 4'd4;
   localparam logic [15:0] FULL_COUNT = 16'(MAX_MERGED_COUNT);
-  localparam logic [12:0] FULL_ROOM = 13'(MAX_MERGED_COUNT);
+  localparam logic [13:0] FULL_TOTAL = 14'(MAX_MERGED_COUNT);
   localparam int SPAN_LIMIT = AGE_DRAWS;
 
   // Flat index of the age bit of entries first < second.
@@ -131,31 +131,27 @@ module dbc_window
   assign draw_instance_count = in_data[95:80];
   assign draw_id             = in_data[119:96];
 
-  // Room of a batch opened by this draw
+  // A draw above 4,096 opens a batch that is closed on that axis
   logic        draw_index_over;
   logic        draw_instance_over;
-  logic [12:0] draw_index_room;
-  logic [12:0] draw_instance_room;
 
   assign draw_index_over    = draw_index_count > FULL_COUNT;
   assign draw_instance_over = draw_instance_count > FULL_COUNT;
-  assign draw_index_room    = FULL_ROOM - draw_index_count[12:0];
-  assign draw_instance_room = FULL_ROOM - draw_instance_count[12:0];
 
   // NEXT DRAW
   // The beat in I0 is compared with every entry a cycle ahead, so that I1
   // starts from registered match and room bits. An entry that the draw in I1
   // writes at the same edge will hold that draw's ends and counts whichever way
   // it was written (the merge conditions make the untouched fields equal), so
-  // one compare with the draw in I1 stands in for it. Its room is the draw's
-  // own after an open, or the entry's room less the draw's count after a merge.
+  // one compare with the draw in I1 stands in for it. Its count is the draw's
+  // own after an open, or the entry's count plus the draw's after a merge.
   logic        ahead_clk;
   logic [31:0] next_first_index;
   logic [15:0] next_index_count;
   logic [31:0] next_first_instance;
   logic [15:0] next_instance_count;
-  logic [13:0] next_index_left_opened;
-  logic [13:0] next_instance_left_opened;
+  logic [13:0] next_index_sum_opened;
+  logic [13:0] next_instance_sum_opened;
   logic        forward_index_match;
   logic        forward_instance_match;
   logic        opened_index_fit;
@@ -168,8 +164,8 @@ module dbc_window
   assign next_first_instance = ahead_data[79:48];
   assign next_instance_count = ahead_data[95:80];
 
-  assign next_index_left_opened    = {1'b0, draw_index_room} - {1'b0, next_index_count[12:0]};
-  assign next_instance_left_opened = {1'b0, draw_instance_room} - {1'b0, next_instance_count[12:0]};
+  assign next_index_sum_opened    = {1'b0, draw_index_count[12:0]} + {1'b0, next_index_count[12:0]};
+  assign next_instance_sum_opened = {1'b0, draw_instance_count[12:0]} + {1'b0, next_instance_count[12:0]};
 
   dbc_clock_gate u_ahead_gate (
     .clk         (clk),
@@ -193,10 +189,10 @@ module dbc_window
       forward_instance_match <= (next_first_instance == in_instance_end)
                               & (next_index_count == draw_index_count)
                               & (ahead_index_end == in_index_end);
-      opened_index_fit       <= ~next_index_left_opened[13];
-      opened_index_exact     <= next_index_left_opened[12:0] == 13'd0;
-      opened_instance_fit    <= ~next_instance_left_opened[13];
-      opened_instance_exact  <= next_instance_left_opened[12:0] == 13'd0;
+      opened_index_fit       <= next_index_sum_opened <= FULL_TOTAL;
+      opened_index_exact     <= next_index_sum_opened == FULL_TOTAL;
+      opened_instance_fit    <= next_instance_sum_opened <= FULL_TOTAL;
+      opened_instance_exact  <= next_instance_sum_opened == FULL_TOTAL;
     end
   end
 
@@ -283,25 +279,21 @@ module dbc_window
     logic [5:0]  generation;
     logic [31:0] index_end;
     logic [15:0] index_count;
-    logic [12:0] index_room;
     logic        index_over;          // opening count above 4096, axis closed
     logic [31:0] instance_end;
     logic [15:0] instance_count;
-    logic [12:0] instance_room;
     logic        instance_over;
-    logic [13:0] index_left;
-    logic [13:0] instance_left;
-    logic [12:0] index_sum;
-    logic [12:0] instance_sum;
+    logic [13:0] index_sum;           // with the draw in I1
+    logic [13:0] instance_sum;
     logic        index_fit;
     logic        instance_fit;
     logic        index_exact;
     logic        instance_exact;
     close_record_t record;
-    logic [13:0] next_index_left;
-    logic [13:0] next_instance_left;
-    logic [13:0] next_index_left_merged;
-    logic [13:0] next_instance_left_merged;
+    logic [13:0] next_index_sum;
+    logic [13:0] next_instance_sum;
+    logic [13:0] next_index_sum_merged;
+    logic [13:0] next_instance_sum_merged;
     logic        written;
     logic        index_match;
     logic        instance_match;
@@ -328,10 +320,10 @@ module dbc_window
     );
 
     // Next draw against this entry
-    assign next_index_left           = {1'b0, index_room} - {1'b0, next_index_count[12:0]};
-    assign next_instance_left        = {1'b0, instance_room} - {1'b0, next_instance_count[12:0]};
-    assign next_index_left_merged    = {1'b0, index_left[12:0]} - {1'b0, next_index_count[12:0]};
-    assign next_instance_left_merged = {1'b0, instance_left[12:0]} - {1'b0, next_instance_count[12:0]};
+    assign next_index_sum           = {1'b0, index_count[12:0]} + {1'b0, next_index_count[12:0]};
+    assign next_instance_sum        = {1'b0, instance_count[12:0]} + {1'b0, next_instance_count[12:0]};
+    assign next_index_sum_merged    = index_sum + {1'b0, next_index_count[12:0]};
+    assign next_instance_sum_merged = instance_sum + {1'b0, next_instance_count[12:0]};
 
     always_ff @(posedge ahead_clk) begin
       if (rst) begin
@@ -354,14 +346,14 @@ module dbc_window
         instance_match        <= (next_first_instance == instance_end)
                                & (next_index_count == index_count)
                                & (ahead_index_end == index_end);
-        stored_index_fit      <= ~next_index_left[13];
-        stored_index_exact    <= next_index_left[12:0] == 13'd0;
-        stored_instance_fit   <= ~next_instance_left[13];
-        stored_instance_exact <= next_instance_left[12:0] == 13'd0;
-        merged_index_fit      <= ~next_index_left_merged[13];
-        merged_index_exact    <= next_index_left_merged[12:0] == 13'd0;
-        merged_instance_fit   <= ~next_instance_left_merged[13];
-        merged_instance_exact <= next_instance_left_merged[12:0] == 13'd0;
+        stored_index_fit      <= next_index_sum <= FULL_TOTAL;
+        stored_index_exact    <= next_index_sum == FULL_TOTAL;
+        stored_instance_fit   <= next_instance_sum <= FULL_TOTAL;
+        stored_instance_exact <= next_instance_sum == FULL_TOTAL;
+        merged_index_fit      <= next_index_sum_merged <= FULL_TOTAL;
+        merged_index_exact    <= next_index_sum_merged == FULL_TOTAL;
+        merged_instance_fit   <= next_instance_sum_merged <= FULL_TOTAL;
+        merged_instance_exact <= next_instance_sum_merged == FULL_TOTAL;
       end
     end
 
@@ -384,13 +376,11 @@ module dbc_window
                              : (kind == KIND_INSTANCE) ? merged_instance_exact
                              :                           opened_instance_exact;
 
-    // Fit against the stored room
-    assign index_left     = {1'b0, index_room} - {1'b0, draw_index_count[12:0]};
-    assign instance_left  = {1'b0, instance_room} - {1'b0, draw_instance_count[12:0]};
+    // Fit of the draw in I1
     assign index_fit      = ~index_over & (draw_index_count[15:13] == 3'd0) & index_room_fit;
     assign instance_fit   = ~instance_over & (draw_instance_count[15:13] == 3'd0) & instance_room_fit;
-    assign index_sum      = index_count[12:0] + draw_index_count[12:0];
-    assign instance_sum   = instance_count[12:0] + draw_instance_count[12:0];
+    assign index_sum      = {1'b0, index_count[12:0]} + {1'b0, draw_index_count[12:0]};
+    assign instance_sum   = {1'b0, instance_count[12:0]} + {1'b0, draw_instance_count[12:0]};
 
     // Both axes abut only when every count is zero, and then both fit with
     // room to spare, so the axes are ORed without the index precedence.
@@ -414,11 +404,9 @@ module dbc_window
         generation        <= '0;
         index_end         <= '0;
         index_count       <= '0;
-        index_room        <= '0;
         index_over        <= 1'b0;
         instance_end      <= '0;
         instance_count    <= '0;
-        instance_room     <= '0;
         instance_over     <= 1'b0;
       end else if (entry_write[e] && !join_ok[e]) begin
         order_independent <= current_state_order_independent;
@@ -430,26 +418,22 @@ module dbc_window
         generation        <= batch_offer_generation;
         index_end         <= in_index_end;
         index_count       <= draw_index_count;
-        index_room        <= draw_index_room;
         index_over        <= draw_index_over;
         instance_end      <= in_instance_end;
         instance_count    <= draw_instance_count;
-        instance_room     <= draw_instance_room;
         instance_over     <= draw_instance_over;
       end else if (entry_write[e] && abut_index[e]) begin
         order_independent <= current_state_order_independent;
         hash              <= current_state_hash;
         kind              <= KIND_INDEX;
         index_end         <= in_index_end;
-        index_count       <= {3'd0, index_sum};
-        index_room        <= index_left[12:0];
+        index_count       <= {3'd0, index_sum[12:0]};
       end else if (entry_write[e]) begin
         order_independent <= current_state_order_independent;
         hash              <= current_state_hash;
         kind              <= KIND_INSTANCE;
         instance_end      <= in_instance_end;
-        instance_count    <= {3'd0, instance_sum};
-        instance_room     <= instance_left[12:0];
+        instance_count    <= {3'd0, instance_sum[12:0]};
       end
     end
 
@@ -595,8 +579,10 @@ module dbc_window
   // close and an empty close queue, where its issue delays no later record.
   //
   // The resource close shares close record 1 with the second close of a
-  // draw, so it waits while the draw in I1 could close two batches. That
-  // cycle cannot repeat without a STATE packet, a stall or a join between.
+  // draw, so it waits in a cycle whose draw closes two batches. The early
+  // join and misfit terms tell that cycle apart before the late select. A
+  // double close leaves an order-independent youngest batch, so the next
+  // one needs two STATE packets first.
   logic             resource_low;
   logic             resource_due;
   logic             draw_stall;
@@ -612,13 +598,14 @@ module dbc_window
 
   assign resource_low     = batch_low | sequence_low | payload_low | state_slot_low;
   assign resource_due     = resource_low | (|entry_aged);
-  assign double_ahead     = in_valid & in_draw & ~draw_stall & misfit_found & dependent_found & ~|(misfit & dependent_close);
+  assign double_ahead     = in_valid & in_draw & ~draw_stall & ~join_found & misfit_found & dependent_found
+                          & ~|(misfit & dependent_close);
   assign draw_double      = opening & double_ahead;
   assign oldest_dependent = |(oldest & ~entry_order_independent);
   assign oldest_in_draw   = |(oldest & (draw_first_close | draw_second_close));
   assign oldest_joined    = draw_taken & |(oldest & join_select);
   assign resource_ready   = resource_due & any_open & ~drain_now & ~oldest_joined & ~oldest_in_draw;
-  assign resource_room    = ({1'b0, resource_queue_level} + {2'd0, resource_valid}) < RESOURCE_QUEUE_PLACES;
+  assign resource_room    = ({1'b0, resource_queue_level} + {3'd0, resource_valid}) < RESOURCE_QUEUE_PLACES;
 
   assign dependent_resource_close = resource_ready & oldest_dependent & ~draw_closes & (close_pending == 5'd0);
   assign lane_resource_close      = resource_ready & ~oldest_dependent & resource_room & ~double_ahead;
@@ -875,11 +862,11 @@ module dbc_window
                            & (draw_index_count == g_entry[e].index_count)
                            & (in_index_end == g_entry[e].index_end)));
     assert property (@(posedge clk) disable iff (rst) !(in_valid && in_draw && abut_index[e]) ||
-      (g_entry[e].index_room_fit == ~g_entry[e].index_left[13]
-       && g_entry[e].index_exact == (g_entry[e].index_left[12:0] == 13'd0)));
+      (g_entry[e].index_room_fit == (g_entry[e].index_sum <= FULL_TOTAL)
+       && g_entry[e].index_exact == (g_entry[e].index_sum == FULL_TOTAL)));
     assert property (@(posedge clk) disable iff (rst) !(in_valid && in_draw && abut_instance[e]) ||
-      (g_entry[e].instance_room_fit == ~g_entry[e].instance_left[13]
-       && g_entry[e].instance_exact == (g_entry[e].instance_left[12:0] == 13'd0)));
+      (g_entry[e].instance_room_fit == (g_entry[e].instance_sum <= FULL_TOTAL)
+       && g_entry[e].instance_exact == (g_entry[e].instance_sum == FULL_TOTAL)));
   end
 
   assert property (@(posedge clk) disable iff (rst) !close_valid[1] || close_valid[0]);

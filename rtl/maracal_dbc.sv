@@ -141,7 +141,7 @@ module maracal_dbc
   close_record_t close_record [2];
   logic [3:0]    close_queue_level;
   logic          resource_valid;
-  logic [1:0]    resource_queue_level;
+  logic [2:0]    resource_queue_level;
   logic          pipeline_drained;
   logic [7:0]    batch_offer;
   logic [5:0]    batch_offer_generation;

@@ -26,7 +26,7 @@ module maracal_dbc_tb;
   localparam int PAYLOAD_SLOTS    = 128;
   localparam int STATE_SLOTS      = 128;
   localparam int CLOSE_RECORDS    = 8;     // close queue
-  localparam int RESOURCE_RECORDS = 2;     // resource queue
+  localparam int RESOURCE_RECORDS = 4;     // resource queue
   localparam int QUEUE_BEATS      = 64;    // port queue, with its bypass and output registers
   localparam int RETIRE_SLACK     = 4;     // reports that may sit between the table and ret_data
   localparam int RETIRE_LIMIT     = 8;     // edges from the earliest retire to the report, twice the planned 4
@@ -3574,6 +3574,64 @@ module maracal_dbc_tb;
     resume_exact();
   endtask
 
+  // RESOURCE CLOSES BESIDE JOINS
+
+  // Old order-independent batches fill the window and age. Each round then
+  // opens M and J of one order-independent state and an order-dependent
+  // youngest batch E, and sends draws that abut M without fitting and join J
+  // with a count of 0. Such a draw closes nothing, so the aged batches must
+  // still leave by resource closes in its cycle, or retire stops behind them
+  // and the sequence table fills.
+  task automatic test_resource_joins();
+    bit [255:0] block_a;
+    bit [255:0] block_b;
+    bit [31:0]  first_index;
+    bit [31:0]  first_instance;
+    int         rounds;
+
+    all_ready();
+    reg_write(REG_CONFIG, 0);
+    cpl_delay_min = 1;
+    cpl_delay_max = 40;
+    rounds = 40;
+    void'($value$plusargs("rounds=%d", rounds));
+    edges(100);
+    start_counting();
+    resource_watch = 1;
+    block_a = new_block();
+    block_b = new_block();
+    stream_begin();
+
+    // old batches, three entries short of a full window
+    queue_state(new_block(), 1);
+    first_index = base();
+    first_instance = base();
+    for (int i = 0; i < window_depth - 3; i++) void'(queue_draw(first_index + 10 * i, 1, first_instance, 1));
+
+    // M of 4,000 instances, J beside it, then E
+    for (int round = 0; round < rounds; round++) begin
+      first_index = base() + 64;
+      first_instance = base();
+      queue_state(block_a, 1);
+      void'(queue_draw(first_index, 0, first_instance, 4000));
+      void'(queue_draw(first_index - 50, 50, first_instance + 4000, 200));
+      queue_state(block_b, 0);
+      void'(queue_draw(base(), 1, base(), 1));
+
+      // E and these joins are the AGE_LIMIT draws that follow J's first
+      queue_state(block_a, 1);
+      repeat (AGE_LIMIT - 1) void'(queue_draw(first_index, 0, first_instance + 4000, 200));
+    end
+    stream_end();
+    drain();
+
+    note($sformatf("resource closes beside joins: %0d rounds; %s; %s", rounds, stream_text(), miss_text()));
+    stop_counting($sformatf("resource closes beside zero-count joins with every port ready: %s; %s", stream_text(),
+                            miss_text()));
+    reg_write(REG_CONFIG, CONFIG_RESET);
+    resume_exact();
+  endtask
+
   // MIXED TRAFFIC
 
   // Long random traffic at the full input rate from twelve states, half of
@@ -3906,7 +3964,7 @@ module maracal_dbc_tb;
 
   // With every port at CREDIT 0, order-independent batches age one per draw
   // while the resource lane cannot issue. The window closes into the
-  // resource queue until it holds two batches and keeps the other aged
+  // resource queue until it holds four batches and keeps the other aged
   // batches open. When credit returns, every batch is issued, completed and
   // retired.
   task automatic test_resource_blocked();
@@ -4264,6 +4322,7 @@ module maracal_dbc_tb;
         "sustained_open": test_sustained_open();
         "close_latency": test_close_latency();
         "aged_states":  test_aged_states();
+        "resource_joins": test_resource_joins();
         "mixed":        test_mixed();
         "ready_recovery":  test_ready_recovery();
         "credit_recovery": test_credit_recovery();

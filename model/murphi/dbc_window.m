@@ -3,7 +3,7 @@ const
   WINDOW_DEPTH: 2;
   CLOSE_QUEUE: 4;             -- draw lane
   CLOSE_STALL: 2;             -- draws held while more records wait
-  RESOURCE_QUEUE: 2;          -- resource lane
+  RESOURCE_QUEUE: 4;          -- resource lane
   PORTS: 2;
   PORT_BEATS: 4;              -- port queue, bypass and output register
   CREDIT_LIMIT: 1;
