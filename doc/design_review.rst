@@ -311,3 +311,52 @@ findings.
      - ``test=sustained_open``, ``test=aged_states`` and ``test=mixed`` fail
        if any resource falls below its threshold, and report the peak batch
        numbers and sequence places in use
+
+Review of the size repair
+-------------------------
+
+The size repair (a shared close record for the resource close, a smaller
+resource queue, narrower last-draw numbers in the retire unit) was reviewed
+on the RTL of c6a2657 against the requirements and the specification, by
+working cases through the RTL and a small simulation of them. The rows below
+are its findings. It found no fault in the sharing of the close record, the
+close queue's parity multiplexers, the 7-bit last-draw numbers or the
+reference-count step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A draw with a count of zero joins one batch while it abuts another
+       that it does not fit and the youngest batch is order-dependent. The
+       resource close waited in every such cycle, although the draw closed
+       nothing, so rounds of such draws kept aged batches open until the
+       sequence table ran low and ``cmd_ready`` fell.
+     - serious
+     - The resource close waits only when the draw closes two batches (no
+       join as well as the misfit), which happens at most once in six
+       cycles.
+     - ``test=resource_joins`` at depths 16, 32 and 48 (fails on c6a2657 at
+       depth 48 with 449 sequence places in use)
+   * - S2
+     - The two-record resource queue counts a record that arrives in the
+       cycle, so the window closes into it at most two batches in three
+       cycles, which no document stated.
+     - minor
+     - The queue has four records again, which takes one record per cycle.
+     - ``test=aged_states``, ``test=sustained_open``, ``test=resource_joins``
+   * - S3
+     - The documents gave no bound on the resource close's wait, and
+       interface.rst did not say that a close arriving in the cycle counts
+       against the queue.
+     - minor
+     - spec.rst, "Sizes", gives the bound, and interface.rst, "Other
+       closes", the counting rule.
+     - ``test=resources,resource_blocked`` (four records held with the lane
+       blocked)

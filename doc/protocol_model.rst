@@ -206,18 +206,18 @@ jobs, so the times vary by about a factor of two with the load:
      - no error
    * - window, full
      - 467,973
-     - 23 s
+     - 25 s
      - no error
    * - window, latency
-     - 89,957
-     - 44 s
+     - 91,382
+     - 42 s
      - no error
    * - window, pressure
-     - 67,743
-     - 11 s
+     - 112,985
+     - 21 s
      - no error
 
-The window runs take 78 s together, of the 300 s limit. Most of the latency
+The window runs take 88 s together, of the 300 s limit. Most of the latency
 run is the liveness pass. Symmetry reduction is off for the latency and
 pressure runs, because they hold no batch numbers. From ``make
 model-faults``:

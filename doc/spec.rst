@@ -157,8 +157,8 @@ freeze on, an RTL change needs a reason from a report, a review or a failing
 test, and its commit names that reason. RTL changes since the freeze keep the
 outline, so each must keep the utilisation at floorplan within 53.0% +- 0.5
 and the size at synthesis within the 123,551 cells and 15,437.3 um2 of
-82adca0. The RTL of c6a2657 has 122,677 cells and 15,353.9 um2 at synthesis
-and 52.76% at floorplan (runs/pass12.rst). The size is open against the
+82adca0. The RTL of 0916199 has 122,898 cells and 15,347.4 um2 at synthesis
+and 52.71% at floorplan (runs/pass12.rst). The size is open against the
 plan's 48,000 cells (items ``maracal_dbc:size`` and ``size_plan`` in
 signoff/pending).
 

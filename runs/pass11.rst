@@ -40,7 +40,7 @@ Synthesis to the clock tree
      - 338.3 to 374.2 ps, 641 pad buffers
      - 341.8 to 372.9 ps, 673 pad buffers
 
-The utilisation was listed in signoff/pending until the RTL of c6a2657
+The utilisation was listed in signoff/pending until the RTL of 0916199
 brought it back within the window (runs/pass12.rst).
 
 Clock tree

@@ -14,26 +14,33 @@ its own.
 Size repair
 -----------
 
-The RTL of c6a2657 makes these changes (commits 22696ef and c6a2657):
+The RTL of 0916199 makes these changes:
 
 * The window's resource close shares the second close record. Its select
-  (second oldest, the (b) close or the oldest) is still known before the
-  late draw decision, so the resource close waits only in a cycle in which
-  the accepted draw could close two batches. The resource record register is
-  gone, and ``resource_valid`` marks ``close_record[1]``.
-* The resource queue holds two records instead of four.
+  (second oldest, the (b) close or the oldest) is known from the early join
+  and misfit terms, before the late draw decision, and a resource close
+  waits only in a cycle whose draw closes two batches. The resource record
+  register is gone, and ``resource_valid`` marks ``close_record[1]``.
 * The close queue's eight entries take their data through one multiplexer
   per half of the queue, since record 0 always goes to an entry of the write
   pointer's parity, instead of one multiplexer per entry.
+* The window entries no longer store the room left on each axis beside the
+  count. The fit and exact flags come from the count plus the next draw's
+  count, computed while that draw is in I0.
 * The retire unit keeps the low 7 bits of each batch's last-draw sequence
   number, since a batch takes no draw more than 64 after its first.
 * The state unit's reference counts step by one signed two-bit value.
 
-A first version (22696ef) also removed the window's stored room, which the
-count already gives. The block then fell below the window of the frozen
-outline, and the room registers, which the lanes did not add, came back.
+Two earlier versions were committed and replaced. 22696ef also cut the
+resource queue to two records and fell to 52.17% at floorplan, below the
+window. c6a2657 kept the room registers instead. A review of c6a2657
+(doc/design_review.rst, S1 and S2) then showed that its resource-close hold
+also covered cycles in which the draw only joined, so that zero-count joins
+held aged batches in the window until the sequence table ran low, and that
+the two-record queue closes at most two batches in three cycles. The hold
+now needs no join, and the queue has four records again.
 
-.. list-table:: ``make synth`` (flow/synth_report.tcl) and scripts/check_floorplan.py, WINDOW_DEPTH 16
+.. list-table:: ``make synth`` (flow/synth_report.tcl) and scripts/check_floorplan.py at WINDOW_DEPTH 16
    :header-rows: 1
 
    * - RTL
@@ -42,7 +49,6 @@ outline, and the room registers, which the lanes did not add, came back.
      - Distributor
      - Window
      - Retire
-     - State unit
      - Floorplan
    * - 9aa6b7d, one lane
      - 124,061
@@ -50,7 +56,6 @@ outline, and the room registers, which the lanes did not add, came back.
      - 12,833
      - 37,295
      - not recorded
-     - 10,900
      - 53.04%
    * - 2e5f412, two lanes
      - 131,060
@@ -58,51 +63,66 @@ outline, and the room registers, which the lanes did not add, came back.
      - 16,232
      - 40,393
      - 46,420
-     - 11,559
      - 55.29%
-   * - 22696ef
+   * - 22696ef, two-record queue, no room registers
      - 121,204
      - 15,146.0 um2
      - 13,174
      - 35,439
      - 44,949
-     - 11,186
-     - 52.17% (below the window)
-   * - 22696ef with the retire unit's 9 bits
-     - 123,668
-     - 15,433.9 um2
-     - 12,977
-     - 35,589
-     - 47,460
-     - 11,186
-     - 52.97%
-   * - c6a2657
+     - 52.17%
+   * - c6a2657, two-record queue, room registers
      - 122,677
      - 15,353.9 um2
      - 13,079
      - 37,417
      - 44,536
-     - 11,186
      - 52.76%
+   * - trial: c6a2657 with the hold fix
+     - 124,291
+     - 15,539.8 um2
+     - 13,079
+     - 39,051
+     - 44,536
+     - 53.22%
+   * - trial: 22696ef with the hold fix, its two-record queue passing an
+       arriving record straight to its head
+     - 122,133
+     - 15,223.4 um2
+     - 13,383
+     - 36,159
+     - 44,949
+     - 52.36%
+   * - 0916199, four-record queue, no room registers
+     - 122,898
+     - 15,347.4 um2
+     - 13,989
+     - 36,318
+     - 44,949
+     - 52.71%
 
-The row with the retire unit's 9 bits was the other way back into the
-window, a trial that was not committed: it ended 117 cells over the limit.
-The synthesis of a unit moves by a few hundred cells when another unit
-changes, with its own RTL unchanged (the retire unit of 2e5f412 gave 46,420,
-46,521 and 47,328 cells in three trials that changed only other units), so
-the margins above, 874 cells and 83.4 um2, are those of this RTL as
-committed.
+The state unit gives 11,186 cells in every row from 22696ef on (11,559 at
+2e5f412). The synthesis of a unit moves by up to a few hundred cells, and
+once by 1,634, when the RTL changes elsewhere or by one term: the retire
+unit of 2e5f412 gave 46,420, 46,521 and 47,328 cells in three trials that
+changed only other units, and adding one term to the window's hold took the
+window from 37,417 to 39,051 cells. The margins of 0916199 (653 cells,
+89.9 um2, and 0.21 points above the lower edge of the floorplan window) are
+therefore those of this RTL as committed, and a later RTL change must be
+measured again.
 
-Checks of the RTL of c6a2657: the bench passes every run at WINDOW_DEPTH 16,
-32 and 48, with the largest latency 9 edges over every draw-closed batch, and
-``sustained_open`` and ``aged_states`` with ``cmd_ready`` at 0 for 0 cycles
-outside drains and at most 8 edges. ``make model`` (window model with a
-two-record resource lane) finds no error, the window runs in 78 s of the
-300 s limit, and every fault run stops on the error that it names.
+Checks of the RTL of 0916199: the bench passes every run at WINDOW_DEPTH 16,
+32 and 48, with the largest latency 9 edges over every draw-closed batch.
+``sustained_open``, ``aged_states`` and the new ``resource_joins`` run with
+``cmd_ready`` at 0 for 0 cycles outside drains and at most 8 edges.
+``resource_joins`` fails on c6a2657 at depth 48 (449 sequence places in use
+after edge 732, 513 at most). ``make model`` finds no error (window runs
+88 s of the 300 s limit).
 
 Layout
 ------
 
-The pass runs ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record`` at c6a2657
-from an empty build folder on 8 threads (CPUs 7 to 14). A first start at
-22696ef was stopped after its floorplan had given 52.17%.
+The pass runs ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record`` at 0916199
+from an empty build folder on 8 threads (CPUs 7 to 14). Starts at 22696ef
+and c6a2657 were stopped after their floorplans, when those RTLs were
+replaced.

@@ -538,13 +538,23 @@ stage named. Each row links its record.
      - not run
      - 15,146.0 at synthesis
      - pass12.rst
-   * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
+   * - Size repair, second version, ``make floorplan``
      - c6a2657
-     - floorplan, 52.76%; running when recorded
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
+     - floorplan, 52.76%; a start of the pass stopped there when a review found the resource-close hold-off (runs/pass12.rst)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
      - 15,353.9 at synthesis
+     - pass12.rst
+   * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
+     - 0916199
+     - floorplan, 52.71%; running when recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 15,347.4 at synthesis
      - pass12.rst

@@ -13,14 +13,14 @@ The picture is the final GDS of the ninth back-end pass (runs/pass9.rst), of
 the RTL of 9aa6b7d, drawn on M2 to M5. The SRAM macros are the empty boxes
 along the west, south and east edges, since their views have no layout.
 
-**The block is not signed off.** The RTL is that of commit c6a2657. It
+**The block is not signed off.** The RTL is that of commit 0916199. It
 issues closed batches on two lanes, so that batches left open no longer stall
 the input or delay the batches that draws close (doc/spec.rst, "Sizes" and
 "Pipeline"), and it is back within the size that the frozen outline allows:
-122,677 cells and 15,353.9 um2 at synthesis and 52.76% at floorplan
+122,898 cells and 15,347.4 um2 at synthesis and 52.71% at floorplan
 (runs/pass12.rst). Its bench passes at depths 16, 32 and 48, but its layout
 has not been through the route and the sign-off run. The twelfth pass,
-`make signoff ECO_ROUND=0` at c6a2657 from an empty build folder, was running
+`make signoff ECO_ROUND=0` at 0916199 from an empty build folder, was running
 when this tree was written; its figures are in runs/pass12.rst as far as it
 had reached. The eleventh pass, of the two-lane RTL of 2e5f412 before the
 size repair, ended its global route with setup +11.5 ps and hold +8.0 ps and
@@ -38,7 +38,7 @@ Open items, each a row in `signoff/pending`:
 | Setup at SS | -0.3 ps on 1 endpoint in func | 0 | same | `maracal_dbc:slack:setup/func/SS` |
 | Signal slew at SS | 4 pins at 0.3236 ns in both modes | 0.32 ns | sign-off electrical group, ninth pass (RTL 9aa6b7d) | `maracal_dbc:electrical:slew/*` (RTL 9aa6b7d) |
 | Clock slew at the registers | 69.2 ps at TT on 6 pins of one leaf, in both modes | 60 ps | sign-off clocks group, ninth pass (RTL 9aa6b7d) | `maracal_dbc:clocks:slew/*` (RTL 9aa6b7d) |
-| Size | 122,677 cells at synthesis of c6a2657; 104,980 cells, buffers and ties aside, in the ninth pass's sign-off | 72,000 (1.5 x 48,000) | synthesis in the twelfth pass; sign-off size group, ninth pass (RTL 9aa6b7d) | `maracal_dbc:size`, `size_plan` |
+| Size | 122,898 cells at synthesis of 0916199; 104,980 cells, buffers and ties aside, in the ninth pass's sign-off | 72,000 (1.5 x 48,000) | synthesis in the twelfth pass; sign-off size group, ninth pass (RTL 9aa6b7d) | `maracal_dbc:size`, `size_plan` |
 | Skew at SS | 91.8 ps (estimate) | 80 ps | `scripts/clock_skew.tcl`, ninth pass (RTL 9aa6b7d) | `clock_insertion` |
 | Insertion delay at SS and TT | 472.1 and 364.6 ps (estimate) | 350 ps | same | `clock_insertion` |
 
@@ -64,11 +64,11 @@ typical-only abstract views and are estimates.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles in the workload; no stall at depths 16 and 48 with `WINDOW_DEPTH` batches left open ahead of a draw in every cycle that closes a batch, with old batches beside new states, and in 20,000 beats of mixed traffic | bench `test=workload`, `test=sustained_open`, `test=aged_states`, `test=mixed`, RTL c6a2657, bench 22696ef |
-| Issue latency | at most 9 cycles | largest 9 edges over every draw-closed batch of every run at depths 16 and 48, with no exemption; 6 edges once back-pressure or a credit stall has ended | every bench run, `test=ready_recovery`, `test=credit_recovery`, RTL c6a2657, bench 22696ef |
-| Size | about 48,000 cells, at most 72,000 synthesised; at most the 123,551 cells of the RTL freeze | 122,677 cells at synthesis of c6a2657 at `WINDOW_DEPTH` 16 (open against 48,000); 104,980 cells, buffers and ties aside, in the ninth pass | `make synth` in the twelfth pass (runs/pass12.rst); sign-off size group, ninth pass (RTL 9aa6b7d) |
-| Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,353.9 um2 at synthesis of c6a2657; 17,665.8 um2 in the ninth pass's final views | twelfth pass (runs/pass12.rst); ninth pass (RTL 9aa6b7d) |
-| Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 52.76% at floorplan for c6a2657 | flow/stages.mk, `scripts/check_floorplan.py` on the twelfth pass's floorplan |
+| Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles in the workload; no stall at depths 16 and 48 with `WINDOW_DEPTH` batches left open ahead of a draw in every cycle that closes a batch, with old batches beside new states, with old batches beside zero-count joins, and in 20,000 beats of mixed traffic | bench `test=workload`, `test=sustained_open`, `test=aged_states`, `test=resource_joins`, `test=mixed`, RTL 0916199, bench 0916199 |
+| Issue latency | at most 9 cycles | largest 9 edges over every draw-closed batch of every run at depths 16 and 48, with no exemption; 6 edges once back-pressure or a credit stall has ended | every bench run, `test=ready_recovery`, `test=credit_recovery`, RTL 0916199, bench 0916199 |
+| Size | about 48,000 cells, at most 72,000 synthesised; at most the 123,551 cells of the RTL freeze | 122,898 cells at synthesis of 0916199 at `WINDOW_DEPTH` 16 (open against 48,000); 104,980 cells, buffers and ties aside, in the ninth pass | `make synth` in the twelfth pass (runs/pass12.rst); sign-off size group, ninth pass (RTL 9aa6b7d) |
+| Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,347.4 um2 at synthesis of 0916199; 17,665.8 um2 in the ninth pass's final views | twelfth pass (runs/pass12.rst); ninth pass (RTL 9aa6b7d) |
+| Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 52.71% at floorplan for 0916199 | flow/stages.mk, `scripts/check_floorplan.py` on the twelfth pass's floorplan |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +14.4 ps, TNS 0 | ninth pass (RTL 9aa6b7d), runs/pass9.rst; +2.1 ps for the two-lane RTL of 511dcdb, runs/pass10.rst |
 | Setup and hold, global route | met with OCV | setup +11.5 ps, hold +8.0 ps after repair (flow figures), no overflow | eleventh pass (RTL 2e5f412), runs/pass11.rst; setup +4.7 ps, hold -6.6 ps in the ninth pass (RTL 9aa6b7d) |
 | Detailed route | clean | 0 violations after six iterations (1 h 37 min on 8 threads) | ninth pass, flow 0165bb2 (RTL 9aa6b7d) |
@@ -82,7 +82,7 @@ typical-only abstract views and are estimates.
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same (RTL 9aa6b7d) |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same (RTL 9aa6b7d) |
 | IR drop | 3% per rail | 2.71% on VDD, 2.51% on VSS (static, estimate) | same (RTL 9aa6b7d) |
-| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | not done for the current RTL: the twelfth pass runs the chain at c6a2657 from an empty build folder (runs/pass12.rst), and the eleventh pass (RTL 2e5f412) ran it to the clock tree in one session and on from its saved databases in the next into the detailed route, where it stopped with its session; the ninth pass (RTL 9aa6b7d) ran every stage within one session, but with flow changes between its stages | runs/pass12.rst, runs/pass11.rst, runs/pass9.rst |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | not done for the current RTL: the twelfth pass runs the chain at 0916199 from an empty build folder (runs/pass12.rst), and the eleventh pass (RTL 2e5f412) ran it to the clock tree in one session and on from its saved databases in the next into the detailed route, where it stopped with its session; the ninth pass (RTL 9aa6b7d) ran every stage within one session, but with flow changes between its stages | runs/pass12.rst, runs/pass11.rst, runs/pass9.rst |
 | Skew with macro latency | 80 ps | 91.8 / 56.8 / 43.6 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the ninth pass (RTL 9aa6b7d) |
 | Insertion delay | 350 ps | 472.1 / 364.6 / 309.1 ps at SS / TT / FF (estimate) | same (RTL 9aa6b7d) |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
@@ -90,8 +90,8 @@ typical-only abstract views and are estimates.
 | Hold buffers | under 10% of cell area | 4.87% (11,808 buffers, 860.8 of 17,665.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the ninth pass (RTL 9aa6b7d) |
 | SLVT share | at most 32% of cells | 16.7% (21,701 of 129,818) | `scripts/vt_share.tcl`, same views (RTL 9aa6b7d) |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views (RTL 9aa6b7d) |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: three need more than 96 payload or 114 state slots in use (at most 64 can be), and one in control is a reset that every draw overwrites before it is read | `signoff run --only mutants` at 58bac5d (RTL 2e5f412, bench 65095a5) |
-| Coverage | 90% of lines and branches | 100% of lines (1,261 of 1,261), 99.6% of branches (462 of 464) | same |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only mutants` in CI at c6a2657 (to be replaced by the run at 0916199) |
+| Coverage | 90% of lines and branches | 100% of lines (1,256 of 1,256), 99.6% of branches (463 of 465) | same |
 
 Figures after the tree rest on the macros' abstract views and on the planned
 internal latencies, so they are estimates. The earlier passes' figures are in
