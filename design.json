@@ -33,7 +33,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +seed=1", "+test=merges,order,age_boundary +seed=2", "+test=flush +seed=4", "+test=backpressure,ready_recovery,credit_recovery,queue_room +seed=5", "+test=errors,registers +seed=6", "+test=resources,resource_blocked +seed=7", "+test=resets_core,resets_cfg +seed=9", "+test=random +seed=11", "+test=random,idle_timer,sustained,close_latency +seed=12", "+test=sustained_open +seed=13", "+test=aged_states +seed=14", "+test=mixed +seed=15", "+test=resource_joins +seed=16"]
+    "plusargs": ["+test=workload +seed=1", "+test=merges,order,age_boundary +seed=2", "+test=flush +seed=4", "+test=backpressure,ready_recovery,credit_recovery,queue_room +seed=5", "+test=errors,registers +seed=6", "+test=resources,resource_blocked +seed=7", "+test=resets_core,resets_cfg +seed=9", "+test=random +seed=11", "+test=random,idle_timer,sustained,close_latency +seed=12", "+test=sustained_open,resource_joins +seed=13", "+test=aged_states +seed=14", "+test=mixed +seed=15"]
   },
   "spec": "doc/spec.rst",
   "model": "model/dbc_ref_model.sv",
