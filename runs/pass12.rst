@@ -123,6 +123,10 @@ Layout
 ------
 
 The pass runs ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record`` at 0916199
-from an empty build folder on 8 threads (CPUs 7 to 14). Starts at 22696ef
+from an empty build folder on 8 threads (CPUs 7 to 14). Its design.json
+lists ``resource_joins`` as a thirteenth bench run, which d880fe5 folds into
+the ``sustained_open`` run to keep the bench at twelve runs. The RTL and the
+flow are the same, but the synthesis stage is keyed by design.json as well,
+so a run at d880fe5 starts again from synthesis. Starts at 22696ef
 and c6a2657 were stopped after their floorplans, when those RTLs were
 replaced.
