@@ -130,3 +130,19 @@ flow are the same, but the synthesis stage is keyed by design.json as well,
 so a run at d880fe5 starts again from synthesis. Starts at 22696ef
 and c6a2657 were stopped after their floorplans, when those RTLs were
 replaced.
+
+.. list-table:: Flow figures of the twelfth pass, by stage
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 122,898 cells, 15,347.4 um2, as in the trial above
+   * - Floorplan
+     - 52.71% after the scan swap and taps (scripts/check_floorplan.py)
+   * - Detailed placement
+     - setup WNS +4.0 ps, TNS 0 at SS; hold WNS -2.9 ps at FF before the
+       clock tree; 50.7% placed after the synthesis buffers were removed;
+       worst path from ``u_distributor/b_port[0]`` to the state table's
+       address (``u_state_ram_0/addr_in[5]``)
+

@@ -550,10 +550,10 @@ stage named. Each row links its record.
      - pass12.rst
    * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
      - 0916199
-     - floorplan, 52.71%; running when recorded
-     - not reached
-     - not reached
-     - not reached
+     - detailed placement; in the clock tree when recorded
+     - +4.0 (flow, placed)
+     - 0 (flow, placed)
+     - -2.9 (flow, placed, before the tree)
      - not reached
      - not reached
      - 15,347.4 at synthesis

@@ -69,7 +69,7 @@ typical-only abstract views and are estimates.
 | Size | about 48,000 cells, at most 72,000 synthesised; at most the 123,551 cells of the RTL freeze | 122,898 cells at synthesis of 0916199 at `WINDOW_DEPTH` 16 (open against 48,000); 104,980 cells, buffers and ties aside, in the ninth pass | `make synth` in the twelfth pass (runs/pass12.rst); sign-off size group, ninth pass (RTL 9aa6b7d) |
 | Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,347.4 um2 at synthesis of 0916199; 17,665.8 um2 in the ninth pass's final views | twelfth pass (runs/pass12.rst); ninth pass (RTL 9aa6b7d) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 52.71% at floorplan for 0916199 | flow/stages.mk, `scripts/check_floorplan.py` on the twelfth pass's floorplan |
-| Setup at SS, placed | within 5% of 1176 ps | WNS +14.4 ps, TNS 0 | ninth pass (RTL 9aa6b7d), runs/pass9.rst; +2.1 ps for the two-lane RTL of 511dcdb, runs/pass10.rst |
+| Setup at SS, placed | within 5% of 1176 ps | WNS +4.0 ps, TNS 0 | twelfth pass (RTL 0916199), runs/pass12.rst; +14.4 ps in the ninth pass (RTL 9aa6b7d) |
 | Setup and hold, global route | met with OCV | setup +11.5 ps, hold +8.0 ps after repair (flow figures), no overflow | eleventh pass (RTL 2e5f412), runs/pass11.rst; setup +4.7 ps, hold -6.6 ps in the ninth pass (RTL 9aa6b7d) |
 | Detailed route | clean | 0 violations after six iterations (1 h 37 min on 8 threads) | ninth pass, flow 0165bb2 (RTL 9aa6b7d) |
 | Setup and hold, routed (flow extraction) | met with OCV | setup -51.3 ps, hold -9.1 ps; setup +2.0 ps after 21 threshold swaps, -0.3 ps in the final views | ninth pass, flow 8eb9e3f (RTL 9aa6b7d) |
@@ -90,8 +90,8 @@ typical-only abstract views and are estimates.
 | Hold buffers | under 10% of cell area | 4.87% (11,808 buffers, 860.8 of 17,665.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the ninth pass (RTL 9aa6b7d) |
 | SLVT share | at most 32% of cells | 16.7% (21,701 of 129,818) | `scripts/vt_share.tcl`, same views (RTL 9aa6b7d) |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views (RTL 9aa6b7d) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only mutants` in CI at c6a2657 (to be replaced by the run at 0916199) |
-| Coverage | 90% of lines and branches | 100% of lines (1,256 of 1,256), 99.6% of branches (463 of 465) | same |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 18 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16); in control, one is a reset that every draw overwrites before it is read, and one leaves window entry 0's over flag unset on the instance axis, which shows only for an opening draw of 8,192 or more instances (open: no bench run has one) | `signoff run --only mutants` in CI at d880fe5 (RTL 0916199) |
+| Coverage | 90% of lines and branches | 100% of lines (1,250 of 1,250), 99.6% of branches (463 of 465) | same |
 
 Figures after the tree rest on the macros' abstract views and on the planned
 internal latencies, so they are estimates. The earlier passes' figures are in
