@@ -146,3 +146,9 @@ replaced.
        worst path from ``u_distributor/b_port[0]`` to the state table's
        address (``u_state_ram_0/addr_in[5]``)
 
+.. image:: pass12_placed.png
+
+The picture is the detailed placement (``scripts/layout_image.py``): cell
+density in grey, the state table's four macros on the west edge, the
+sequence table on the east, the payload store near the centre and the port
+queues along the south edge, with the pins on the north edge in red.
