@@ -145,6 +145,12 @@ replaced.
        clock tree; 50.7% placed after the synthesis buffers were removed;
        worst path from ``u_distributor/b_port[0]`` to the state table's
        address (``u_state_ram_0/addr_in[5]``)
+   * - Clock tree
+     - sinks from 248.7 to 353.2 ps before balancing, 338.8 to 371.3 ps
+       (skew 32.4 ps) after 666 pad buffers in the trunk, on placement
+       parasitics and the macros' planned internal latency (estimates);
+       7,747 hold buffers; setup WNS +4.8 ps, TNS 0, hold WNS +1.1 ps;
+       123,321 cells
 
 .. image:: pass12_placed.png
 

@@ -550,10 +550,10 @@ stage named. Each row links its record.
      - pass12.rst
    * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
      - 0916199
-     - detailed placement; in the clock tree when recorded
-     - +4.0 (flow, placed)
-     - 0 (flow, placed)
-     - -2.9 (flow, placed, before the tree)
+     - the repaired clock tree (7,747 hold buffers); in the global route when recorded
+     - +4.8 (flow, clock tree)
+     - 0 (flow, clock tree)
+     - +1.1 (flow, clock tree)
      - not reached
      - not reached
      - 15,347.4 at synthesis
