@@ -1623,6 +1623,7 @@ module maracal_dbc_tb;
   task automatic test_merges();
     bit [31:0] a, b, c, d, e, f, g, h;
     bit [255:0] oi_block;
+    bit [15:0] wide_counts[4] = '{16'd8192, 16'd8200, 16'd16390, 16'd65535};
 
     all_ready();
     bound_check = 1;
@@ -1734,6 +1735,32 @@ module maracal_dbc_tb;
     void'(queue_draw(c, 5000, d, 3));
     void'(queue_draw(c + 5000, 10, d, 3));
     queue_flush();
+
+    // Opening counts of 8,192 and more go in both state kinds, first into the
+    // empty window and then behind a small batch. The abutting draw must not
+    // join, also where the count modulo 8,192 is small.
+    foreach (wide_counts[i]) begin
+      queue_state(new_block(), i % 2);
+      a = base();
+      b = base();
+      void'(queue_draw(a, 7, b, wide_counts[i]));
+      void'(queue_draw(a, 7, b + wide_counts[i], 10));
+      queue_flush();
+      c = base();
+      d = base();
+      void'(queue_draw(c, wide_counts[i], d, 3));
+      void'(queue_draw(c + wide_counts[i], 10, d, 3));
+      queue_flush();
+
+      e = base();
+      f = base();
+      void'(queue_draw(e, 1, f, 1));
+      void'(queue_draw(a, 7, b, wide_counts[i]));
+      void'(queue_draw(a, 7, b + wide_counts[i], 1));
+      void'(queue_draw(c, wide_counts[i], d, 3));
+      void'(queue_draw(c + wide_counts[i], 1, d, 3));
+      queue_flush();
+    end
     wait_quiet();
 
     // merge-heavy random traffic on the default timeout
