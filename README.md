@@ -90,7 +90,7 @@ typical-only abstract views and are estimates.
 | Hold buffers | under 10% of cell area | 4.87% (11,808 buffers, 860.8 of 17,665.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the ninth pass (RTL 9aa6b7d) |
 | SLVT share | at most 32% of cells | 16.7% (21,701 of 129,818) | `scripts/vt_share.tcl`, same views (RTL 9aa6b7d) |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views (RTL 9aa6b7d) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 18 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16); in control, one is a reset that every draw overwrites before it is read, and one leaves window entry 0's over flag unset on the instance axis, which shows only for an opening draw of 8,192 or more instances (open: no bench run has one) | `signoff run --only mutants` in CI at d880fe5 (RTL 0916199) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only mutants` at 693dcfb (RTL 0916199) |
 | Coverage | 90% of lines and branches | 100% of lines (1,250 of 1,250), 99.6% of branches (463 of 465) | same |
 
 Figures after the tree rest on the macros' abstract views and on the planned
