@@ -64,8 +64,8 @@ typical-only abstract views and are estimates.
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles in the workload; no stall at depths 16 and 48 with `WINDOW_DEPTH` batches left open ahead of a draw in every cycle that closes a batch, with old batches beside new states, with old batches beside zero-count joins, and in 20,000 beats of mixed traffic | bench `test=workload`, `test=sustained_open`, `test=aged_states`, `test=resource_joins`, `test=mixed`, RTL 0916199, bench 0916199 |
-| Issue latency | at most 9 cycles | largest 9 edges over every draw-closed batch of every run at depths 16 and 48, with no exemption; 6 edges once back-pressure or a credit stall has ended | every bench run, `test=ready_recovery`, `test=credit_recovery`, RTL 0916199, bench 0916199 |
+| Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles in the workload; no stall at depths 16 and 48 with `WINDOW_DEPTH` batches left open ahead of a draw in every cycle that closes a batch, with old batches beside new states, with old batches beside zero-count joins, and in 20,000 beats of mixed traffic | bench `test=workload`, `test=sustained_open`, `test=aged_states`, `test=resource_joins`, `test=mixed`, RTL 0916199, bench 693dcfb |
+| Issue latency | at most 9 cycles | largest 9 edges over every draw-closed batch of every run at depths 16 and 48, with no exemption; 6 edges once back-pressure or a credit stall has ended | every bench run, `test=ready_recovery`, `test=credit_recovery`, RTL 0916199, bench 693dcfb |
 | Size | about 48,000 cells, at most 72,000 synthesised; at most the 123,551 cells of the RTL freeze | 122,898 cells at synthesis of 0916199 at `WINDOW_DEPTH` 16 (open against 48,000); 104,980 cells, buffers and ties aside, in the ninth pass | `make synth` in the twelfth pass (runs/pass12.rst); sign-off size group, ninth pass (RTL 9aa6b7d) |
 | Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,347.4 um2 at synthesis of 0916199; 17,665.8 um2 in the ninth pass's final views | twelfth pass (runs/pass12.rst); ninth pass (RTL 9aa6b7d) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 52.71% at floorplan for 0916199 | flow/stages.mk, `scripts/check_floorplan.py` on the twelfth pass's floorplan |
@@ -90,7 +90,7 @@ typical-only abstract views and are estimates.
 | Hold buffers | under 10% of cell area | 4.87% (11,808 buffers, 860.8 of 17,665.8 um2) | `scripts/hold_buffer_area.tcl`, final views of the ninth pass (RTL 9aa6b7d) |
 | SLVT share | at most 32% of cells | 16.7% (21,701 of 129,818) | `scripts/vt_share.tcl`, same views (RTL 9aa6b7d) |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known | `scripts/scan_shift.py`, `scripts/reset_xcheck.py`, same views (RTL 9aa6b7d) |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only mutants` at 693dcfb (RTL 0916199) |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only lock,design,bench,coverage,mutants` in CI at 693dcfb (RTL 0916199) |
 | Coverage | 90% of lines and branches | 100% of lines (1,250 of 1,250), 99.6% of branches (463 of 465) | same |
 
 Figures after the tree rest on the macros' abstract views and on the planned
