@@ -151,6 +151,14 @@ replaced.
        parasitics and the macros' planned internal latency (estimates);
        7,747 hold buffers; setup WNS +4.8 ps, TNS 0, hold WNS +1.1 ps;
        123,321 cells
+   * - Global route
+     - no overflow, 1,264,766 um of wire, M2 53% and M3 50% used; before
+       repair setup WNS -99.4 ps and hold WNS -16.5 ps; 20 input port
+       buffers and 39 slew buffers; first setup repair (10 ps margin) over
+       562 endpoints to +0.2 ps with 303 resized cells (272 threshold
+       swaps) and 19 buffers; first hold repair started on 4,266 endpoints,
+       worst -23.1 ps on a scan input, and was running when the session
+       ended, which stopped the pass
 
 .. image:: pass12_placed.png
 

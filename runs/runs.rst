@@ -550,11 +550,11 @@ stage named. Each row links its record.
      - pass12.rst
    * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
      - 0916199
-     - the repaired clock tree (7,747 hold buffers); in the global route when recorded
+     - the repaired clock tree (7,747 hold buffers); global route without overflow, stopped by the session's end in its first hold repair (setup repaired to +0.2 ps)
      - +4.8 (flow, clock tree)
      - 0 (flow, clock tree)
      - +1.1 (flow, clock tree)
-     - not reached
+     - 0 (global route)
      - not reached
      - 15,347.4 at synthesis
      - pass12.rst

@@ -20,9 +20,10 @@ the input or delay the batches that draws close (doc/spec.rst, "Sizes" and
 122,898 cells and 15,347.4 um2 at synthesis and 52.71% at floorplan
 (runs/pass12.rst). Its bench passes at depths 16, 32 and 48, but its layout
 has not been through the route and the sign-off run. The twelfth pass,
-`make signoff ECO_ROUND=0` at 0916199 from an empty build folder, was running
-when this tree was written; its figures are in runs/pass12.rst as far as it
-had reached. The eleventh pass, of the two-lane RTL of 2e5f412 before the
+`make signoff ECO_ROUND=0` at 0916199 from an empty build folder, reached the
+global route without overflow (setup +4.8 ps and hold +1.1 ps at the repaired
+clock tree, on placement parasitics) and was stopped in the route's first
+hold repair by the end of its session (runs/pass12.rst). The eleventh pass, of the two-lane RTL of 2e5f412 before the
 size repair, ended its global route with setup +11.5 ps and hold +8.0 ps and
 no overflow (flow figures) and stopped in the detailed route
 (runs/pass11.rst). The last layout through the whole sign-off run is the
