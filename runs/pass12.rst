@@ -156,9 +156,17 @@ replaced.
        repair setup WNS -99.4 ps and hold WNS -16.5 ps; 20 input port
        buffers and 39 slew buffers; first setup repair (10 ps margin) over
        562 endpoints to +0.2 ps with 303 resized cells (272 threshold
-       swaps) and 19 buffers; first hold repair started on 4,266 endpoints,
-       worst -23.1 ps on a scan input, and was running when the session
-       ended, which stopped the pass
+       swaps) and 19 buffers; hold repair (12 ps margin) on 4,266
+       endpoints, worst -23.1 ps on a scan input, with 4,795 hold buffers;
+       after the incremental route setup WNS -14.6 ps and hold WNS -5.8 ps,
+       so setup and hold were repaired once more (91 endpoints, 14 resized
+       cells; 1,082 endpoints, 1,084 hold buffers); at the end setup WNS
+       +10.4 ps, TNS 0, hold WNS +11.4 ps, 129,285 cells, no antenna
+       violation. The stage ran twice: the first run was stopped in its
+       first hold repair by the end of a session, and the second, in the
+       next session, started again from the saved clock tree
+       (``make finish ECO_ROUND=0`` in the same build folder) and took
+       1 h 18 min
 
 .. image:: pass12_placed.png
 

@@ -550,10 +550,10 @@ stage named. Each row links its record.
      - pass12.rst
    * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
      - 0916199
-     - the repaired clock tree (7,747 hold buffers); global route without overflow, stopped by the session's end in its first hold repair (setup repaired to +0.2 ps)
-     - +4.8 (flow, clock tree)
-     - 0 (flow, clock tree)
-     - +1.1 (flow, clock tree)
+     - global route without overflow after two repairs (5,879 hold buffers); its first run was stopped by a session's end in the first hold repair, and the stage ran again from the saved clock tree in the next session; detailed route running
+     - +10.4 (flow, global route)
+     - 0 (flow, global route)
+     - +11.4 (flow, global route)
      - 0 (global route)
      - not reached
      - 15,347.4 at synthesis

@@ -21,9 +21,9 @@ the input or delay the batches that draws close (doc/spec.rst, "Sizes" and
 (runs/pass12.rst). Its bench passes at depths 16, 32 and 48, but its layout
 has not been through the route and the sign-off run. The twelfth pass,
 `make signoff ECO_ROUND=0` at 0916199 from an empty build folder, reached the
-global route without overflow (setup +4.8 ps and hold +1.1 ps at the repaired
-clock tree, on placement parasitics) and was stopped in the route's first
-hold repair by the end of its session (runs/pass12.rst). The eleventh pass, of the two-lane RTL of 2e5f412 before the
+end of the global route without overflow (setup +10.4 ps and hold +11.4 ps
+on the global route's parasitics after its repairs) and is in the detailed
+route (runs/pass12.rst). The eleventh pass, of the two-lane RTL of 2e5f412 before the
 size repair, ended its global route with setup +11.5 ps and hold +8.0 ps and
 no overflow (flow figures) and stopped in the detailed route
 (runs/pass11.rst). The last layout through the whole sign-off run is the
@@ -71,7 +71,7 @@ typical-only abstract views and are estimates.
 | Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,347.4 um2 at synthesis of 0916199; 17,665.8 um2 in the ninth pass's final views | twelfth pass (runs/pass12.rst); ninth pass (RTL 9aa6b7d) |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 52.71% at floorplan for 0916199 | flow/stages.mk, `scripts/check_floorplan.py` on the twelfth pass's floorplan |
 | Setup at SS, placed | within 5% of 1176 ps | WNS +4.0 ps, TNS 0 | twelfth pass (RTL 0916199), runs/pass12.rst; +14.4 ps in the ninth pass (RTL 9aa6b7d) |
-| Setup and hold, global route | met with OCV | setup +11.5 ps, hold +8.0 ps after repair (flow figures), no overflow | eleventh pass (RTL 2e5f412), runs/pass11.rst; setup +4.7 ps, hold -6.6 ps in the ninth pass (RTL 9aa6b7d) |
+| Setup and hold, global route | met with OCV | setup +10.4 ps, TNS 0, hold +11.4 ps after two repairs (flow figures), no overflow | twelfth pass (RTL 0916199), runs/pass12.rst; setup +4.7 ps, hold -6.6 ps in the ninth pass (RTL 9aa6b7d) |
 | Detailed route | clean | 0 violations after six iterations (1 h 37 min on 8 threads) | ninth pass, flow 0165bb2 (RTL 9aa6b7d) |
 | Setup and hold, routed (flow extraction) | met with OCV | setup -51.3 ps, hold -9.1 ps; setup +2.0 ps after 21 threshold swaps, -0.3 ps in the final views | ninth pass, flow 8eb9e3f (RTL 9aa6b7d) |
 | Setup, routed and extracted | met in both modes | -0.3 ps at SS on 1 endpoint in func (open) | whole sign-off run on the ninth pass (RTL 9aa6b7d) |
