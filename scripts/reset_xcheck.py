@@ -27,8 +27,10 @@ def main():
     os.makedirs(work_dir, exist_ok=True)
 
     if mode == "rtl":
-        # Icarus cannot read the SystemVerilog as written, so Yosys elaborates it first. Its multiplexers pass an
-        # unknown select on as unknown, which is stricter than the if statements of the source.
+        # Icarus cannot read the SystemVerilog as written, so Yosys elaborates it first, with the options of
+        # synthesis: SYNTHESIS defined and assertions ignored, since the frontend does not elaborate $onehot0 (the
+        # bench checks the assertions). Its multiplexers pass an unknown select on as unknown, which is stricter
+        # than the if statements of the source.
         if not files:
             design = json.load(open("design.json"))
             files = design["files"]
@@ -38,7 +40,7 @@ def main():
                 fail(f"{path} is missing")
         elaborated = os.path.join(work_dir, "rtl_elaborated.v")
         subprocess.run(["yosys", "-q", "-p",
-                        f"read_slang {' '.join(sources)} --top maracal_dbc; proc; opt_clean; write_verilog -noattr {elaborated}"],
+                        f"read_slang -D SYNTHESIS --ignore-assertions {' '.join(sources)} --top maracal_dbc; proc; opt_clean; write_verilog -noattr {elaborated}"],
                        check=True)
         design_files = [elaborated]
     else:
