@@ -12,13 +12,22 @@ proc leaf_slew {net} {
     return $worst
 }
 
-# The tree's leaf buffers and every twin that a split made
+# The tree's leaf buffers and every twin that a split made: each tree buffer or twin whose output drives a clock
+# pin of a register or macro. The tree names the leaves of its clustered nets clkbuf_leaf_*, but those of the nets
+# that it builds as H-trees clkbuf_<level>_<index>__f_*, so the test is by load, not by name. Leaves of the second
+# kind, outside the name test, read 146.6 ps at TT in the twelfth pass's sign-off run (runs/pass12.rst).
 proc leaf_buffers {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[string match clkbuf_leaf_* $name] || [string match clock_leaf_*split_* $name]} {
-            lappend leaves $inst
+        if {![string match clkbuf_* $name] && ![string match clock_leaf_*split_* $name]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                lappend leaves $inst
+                break
+            }
         }
     }
     return $leaves
