@@ -167,6 +167,21 @@ replaced.
        next session, started again from the saved clock tree
        (``make finish ECO_ROUND=0`` in the same build folder) and took
        1 h 18 min
+   * - Detailed route
+     - six iterations (0 to 5) to 0 violations (43,101 after the first,
+       7,514, 5,748, then 3), 1 h 50 min on 8 threads, peak 42.6 GB
+   * - Extraction and repair round
+     - routed setup WNS -28.3 ps, TNS -2,540.7 ps, hold WNS -1.5 ps, worst
+       clock leaf 44.7 ps at SS; the repair round was left out
+       (``ECO_ROUND=0``), so the stage copied the route
+   * - Hold ECO
+     - 27 threshold swaps took setup to +2.2 ps, TNS 0 (hold -1.5 ps); the
+       routed hold ECO was left out (``HOLD_ECO_ROUTE=0``);
+       ``flow/hold_swaps.tcl`` then made 7 hold swaps (hold +2.4 ps, setup
+       +2.2 ps) and 3 slew driver swaps, and left 29 pins over their slew
+       limit; all 36 swaps applied without a route
+   * - Final views
+     - GDS, DEF, netlist and SPEF written; 7 nets renamed off port names
 
 .. image:: pass12_placed.png
 
