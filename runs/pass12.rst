@@ -181,7 +181,73 @@ replaced.
        +2.2 ps) and 3 slew driver swaps, and left 29 pins over their slew
        limit; all 36 swaps applied without a route
    * - Final views
-     - GDS, DEF, netlist and SPEF written; 7 nets renamed off port names
+     - GDS, DEF, netlist and SPEF written; 7 nets renamed off port names;
+       129,285 cells
+
+The global route and everything after it ran in a second session, from the
+saved clock tree database, with ``make finish ECO_ROUND=0``; the sign-off
+run and the own checks then ran at e87e86a, whose RTL, constraints, flow and
+sign-off configuration are those of 0916199 (the bench differs by the runs
+of d880fe5 and 693dcfb).
+
+Sign-off run
+------------
+
+``signoff run signoff/maracal_dbc.toml --record`` on the final views
+(1 h 24 min) gave SIGNOFF FAIL: 23 groups passed, among them bench,
+coverage, mutants, design, equiv, structure, gatesim, LVS (metal traced to
+the cells' pins; the kit has no LVS deck), DRC (0 violations beyond the
+stock markers), routing, IR drop (2.72%, static, an estimate), power
+(132.3 mW, an estimate on the macros' typical-only views) and rtl. Excerpt:
+runs/pass12_signoff.txt; figures: runs/signoff.csv.
+
+- Slack: setup is met at every corner in both modes (worst +2.2 ps at SS in
+  func) and hold too (worst +3.2 ps at FF). The group failed only because
+  the rows for the ninth pass's hold and setup misses were still in
+  signoff/pending with nothing failing under them; they are removed.
+- Clock slew: 146.6 ps at TT against 60 ps on 74 register and macro clock
+  pins. The cause is in the flow: flow/clock_leaves.tcl sized and split
+  only tree buffers named ``clkbuf_leaf_*``, while the tree names the leaves
+  of the nets that it builds as H-trees ``clkbuf_<level>_<index>__f_*``, so
+  those leaves were never sized. On the final database the name test finds
+  372 leaves, worst 44.7 ps (the flow's FLW-0516 figure), and a test by load
+  (a tree buffer whose output drives a clock pin) 1,262, worst 151.6 ps at
+  SS, 69 of them over 40 ps, the worst on the distributor's close and
+  resource queue entries (``runs/pass12_leaf_probe.tcl``, outside the flow
+  and CI, run at 4e128e7). The flow now tests by load (4e128e7); a layout
+  from the global route has still to show the result.
+- Signal slew: 29 pins over 0.32 ns at FF in both modes, worst
+  ``u_state_unit/_17149_/A`` at 0.3369 ns (0.3111 ns at SS), one of the 84
+  loads of ``u_state_unit/place14899``. ``flow/hold_swaps.tcl`` found the
+  same 29 pins and its driver swaps could not repair them; a buffer needs a
+  route, which belongs to the repair round that this pass left out.
+- Size: 104,073 cells, buffers and ties aside, against 72,000 (open, as
+  before).
+
+Own checks (``make -o build/backend/6_final.gds -k signoff-scripts
+check-cases``):
+
+- ``scripts/clock_skew.tcl``: skew 74.3 / 68.5 / 66.6 ps at SS / TT / FF,
+  within 80 ps; insertion delay 458.9 / 365.5 / 317.3 ps against 350 ps,
+  over at SS and TT (estimates on the macros' planned internal latency).
+  Against the figures listed before (90.9 ps, 463.6 and 355.1 ps) skew and
+  insertion at SS are better, and insertion at TT is 10.4 ps worse.
+- ``scripts/hold_buffer_area.tcl``: 12,165 hold buffers, 886.8 of
+  17,598.7 um2, 5.04% (limit 10%).
+- ``scripts/vt_share.tcl``: SLVT 23,962 of 129,285 cells, 18.5% (limit 32%).
+- ``scripts/scan_shift.py``: 16 chains shift.
+- ``scripts/reset_xcheck.py`` could not run on the RTL: its Yosys frontend
+  does not elaborate the ``$onehot0`` assertion that the distributor has
+  carried since 197ecc2, and no layout had run the check since then. It now
+  elaborates with the options of synthesis (``SYNTHESIS`` defined,
+  assertions ignored; 8527d46) and passes on the RTL and on this pass's
+  netlist (425 samples with every control output known), and still fails on
+  ``tests/cases/reset_xcheck_unreset.sv``.
+- Every bad case failed as it must (check-cases).
+
+.. image:: pass12_routed.png
+
+The picture is the final GDS drawn on M2 to M5 (``scripts/gds_image.py``).
 
 .. image:: pass12_placed.png
 

@@ -550,11 +550,11 @@ stage named. Each row links its record.
      - pass12.rst
    * - Twelfth pass, ``make signoff ECO_ROUND=0 SIGNOFF_ARGS=--record``
      - 0916199
-     - global route without overflow after two repairs (5,879 hold buffers); its first run was stopped by a session's end in the first hold repair, and the stage ran again from the saved clock tree in the next session; detailed route running
-     - +10.4 (flow, global route)
-     - 0 (flow, global route)
-     - +11.4 (flow, global route)
+     - whole sign-off run, SIGNOFF FAIL: setup and hold met in both modes, but stale hold and setup rows in signoff/pending; clock slew 146.6 ps at TT (H-tree leaves never sized), 29 signal pins over 0.32 ns at FF, size; routed without the repair round (``ECO_ROUND=0``); the global route's first run was stopped by a session's end, and the stage ran again from the saved clock tree in the next session
+     - +2.2 (sign-off)
+     - 0 (sign-off)
+     - +3.2 (sign-off)
      - 0 (global route)
-     - not reached
-     - 15,347.4 at synthesis
+     - 0 (router and sign-off)
+     - 17,598.7 (final)
      - pass12.rst
