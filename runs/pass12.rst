@@ -199,7 +199,10 @@ coverage, mutants, design, equiv, structure, gatesim, LVS (metal traced to
 the cells' pins; the kit has no LVS deck), DRC (0 violations beyond the
 stock markers), routing, IR drop (2.72%, static, an estimate), power
 (132.3 mW, an estimate on the macros' typical-only views) and rtl. Excerpt:
-runs/pass12_signoff.txt; figures: runs/signoff.csv.
+runs/pass12_signoff.txt; figures: runs/signoff.csv. The run's own
+``--record`` write of runs/signoff.csv was lost to a checkout in the build
+clone before it was copied, so the file holds the same 15 figures taken from
+the run's report.json in the same format.
 
 - Slack: setup is met at every corner in both modes (worst +2.2 ps at SS in
   func) and hold too (worst +3.2 ps at FF). The group failed only because
