@@ -207,7 +207,10 @@ the run's report.json in the same format.
 - Slack: setup is met at every corner in both modes (worst +2.2 ps at SS in
   func) and hold too (worst +3.2 ps at FF). The group failed only because
   the rows for the ninth pass's hold and setup misses were still in
-  signoff/pending with nothing failing under them; they are removed.
+  signoff/pending with nothing failing under them; they are removed. A run
+  of the slack, electrical, clocks and size groups alone at c46f051, with
+  the rows removed (``--only``, its own ``--out``), passes slack (36 of 36
+  items) and leaves electrical, clocks and size open: SIGNOFF PARTIAL.
 - Clock slew: 146.6 ps at TT against 60 ps on 74 register and macro clock
   pins. The cause is in the flow: flow/clock_leaves.tcl sized and split
   only tree buffers named ``clkbuf_leaf_*``, while the tree names the leaves

@@ -24,7 +24,8 @@ saved clock tree) and through the whole sign-off run, which gave SIGNOFF
 FAIL (runs/pass12.rst, excerpt in runs/pass12_signoff.txt). Setup and hold
 are met at every corner in both modes (+2.2 ps at SS, +3.2 ps at FF); the
 slack group failed only on two rows of the ninth pass's misses that were
-still listed with nothing failing under them, and they are now removed. Open
+still listed with nothing failing under them, and they are now removed (a
+run of the slack group alone then passes it). Open
 are the clock slew (146.6 ps at TT: the flow sized only the leaves that the
 tree names `clkbuf_leaf_*` and missed those of its H-tree nets, which the flow
 now finds by their load, 4e128e7, not yet through a layout), 29 signal pins
