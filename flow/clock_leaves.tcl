@@ -14,8 +14,7 @@ proc leaf_slew {net} {
 
 # The tree's leaf buffers and every twin that a split made: each tree buffer or twin whose output drives a clock
 # pin of a register or macro. The tree names the leaves of its clustered nets clkbuf_leaf_*, but those of the nets
-# that it builds as H-trees clkbuf_<level>_<index>__f_*, so the test is by load, not by name. Leaves of the second
-# kind, outside the name test, read 146.6 ps at TT in the twelfth pass's sign-off run (runs/pass12.rst).
+# that it builds as H-trees clkbuf_<level>_<index>__f_*, so the test is by load, not by name.
 proc leaf_buffers {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {

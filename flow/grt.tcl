@@ -67,6 +67,21 @@ if {$wns < 0 || $hold_wns < 0} {
     global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair2.rpt
     estimate_parasitics -global_routing
 }
+
+# SLEW AHEAD OF THE ROUTE
+# The repair of slew above comes before the timing repair, whose hold buffers and moves change loads and wires, and
+# the detailed route adds to the global route's estimate. At the 20% margin of SLEW_MARGIN alone, the twelfth pass
+# left 29 pins over Liberty's 0.32 ns after the route, the worst at 0.3369 ns at FF and 0.3111 ns at SS, 32% over
+# the 0.256 ns that the margin aims at (runs/pass12.rst). So slew, capacitance and fanout are repaired once more on
+# the last global routes, over both corners loaded, with a margin that leaves room for that growth.
+set route_slew_margin 35
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BACKEND_DIR)/congestion_repair_slew.rpt
+estimate_parasitics -global_routing
+utl::info FLW 407 [format "max slew: %d pins over the limit, worst slack %.3f of the limit" \
+    [sta::max_slew_violation_count] [sta::max_slew_check_slack_limit]]
 check_placement -verbose
 
 # Detailed routing is the long step, so it starts only when global routing has left no overflow (global_route
