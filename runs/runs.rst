@@ -558,3 +558,13 @@ stage named. Each row links its record.
      - 0 (router and sign-off)
      - 17,598.7 (final)
      - pass12.rst
+   * - Thirteenth pass, ``make signoff ECO_ROUND=0 NUM_CORES=8 SIGNOFF_ARGS=--record``
+     - 4ce1729
+     - GDS and the whole sign-off run, unfinished at the session's close (rtl group running): slack, DRC, LVS, routing and the rest passed; clocks and size open; electrical failed one item with no slew, capacitance or fanout violation; skew 80.2 ps at SS over 80 ps; clock leaves over 60 ps at TT; routed without the repair round
+     - +2.2 (flow)
+     - 0 (flow)
+     - +3.0 (flow)
+     - 0 (global route)
+     - 0 (router); DRC group passed
+     - 17,687.9 (final)
+     - pass13.rst

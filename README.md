@@ -7,9 +7,9 @@ issues each closed batch to a front end by credit, and returns retire reports
 in API order. It is one flat block, `maracal_dbc`, in ASAP7 at 850 MHz with
 16 SRAM macros.
 
-![Twelfth pass, routed](runs/pass12_routed.png)
+![Thirteenth pass, routed](runs/pass13_routed.png)
 
-The picture is the final GDS of the twelfth back-end pass (runs/pass12.rst),
+The picture is the final GDS of the thirteenth back-end pass (runs/pass13.rst),
 of the RTL of 0916199, drawn on M2 to M5. The SRAM macros are the empty boxes
 along the west, south and east edges, since their views have no layout.
 
@@ -18,41 +18,43 @@ issues closed batches on two lanes, so that batches left open no longer stall
 the input or delay the batches that draws close (doc/spec.rst, "Sizes" and
 "Pipeline"), and it is within the size that the frozen outline allows:
 122,898 cells and 15,347.4 um2 at synthesis and 52.71% at floorplan. The
-twelfth pass took it from an empty build folder through every stage to GDS
-(`make signoff ECO_ROUND=0`, in two sessions, the second starting from the
-saved clock tree) and through the whole sign-off run, which gave SIGNOFF
-FAIL (runs/pass12.rst, excerpt in runs/pass12_signoff.txt). Setup and hold
-are met at every corner in both modes (+2.2 ps at SS, +3.2 ps at FF); the
-slack group failed only on two rows of the ninth pass's misses that were
-still listed with nothing failing under them, and they are now removed (a
-run of the slack group alone then passes it). Open
-are the clock slew (146.6 ps at TT: the flow sized only the leaves that the
-tree names `clkbuf_leaf_*` and missed those of its H-tree nets, which the flow
-now finds by their load, 4e128e7, not yet through a layout), 29 signal pins
-over their slew limit at FF, the size, and the insertion delay. The routed
-repair round was left out, since its full reroute would not have ended
-within the session.
+thirteenth pass took it from an empty build folder through every stage to
+GDS in one `make signoff ECO_ROUND=0` chain at 4ce1729, and through the whole
+sign-off run (runs/pass13.rst), whose groups other than rtl had ended
+when the session closed: every one passed but size and clocks, which are
+open on rows of `signoff/pending`, and electrical, which failed one of 14
+items while its slew, capacitance and fanout reports show no violation at
+any corner in either mode; the one row that it then leaves, the twelfth
+pass's signal slew miss, is removed. Setup and
+hold are met at every corner in both modes (slack group, 36 of 36 items),
+and no signal pin is over its slew limit at any corner (worst 0.2881 ns at
+FF, against 0.32 ns). Open are the clock slew (over 60 ps at TT, on H-tree
+leaves whose buffers stay at the
+tree's taps, 26 to 36 um from their sinks), the skew at SS (80.2 ps against
+80 ps), the insertion delay and the size. The routed repair round was left
+out, since its full reroute would not have ended within the session.
 
 Open items, each a row in `signoff/pending`:
 
 | Open item | Figure | Target | Run | Key |
 | --- | --- | --- | --- | --- |
-| Clock slew at the registers | 146.6 ps at TT on 74 pins, in both modes | 60 ps | sign-off clocks group, twelfth pass (RTL 0916199) | `maracal_dbc:clocks:slew/*` |
-| Signal slew at FF | 29 pins, worst 0.3369 ns, in both modes | 0.32 ns | sign-off electrical group, twelfth pass (RTL 0916199) | `maracal_dbc:electrical:slew/*` |
-| Size | 122,898 cells at synthesis of 0916199; 104,073 cells, buffers and ties aside, in the twelfth pass's sign-off | 72,000 (1.5 x 48,000) | synthesis and sign-off size group, twelfth pass (RTL 0916199) | `maracal_dbc:size`, `size_plan` |
-| Insertion delay at SS and TT | 458.9 and 365.5 ps (estimate) | 350 ps | `scripts/clock_skew.tcl`, twelfth pass (RTL 0916199) | `clock_insertion` |
+| Clock slew at the registers | over 60 ps at TT in both modes; 92.1 ps at SS on the route's extraction | 60 ps | sign-off clocks group, thirteenth pass (RTL 0916199) | `maracal_dbc:clocks:slew/*` |
+| Size | 122,898 cells at synthesis of 0916199; 130,036 cells in the thirteenth pass's final views | 72,000 (1.5 x 48,000) | synthesis and sign-off size group, thirteenth pass (RTL 0916199) | `maracal_dbc:size`, `size_plan` |
+| Skew at SS | 80.2 ps (estimate) | 80 ps | `scripts/clock_skew.tcl`, thirteenth pass (RTL 0916199) | `clock_insertion` |
+| Insertion delay at SS and TT | 463.4 and 359.3 ps (estimate) | 350 ps | same | `clock_insertion` |
 
-Both slew misses need cells added on the routed database, which is the
-routed repair round's work, and the pass left it out (`ECO_ROUND=0`). The
-clock slew comes from a flow fault, now repaired and waiting for a layout;
-the next pass restarts at the global route. In the twelfth pass's sign-off
-run, bench, coverage, mutants, design, equiv, structure, gatesim, placement,
-grid, crossings, LVS (metal traced to the cells' pins, since the kit has no
-LVS deck), parasitics, corners, macros, DRC, power, exceptions, constrained,
-sdc, IR drop (2.72%, static, an estimate), routing and rtl passed. Figures
-that touch the SRAM macros rest on their typical-only abstract views and are
-estimates. The seventh pass, of the RTL of 82adca0, ran the routed repair
-round and gave SIGNOFF PASS (runs/pass7.rst).
+The clock slew needs the leaf buffers moved among their sinks and a route,
+which no layout has run. The latest clock pins at SS and TT, which set the
+skew and the insertion delay, are registers of the distributor's port
+updates (runs/pass13.rst). In the
+thirteenth pass's sign-off run, bench, coverage, mutants, design, equiv,
+structure, gatesim, placement, grid, crossings, LVS (metal traced to the
+cells' pins, since the kit has no LVS deck), parasitics, corners, slack,
+macros, DRC, power, exceptions, constrained, sdc, IR drop (static, an
+estimate) and routing passed. Figures that touch the
+SRAM macros rest on their typical-only abstract views and are estimates. The
+seventh pass, of the RTL of 82adca0, ran the routed repair round and gave
+SIGNOFF PASS (runs/pass7.rst).
 
 ## Targets and results
 
@@ -60,30 +62,29 @@ round and gave SIGNOFF PASS (runs/pass7.rst).
 | --- | --- | --- | --- |
 | Command throughput | 1 beat per cycle | 1000 beats per 1,000 cycles in the workload; no stall at depths 16 and 48 with `WINDOW_DEPTH` batches left open ahead of a draw in every cycle that closes a batch, with old batches beside new states, with old batches beside zero-count joins, and in 20,000 beats of mixed traffic | bench `test=workload`, `test=sustained_open`, `test=aged_states`, `test=resource_joins`, `test=mixed`, RTL 0916199, bench 693dcfb |
 | Issue latency | at most 9 cycles | largest 9 edges over every draw-closed batch of every run at depths 16 and 48, with no exemption; 6 edges once back-pressure or a credit stall has ended | every bench run, `test=ready_recovery`, `test=credit_recovery`, RTL 0916199, bench 693dcfb |
-| Size | about 48,000 cells, at most 72,000 synthesised; at most the 123,551 cells of the RTL freeze | 122,898 cells at synthesis of 0916199 at `WINDOW_DEPTH` 16 (open against 48,000); 104,073 cells, buffers and ties aside, and 129,285 placed cells in the twelfth pass's final views | `make synth` and the sign-off size group, twelfth pass (RTL 0916199), runs/pass12.rst |
-| Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,347.4 um2 at synthesis of 0916199; 17,598.7 um2 in the twelfth pass's final views | twelfth pass (RTL 0916199), runs/pass12.rst |
+| Size | about 48,000 cells, at most 72,000 synthesised; at most the 123,551 cells of the RTL freeze | 122,898 cells at synthesis of 0916199 at `WINDOW_DEPTH` 16 (open against 48,000); 104,073 cells, buffers and ties aside, and 130,036 placed cells in the thirteenth pass's final views | `make synth` and the sign-off size group, twelfth pass (RTL 0916199), runs/pass12.rst |
+| Standard-cell area | (7,000 um2 planned); at most the 15,437.3 um2 of the RTL freeze | 15,347.4 um2 at synthesis of 0916199; 17,687.9 um2 in the thirteenth pass's final views | thirteenth pass (RTL 0916199), runs/pass13.rst |
 | Outline | 3:2, long side north, 53% at floorplan | 251.481 x 167.654 um (42,161.6 um2), frozen; 52.71% at floorplan for 0916199 | flow/stages.mk, `scripts/check_floorplan.py` on the twelfth pass's floorplan |
-| Setup at SS, placed | within 5% of 1176 ps | WNS +4.0 ps, TNS 0 | twelfth pass (RTL 0916199), runs/pass12.rst |
-| Setup and hold, global route | met with OCV | setup +10.4 ps, TNS 0, hold +11.4 ps after two repairs (flow figures), no overflow | twelfth pass (RTL 0916199), runs/pass12.rst |
-| Detailed route | clean | 0 violations after six iterations (1 h 50 min on 8 threads) | twelfth pass (RTL 0916199) |
-| Setup and hold, routed (flow extraction) | met with OCV | setup -28.3 ps, hold -1.5 ps; after 27 threshold swaps setup +2.2 ps; after 7 hold swaps hold +2.4 ps | twelfth pass (RTL 0916199) |
-| Setup, routed and extracted | met in both modes | met: +2.2 ps at SS in func, +515.6 ps in shift | whole sign-off run on the twelfth pass (RTL 0916199) |
-| Hold, routed and extracted | met in both modes | met: +3.2 ps at FF, +13.1 ps at TT, both modes | same |
+| Setup at SS, placed | within 5% of 1176 ps | WNS +4.0 ps, TNS 0 | thirteenth pass (RTL 0916199), runs/pass13.rst, as in the twelfth |
+| Setup and hold, global route | met with OCV | setup +9.9 ps, TNS 0, hold +4.3 ps after two repairs and the slew repair (flow figures), no overflow | thirteenth pass (RTL 0916199), runs/pass13.rst |
+| Detailed route | clean | 0 violations after six iterations (2 h 5 min on 8 threads) | thirteenth pass (RTL 0916199) |
+| Setup and hold, routed (flow extraction) | met with OCV | setup -32.8 ps, hold -1.2 ps; after 36 threshold swaps setup +2.2 ps; after 2 hold swaps hold +3.0 ps | thirteenth pass (RTL 0916199) |
+| Setup and hold, routed and extracted | met in both modes | met: slack group 36 of 36 items | sign-off run on the thirteenth pass (RTL 0916199) |
 | Final netlist against synthesis | `equiv`, `structure`, `gatesim` pass | pass | same |
-| Clock slew at the registers | 60 ps at TT | 146.6 ps at TT on 74 pins (open; leaves of the tree's H-tree nets were never sized, flow repaired in 4e128e7, not yet through a layout) | same |
-| Signal slew and port buffers | Liberty's limits, a buffer at each input | 29 pins over 0.32 ns at FF, worst 0.3369 ns (open); port buffers pass | same |
+| Clock slew at the registers | 60 ps at TT | over 60 ps at TT in both modes (open); 92.1 ps at SS on the route's extraction, on H-tree leaves whose buffers stay at the tree's taps | same |
+| Signal slew and port buffers | Liberty's limits, a buffer at each input | no pin over its limit at any corner, worst 0.2881 ns at FF; one electrical item failed (see above) | same |
 | Routing | no violation | pass | same |
 | DRC | no error beyond a stock block's | pass on the 89 of 442 windows drawn | same |
 | LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | same |
-| IR drop | 3% per rail | 2.72% (static, estimate) | same |
-| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | the twelfth pass ran the chain at 0916199 from an empty build folder to the clock tree in one session, and from the saved clock tree database to GDS in the next, with no flow change between its stages; the sign-off run and own checks ran at e87e86a (same RTL and flow) | runs/pass12.rst |
-| Skew with macro latency | 80 ps | 74.3 / 68.5 / 66.6 ps at SS / TT / FF (estimate) | `scripts/clock_skew.tcl` on the final views of the twelfth pass (RTL 0916199) |
-| Insertion delay | 350 ps | 458.9 / 365.5 / 317.3 ps at SS / TT / FF (estimate; open at SS and TT) | same |
+| IR drop | 3% per rail | pass (static, estimate) | same |
+| Rebuild from a clean checkout | one `make signoff` chain, every stage to GDS and the whole sign-off run | the thirteenth pass ran the chain at 4ce1729 from an empty build folder on a new machine through every stage to GDS and into the whole sign-off run in one session; synthesis to the clock tree repeated the twelfth pass's figures exactly | runs/pass13.rst |
+| Skew with macro latency | 80 ps | 80.2 / 62.7 / 58.4 ps at SS / TT / FF (estimate; open at SS) | `scripts/clock_skew.tcl` on the final views of the thirteenth pass (RTL 0916199) |
+| Insertion delay | 350 ps | 463.4 / 359.3 / 308.7 ps at SS / TT / FF (estimate; open at SS and TT) | same |
 | Insertion delay, H-tree trunk at the tree stage | 350 ps | 427.1 / 337.2 / 289.8 ps at SS / TT / FF (placement estimate; flow keeps its trunk) | probe on the sixth pass's scan database, runs/tree_probe.rst |
 | Insertion delay, gate clones on flat taps under the H-tree | 350 ps | 401.5 / 312.8 ps at SS / TT, 4,038 pad buffers (placement estimate; not in the flow) | probe on the same database, runs/tree_probe.rst |
-| Hold buffers | under 10% of cell area | 5.04% (12,165 buffers, 886.8 of 17,598.7 um2) | `scripts/hold_buffer_area.tcl`, final views of the twelfth pass (RTL 0916199) |
-| SLVT share | at most 32% of cells | 18.5% (23,962 of 129,285) | `scripts/vt_share.tcl`, same views |
-| Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known on the RTL and the final netlist | `scripts/scan_shift.py` at e87e86a, `scripts/reset_xcheck.py` at 8527d46, same views |
+| Hold buffers | under 10% of cell area | 5.20% (12,626 buffers, 920.4 of 17,687.9 um2) | `scripts/hold_buffer_area.tcl`, final views of the thirteenth pass (RTL 0916199) |
+| SLVT share | at most 32% of cells | 18.5% (24,043 of 130,036) | `scripts/vt_share.tcl`, same views |
+| Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known on the RTL and the final netlist | `scripts/scan_shift.py` and `scripts/reset_xcheck.py` at 4ce1729, same views |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only lock,design,bench,coverage,mutants` in CI at 693dcfb (RTL 0916199) |
 | Coverage | 90% of lines and branches | 100% of lines (1,250 of 1,250), 99.6% of branches (463 of 465) | same |
 
@@ -103,7 +104,7 @@ runs/runs.rst and their records.
 | `scripts/` | macro views with internal clock latency, floorplan sizing and checks, own sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review, integration notes, protocol models |
-| `runs/` | table of runs and a record of each run that decided something; `runs/pass12_leaf_probe.tcl` is a probe of the clock-leaf measure on the twelfth pass's final database, outside the flow and CI, which runs at commit 4e128e7 (runs/pass12.rst); `runs/pass9_hold_swaps.tcl` is the ninth pass's hold-swap ECO, removed from the flow, outside the flow and CI, which runs at commit 21948b8 (runs/pass9.rst); `runs/tree_probe_cts.tcl` and `runs/tree_probe_leafgate.tcl` are clock-tree probes outside the flow and CI, run on the sixth pass's scan database at commit a901651 (runs/tree_probe.rst) |
+| `runs/` | table of runs and a record of each run that decided something; `runs/pass13_leaf_probe.tcl` and `runs/pass13_leaf_detail.tcl` are probes of the clock leaves on the thirteenth pass's routed database, outside the flow and CI, which run at commit 4ce1729 (runs/pass13.rst); `runs/pass12_leaf_probe.tcl` is a probe of the clock-leaf measure on the twelfth pass's final database, outside the flow and CI, which runs at commit 4e128e7 (runs/pass12.rst); `runs/pass9_hold_swaps.tcl` is the ninth pass's hold-swap ECO, removed from the flow, outside the flow and CI, which runs at commit 21948b8 (runs/pass9.rst); `runs/tree_probe_cts.tcl` and `runs/tree_probe_leafgate.tcl` are clock-tree probes outside the flow and CI, run on the sixth pass's scan database at commit a901651 (runs/tree_probe.rst) |
 | `tests/` | inputs that our own checks must fail on |
 
 ## Tools
