@@ -15,9 +15,10 @@ include model/model.mk
 
 # CI
 # The landing test: specification-level sign-off groups on the RTL, the
+# bench at two depths, the four-state run with traffic and its bad case, the
 # flow through global placement with its own checks, and the early sign-off
 # run on the placed database.
-test: signoff-rtl bench-depths ci-flow check-floorplan early
+test: signoff-rtl bench-depths traffic-xchecks ci-flow check-floorplan early
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-rtl

@@ -63,3 +63,25 @@ model-test:
 	  || (tail -30 $(BENCH_BUILD)/model_test/build.log; exit 1)
 	$(BENCH_BUILD)/model_test/model_test | tee $(BENCH_BUILD)/model_test/run.log | grep "^MODEL TEST"
 	grep -q "^MODEL TEST PASS" $(BENCH_BUILD)/model_test/run.log
+
+# FOUR-STATE RUN WITH TRAFFIC
+# Icarus on the RTL as Yosys elaborates it, where a bit that nothing drives reads unknown. The bad case is the
+# window with one assignment taken out by tests/cases/window_order_undriven.sed, and must give the FAIL verdict.
+XCHECK_DIR        := $(BENCH_BUILD)/traffic_xcheck
+XCHECK_BAD_WINDOW := $(XCHECK_DIR)/bad/dbc_window.sv
+
+.PHONY: traffic-xchecks traffic-xcheck traffic-xcheck-bad
+
+traffic-xchecks:
+	$(MAKE) --no-print-directory -j 2 traffic-xcheck traffic-xcheck-bad
+
+traffic-xcheck:
+	python3 scripts/traffic_xcheck.py $(XCHECK_DIR)/rtl rtl
+
+traffic-xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	sed -f tests/cases/window_order_undriven.sed rtl/dbc_window.sv > $(XCHECK_BAD_WINDOW)
+	@changed=$$(diff rtl/dbc_window.sv $(XCHECK_BAD_WINDOW) | grep -c '^>'); [ "$$changed" -eq 1 ] \
+		|| { echo "traffic-xcheck-bad: the bad case changed $$changed lines of rtl/dbc_window.sv, not 1"; exit 1; }
+	$(call expect_fail,traffic_xcheck,python3 scripts/traffic_xcheck.py $(XCHECK_DIR)/bad rtl \
+		$(subst rtl/dbc_window.sv,$(XCHECK_BAD_WINDOW),$(BENCH_RTL)))

@@ -97,7 +97,7 @@ runs/runs.rst and their records.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` behavioural models of the four SRAM macros |
-| `tb/` | self-checking testbench (`maracal_dbc_tb`), its runs in `design.json` |
+| `tb/` | self-checking testbench (`maracal_dbc_tb`), its runs in `design.json`; the four-state benches for Icarus (`tb/reset/`, after reset, and `tb/xcheck/`, with traffic) and the scan-shift bench (`tb/scan/`) |
 | `model/` | transaction-level reference model; `model/murphi/` protocol models |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and our own Tcl stages, pin-order file |
@@ -119,11 +119,12 @@ counts as signed off.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the four-state run with traffic and its bad case, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with its repair (input port buffers, clock leaves sized to 40 ps at SS, setup with a 10 ps margin, hold with 12 ps), the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO (threshold swaps for setup; then `flow/hold_swaps.tcl`, in OpenSTA alone on the extraction, swaps cells on paths under 3 ps of hold to slower flavours where they keep 5 ps of setup, and the drivers of pins over their slew limit to faster ones; `flow/apply_swaps.tcl` applies every swap, so no route follows; with `HOLD_ECO_ROUTE=1`, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS. The repair round (leaf sizing and splits, setup and hold repair, full reroute) runs only where the route reads hold under 1 ps, a clock leaf over 60 ps at SS, or a setup miss that threshold swaps do not repair; otherwise it copies the route |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF, clock and timing reports at SS and FF (each corner in a session of its own), netlist, SPEF, the SDC of each mode and the scan chain list (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48; a run listed in `signoff/pending` is reported as a listed miss, and fails the target if it passes |
+| `make traffic-xchecks` | the four-state run with traffic (`scripts/traffic_xcheck.py`): Icarus on the RTL as Yosys elaborates it, with states, draws, flushes, back-pressure, completions and register reads, failing where an output in use is unknown; and its bad case, the window with the diagonal of its age order left undriven (`tests/cases/window_order_undriven.sed`), which must fail. A bit that nothing drives reads 0 in the two-valued bench and in the sign-off runs, so only a four-state run shows it |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (64, to the end); for a quick look, a smaller value bounds it, and a second stage then removes every signal wire and routes the block again to `ROUTE_CLEAN_ITERATIONS` (`none` by default, which leaves it out). A route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass. `ECO_ROUND=0` leaves the repair round out even where the route needs it, and the stage reports what it leaves open. The hold ECO stage keeps to its threshold swaps and leaves any hold or clock-leaf miss that it finds open for sign-off to judge (`HOLD_ECO_ROUTE=0`, the default); `HOLD_ECO_ROUTE=1` adds its routed repair, whose incremental route walks the whole die in each iteration (about 30 minutes each at this size) and has not yet run to its end |
 
