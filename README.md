@@ -85,6 +85,7 @@ SIGNOFF PASS (runs/pass7.rst).
 | Hold buffers | under 10% of cell area | 5.20% (12,626 buffers, 920.4 of 17,687.9 um2) | `scripts/hold_buffer_area.tcl`, final views of the thirteenth pass (RTL 0916199) |
 | SLVT share | at most 32% of cells | 18.5% (24,043 of 130,036) | `scripts/vt_share.tcl`, same views |
 | Scan shift and four-state reset | every chain shifts; no control output unknown | 16 chains pass; 425 samples known on the RTL and the final netlist | `scripts/scan_shift.py` and `scripts/reset_xcheck.py` at 4ce1729, same views |
+| Four-state run with traffic | no output in use unknown | 6,211 samples known, with 935 draws, 521 batches and 934 retire reports; its bad case (the window's age-order diagonal undriven) fails at 100 of 233 samples | `make traffic-xchecks` at 6ac562b (RTL 0916199) |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (3 more proved equivalent), 19 of 20 in control. Survivors: four change the free-slot search or a slot's reference count only where more than 60 payload or state slots are in use (at most 30 can be at `WINDOW_DEPTH` 16), and one in control is a reset that every draw overwrites before it is read | `signoff run --only lock,design,bench,coverage,mutants` in CI at 693dcfb (RTL 0916199) |
 | Coverage | 90% of lines and branches | 100% of lines (1,250 of 1,250), 99.6% of branches (463 of 465) | same |
 
@@ -124,7 +125,7 @@ counts as signed off.
 | `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with its repair (input port buffers, clock leaves sized to 40 ps at SS, setup with a 10 ps margin, hold with 12 ps), the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO (threshold swaps for setup; then `flow/hold_swaps.tcl`, in OpenSTA alone on the extraction, swaps cells on paths under 3 ps of hold to slower flavours where they keep 5 ps of setup, and the drivers of pins over their slew limit to faster ones; `flow/apply_swaps.tcl` applies every swap, so no route follows; with `HOLD_ECO_ROUTE=1`, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS. The repair round (leaf sizing and splits, setup and hold repair, full reroute) runs only where the route reads hold under 1 ps, a clock leaf over 60 ps at SS, or a setup miss that threshold swaps do not repair; otherwise it copies the route |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF, clock and timing reports at SS and FF (each corner in a session of its own), netlist, SPEF, the SDC of each mode and the scan chain list (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48; a run listed in `signoff/pending` is reported as a listed miss, and fails the target if it passes |
-| `make traffic-xchecks` | the four-state run with traffic (`scripts/traffic_xcheck.py`): Icarus on the RTL as Yosys elaborates it, with states, draws, flushes, back-pressure, completions and register reads, failing where an output in use is unknown; and its bad case, the window with the diagonal of its age order left undriven (`tests/cases/window_order_undriven.sed`), which must fail. A bit that nothing drives reads 0 in the two-valued bench and in the sign-off runs, so only a four-state run shows it |
+| `make traffic-xchecks` | the four-state run with traffic (`scripts/traffic_xcheck.py`): Icarus on the RTL as Yosys elaborates it, with states, draws, flushes, back-pressure, completions and register reads, failing where an output in use is unknown; and its bad case, the window with the diagonal of its age order left undriven (`tests/cases/window_order_undriven.sed`), which must fail. A bit that nothing drives reads 0 in the two-valued bench, which starts every variable at 0, so only a four-state run shows it. From a random start (`+verilator+rand+reset+2`) the bench stops in the first nanoseconds, also on the unchanged RTL, at assertions in the register block and the window whose disable is a synchronised reset that has not yet taken the reset input, so the bench is not run that way |
 | `make model` | the Murphi models (outside CI) |
 | `make signoff` | every stage to GDS, our own checks, then the whole sign-off run. Detailed routing runs iterations 0 to `ROUTE_ITERATIONS` (64, to the end); for a quick look, a smaller value bounds it, and a second stage then removes every signal wire and routes the block again to `ROUTE_CLEAN_ITERATIONS` (`none` by default, which leaves it out). A route that ends below 64 iterations leaves out the routed repair, for a first, dirty pass. `ECO_ROUND=0` leaves the repair round out even where the route needs it, and the stage reports what it leaves open. The hold ECO stage keeps to its threshold swaps and leaves any hold or clock-leaf miss that it finds open for sign-off to judge (`HOLD_ECO_ROUTE=0`, the default); `HOLD_ECO_ROUTE=1` adds its routed repair, whose incremental route walks the whole die in each iteration (about 30 minutes each at this size) and has not yet run to its end |
 
