@@ -43,6 +43,61 @@ proc worst_leaf_slew {} {
     return $worst
 }
 
+# PLACEMENT
+# The tree builds the gated nets as H-trees and leaves each leaf buffer at its tap of the H-tree, which can lie tens
+# of microns from the sinks that the buffer drives; the wire between them then sets the slew at the sinks, and
+# neither a larger buffer nor a split shortens it. Each leaf whose farthest sink would come nearer by more than
+# `gain` um moves to the middle of its sinks' bounding box, which is the point nearest to the farthest sink in each
+# axis; the wire from its driver grows by the same distance, on a net that a larger buffer drives. The cells need a
+# detailed placement afterwards. Returns the number of leaves moved.
+proc farthest_sink {sinks x y} {
+    set far 0
+    foreach sink $sinks {
+        set far [expr {max($far, abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y))}]
+    }
+    return $far
+}
+
+proc place_leaves {gain} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [leaf_buffers] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+        set output [$inst findITerm Y]
+        set sinks {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend sinks [list $x $y]
+        }
+        if {![llength $sinks]} continue
+        set xs [lmap sink $sinks {lindex $sink 0}]
+        set ys [lmap sink $sinks {lindex $sink 1}]
+        set to_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set to_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        set box [$inst getBBox]
+        set from_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set from_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set before [farthest_sink $sinks $from_x $from_y]
+        set after [farthest_sink $sinks $to_x $to_y]
+        if {($before - $after) <= $gain * $dbu} continue
+        $inst setLocation [expr {$to_x - [$box getDX] / 2}] [expr {$to_y - [$box getDY] / 2}]
+        $inst setPlacementStatus PLACED
+        utl::info FLW 408 [format "leaf %s, %d sinks: moved %.1f um, farthest sink %.1f um away, was %.1f um" \
+            [$inst getName] [llength $sinks] \
+            [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}] \
+            [expr {$after / double($dbu)}] [expr {$before / double($dbu)}]]
+        incr moved
+    }
+    return $moved
+}
+
 # SIZING
 # Each tree leaf over the target takes the next larger size of the tree's own flavour until it meets the target or
 # reaches the largest size. Returns the number of size steps.

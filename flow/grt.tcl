@@ -5,6 +5,16 @@ source flow/load.tcl
 set route_wns_floor [expr {-0.05 * 1176}]         ;# ps, 5% of the core_clk period
 set setup_iterations 50                           ;# each move takes seconds with both corners loaded
 
+# CLOCK LEAVES AMONG THEIR SINKS
+# The H-tree leaves of the gated nets stand at the tree's taps, up to tens of microns from their sinks, and the
+# wire between them set the clock slew after the route, not the buffer's size (runs/pass13.rst). Each leaf that
+# stands far from its sinks moves among them before the first global route, so that every later estimate, the
+# sizing and the splits below see the wire that the route will build.
+source flow/clock_leaves.tcl
+set leaf_move_gain 10.0     ;# um, the least shortening of the farthest sink's distance that moves a leaf
+utl::info FLW 409 "[place_leaves $leaf_move_gain] clock leaves moved among their sinks"
+detailed_placement
+
 # GLOBAL ROUTE
 source flow/route_layers.tcl
 pin_access
@@ -34,10 +44,11 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Sized here on the global route's parasitics, against signoff's 60 ps at TT. Leaves sized to 50 ps read up to
 # 73.7 ps at SS and 69.2 ps at TT after the detailed route of the ninth pass (runs/pass9.rst), so the target
 # leaves room for that growth.
-source flow/clock_leaves.tcl
 set leaf_slew_target 40.0
 utl::info FLW 404 "[size_leaves $leaf_slew_target] clock leaf size steps"
 utl::info FLW 405 "[split_leaves $leaf_slew_target clock_leaf_grt_split_] clock leaves split"
+# A split leaves the buffer with its nearer sinks, which can lie away from it as well.
+utl::info FLW 409 "[place_leaves $leaf_move_gain] clock leaves moved among their sinks after the splits"
 utl::info FLW 406 [format "worst clock leaf %.1f ps at SS" [worst_leaf_slew]]
 
 # TIMING
