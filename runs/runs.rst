@@ -568,3 +568,13 @@ stage named. Each row links its record.
      - 0 (router); DRC group passed
      - 17,687.9 (final)
      - pass13.rst
+   * - Fourteenth pass, ``make grt`` then ``make signoff ECO_ROUND=0 NUM_CORES=8 SIGNOFF_ARGS=--record``
+     - 78e0be8
+     - global route, with 151 clock leaves moved among their sinks and the worst leaf at 40.0 ps at SS (estimate); detailed route stopped in its second iteration at the session's close, so no routed database
+     - +9.0 (global route)
+     - 0 (global route)
+     - +1.4 (global route)
+     - 0 (global route)
+     - not run
+     - not read
+     - pass14.rst

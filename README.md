@@ -34,6 +34,15 @@ tree's taps, 26 to 36 um from their sinks), the skew at SS (80.2 ps against
 80 ps), the insertion delay and the size. The routed repair round was left
 out, since its full reroute would not have ended within the session.
 
+The thirteenth pass is the last layout that reached GDS, and every layout
+figure below is its own. The flow now moves each clock leaf that stands far
+from its sinks to their middle at the global route (78e0be8). The fourteenth
+pass (runs/pass14.rst, same RTL) ran that change to the end of the global
+route: 151 leaves moved, the worst leaf at 40.0 ps at SS and no pin over
+its slew limit on the global route's estimate, setup +9.0 ps and hold
++1.4 ps, no overflow. Its detailed route was stopped in its second iteration
+before it ended, so no routed figure of the change exists yet.
+
 Open items, each a row in `signoff/pending`:
 
 | Open item | Figure | Target | Run | Key |
@@ -43,8 +52,8 @@ Open items, each a row in `signoff/pending`:
 | Skew at SS | 80.2 ps (estimate) | 80 ps | `scripts/clock_skew.tcl`, thirteenth pass (RTL 0916199) | `clock_insertion` |
 | Insertion delay at SS and TT | 463.4 and 359.3 ps (estimate) | 350 ps | same | `clock_insertion` |
 
-The clock slew needs the leaf buffers moved among their sinks and a route,
-which no layout has run. The latest clock pins at SS and TT, which set the
+The clock slew, skew and insertion figures above are the thirteenth pass's;
+no routed layout of the leaf moves exists yet. The latest clock pins at SS and TT, which set the
 skew and the insertion delay, are registers of the distributor's port
 updates (runs/pass13.rst). In the
 thirteenth pass's sign-off run, bench, coverage, mutants, design, equiv,
@@ -105,7 +114,7 @@ runs/runs.rst and their records.
 | `scripts/` | macro views with internal clock latency, floorplan sizing and checks, own sign-off scripts |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, floorplan, design review, integration notes, protocol models |
-| `runs/` | table of runs and a record of each run that decided something; `runs/pass13_leaf_probe.tcl` and `runs/pass13_leaf_detail.tcl` are probes of the clock leaves on the thirteenth pass's routed database, outside the flow and CI, which run at commit 4ce1729 (runs/pass13.rst); `runs/pass12_leaf_probe.tcl` is a probe of the clock-leaf measure on the twelfth pass's final database, outside the flow and CI, which runs at commit 4e128e7 (runs/pass12.rst); `runs/pass9_hold_swaps.tcl` is the ninth pass's hold-swap ECO, removed from the flow, outside the flow and CI, which runs at commit 21948b8 (runs/pass9.rst); `runs/tree_probe_cts.tcl` and `runs/tree_probe_leafgate.tcl` are clock-tree probes outside the flow and CI, run on the sixth pass's scan database at commit a901651 (runs/tree_probe.rst) |
+| `runs/` | table of runs and a record of each run that decided something; `runs/pass14_leaf_move_probe.tcl` is a probe of the leaf moves on a clock-tree or global-route database, outside the flow and CI, which runs at commit 78e0be8 (runs/pass14.rst); `runs/pass13_leaf_probe.tcl` and `runs/pass13_leaf_detail.tcl` are probes of the clock leaves on the thirteenth pass's routed database, outside the flow and CI, which run at commit 4ce1729 (runs/pass13.rst); `runs/pass12_leaf_probe.tcl` is a probe of the clock-leaf measure on the twelfth pass's final database, outside the flow and CI, which runs at commit 4e128e7 (runs/pass12.rst); `runs/pass9_hold_swaps.tcl` is the ninth pass's hold-swap ECO, removed from the flow, outside the flow and CI, which runs at commit 21948b8 (runs/pass9.rst); `runs/tree_probe_cts.tcl` and `runs/tree_probe_leafgate.tcl` are clock-tree probes outside the flow and CI, run on the sixth pass's scan database at commit a901651 (runs/tree_probe.rst) |
 | `tests/` | inputs that our own checks must fail on |
 
 ## Tools
@@ -122,7 +131,7 @@ counts as signed off.
 | --- | --- |
 | `make test` | the CI test: `signoff run --only lock,design,bench,coverage,mutants`, the bench at depths 16 and 48, the four-state run with traffic and its bad case, the flow through global placement with its checks, the floorplan check and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | flow stages, each rerun when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with its repair (input port buffers, clock leaves sized to 40 ps at SS, setup with a 10 ps margin, hold with 12 ps), the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO (threshold swaps for setup; then `flow/hold_swaps.tcl`, in OpenSTA alone on the extraction, swaps cells on paths under 3 ps of hold to slower flavours where they keep 5 ps of setup, and the drivers of pins over their slew limit to faster ones; `flow/apply_swaps.tcl` applies every swap, so no route follows; with `HOLD_ECO_ROUTE=1`, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS. The repair round (leaf sizing and splits, setup and hold repair, full reroute) runs only where the route reads hold under 1 ps, a clock leaf over 60 ps at SS, or a setup miss that threshold swaps do not repair; otherwise it copies the route |
+| `make cts`, `make grt`, `make route`, `make route-clean`, `make eco`, `make eco-hold`, `make finish` | scan chains, clock tree and repair, global route with its repair (clock leaves that stand far from their sinks moved among them, input port buffers, clock leaves sized and split to 40 ps at SS, setup with a 10 ps margin, hold with 12 ps), the two detailed-routing stages, extraction and the repair round on the routed database, the hold ECO (threshold swaps for setup; then `flow/hold_swaps.tcl`, in OpenSTA alone on the extraction, swaps cells on paths under 3 ps of hold to slower flavours where they keep 5 ps of setup, and the drivers of pins over their slew limit to faster ones; `flow/apply_swaps.tcl` applies every swap, so no route follows; with `HOLD_ECO_ROUTE=1`, where hold or a clock leaf still misses, leaf splits and hold buffers with a route of the changed nets), and the final views with the GDS. The repair round (leaf sizing and splits, setup and hold repair, full reroute) runs only where the route reads hold under 1 ps, a clock leaf over 60 ps at SS, or a setup miss that threshold swaps do not repair; otherwise it copies the route |
 | `make views` | the hand-off views of the final database under `build/views/`: GDS, LEF abstract, Liberty at SS and FF, clock and timing reports at SS and FF (each corner in a session of its own), netlist, SPEF, the SDC of each mode and the scan chain list (doc/integration.rst) |
 | `make bench-quick`, `make bench-depths` | the bench at the default depth, and at depths 16 and 48; a run listed in `signoff/pending` is reported as a listed miss, and fails the target if it passes |
 | `make traffic-xchecks` | the four-state run with traffic (`scripts/traffic_xcheck.py`): Icarus on the RTL as Yosys elaborates it, with states, draws, flushes, back-pressure, completions and register reads, failing where an output in use is unknown; and its bad case, the window with the diagonal of its age order left undriven (`tests/cases/window_order_undriven.sed`), which must fail. A bit that nothing drives reads 0 in the two-valued bench, which starts every variable at 0, so only a four-state run shows it. From a random start (`+verilator+rand+reset+2`) the bench stops in the first nanoseconds, also on the unchanged RTL, at assertions in the register block and the window whose disable is a synchronised reset that has not yet taken the reset input, so the bench is not run that way |
