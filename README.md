@@ -23,9 +23,9 @@ GDS in one `make signoff ECO_ROUND=0` chain at 4ce1729, and through the whole
 sign-off run (runs/pass13.rst), whose groups other than rtl had ended
 when the session closed: every one passed but size and clocks, which are
 open on rows of `signoff/pending`, and electrical, which failed one of 14
-items while its slew, capacitance and fanout reports show no violation at
-any corner in either mode; the one row that it then leaves, the twelfth
-pass's signal slew miss, is removed. Setup and
+items. The run did not end, so no report names that item; the group's slew,
+capacitance and fanout reports show no violation at any corner in either
+mode. Setup and
 hold are met at every corner in both modes (slack group, 36 of 36 items),
 and no signal pin is over its slew limit at any corner (worst 0.2881 ns at
 FF, against 0.32 ns). Open are the clock slew (over 60 ps at TT, on H-tree
