@@ -5,9 +5,11 @@ The thirteenth pass (runs/pass13.rst, RTL 0916199) left the clock slew at TT
 open: H-tree leaves of the gated nets stood at the tree's taps, 26 to 36 um
 from their sinks, and the wire between them read up to 92.1 ps at SS on the
 route's extraction. This pass lays out the same RTL with the leaves moved
-among their sinks. It reached the end of the global route; its detailed
-route was stopped in its second iteration when the session had to close, so
-the thirteenth pass remains the last layout that reached GDS.
+among their sinks. It ran twice, the second time from an empty build
+folder on a new machine, and both runs gave the same figures. Each reached
+the end of the global route, and each detailed route was stopped in its
+second iteration when the session had to close, so the thirteenth pass
+remains the last layout that reached GDS.
 
 Change
 ------
@@ -112,13 +114,67 @@ On the global route's database (``5_1_grt.odb``), on placement parasitics:
   figures of the thirteenth pass were 7 ps (insertion) to 24 ps (skew)
   worse than its estimates at this stage.
 
+Second run, from an empty build folder
+--------------------------------------
+
+The build folder of the first run did not survive to the next session, which
+started on a new machine of the same kind (15 cores, 48 GB). The same chain,
+``make signoff ECO_ROUND=0 NUM_CORES=8 SIGNOFF_ARGS=--record``, ran at
+75a7b46 (whose flow, constraints and RTL are those of 78e0be8) from an empty
+build folder, on 8 threads (CPUs 7 to 14), with nothing else running. Every
+figure of the first run's record that this run reached came out the same,
+to the last digit, elapsed times aside: setup
+WNS +4.0 ps and hold WNS -2.9 ps after detailed placement; 123,321 cells
+after the clock tree; at the global route 151 leaves moved before its first
+route and 9 after its splits, 120 size steps, 14 splits, worst leaf 40.0 ps
+at SS, 1,290,078 um of wire, setup -19.7 ps and hold -9.1 ps after the
+incremental route, and setup +9.0 ps and hold +1.4 ps at its end; and
+44,011 violations after the detailed route's first iteration. The chain is
+therefore repeatable from committed files on this machine kind.
+
+.. list-table:: Stage times of the second run, 8 threads
+   :header-rows: 1
+
+   * - Stages
+     - Elapsed
+   * - Synthesis
+     - 16 min
+   * - Floorplan, scan swap, power grid
+     - 3 min
+   * - Global placement
+     - 16 min
+   * - Detailed placement
+     - 5 min
+   * - Scan chains, clock tree, setup repair, tree repair
+     - 43 min
+   * - Global route with its repairs
+     - 2 h 0 min
+   * - Detailed route: pin access, then iteration 0
+     - 4 min, then 1 h 5 min 46 s (8 h 22 min of CPU, peak 40.0 GB;
+       1 h 11 min in the first run)
+   * - Detailed route: iteration 1
+     - 50% after 45 min 36 s, with 33,027 violations (70% after 1 h 7 min
+       in the first run); stopped there
+
+From an empty build folder the chain reaches the end of the detailed
+route's first iteration in 4 h 33 min. With the rest of the route (at least
+2 h, going by the thirteenth pass's six iterations in 2 h 5 min and this
+pass's slower first iteration), the stages to GDS (about 30 min) and the
+whole sign-off run (1 h 24 min in the twelfth pass), the chain needs about
+8 h 30 min, more than a working session. A routed layout of this change
+therefore needs a session that starts from the saved global route
+(``5_1_grt.odb`` with its stamps), from which the rest takes about 5 h. The
+run was stopped in iteration 1 when the session had to close, so again no
+database of the route was written.
+
 What is left
 ------------
 
 Every item of the thirteenth pass's open list stands: the clock slew at TT,
 the skew at SS, the insertion delay at TT and a whole sign-off run that
-ends, since no routed layout of this change exists. The next session can
-start from the saved global route (``make signoff ECO_ROUND=0 NUM_CORES=8
-SIGNOFF_ARGS=--record`` reruns only the stages after it while the build
-folder holds it) and needs about 3 h for the detailed route at the speed
-seen here, 30 min for the stages to GDS and 1 h 30 min for the sign-off run.
+ends, since no routed layout of this change exists. A session that still
+holds the build folder can start from the saved global route (``make signoff
+ECO_ROUND=0 NUM_CORES=8 SIGNOFF_ARGS=--record`` reruns only the stages after
+it while the folder holds it, keyed by the content of their inputs) and
+needs about 3 h for the detailed route, 30 min for the stages to GDS and
+1 h 30 min for the sign-off run.

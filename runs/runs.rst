@@ -570,7 +570,7 @@ stage named. Each row links its record.
      - pass13.rst
    * - Fourteenth pass, ``make grt`` then ``make signoff ECO_ROUND=0 NUM_CORES=8 SIGNOFF_ARGS=--record``
      - 78e0be8
-     - global route, with 151 clock leaves moved among their sinks and the worst leaf at 40.0 ps at SS (estimate); detailed route stopped in its second iteration at the session's close, so no routed database
+     - global route, with 151 clock leaves moved among their sinks and the worst leaf at 40.0 ps at SS (estimate); run twice, the second time from an empty build folder at 75a7b46, with the same figures through the detailed route's first iteration (44,011 violations); each detailed route stopped in its second iteration at the session's close, so no routed database
      - +9.0 (global route)
      - 0 (global route)
      - +1.4 (global route)

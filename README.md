@@ -40,8 +40,12 @@ from its sinks to their middle at the global route (78e0be8). The fourteenth
 pass (runs/pass14.rst, same RTL) ran that change to the end of the global
 route: 151 leaves moved, the worst leaf at 40.0 ps at SS and no pin over
 its slew limit on the global route's estimate, setup +9.0 ps and hold
-+1.4 ps, no overflow. Its detailed route was stopped in its second iteration
-before it ended, so no routed figure of the change exists yet.
++1.4 ps, no overflow. It ran twice, the second time from an empty build
+folder on a new machine, with the same figures to the last digit through the
+detailed route's first iteration (44,011 violations). Each time the detailed
+route was stopped in its second iteration, since from an empty build folder
+the chain to the end of the sign-off run takes about 8 h 30 min on 8 threads,
+so no routed figure of the change exists yet.
 
 Open items, each a row in `signoff/pending`:
 
